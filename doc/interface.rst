@@ -1,0 +1,588 @@
+Ometepe-RWV interface
+=====================
+
+This document specifies everything that can be seen at the ports and
+registers of ``rwv_top``. It is written to verify from: the reference
+model in the testbench follows it cycle by cycle. The unit structure behind
+it is in the specification (``doc/specification.rst``).
+
+Conventions
+-----------
+
+Edges are rising edges of ``clk_core`` unless noted, numbered by the
+testbench. An input is *captured at edge k* when its port register samples
+it at edge k. "After edge k" means the register contents between edge k and
+edge k+1. Samples and coefficients are two's complement. Track *t* runs from
+0 to 31; partition *p* (``u_part0`` to ``u_part3``) holds tracks 8p to 8p+7,
+and *i* = t - 8p is the channel inside it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - Main clock, 120 MHz (8.333 ns); 25 MHz in scan shift.
+   * - ``clk_ring``
+     - in
+     - 
+     - Register ring clock, 25 MHz, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - async
+     - clk_core domain reset, active low. Asserted asynchronously,
+       released through a synchronizer.
+   * - ``rst_ring_n``
+     - in
+     - async
+     - clk_ring domain reset, active low, likewise.
+   * - ``rd_sample[255:0]``
+     - in
+     - clk_core
+     - One 8-bit readback sample per track, track t in bits 8t+7 to 8t.
+   * - ``rd_valid``
+     - in
+     - clk_core
+     - All 32 samples are valid in this cycle.
+   * - ``wr_bit[31:0]``
+     - in
+     - clk_core
+     - One written bit per track, track t in bit t.
+   * - ``wr_valid``
+     - in
+     - clk_core
+     - A bit time of the formatter: the 32 bits are valid. Pulses with the
+       tape's bit clock whether a write is on or not.
+   * - ``wr_gate``
+     - in
+     - clk_core
+     - Write gate. A bit captured with ``wr_valid`` and ``wr_gate`` both high
+       is *written*.
+   * - ``grade_data[63:0]``
+     - out
+     - clk_core
+     - Grading record (see Records).
+   * - ``grade_valid``
+     - out
+     - clk_core
+     - A record is offered. Held with its data until accepted.
+   * - ``grade_ready``
+     - in
+     - clk_core
+     - The record is accepted in a cycle where ``grade_valid`` and
+       ``grade_ready`` are both high.
+   * - ``ring_in_data[15:0]``
+     - in
+     - clk_ring
+     - Register ring input word.
+   * - ``ring_in_valid``
+     - in
+     - clk_ring
+     - The input word is valid.
+   * - ``ring_in_first``
+     - in
+     - clk_ring
+     - The input word is the first word of a frame.
+   * - ``ring_out_data[15:0]``
+     - out
+     - clk_ring
+     - Register ring output word.
+   * - ``ring_out_valid``
+     - out
+     - clk_ring
+     - The output word is valid.
+   * - ``ring_out_first``
+     - out
+     - clk_ring
+     - The output word is the first word of a frame.
+   * - ``scan_mode``
+     - in
+     - static
+     - Test mode. Held low in functional operation.
+   * - ``scan_en``
+     - in
+     - clk_core
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[42:0]``
+     - in
+     - clk_core
+     - Scan chain inputs. Chains 0 to 31 are the partitions' (eight each,
+       partition p on chains 8p to 8p+7), 32 to 41 the top's clk_core
+       chains and 42 the clk_ring chain.
+   * - ``scan_out[42:0]``
+     - out
+     - clk_core
+     - Scan chain outputs, same numbering. Driven low in the RTL; the
+       chains are stitched in the layout.
+
+No port accepts a transfer while the logic behind it is in reset: samples,
+written bits and ``grade_ready`` are ignored while ``rst_core_n`` is low or
+its synchronizer has not released, ``grade_valid`` is low, and ring frames
+are neither consumed nor forwarded while ``rst_ring_n`` is in effect.
+
+Bit indices and offsets
+-----------------------
+
+Let v(e) be ``wr_valid`` at edge e and M(e) the number of edges up to and
+including e at which ``wr_valid`` was captured high since the clk_core reset
+was released. The bit captured at edge e with v(e) = 1 has the index
+M(e) - 1, so indices start at 0 and never restart. Indices are kept modulo
+65,536 and compared as differences, which is exact because every live index
+is within 4,096 of the newest.
+
+Each track t has a *delay* d(t), the number of bit times between the write
+of a bit and its read. The sample of track t captured at edge k is paired
+with the *centre bit*
+
+    c(t, k) = M(k - 5) - d(t)
+
+In steady state, with ``wr_valid`` high at every edge, this is the bit
+captured d(t) + 4 edges before the sample. Because the delay counts write
+bit times, a gap in ``rd_valid`` does not move the pairing: samples that
+were not delivered are simply missing. The supported delays are 96 to 4,000.
+The lower bound keeps every read of a history word at least two words behind
+the word being written, and the upper bound keeps it inside the 4,096 bits
+that each track keeps. The formatter must keep ``wr_valid`` running for at
+least 4,096 bit times after a write ends, or the end of that write is never
+read and the clock gates stay open until it is.
+
+Write ranges
+------------
+
+The written bits are kept as a queue of at most four *write ranges*, each a
+first and a last index. The queue is updated at edge e + 1 from the bit
+captured at edge e:
+
+* A written bit whose predecessor was not written opens a range at its
+  index. If four ranges are already held, no range is opened and the newest
+  range is extended instead, so the bits between the two writes also count
+  as written. They were not written, so the read head shows old data there
+  and the segments are graded as bad, which is the safe outcome.
+* A written bit extends the open range to its index.
+* A range whose last index is 4,096 or more behind the next index (M - last
+  >= 4,097, that is, no track can still read it) is *retired* at the next
+  edge, oldest first, one per edge.
+
+A bit is *in range* when one of the held ranges covers it, the open range
+included. The queue is *outstanding* when it holds at least one range or
+``wr_gate`` was captured high at the last edge.
+
+Acquisition
+-----------
+
+The correlator searches one enabled, unacquired track at a time, and only
+starts a search while the queue is outstanding. Tracks are taken in
+ascending order after the last one searched, with wrap-around.
+
+A search of track t covers the delays from ``WIN_LO`` to ``WIN_HI``, both
+clamped to 96 to 4,000 (and ``WIN_HI`` raised to ``WIN_LO`` if below it).
+It runs in steps of 32 delays: step s tests the delays D(s) + m, m = 0 to 31,
+with D(s) = lo + 32 s, and the last step is the one that reaches hi; delays
+above hi are not candidates. Let J be the *sample index*, the number of
+samples captured (``rd_valid`` high) since the reset was released, so the
+sample captured at edge k has index J. Step s accumulates over the L samples
+with indices J(s) to J(s) + L - 1, where L = 128 x max(1, ``ACQ_LEN``).
+J(0) is the first multiple of 128 that is at least J(start) + 128, where
+J(start) is the index of the next sample after the search starts, and
+J(s+1) = J(s) + L + 128. For each of those samples, captured at edge k, and
+each delay d of the step, the sum S(d) gains x(t) times the bit value of
+index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0 for a bit
+that is not in range. x(t) is the track's raw sample.
+
+The sums are scanned in ascending delay with this rule, starting from
+B = 0, R = 0 and no best delay: a sum v at delay d with v > B makes d the
+new best, and the old B moves to R if the old best delay is more than 2 away
+from d (and if it is larger than R). Otherwise, if d is more than 2 away from
+the best delay and v > R, R = v. The scan runs over every step of the search,
+so B and R are over the whole window.
+
+The decision falls on the sample with index J(dec) = J(last) + L + 128. The
+track is *acquired* with d(t) = best delay if B > 0, B >= 16 x ``FLOOR`` and
+B - R >= 16 x ``MARGIN``. Otherwise the search is repeated from J(dec) up to
+``RETRY`` more times, after which the track's fail bit is set and the next
+track is taken. The new state is taken at edge k + 2, where edge k captures
+sample J(dec), so the window update of edge k + 5 is the first to see it
+(see Known-bit windows). A search that starts is finished even when the
+queue stops being outstanding.
+
+An acquired track stays acquired until one of these clears it: a write of
+its bit in ``REACQ``; ``LOSS_COUNT`` consecutive acquired records of it over
+the residual threshold (see Records); disabling it in ``TRACK_EN``; or a
+clk_core reset. A cleared track is searched again when its turn comes. Its
+fail bit is cleared when a search of it starts.
+
+Known-bit windows
+-----------------
+
+Each track has a window of seven entries w[0] to w[6], each a bit value and
+a qualifier. w[3] is the centre, w[0] the newest. The windows of tracks -1
+and 32 hold zeros. At every edge E at which v(E - 4) = 1 each window shifts
+(w[j] takes w[j-1]) and w[0] takes
+
+* the value of bit i = M(E - 4) - d(t) + 3, and
+* the qualifier q = acquired(t) and (i in range),
+
+where acquired(t) and d(t) are as they stood after edge E - 3 and the range
+queue as it stood after edge E - 2. The known value of an entry is +1 for a qualified 1, -1 for a
+qualified 0 and 0 otherwise. For the sample captured at edge k the channel
+uses the windows as they stood after edge k - 1. A sample is *qualified*
+when ``rd_valid`` is high and its centre entry w[3] is qualified.
+
+Because qualifiers are taken when a bit enters, a window takes three
+advances after an acquisition before its centre is qualified, and entries
+that entered before a clear keep their qualifiers until they leave.
+
+LMS channel
+-----------
+
+Channel t has ``IN_TAPS`` in-track coefficients a[0] to a[IN_TAPS-1] and
+four cross-track coefficients b[0] to b[3]. Coefficients are 14-bit, in
+units of 1/16 sample LSB, start at 0 after reset and saturate at -8,192 and
++8,191. With h = (IN_TAPS - 1) / 2, in-track tap j multiplies the known
+value of the track's own window entry w[3 - h + j] (a[0] is the newest bit
+of the span), and the cross-track taps multiply the entries w[3] and w[4]
+of track t - 1 (b[0], b[1]) and of track t + 1 (b[2], b[3]).
+
+For the sample captured at edge k, with the coefficients as they stood after
+edge k - 1 and the windows as they stood after edge k - 1:
+
+* P = sum of a[j] x K_j plus sum of b[m] x K_m, and P_x = the cross-track
+  part alone, in 1/16 LSB.
+* y = floor((P + 8) / 16) and y_x = floor((P_x + 8) / 16).
+* The residual e = x - y, saturated to -127 to +127.
+* s = sign(e), 0 for e = 0.
+
+If the sample is qualified, every coefficient whose known value K is not 0
+changes by s x K x 2^``STEP_IN`` (in-track) or s x K x 2^``STEP_X``
+(cross-track), with saturation. The change is applied at edge k + 3, so the
+coefficients after edge k + 3 include it. With ``rd_valid`` high every cycle
+a prediction therefore uses coefficients three updates old, and after a gap
+fresher ones. The loop from the sample port to updated coefficients is 3
+cycles, inside the 6-cycle limit.
+
+Segments and records
+--------------------
+
+Each track accumulates a segment of these sums over its qualified samples:
+the count n, the residual energy E = sum of e^2, the cross-track energy
+X = sum of sat63(y_x)^2 (y_x clamped to -63 to +63), and the excesses
+E - ``THR_E`` x n and X - ``THR_X`` x n. A segment also remembers whether
+any of its samples was *unverified*: captured with ``rd_valid`` high while
+the track was enabled and not acquired and the queue was outstanding, all as
+they stood after edge k - 1.
+
+A segment *closes* at its close edge C, and holds the samples captured at
+edges up to C after the previous close:
+
+* Boundary: track 8p + i has the slot s = 4i + p, and its segments begin at
+  the sample indices equal to 32 s modulo 1,024. C is the edge that captures
+  the last sample before such an index. This gives each partition one
+  boundary every 128 samples, and the four partitions take turns every 32.
+* End of write: C is a window update edge at which the track's centre entry
+  goes from qualified to not qualified.
+* Flush: C is an edge at which a range is retired, for tracks whose open
+  segment is unverified.
+
+A closing segment makes a record if n > 0 or it is unverified. Nothing is
+reset except the segment sums, so coefficients carry over.
+
+.. list-table:: Grading record
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 63:59
+     - track
+     - Track number t.
+   * - 58
+     - rewrite
+     - The segment must be rewritten: unverified, or n > 0 and either excess
+       above 0.
+   * - 57
+     - acquired
+     - The track was acquired at C.
+   * - 56
+     - unverified
+     - Some sample of the segment was unverified.
+   * - 55:45
+     - count
+     - n, 0 to 1,024.
+   * - 44:22
+     - energy
+     - E, saturated at 2^23 - 1.
+   * - 21:0
+     - cross
+     - X (at most 1,024 x 63^2, so never saturated).
+
+A track's consecutive-miss count is reset by an acquired record with n > 0
+and no residual excess, and raised by one with a residual excess. When it
+reaches ``LOSS_COUNT`` (not 0) the count is reset and the track's acquired
+state is cleared at edge C + 8.
+
+Records are first written to the partition's log, then sent on from the log
+to the grading stream in the order they were written. Records of one
+partition leave in that order; records of different partitions leave in the
+order the merger takes them, four partitions in turn, at most one record per
+cycle. A record that finds the log holding 256 unsent records, or a channel
+record that finds the channel's previous record still waiting for the log,
+is dropped and counted in ``LOG_DROP``.
+
+Clock gates
+-----------
+
+The five regional gates (G0 to G3 to the partitions, GH to the history
+memory, banks and correlator) open together. The gate request is
+``wr_gate`` as registered at the port, so the gated clocks pulse from the
+second edge after ``wr_gate`` rises. They also open for every core-side
+register read except STATUS and GATE_CLOSE, and stay open while any of these holds: the
+queue is outstanding, a search is running, a partition holds a record in its
+pipeline or log, or the merger holds a record. When none has held at two
+consecutive edges the gates close. The sample index at the last closing
+edge is readable in ``GATE_CLOSE``. Gating has no other visible effect.
+
+Register ring
+-------------
+
+Frames are three 16-bit words, the first marked by ``ring_in_first``.
+Words of a frame may be separated by cycles with ``ring_in_valid`` low.
+
+.. list-table:: Frame words
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 15:12
+     - Hop count. A request is for this node when it is 0.
+   * - 0
+     - 11:10
+     - Kind: 0 read request, 1 write request, 2 response, 3 reserved.
+   * - 0
+     - 9:8
+     - Response code (responses), 0 in requests.
+   * - 0
+     - 7:0
+     - Tag, returned in the response.
+   * - 1
+     - 15:0
+     - Register address.
+   * - 2
+     - 15:0
+     - Write data; read data in a response; 0 otherwise.
+
+The node forwards every frame that is not a request for it, one clk_ring
+cycle later, with the hop count of a request lowered by one and responses
+unchanged. It consumes a request with hop count 0 and answers it with a
+response frame (hop 0, kind 2, the same tag and address). Kind 3 frames are
+dropped. A frame cut short by a new first word is dropped. Firmware keeps one
+request in flight on the ring. A frame that arrives while the node is
+answering, or a request that arrives while another is pending, is dropped
+and sets ``RING_STATUS`` bit 0.
+
+The response codes are those of the AXI write and read responses (BRESP
+and RRESP) in the AMBA AXI Protocol Specification, section "Read and write
+response structure": OKAY (0) for a normal access, SLVERR (2) for a write to
+a read-only register and for a read that the clk_core side could not answer
+because it was or went into reset, and DECERR (3) for an address that holds
+no register. EXOKAY (1) is never sent. A write that is not OKAY changes
+nothing. Ring-side registers answer in the cycle after the last request
+word. Core-side reads answer once the read has crossed both ways.
+
+Registers
+---------
+
+Configuration registers live on the clk_ring side, are reset by
+``rst_ring_n`` and take effect in clk_core through a snapshot. Firmware
+changes them only while no write is outstanding, except ``REACQ``.
+
+.. list-table:: Configuration registers (read and write)
+   :header-rows: 1
+   :widths: 10 16 12 62
+
+   * - Address
+     - Name
+     - Reset
+     - Content
+   * - 0x0000
+     - TRACK_EN_LO
+     - 0x0000
+     - Track enables for tracks 15 to 0.
+   * - 0x0001
+     - TRACK_EN_HI
+     - 0x0000
+     - Track enables for tracks 31 to 16.
+   * - 0x0002
+     - STEP
+     - 0x0054
+     - Bits 2:0 ``STEP_IN``, bits 6:4 ``STEP_X``. Other bits read 0.
+   * - 0x0003
+     - THR_E
+     - 0x0190
+     - Residual energy limit per qualified sample, ``THR_E`` (LSB squared).
+   * - 0x0004
+     - THR_X
+     - 0x0190
+     - Cross-track energy limit per qualified sample, ``THR_X``.
+   * - 0x0005
+     - WIN_LO
+     - 0x0060
+     - Search window low delay (12 bits).
+   * - 0x0006
+     - WIN_HI
+     - 0x0FA0
+     - Search window high delay (12 bits).
+   * - 0x0007
+     - ACQ_LEN
+     - 0x0004
+     - Step length in units of 128 samples (4 bits).
+   * - 0x0008
+     - FLOOR
+     - 0x0000
+     - Correlation floor in units of 16.
+   * - 0x0009
+     - MARGIN
+     - 0x0000
+     - Margin of best over runner-up in units of 16.
+   * - 0x000A
+     - RETRY
+     - 0x0003
+     - Repeats of a failed search (4 bits).
+   * - 0x000B
+     - LOSS_COUNT
+     - 0x0000
+     - Consecutive residual excesses that clear acquisition (4 bits), 0
+       for never.
+
+Unused bits of a field read 0 and ignore writes.
+
+.. list-table:: Command and ring status registers
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Address
+     - Name
+     - Content
+   * - 0x000C
+     - REACQ_LO
+     - Write 1 to a bit to clear the acquired state of that track (15 to 0).
+       Reads 0. The bits travel with the next snapshot and act once.
+   * - 0x000D
+     - REACQ_HI
+     - Likewise for tracks 31 to 16.
+   * - 0x000E
+     - RING_STATUS
+     - Bit 0 sticky ring overrun; a write of 1 clears it.
+
+A write to 0x0000 to 0x000D starts a snapshot: the clk_ring side copies all
+configuration and pending ``REACQ`` bits into a holding register and raises
+its request. The clk_core side copies the holding register into its shadow
+and acknowledges. A snapshot also starts when the clk_core side asks for
+one, which it does after its own reset and after it sees the clk_ring side
+leave reset. Until its first snapshot has landed, the clk_core side treats
+every track as disabled.
+
+Core-side registers are read through the same handshake and are read only:
+a write to them answers SLVERR.
+
+.. list-table:: Status registers (read only)
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Address
+     - Name
+     - Content
+   * - 0x0100
+     - STATUS
+     - Bit 0 first snapshot landed; bit 1 queue outstanding; bit 2 search
+       running; bit 3 gates open before this access.
+   * - 0x0101
+     - ACQ_LO
+     - Acquired state of tracks 15 to 0.
+   * - 0x0102
+     - ACQ_HI
+     - Tracks 31 to 16.
+   * - 0x0103
+     - FAIL_LO
+     - Fail bit of tracks 15 to 0.
+   * - 0x0104
+     - FAIL_HI
+     - Tracks 31 to 16.
+   * - 0x0105
+     - GATE_CLOSE
+     - Sample index (low 16 bits) at the last closing of the gates.
+   * - 0x0106 + p
+     - LOG_WPTR
+     - Partition p's log write pointer (8 bits): the entry the next record
+       takes.
+   * - 0x010A + p
+     - LOG_DROP
+     - Partition p's dropped records, saturating at 0xFFFF.
+   * - 0x0120 + t
+     - OFFSET
+     - d(t) of track t (12 bits), 0 while never acquired.
+   * - 0x0200 + 0x100 p + 0x10 i + j
+     - COEF
+     - Coefficient of channel i of partition p, sign-extended to 16 bits:
+       j = 0 to ``IN_TAPS`` - 1 for a[j], 8 to 11 for b[0] to b[3].
+   * - 0x1000 + 0x400 p + 4 e + w
+     - LOG
+     - Word w (0 for bits 15:0 up to 3 for bits 63:48) of log entry e
+       (0 to 255) of partition p. The log holds the record with bits 63:62
+       at 0, since the partition does not know its own place: the track field
+       there is the channel i.
+
+Every other address answers DECERR. Reads of coefficients and log entries
+open the gates and see the values at the time of the read.
+
+Requests that meet
+------------------
+
+* History memory, port A against port B of one bank: port A writes the word
+  being packed and port B reads words at least two words behind it (delays
+  of 96 and more), so they never meet on an address. A word is read in its
+  track's fixed slot, one track per slot, and the correlator has its own
+  slot, so port B never has two requests.
+* Log memory, single port: a record write goes first, then a read that
+  sends a record on, then a register read, which waits one cycle for each.
+  A register read of the entry being written in that cycle returns the new
+  record.
+* Ring accesses against records: a COEF read returns the coefficient after
+  the updates applied up to the read's cycle; order against a sample in
+  flight is free. A LOG read of an entry that is being overwritten returns
+  either the old or the new record; firmware reads behind ``LOG_WPTR``.
+* Snapshots against traffic: a snapshot lands between two edges, and every
+  unit uses the new values from the next edge on. The window clamp is
+  applied on the clk_core side, so a torn value cannot be seen there.
+* A reset in each cycle of a handshake: the holding register and the shadow
+  have no reset, only the request and acknowledge flags do, so a reset on
+  either side never lands a partial snapshot. A side that waits for a partner
+  in reset returns to idle, and a read that was waiting answers SLVERR.
+
+Resets
+------
+
+Each reset is held for at least 16 ``clk_ring`` cycles (640 ns). That
+covers the two synchronizer stages and one handshake on both sides.
+
+* ``rst_core_n`` alone clears every clk_core register: indices, range queue,
+  acquisition, coefficients, segments, logs and the merger. A record on the
+  grading stream is withdrawn. The clk_ring configuration is kept and a new
+  snapshot is taken. A ring read waiting for the clk_core side answers
+  SLVERR.
+* ``rst_ring_n`` alone returns the configuration to its reset values and
+  drops any frame in progress. The clk_core side keeps running on its shadow
+  until the snapshot that follows the ring side's release brings the reset
+  values.
+* Both together: as after power-up.

@@ -1,0 +1,35 @@
+module ring_node (
+  input  logic        clk_ring,
+  input  logic        rst_ring_n,
+  input  logic [15:0] ring_in_data,
+  input  logic        ring_in_valid,
+  input  logic        ring_in_first,
+  output logic [15:0] ring_out_data,
+  output logic        ring_out_valid,
+  output logic        ring_out_first,
+
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  output logic        cfg_valid,
+  output logic [31:0] cfg_track_en,
+  output logic [2:0]  cfg_step_in,
+  output logic [2:0]  cfg_step_x,
+  output logic [15:0] cfg_thr_e,
+  output logic [15:0] cfg_thr_x,
+  output logic [11:0] cfg_win_lo,
+  output logic [11:0] cfg_win_hi,
+  output logic [3:0]  cfg_acq_len,
+  output logic [15:0] cfg_floor,
+  output logic [15:0] cfg_margin,
+  output logic [3:0]  cfg_retry,
+  output logic [3:0]  cfg_loss_count,
+  output logic [31:0] reacq,
+
+  output logic        core_req,
+  output logic [15:0] core_addr,
+  output logic        core_write,
+  input  logic        core_ack,
+  input  logic [15:0] core_rdata,
+  input  logic [1:0]  core_resp
+);
+endmodule
