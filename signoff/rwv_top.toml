@@ -1,0 +1,2 @@
+include = "signoff/rwv_top.limits.toml"
+design = "design.json"
