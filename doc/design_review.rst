@@ -1,0 +1,222 @@
+Ometepe-RWV design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and
+every finding below was shown with a failing case. Findings are named by the
+kind of failure: O for ordinary operation, L for limits, errors and mode
+changes, and B for budgets. Bench runs are named by their test argument and
+flow runs by what they report.
+
+.. list-table:: Findings of the design review
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1, L1
+     - Indices restarted at each rise of ``wr_gate``. At a delay of 2,000
+       the first 2,000 samples of each track were graded against stale or
+       unknown history words, which gave false rewrite flags,
+       pulled coefficients off and let unknown values reach the delays, the
+       gates and ``grade_valid``.
+     - high
+     - Free-running write and sample indices, with delays counted against
+       the write index. Every known bit has a qualifier (track acquired, bit
+       in a write range), unqualified bits enter as 0 and add to nothing, and
+       an empty segment sends no record.
+     - ``test=writes``, the four-state simulation from power-up
+   * - O4, L1b
+     - A write that started 500 bit times after the previous one ended
+       restarted the indices. The last 1,500 bits of each track were paired
+       with the wrong written bits, and the previous write was not verified
+       to its end.
+     - medium
+     - Indices do not restart, and the written bits are kept as a queue of
+       four write ranges.
+     - ``test=writes``
+   * - O2, L2
+     - At the end of a write each track's partial 32-bit word was not
+       stored and its last partial segment was not recorded, and with equal
+       delays the eight final records of a partition collided on a
+       one-record output.
+     - high
+     - The packing register keeps collecting after ``wr_gate`` falls. The
+       words complete as ``wr_valid`` goes on, and no masked partial write is
+       needed. The integration notes require ``wr_valid`` for 4,096 bit
+       times after a write. The last partial segment closes at the end of the
+       write with its own count, and records queue in the log.
+     - ``test=writes``, ``test=stall``
+   * - L2b
+     - With ``grade_ready`` low at the end of a write, "record output empty"
+       and "last bit verified" gave different closing edges for the gates.
+     - medium
+     - A bit is verified when its segment's record is accepted. The gates
+       close two edges after the range queue is empty, no search runs and
+       the partitions and merger are idle.
+     - ``test=stall``
+   * - L3
+     - ``rst_ring_n`` asserted while the acknowledge crossed tore the
+       configuration snapshot, so a window low bound could load as 0 and let
+       port B meet port A, and a ring reset with the request up could hang
+       the core side.
+     - high
+     - Holding register and shadow without reset, only the request and
+       acknowledge flags reset, each side's in-reset state synchronized to
+       the other so that a waiting side aborts, the window clamped on the
+       ``clk_core`` side, SLVERR for an aborted read, and every track
+       disabled until the first snapshot.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
+   * - L4
+     - "Coefficients three updates old" was false after an ``rd_valid`` gap,
+       so a model written to that rule diverged at the first gap, and
+       stalling to keep the rule broke the 6-cycle limit.
+     - high
+     - The delay is stated in cycles (coefficients as after edge k-1 for a
+       sample captured at edge k), and the model steps once per clock with
+       the ``rd_valid`` pattern.
+     - ``test=gaps``
+   * - L5
+     - A dead verify element (every sample 0) gave equal correlator sums, an
+       arbitrary delay, coefficients near 0 and no flag. The write was
+       reported good with nothing read back.
+     - medium
+     - Best and runner-up sums, a floor and a margin set over the ring,
+       retries up to a set count and then a fail bit, unverified segments
+       flagged for rewrite, and the acquired state readable.
+     - ``test=acquire``
+   * - O3
+     - The missing neighbours of tracks 0 and 31 entered as a constant -1,
+       so their cross-track taps learned the read channel's DC offset (9,216
+       per segment at 3 LSB) and graded the edge tracks differently.
+     - medium
+     - Known bits are +1, -1 or 0, and the missing neighbours enter as 0, so
+       their taps stay at 0.
+     - ``test=edges``
+   * - B1
+     - With track t closing at 32t modulo 1,024, each partition sent bursts
+       of eight records 32 cycles apart, and a one-record output with
+       turn-taking dropped 168 of 256 records.
+     - high
+     - Track 8p+i closes at 32(4i+p) modulo 1,024, so each partition sends
+       one record every 128 samples in its own slot, and the log queues the
+       burst at the end of a write.
+     - ``test=workload`` (every record counted, ``LOG_DROP`` at 0),
+       ``test=stall``
+   * - B2
+     - At 3,560 x 1,420 um the column stack had 93.5 um of height for the
+       ``rd_port`` strip, two channels and the margins against about 102 um
+       needed, and 52% utilization needed halos under 3.5 um.
+     - high
+     - Packing and streaming logic moved into the 170 um gaps beside the
+       columns, only the SRAM pin registers left in the middle channel, and a
+       die of about 3,560 x 1,440 um with 5 um halos, recomputed from the
+       first synthesis.
+     - The floorplan check script and the utilization report of the first
+       placement
+   * - B3
+     - The two-port SRAM's access time of about 6.5 ns at the slow corner
+       left 0.8 ns where the correlator's far bank needed about 1.9 ns, log
+       readback across the die failed too, and SRAM input hold of 0.8 to
+       0.9 ns was missing from the area budget.
+     - medium
+     - Every SRAM output registered at its pins with no logic in that cycle,
+       readers taking it a cycle later, and the hold padding counted in the
+       area.
+     - Placed timing at the slow corner, hold at both corners in the first
+       full pass
+   * - B4
+     - The locked cell figures (36,000 and 22,000) are twice the estimates,
+       and the size check allows 1.5 times the locked figure. A design at
+       three times its estimate would pass.
+     - medium
+     - No change. The locked figure is a ceiling at twice the estimate,
+       because synthesis settings alone move the count by half. The
+       estimates stay in the specification, and the utilization targets and
+       the die area hold the floorplan.
+     - Cell counts at each synthesis, reported against the estimates
+
+The review also recomputed and held the delay limits, the nominal insertion
+delay window with 5% OCV, the skew after the credit for the shared trunk,
+the gate enable budget, the opening on the second edge, the LMS loop of
+three cycles, the port budgets, the gated flop share, scan at 25 MHz and the
+split of the IR drop limit.
+
+Later cases
+-----------
+
+Six more cases were found by reading the plan after the review. Each changed
+the architecture, and the interface specification and the specification
+describe the result.
+
+.. list-table:: Later cases
+   :header-rows: 1
+   :widths: 5 17 30 30 18
+
+   * - Case
+     - Title
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - Offset limits applied to a difference of two counters that start
+       independently
+     - The offset absorbed the difference between the sample and write
+       indices. With ``rd_valid`` starting 10,000 cycles after ``wr_valid``
+       every offset fell outside 96 to 4,000 and no track could be acquired.
+       With ``rd_valid`` starting 600 cycles before, an offset inside the
+       limits could stand for a read under 96 bits behind the write.
+     - The delay counts write bit times against the write index (the sample
+       captured at edge k pairs with bit M(k-5) - d), so the limits apply
+       to the distance behind the write index whenever ``rd_valid`` and
+       ``wr_valid`` start.
+     - ``test=acquire``, with ``rd_valid`` starting 10,000 cycles after
+       ``wr_valid`` and 600 cycles before it
+   * - 2
+     - Partial segments compared with a full-segment threshold
+     - A final segment of 100 samples with a residual of 60 has an energy of
+       360,000, under a threshold of 409,600 for 1,024 samples, and it
+       passed.
+     - Thresholds are per qualified sample, and each channel keeps the
+       excess E - ``THR_E`` x n incrementally. That segment is flagged.
+     - ``test=edges``
+   * - 3
+     - A third write discards the range of a write still waiting
+     - With three short writes 800 bit times apart and a delay of 2,000, the
+       third write dropped the range of the first before any of its bits was
+       read. The first write was not verified, and no record showed it.
+     - A queue of four write ranges, each retired 4,096 bit times after its
+       last bit. A fifth write inside that span extends the newest range, so
+       the gap is graded as written (bad) rather than left unverified.
+     - ``test=writes``
+   * - 4
+     - An acquired track is never searched again after its offset
+       changes
+     - A gap of 40 cycles in ``rd_valid`` moved every offset by 40, and
+       nothing cleared an acquired track. All later segments were graded on
+       the wrong bits.
+     - A gap in ``rd_valid`` no longer changes the delay, because it counts
+       write bit times. ``REACQ`` or ``LOSS_COUNT`` consecutive residual
+       excesses clear a track's acquisition, and the track is then searched
+       again.
+     - ``test=acquire``
+   * - 5
+     - The segment in which a track is acquired can pass with unchecked
+       bits
+     - A segment whose first 900 samples came before the acquisition was
+       graded on its last 124 samples alone and could pass.
+     - A segment remembers any unverified sample (track enabled, not
+       acquired, write outstanding), and its record is flagged for rewrite.
+     - ``test=edges``
+   * - 6
+     - A write has no defined end on a track that is not acquired
+     - A track that was not acquired has no last qualified sample. Its open
+       segment did not close, its record was not sent, and the gates, waiting
+       for it, stayed open.
+     - The open segment of an unacquired track closes by a flush when a
+       write range is retired, 4,096 bit times after its last bit, with a
+       record flagged for rewrite. The gates close only after the queue is
+       empty and every record has been accepted.
+     - ``test=edges``, ``test=stall``
