@@ -78,7 +78,8 @@ Ports
      - in
      - clk_core
      - The record is accepted in a cycle where ``grade_valid`` and
-       ``grade_ready`` are both high.
+       ``grade_ready`` are both high. Arrives 4.6 ns after the clock, the
+       same 3.7 ns budget that the receiver has for ``grade_data``.
    * - ``ring_in_data[15:0]``
      - in
      - clk_ring
@@ -113,13 +114,14 @@ Ports
      - Scan shift enable. Held low in functional operation.
    * - ``scan_in[42:0]``
      - in
-     - clk_core
-     - Scan chain inputs. Chains 0 to 31 are the partitions' (eight each,
+     - see text
+     - Scan chain inputs, shifting on ``clk_core`` except chain 42, which
+       shifts on ``clk_ring``. Chains 0 to 31 are the partitions' (eight each,
        partition p on chains 8p to 8p+7), 32 to 41 the top's clk_core
        chains and 42 the clk_ring chain.
    * - ``scan_out[42:0]``
      - out
-     - clk_core
+     - see text
      - Scan chain outputs, same numbering. Driven low in the RTL; the
        chains are stitched in the layout.
 
