@@ -1,0 +1,93 @@
+# Ometepe-RWV: synthesis and layout of rwv_part and rwv_top, and the checks on them
+THREADS ?= 8
+BUILD := build
+PART := $(BUILD)/part
+TOP := $(BUILD)/top
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call design_files,designs/rwv_part.json)
+TOP_RTL := $(call design_files,design.json)
+
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+LOG_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+HISTORY_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+PART_FLOW_RESULTS := $(PART)/results/ihp-sg13g2/rwv_part/base
+PART_PLACED := $(PART_FLOW_RESULTS)/3_place.odb
+PART_ABSTRACT := $(PART)/abstract
+TOP_FLOW_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/base
+TOP_PLACED := $(TOP_FLOW_RESULTS)/3_place.odb
+
+include tools/tools.mk
+
+.PHONY: all synth-part synth-top place-part place-top abstract-part early early-part early-top \
+        check-floorplan check-part check-top utilization clean
+all: place-part place-top check-floorplan early eqcheck-part
+
+# Synthesis
+synth-part: $(PART)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(PART)/synth.v: $(PART_RTL) constraints/rwv_part.func.sdc tools/synth.tcl designs/rwv_part.json
+	mkdir -p $(PART)
+	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL))
+
+$(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.json
+	mkdir -p $(TOP)
+	$(call synthesize,rwv_top,$(TOP),constraints/rwv_top.func.sdc,$(TOP_RTL),-blackbox rwv_part)
+
+# Outlines from the synthesized area
+$(PART)/floorplan.mk: $(PART)/synth.v flow/rwv_part/size.tcl flow/scripts/scan_cells.tcl
+	NETLIST=$(PART)/synth.v OUTPUT=$@ openroad -exit -no_splash flow/rwv_part/size.tcl > $(PART)/size.log 2>&1
+	cat $@
+
+$(TOP)/floorplan.mk: $(TOP)/synth.v $(PART)/floorplan.mk flow/rwv_top/size.tcl flow/scripts/scan_cells.tcl
+	NETLIST=$(TOP)/synth.v PARTITION=$(PART)/floorplan.mk OUTPUT=$@ \
+	  openroad -exit -no_splash flow/rwv_top/size.tcl > $(TOP)/size.log 2>&1
+	cat $@
+
+# Layout through detailed placement. The flow starts over whenever one of its inputs changes.
+FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
+           WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM)
+
+place-part: $(PART_PLACED)
+$(PART_PLACED): $(PART)/synth.v $(PART)/floorplan.mk constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
+	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
+	$(call run_flow,flow/rwv_part,$(PART)) place
+
+place-top: $(TOP_PLACED)
+$(TOP_PLACED): $(TOP)/synth.v $(TOP)/floorplan.mk $(PART_ABSTRACT)/rwv_part.lef constraints/rwv_top.func.sdc \
+               $(wildcard flow/rwv_top/*) $(FLOW_SCRIPTS)
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	$(call run_flow,flow/rwv_top,$(TOP)) place
+
+# Views of the placed partition for the top: one session for each corner, and the LEF abstract
+abstract-part: $(PART_ABSTRACT)/rwv_part.lef
+$(PART_ABSTRACT)/rwv_part.lef: $(PART_PLACED) flow/scripts/abstract.tcl
+	mkdir -p $(PART_ABSTRACT)
+	for corner in slow fast; do \
+	  DATABASE=$(PART_PLACED) CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
+	    $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# Floorplan, scan and settings checks, with the utilization at the start of placement
+check-floorplan: check-part check-top
+check-part: $(PART_PLACED)
+	LEVEL=rwv_part FLOORPLAN=$(PART_FLOW_RESULTS)/2_floorplan.def PLACED=$(PART_FLOW_RESULTS)/3_place.def \
+	  CONFIG=flow/rwv_part/config.mk LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" \
+	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
+check-top: $(TOP_PLACED)
+	LEVEL=rwv_top FLOORPLAN=$(TOP_FLOW_RESULTS)/2_floorplan.def PLACED=$(TOP_FLOW_RESULTS)/3_place.def \
+	  CONFIG=flow/rwv_top/config.mk LEFS="$(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef" \
+	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
+
+# Sign-off's early checks: constraints against the specification's limits, at every mode and corner
+early: early-part early-top
+early-part: $(PART_PLACED)
+	signoff run signoff/rwv_part.toml --early $(PART_FLOW_RESULTS)/3_place.def
+early-top: $(TOP)/synth.v
+	signoff run signoff/rwv_top.toml --early $(if $(wildcard $(TOP_FLOW_RESULTS)/3_place.def),$(TOP_FLOW_RESULTS)/3_place.def,$(TOP)/synth.v)
+
+clean:
+	rm -rf $(PART) $(TOP)

@@ -1,0 +1,47 @@
+{
+  "top": "rwv_part",
+  "files": [
+    "rtl/rwv_pkg.sv",
+    "rtl/sram_1p256x64.sv",
+    "rtl/lms_chan.sv",
+    "rtl/rec_log.sv",
+    "rtl/rwv_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rwv_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/rst_sync.sv",
+      "rtl/clk_gate.sv",
+      "rtl/sram_2p512x32.sv",
+      "rtl/rd_port.sv",
+      "rtl/wr_port.sv",
+      "rtl/hist_bank.sv",
+      "rtl/corr.sv",
+      "rtl/gate_ctl.sv",
+      "rtl/ring_node.sv",
+      "rtl/reg_master.sv",
+      "rtl/rec_merge.sv",
+      "rtl/rwv_top.sv",
+      "tb/rwv_model.sv",
+      "tb/rwv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rwv_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/rwv_part/config.mk", "sdc": ["constraints/rwv_part.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
