@@ -1,3 +1,4 @@
+// Log memory wrapper with its read data registered at the macro pins
 module sram_1p256x64 (
   input  logic        clk,
   input  logic        en,
@@ -6,4 +7,33 @@ module sram_1p256x64 (
   input  logic [63:0] wr_data,
   output logic [63:0] rd_data
 );
+
+  logic [63:0] macro_dout;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (wr),
+    .A_REN       (~wr),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The macro's access time leaves no room for logic behind it, so its output is registered
+  // before any use.
+  always_ff @(posedge clk) begin
+    rd_data <= macro_dout;
+  end
+
 endmodule
