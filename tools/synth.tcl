@@ -6,6 +6,7 @@ set sdc ""
 set threads 8
 set blackboxes {}
 set block_libs {}
+set kept {}
 set files {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -16,6 +17,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -threads { set threads [lindex $argv [incr i]] }
     -blackbox { lappend blackboxes [lindex $argv [incr i]] }
     -lib { lappend block_libs [lindex $argv [incr i]] }
+    -keep { lappend kept [lindex $argv [incr i]] }
     default { lappend files $word }
   }
 }
@@ -59,6 +61,11 @@ foreach module $blackboxes {
   lappend rtl_options -blackbox $module
 }
 read_rtl {*}$rtl_options {*}$files
+
+# Kept modules give every cell of theirs a name under the module's instance, which the floorplan goes by
+foreach module $kept {
+  set_keep_hierarchy $module
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # The stages guide the equivalence check
@@ -70,4 +77,4 @@ report_design_area > $out/synth_area.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record $out/synth_registers.tsv
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
