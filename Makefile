@@ -36,15 +36,15 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.j
 	mkdir -p $(TOP)
 	$(call synthesize,rwv_top,$(TOP),constraints/rwv_top.func.sdc,$(TOP_RTL),-blackbox rwv_part)
 
-# Outlines from the synthesized area
-$(PART)/floorplan.mk: $(PART)/synth.v flow/rwv_part/size.tcl flow/scripts/scan_cells.tcl
-	NETLIST=$(PART)/synth.v OUTPUT=$@ openroad -exit -no_splash flow/rwv_part/size.tcl > $(PART)/size.log 2>&1
-	cat $@
+# Outlines of both levels from their synthesized areas
+AREA_LEFS = $(PLATFORM_LEFS) $(LOG_SRAM_LEF) $(HISTORY_SRAM_LEF)
+$(BUILD)/%/area.txt: $(BUILD)/%/synth.v flow/scripts/cell_area.tcl flow/scripts/scan_cells.tcl
+	NETLIST=$< LEFS="$(AREA_LEFS)" OUTPUT=$@ openroad -exit -no_splash flow/scripts/cell_area.tcl > $(@D)/area.log 2>&1
 
-$(TOP)/floorplan.mk: $(TOP)/synth.v $(PART)/floorplan.mk flow/rwv_top/size.tcl flow/scripts/scan_cells.tcl
-	NETLIST=$(TOP)/synth.v PARTITION=$(PART)/floorplan.mk OUTPUT=$@ \
-	  openroad -exit -no_splash flow/rwv_top/size.tcl > $(TOP)/size.log 2>&1
-	cat $@
+$(PART)/floorplan.mk $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorplan.tcl
+	PART_AREA=$(PART)/area.txt TOP_AREA=$(TOP)/area.txt PART_FLOORPLAN=$(PART)/floorplan.mk \
+	  TOP_FLOORPLAN=$(TOP)/floorplan.mk SUMMARY=$(BUILD)/floorplan.txt tclsh flow/scripts/size_floorplan.tcl
+	cat $(BUILD)/floorplan.txt
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
@@ -66,7 +66,7 @@ $(TOP_PLACED): $(TOP)/synth.v $(TOP)/floorplan.mk $(PART_ABSTRACT)/rwv_part.lef 
 abstract-part: $(PART_ABSTRACT)/rwv_part.lef
 $(PART_ABSTRACT)/rwv_part.lef: $(PART_PLACED) flow/scripts/abstract.tcl
 	mkdir -p $(PART_ABSTRACT)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  DATABASE=$(PART_PLACED) CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
 	    $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done

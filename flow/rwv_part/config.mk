@@ -21,7 +21,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: the outline comes from the synthesized area (size.tcl), for 54% utilization at the start
+# Floorplan: the outline comes from both levels' synthesized areas (size_floorplan.tcl), for 54% utilization
 include $(BUILD)/floorplan.mk
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/rwv_part/floorplan.tcl

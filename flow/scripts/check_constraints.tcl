@@ -20,6 +20,4 @@ foreach query $queries {
 if {$failed} {
   error "reading $::env(CONSTRAINTS): $message"
 }
-if {![check_setup -verbose]} {
-  error "check_setup finds unconstrained endpoints, unclocked registers or missing port delays"
-}
+source [file join [file dirname [info script]] check_setup.tcl]

@@ -1,0 +1,46 @@
+# Layout settings of rwv_top, which places the partition four times from its abstract
+PROJECT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(PROJECT)/build/top
+PART_ABSTRACT ?= $(PROJECT)/build/part/abstract
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HISTORY_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN_NAME = rwv_top
+export DESIGN_NICKNAME = rwv_top
+export PLATFORM = ihp-sg13g2
+
+# Synthesis runs ahead of the flow, which takes its netlist
+export SYNTH_NETLIST_FILES = $(BUILD)/synth.v
+export SDC_FILE = $(PROJECT)/constraints/rwv_top.func.sdc
+export CONSTRAINTS = $(SDC_FILE)
+export ASYNC_PORTS = rst_core_n rst_ring_n
+
+# History SRAM and partition views, slow and fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(HISTORY_SRAM).lef $(PART_ABSTRACT)/rwv_part.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(HISTORY_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_slow_1p08V_125C.lib $(PART_ABSTRACT)/rwv_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_fast_1p32V_m55C.lib $(PART_ABSTRACT)/rwv_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_typ_1p20V_25C.lib $(PART_ABSTRACT)/rwv_part_typ.lib
+export CORNERS = slow fast
+
+# Floorplan: the outline comes from both levels' synthesized areas (size_floorplan.tcl), for 52% utilization
+include $(BUILD)/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/rwv_top/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/scripts/check_macros.tcl
+export MACRO_PLACE_HALO = 5 5
+export MAKE_TRACKS = $(PROJECT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Power grid
+export PDN_TCL = $(PROJECT)/flow/rwv_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/scripts/post_pdn.tcl
+
+# Placement, with the scan chains stitched after global placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk_core {10 32} clk_ring {1 42}
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
+export TNS_END_PERCENT = 100
