@@ -8,7 +8,7 @@ package rwv_pkg;
   localparam int BANK_TRACKS = 4;
 
   // LMS channel
-  localparam int IN_TAPS = 5;
+  localparam int IN_TAPS = 3;
   localparam int WINDOW = 7;
   localparam int COEF_W = 14;
 
