@@ -33,6 +33,16 @@ foreach {line name} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# The flow gives every tied pin a tie cell of its own, so each reader of a tie net counts as one more.
+# Readers connect the net alone or inside a concatenation.
+foreach {match name net} [regexp -all -inline {(sg13g2_tie(?:lo|hi))\s+\S+\s*\(\s*\.L_(?:LO|HI)\((\S+?)\)} $text] {
+  set quoted [regsub -all {\W} $net {\\&}]
+  set readers [expr {[regexp -all "\[(\{,\]\\s*$quoted\\s*(?=\[)\},\])" $text] - 1}]
+  set master [$db findMaster $name]
+  incr cells [expr {$readers - 1}]
+  set area [expr {$area + ($readers - 1) * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 set sizes {}
 foreach name [dict keys $macros] {
   set master [$db findMaster $name]
