@@ -20,9 +20,12 @@ TOP_PLACED := $(TOP_FLOW_RESULTS)/3_place.odb
 
 include tools/tools.mk
 
-.PHONY: all synth-part synth-top place-part place-top abstract-part early early-part early-top \
-        check-floorplan check-part check-top utilization clean
+.PHONY: all ci synth-part synth-top place-part place-top abstract-part early early-part early-top \
+        check-floorplan check-part check-top clean
 all: place-part place-top check-floorplan early eqcheck-part
+
+# What continuous integration runs: both levels through detailed placement with their checks
+ci: place-part check-part eqcheck-part early-part place-top check-top early-top
 
 # Synthesis
 synth-part: $(PART)/synth.v
@@ -49,7 +52,7 @@ $(PART)/floorplan.mk $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
-           WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM)
+           WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
 place-part: $(PART_PLACED)
 $(PART_PLACED): $(PART)/synth.v $(PART)/floorplan.mk constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
@@ -86,8 +89,8 @@ check-top: $(TOP_PLACED)
 early: early-part early-top
 early-part: $(PART_PLACED)
 	signoff run signoff/rwv_part.toml --early $(PART_FLOW_RESULTS)/3_place.def
-early-top: $(TOP)/synth.v
-	signoff run signoff/rwv_top.toml --early $(if $(wildcard $(TOP_FLOW_RESULTS)/3_place.def),$(TOP_FLOW_RESULTS)/3_place.def,$(TOP)/synth.v)
+early-top: $(TOP_PLACED)
+	signoff run signoff/rwv_top.toml --early $(TOP_FLOW_RESULTS)/3_place.def
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -5,6 +5,13 @@ foreach query $queries {
   rename $query constraint_$query
   proc $query {args} {
     set query [lindex [info level 0] 0]
+    if {"-of_objects" ni $args} {
+      foreach pattern [lindex $args end] {
+        if {![llength [constraint_$query {*}[lrange $args 0 end-1] [list $pattern]]]} {
+          error "constraint matches nothing: $query $pattern"
+        }
+      }
+    }
     set found [constraint_$query {*}$args]
     if {![llength $found]} {
       error "constraint matches nothing: $query $args"
