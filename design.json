@@ -30,10 +30,12 @@
   "bench": {
     "top": "rwv_tb",
     "files": ["tb/rwv_model.sv", "tb/rwv_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=writes", "+test=stall", "+test=ring",
+                 "+test=reset_core", "+test=reset_ring", "+test=reset_both +seed=2", "+test=acquire",
+                 "+test=edges", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rwv_model.sv",
