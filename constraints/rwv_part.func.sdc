@@ -33,12 +33,18 @@ set_input_delay {*}$core_clock -min 0.0 $south_inputs
 
 # Known-bit stream, track state and flush from the bank column above, down the gap beside it
 set stream_inputs [get_ports {kb_bit[*] kb_qual[*] kb_adv trk_acq[*] trk_unver[*] flush}]
-set_input_delay {*}$core_clock -max 2.0 $stream_inputs
+set_input_delay {*}$core_clock -max 2.5 $stream_inputs
 set_input_delay {*}$core_clock -min 0.0 $stream_inputs
 
-# Configuration, register bus, record handshake and reset from the west end of the die
-set west_inputs [get_ports {cfg_* reg_req reg_addr[*] rec_ready rst_n}]
-set_input_delay {*}$core_clock -max 3.5 $west_inputs
+# Configuration from the ring node's shadow registers in the north-west corner. The channels compute their
+# energy limits from it in the same cycle, so it keeps 0.5 ns less than the other inputs from the west end.
+set configuration [get_ports {cfg_*}]
+set_input_delay {*}$core_clock -max 3.5 $configuration
+set_input_delay {*}$core_clock -min 0.0 $configuration
+
+# Register bus, record handshake and reset from the west end of the die
+set west_inputs [get_ports {reg_req reg_addr[*] rec_ready rst_n}]
+set_input_delay {*}$core_clock -max 4.0 $west_inputs
 set_input_delay {*}$core_clock -min 0.0 $west_inputs
 set west_outputs [get_ports {rec_data[*] rec_valid reg_rdata[*] reg_ack lost[*] idle}]
 set_output_delay {*}$core_clock -max 3.5 $west_outputs

@@ -24,10 +24,18 @@ input_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = ["kb_*", "trk_*", "flush"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = ["cfg_*", "reg_req", "reg_addr*", "rec_ready", "rst_n", "scan_in*", "scan_en"]
+name = ["cfg_*"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["reg_req", "reg_addr*", "rec_ready", "rst_n"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
@@ -38,7 +46,6 @@ output_ns = [0.0, 3.5]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-against = "mean"
 
 # Scan flops are swapped in after the floorplan and their chains stitched after global placement
 [[inserted]]
