@@ -43,7 +43,6 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-against = "mean"
 
 # Scan flops are swapped in after the floorplan and their chains stitched after global placement
 [[inserted]]
