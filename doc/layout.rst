@@ -1,0 +1,267 @@
+Constraints, floorplan and scan
+===============================
+
+Both levels are synthesized ahead of the layout flow, and the flow takes
+``rwv_part`` and then ``rwv_top`` through detailed placement. This note gives
+the constraints by mode, the port budgets of the partition, the floorplan
+figures and how they follow from the synthesized area, the scan chains and
+the checks that hold the layout to them. ``make`` recomputes every figure, and
+``build/floorplan.txt`` holds the latest outlines.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, arranged by clock and then by
+interface: ``constraints/rwv_top.func.sdc``, ``rwv_top.shift.sdc``,
+``rwv_part.func.sdc`` and ``rwv_part.shift.sdc``. In ``func``, ``clk_core``
+runs at 8.333 ns and ``clk_ring`` at 40 ns, and ``scan_mode`` and ``scan_en``
+are held low. In ``shift`` both clocks run at 40 ns and both controls are
+held high. Every file sets 5% derates early and late on cells and nets, a
+setup uncertainty of 0.25 ns and a hold uncertainty of 0.05 ns, and counts
+its port budgets from the mean clock arrival at the registers.
+
+The crossings between ``clk_ring`` and ``clk_core`` are bounded to 8.0 ns
+both ways with the clock latency ignored, and their hold checks are removed,
+because every crossing passes ``sync_2ff`` or the handshake-held snapshot.
+The reset ports get the same bound, since both resets assert asynchronously
+and are released in their own domain. No other exception exists, so the gate
+enables are timed against the propagated clock at each gate in both modes.
+
+The layout flow reads the ``func`` file and then frees ``scan_en``, so that
+the shift paths from flop to flop get their hold repair. The ports of the top
+follow the specification's limits. ``grade_ready`` arrives 4.6 ns after the
+clock, and the scan ports get 2.0 ns each way.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition port's budget is the time the top takes on the other side of the
+pin: clock to output of the launching register (0.45 ns at the slow corner),
+the wire to or from the partition at about 0.5 ns a millimetre with
+repeaters, and 0.6 ns for the skew that the specification allows across the
+``clk_core`` domain. The distances are the worst of the four copies on the
+top floorplan below, which is ``u_part3`` for everything that comes from the
+west end. The partition registers its inputs at once, so it needs little of
+the rest, with one exception: the channels compute their energy limits from
+the configuration in the same cycle, which needs 4.3 ns.
+
+.. list-table:: Budgets of ``rwv_part``, counted from the mean clock arrival
+   :header-rows: 1
+   :widths: 30 28 14 14 14
+
+   * - Ports
+     - Other end and distance
+     - Top's need
+     - Budget
+     - First placement
+   * - ``smp_data``, ``smp_valid``, ``smp_pos`` (in)
+     - ``rd_port`` strip below, 20 um
+     - 1.1 ns
+     - 1.5 ns
+     - 0.74 ns
+   * - ``kb_bit``, ``kb_qual``, ``kb_adv``, ``trk_acq``, ``trk_unver``, ``flush`` (in)
+     - stream registers in the gaps of the own and the next column, 1.3 mm
+     - 1.7 ns
+     - 2.5 ns
+     - 2.64 ns
+   * - ``cfg_*`` (in)
+     - ``ring_node`` shadow, north-west corner, 3.2 mm
+     - 2.7 ns
+     - 3.5 ns
+     - 3.28 ns
+   * - ``reg_req``, ``reg_addr``, ``rec_ready``, ``rst_n`` (in)
+     - ``reg_master``, ``rec_merge`` and ``rst_sync`` at the west end, 3.2 mm
+     - 2.7 ns and logic
+     - 4.0 ns
+     - 4.61 ns
+   * - ``rec_data``, ``rec_valid``, ``reg_rdata``, ``reg_ack``, ``lost``, ``idle`` (out)
+     - west end, 3.2 mm, and the merger's or master's input logic
+     - 3.0 ns
+     - 3.5 ns
+     - met with 2.4 ns to spare
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - top scan ports and the ``scan_en`` tree
+     - 
+     - 3.5 ns
+     - 
+
+The last column is the latest arrival at the pins of any copy on the first
+placement of the top, before any timing repair, with its RTL still in
+progress. The stream and the west-end inputs still arrive late there, and
+the top's timing repair has to bring them in.
+
+Floorplan
+---------
+
+Utilization at the start is measured by ``flow/scripts/utilization.tcl`` on
+the floorplan after the scan swap: the standard-cell area over the core less
+the macros, the partitions and their halos. The sizing script,
+``flow/scripts/size_floorplan.tcl``, takes the synthesized netlists, swaps
+each flop for its scan twin (14.5 um\ :sup:`2` more) and counts one tie cell for
+each tied pin, as the flow splits them. It then chooses the partition's width
+so that the die comes out at about 2.5:1 with both utilizations on target,
+and gives the rest of the column stack to the horizontal channel.
+
+.. list-table:: Figures from the estimates and from the first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - From the estimates
+     - First synthesis (``IN_TAPS`` = 3)
+   * - Partition cells and flops
+     - 18,000 and 3,200
+     - 24,597 and 3,765
+   * - Partition cell area after scan
+     - 345,000 um\ :sup:`2`
+     - 443,516 um\ :sup:`2`
+   * - Partition outline
+     - 857 x 887 um
+     - 988.80 x 945.00 um
+   * - Partition utilization at start
+     - 54%
+     - 53.7% measured
+   * - Top cells and flops (own logic)
+     - 11,000 and 4,000
+     - 43,638 and 6,910 (RTL in progress)
+   * - Top cell area after scan
+     - 350,000 um\ :sup:`2`
+     - 766,613 um\ :sup:`2`
+   * - Die
+     - 3,560 x 1,440 um
+     - 4,065.60 x 1,621.62 um (2.51:1)
+   * - Top utilization at start
+     - 52%
+     - 51.6% measured
+   * - Horizontal channel
+     - part of 113 um
+     - 149.3 um
+   * - Gap beside each bank column
+     - 172 um
+     - 293.3 um
+
+Partition. The cells need 443,516 / 0.54 = 821,300 um\ :sup:`2` of free core.
+The log SRAM with the 5 um halo on its west edge takes 789.48 x 118.78 =
+93,800 um\ :sup:`2`, because it sits in the north-east corner of the core and
+its other edges have either the core boundary or the pins. That is
+915,100 um\ :sup:`2` of core, 979.2 x 937.4 um, and with margins of 4.8 um
+across and one row up and down the partition is 988.80 x 945.00 um.
+
+Top. The top's cells need 766,613 / 0.52 = 1,474,300 um\ :sup:`2` of free core.
+The partitions take 4 x 0.934 = 3.737 mm\ :sup:`2` and the eight banks with
+their halos on three edges 8 x 695.49 x 224.77 = 1.251 mm\ :sup:`2`, so the core
+has 6.46 mm\ :sup:`2`. Across, four partitions and three 30 um channels take
+4,045.2 um, which leaves a core height of 1,598.9 um and a die of 4,065.60 x
+1,621.62 um. Up the column, the ``rd_port`` strip takes 15.1 um, the
+partitions 945.0 um, the two banks, their outer halos and the 40 um middle
+channel 489.5 um, and the horizontal channel the remaining 149.3 um. The
+channel carries every partition's records, register bus, lost and idle bits
+and scan chains to the west end, about 380 wires at the west, which need
+about 100 um on Metal3 and Metal5.
+
+The partition is wider than planned because the top is twice its estimate:
+at 857 um the die would come out at about 2:1. The pins that face the top,
+about 205 of them, sit two to a track on Metal2 and Metal4 in the strip of
+the north edge west of the log SRAM. The 64 sample pins lie under their
+channel slices on the south edge, with ``smp_valid`` and ``smp_pos`` between
+slices 3 and 4.
+
+The channels are not fenced into their slices. Fences held the channels in
+place but put each known-bit window and the coefficient readback mux of
+``rec_log`` across the partition from them, which cost 1.0 ns of slack and a
+third more wire on the first partition. Without fences the placer puts the
+channels where timing wants them, mostly toward the middle of the partition,
+and the floorplan check reports where each one lands. A register stage in
+each channel's readback would let the fences back in.
+
+Signals route on Metal2 to Metal5 at both levels. Metal1 carries the rails
+and the cells' pins.
+
+Power grid
+~~~~~~~~~~
+
+The partition has Metal1 rails, TopMetal1 straps of 4 um at a pitch of
+50.4 um that are also its supply pins, and Metal5 straps of 2 um every 10 um
+across the log SRAM's Metal4 supply pins, joined to the TopMetal1 straps
+above. The top has the same rails and TopMetal1 straps between the
+partitions, TopMetal2 straps of 4 um every 40 um across the whole die that
+are its supply pins and land on the partitions' TopMetal1 pins, and Metal5
+over each bank. No TopMetal2 line is wider than 5 um, so the 5 um spacing
+that the kit asks of wider lines never applies; the rule is still measured
+on the routed layout.
+
+Scan
+----
+
+After the floorplan every flip-flop is swapped for its scan twin, with
+``scan_en`` on its enable. After the first global placement the chains are
+stitched by location: each clock's flops are cut into vertical stripes of
+equal count, and each chain runs down the west half of its stripe and back up
+the east half, so that both ends lie near the scan ports. A chain never ends
+on a synchronizer's first stage, which is a flop whose data comes from another
+clock or a reset synchronizer's first flop. The flow's repair then gives
+``scan_en`` a buffer tree within the library's fanout of 8.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Ports
+     - Flops
+     - Longest chain
+   * - ``rwv_part``
+     - 0 to 7
+     - 3,765 on ``clk_core``
+     - 471
+   * - ``rwv_top``
+     - 32 to 41
+     - 6,468 on ``clk_core``
+     - 647
+   * - ``rwv_top``
+     - 42
+     - 442 on ``clk_ring``
+     - 442
+
+The top's ten ``clk_core`` chains hold up to 647 flops, over the limit of
+500, because its RTL in progress has 6,910 flops against the 4,000 planned.
+Either the top loses about 1,500 flops or it gets more chains, which changes
+its scan ports.
+
+Checks
+------
+
+The layout flow stops when a constraint matches nothing, when an endpoint is
+unconstrained, an output has no delay or a register no clock, when a macro is
+unplaced, off the manufacturing grid, outside the core or on another one, and
+when a supply pin is unconnected or a supply net is not one grid. The
+floorplan check, ``make check-floorplan``, holds both placed levels and the
+flow's settings to the utilization targets, the halos and keep-outs, the pin
+edges and layers, the macro orientations, the partition row and its 30 um
+channels, the scan chains traced from ``scan_in`` to ``scan_out`` and the
+routing layers. ``make ci`` runs both levels with these checks, the
+partition's equivalence check and sign-off's early runs in about two and a
+half minutes on 8 threads.
+
+Each check was seen to fail once. The inputs are in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Bad input and what stopped
+   * - Constraint that matches nothing
+     - ``rwv_part.misspelt_port.sdc``: the floorplan stage stops at ``get_ports smp_dat[*]``
+   * - Unconstrained endpoint
+     - ``rwv_part.output_without_delay.sdc``: ``check_setup`` stops the floorplan stage at ``idle``
+   * - Illegal macro
+     - ``rwv_part.log_sram_off_grid.tcl``: the macro check stops on the log SRAM 3 nm off the grid
+   * - Unconnected supply
+     - ``rwv_part.array_supply_open.tcl``: the supply check stops on the log SRAM's ``VDDARRAY!``
+   * - Floorplan check
+     - ``rwv_part.routing_above_metal5.mk``: routing allowed up to TopMetal1; the first placements also failed on chains of 502 and 647 flops
+   * - Equivalence check
+     - one NAND2 of the placed netlist changed to a NOR2: not equivalent, with the cell named
+   * - Sign-off early run
+     - a setup uncertainty of 0.20 ns: the ``sdc`` check fails
