@@ -44,9 +44,12 @@ AREA_LEFS = $(PLATFORM_LEFS) $(LOG_SRAM_LEF) $(HISTORY_SRAM_LEF)
 $(BUILD)/%/area.txt: $(BUILD)/%/synth.v flow/scripts/cell_area.tcl flow/scripts/scan_cells.tcl
 	NETLIST=$< LEFS="$(AREA_LEFS)" OUTPUT=$@ openroad -exit -no_splash flow/scripts/cell_area.tcl > $(@D)/area.log 2>&1
 
-$(PART)/floorplan.mk $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorplan.tcl
-	PART_AREA=$(PART)/area.txt TOP_AREA=$(TOP)/area.txt PART_FLOORPLAN=$(PART)/floorplan.mk \
-	  TOP_FLOORPLAN=$(TOP)/floorplan.mk SUMMARY=$(BUILD)/floorplan.txt tclsh flow/scripts/size_floorplan.tcl
+$(PART)/floorplan.mk: $(PART)/area.txt flow/scripts/size_floorplan.tcl flow/rwv_part/config.mk
+	PART_AREA=$(PART)/area.txt PART_FLOORPLAN=$@ tclsh flow/scripts/size_floorplan.tcl
+
+$(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorplan.tcl flow/rwv_part/config.mk
+	PART_AREA=$(PART)/area.txt TOP_AREA=$(TOP)/area.txt PART_FLOORPLAN=$(TOP)/partition.mk \
+	  TOP_FLOORPLAN=$@ SUMMARY=$(BUILD)/floorplan.txt tclsh flow/scripts/size_floorplan.tcl
 	cat $(BUILD)/floorplan.txt
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.

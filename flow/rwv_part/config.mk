@@ -21,7 +21,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: the outline comes from both levels' synthesized areas (size_floorplan.tcl), for 54% utilization
+# Floorplan: the height comes from the synthesized area (size_floorplan.tcl) for 54% utilization at the
+# start; the width is chosen for a die of about 2.5:1, and the sizing reports the width that would give it
+export PARTITION_WIDTH = 988.80
 include $(BUILD)/floorplan.mk
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/rwv_part/floorplan.tcl
