@@ -35,7 +35,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=writes", "+test=stall", "+test=ring",
                  "+test=reset_core", "+test=reset_ring", "+test=reset_both +seed=2", "+test=acquire",
-                 "+test=edges", "+test=random +seed=3"]
+                 "+test=edges", "+test=random +seed=3", "+test=logfull"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rwv_model.sv",

@@ -115,6 +115,7 @@ module rwv_model;
   int log_written [PARTS];
   int log_drop [PARTS];
   int log_unsent [PARTS];
+  int log_capacity;
   logic [63:0] expect_record [PARTS][$];
   longint expect_edge [PARTS][$];
   int records_made;
@@ -257,7 +258,7 @@ module rwv_model;
     end
     search_phase = SEARCH_IDLE;
     search_track = 0;
-    search_last = 0;
+    search_last = TRACKS - 1;
     search_attempt = 0;
     apply_edge = -1;
     for (int p = 0; p < PARTS; p++) begin
@@ -457,7 +458,7 @@ module rwv_model;
       record[21:0] = 22'(seg_cross[t]);
       records_made++;
       count_made += seg_count[t];
-      if (log_unsent[part] >= 256) begin
+      if (log_unsent[part] >= log_capacity) begin
         if (log_drop[part] < 16'hFFFF) log_drop[part]++;
       end else begin
         logic [63:0] entry;
@@ -630,7 +631,19 @@ module rwv_model;
     outstanding = range_count > 0 || write_gate;
   endtask
 
+  // the last records of a partition turn out to have been dropped
+  task automatic drop_last(int part, int count);
+    for (int n = 0; n < count; n++) begin
+      void'(expect_record[part].pop_back());
+      void'(expect_edge[part].pop_back());
+    end
+    log_written[part] -= count;
+    log_unsent[part] -= count;
+    log_drop[part] += count;
+  endtask
+
   initial begin
+    log_capacity = 256;
     set_defaults();
     reset_core();
     records_made = 0;

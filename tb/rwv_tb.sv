@@ -872,6 +872,7 @@ module rwv_tb;
       else if (data < (gate_close_low & 16'hFFFF) || data > (gate_close_high & 16'hFFFF))
         fail($sformatf("GATE_CLOSE (%s) read %0d, expected %0d to %0d", what, data, gate_close_low,
                        gate_close_high));
+      else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d", what, data, gate_close_low, gate_close_high));
     endtask
 
     task automatic freeze();
@@ -1128,6 +1129,7 @@ module rwv_tb;
       "reset_ring": tb.run_reset_ring();
       "reset_both": tb.run_reset_both();
       "acquire": tb.run_acquire();
+      "logfull": tb.run_logfull();
       "edges": tb.run_edges();
       "random": tb.run_random();
       default: tb.fail($sformatf("unknown test %s", test_name));

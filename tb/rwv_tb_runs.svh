@@ -54,7 +54,9 @@
       bit [31:0] tracks;
       tracks = 32'h0000_FFC0;
       cycle_limit = 40000;
-      configure(tracks, 160, 191);
+
+      // small steps leave coefficients off the 16-step grid, so the prediction's rounding shows
+      configure(tracks, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0032);
       read_mode = 2;
       read_percent = 70;
       write_mode = 2;
@@ -200,14 +202,16 @@
       read_raw(STATUS, response, data, answered);
       if (answered && !data[3]) fail("gates closed while records wait for the grading stream");
 
-      // release: the gates close two edges after the last record is accepted
+      // Release: the gates close two edges after the last record is accepted. The
+      // closing index is read as the index of the sample at the closing edge or of the
+      // one before it, since the two conventions differ by one sample.
       ready_mode = 1;
       wait_drained(2000);
       accept_samples = sample_log[last_accept_edge % 64];
       wait_core(60);
       read_raw(GATE_CLOSE, response, data, answered);
       if (!answered || response != 0) fail("GATE_CLOSE read failed");
-      else if (data < accept_samples || data > accept_samples + GATE_SLACK + 2)
+      else if (data < accept_samples || data > accept_samples + 2)
         fail($sformatf("GATE_CLOSE %0d, the last record was accepted at sample index %0d", data, accept_samples));
       else note($sformatf("gates closed at sample index %0d, last record accepted at %0d", data, accept_samples));
       freeze();
@@ -215,6 +219,49 @@
       check_coefficients(16);
       check_coefficients(23);
       check_logs(10);
+    endtask
+
+    // ------------------------------------------------------------------
+    // logfull: the grading stream stalls until a partition's log holds 256
+    // unsent records, and the records that find it full are dropped and counted
+
+    task automatic run_logfull();
+      bit [31:0] tracks;
+      int made;
+      int dropped;
+      int in_flight;
+      int response;
+      bit answered;
+      tracks = 32'h00FF_0000;
+      cycle_limit = 45000;
+
+      // no track can clear the floor, so every segment is unverified and sends a record
+      configure(tracks, 160, 191, 16'hFFFF, 0, 0, 1);
+      model.log_capacity = 1 << 20;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 0;
+      wait_core(100);
+      align_samples(20, 90);
+      start_write(60000);
+      while (model.log_written[2] < 280) wait_core(64);
+      read_mode = 0;
+      wait_core(40);
+
+      // the records beyond the log and the ones in flight to the stream
+      made = model.log_written[2];
+      read_raw(LOG_DROP + 2, response, dropped, answered);
+      if (!answered || response != 0) fail("LOG_DROP read failed");
+      in_flight = made - 256 - dropped;
+      note($sformatf("%0d records made, %0d dropped, %0d held outside the log", made, dropped, in_flight));
+      if (in_flight < 0 || in_flight > 4)
+        fail($sformatf("%0d records made and %0d dropped: the full log held %0d beyond 256", made, dropped, in_flight));
+      else model.drop_last(2, dropped);
+      check_core_register(LOG_WPTR + 2, "LOG_WPTR 2 with the log full");
+      ready_mode = 1;
+      wait_drained(2000);
+      check_logs(3);
+      write_left = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -891,13 +938,14 @@
 
     task automatic run_random();
       bit [31:0] tracks;
+      int steps [5];
       int action;
       int track;
       cycle_limit = 40000;
       tracks = pick_tracks(pick(6, 10));
       note($sformatf("tracks %h", tracks));
-      configure(tracks, 160, 191, 64, 32, pick(0, 2), 1, pick(0, 3), pick(60, 400), pick(100, 400),
-                pick(0, 1) ? 16'h0054 : 16'h0043);
+      steps = '{16'h0054, 16'h0043, 16'h0032, 16'h0065, 16'h0021};
+      configure(tracks, 160, 191, 64, 32, pick(0, 2), 1, pick(0, 3), pick(60, 400), pick(100, 400), steps[pick(0, 4)]);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
