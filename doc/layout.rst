@@ -98,9 +98,12 @@ the floorplan after the scan swap: the standard-cell area over the core less
 the macros, the partitions and their halos. The sizing script,
 ``flow/scripts/size_floorplan.tcl``, takes the synthesized netlists, swaps
 each flop for its scan twin (14.5 um\ :sup:`2` more) and counts one tie cell for
-each tied pin, as the flow splits them. It then chooses the partition's width
-so that the die comes out at about 2.5:1 with both utilizations on target,
-and gives the rest of the column stack to the horizontal channel.
+each tied pin, as the flow splits them. The partition's width is a setting
+(``PARTITION_WIDTH`` in ``flow/rwv_part/config.mk``), so that the partition
+needs only its own synthesis, and its height follows from its area. The top's
+height follows from both, the rest of the column stack goes to the horizontal
+channel, and the sizing reports the partition width that would make the die
+2.5:1, so that the setting can follow the top's size.
 
 .. list-table:: Figures from the estimates and from the first synthesis
    :header-rows: 1
