@@ -1,5 +1,7 @@
 # Ometepe-RWV: synthesis and layout of rwv_part and rwv_top, and the checks on them
 THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 BUILD := build
 PART := $(BUILD)/part
 TOP := $(BUILD)/top
