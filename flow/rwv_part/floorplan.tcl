@@ -38,8 +38,8 @@ set halo_box [list [expr {$sram_x - $halo}] $sram_y $sram_x $core_uy]
 odb::dbBlockage_create $block {*}[lmap value $halo_box {expr {round($value * $dbu)}}]
 set strip_ux [expr {$sram_x - $halo}]
 
-# Eight channel slices below the SRAM, each over its own sample pins. The pins draw each channel's
-# cells into its slice; regions would also fence out every cell that is not a member.
+# Eight channel slices below the SRAM, each over its own sample pins. They are not fenced, because a fence
+# also shuts out the known-bit windows and the coefficient readback that neighbouring channels share.
 set slice_width [expr {($core_ux - $core_lx) / 8}]
 
 # Pins go in rows on the upright tracks, a Metal2 and a Metal4 pin at each place
