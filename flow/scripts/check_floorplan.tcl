@@ -13,6 +13,7 @@ proc note {text} {
   lappend notes $text
 }
 
+source [file join [file dirname [info script]] scan_cells.tcl]
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -159,28 +160,6 @@ proc readers {net} {
   }
   return $found
 }
-proc clock_port {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $cell]} {
-          set next [[$inst findITerm CLK] getNet]
-        } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
-          set next [[$inst findITerm A] getNet]
-        }
-      }
-    }
-    set net $next
-  }
-  return ""
-}
 proc trace_chain {block index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -207,15 +186,6 @@ proc trace_chain {block index} {
     set net [[$object findITerm Q] getNet]
   }
 }
-proc first_stage {flop} {
-  set net [[$flop findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-      return [expr {[clock_port [$iterm getInst]] ne [clock_port $flop]}]
-    }
-  }
-  return 0
-}
 proc check_chains {block plan} {
   set chained {}
   dict for {clock chains} $plan {
@@ -228,7 +198,7 @@ proc check_chains {block plan} {
       if {[llength $chain] > 500} {
         fault "scan chain $index holds [llength $chain] flops, more than 500"
       }
-      set clocks [lsort -unique [lmap flop $chain {clock_port $flop}]]
+      set clocks [lsort -unique [lmap flop $chain {clock_of $flop}]]
       if {$clocks ne [list $clock]} {
         fault "scan chain $index mixes or misses its clock $clock: $clocks"
       }

@@ -1,55 +1,8 @@
 # Scan chains stitched by location after global placement. SCAN_CHAINS lists, for each clock port,
 # how many chains its flops make and the index of the first one's scan_in and scan_out.
+source [file join [file dirname [info script]] scan_cells.tcl]
 set block [ord::get_db_block]
 set most_flops 500
-
-# A net's source through buffers, inverters and clock gates: {port NAME}, {pin ITERM} or nothing
-proc source_of {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
-      return [list port [[lindex [$net getBTerms] 0] getName]]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    } elseif {[string match sg13g2_*lgcp_* $cell]} {
-      set net [[[$driver getInst] findITerm CLK] getNet]
-    } else {
-      return [list pin $driver]
-    }
-  }
-  return ""
-}
-
-proc clock_of {flop} {
-  lassign [source_of [[$flop findITerm CLK] getNet]] kind clock
-  expr {$kind eq "port" ? $clock : ""}
-}
-
-# A synchronizer's first stage takes its data from another clock, or is a reset synchronizer's first flop
-proc first_stage {flop} {
-  lassign [source_of [[$flop findITerm D] getNet]] kind data
-  if {$kind ne "pin"} {
-    return 0
-  }
-  set source [$data getInst]
-  if {[string match sg13g2_*df* [[$source getMaster] getName]]} {
-    return [expr {[clock_of $source] ne [clock_of $flop]}]
-  }
-  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
-    return [expr {[lindex [source_of [[$flop findITerm RESET_B] getNet]] 0] eq "port"}]
-  }
-  return 0
-}
 
 proc center {inst} {
   set box [$inst getBBox]
