@@ -35,7 +35,7 @@ synth-top: $(TOP)/synth.v
 
 $(PART)/synth.v: $(PART_RTL) constraints/rwv_part.func.sdc tools/synth.tcl designs/rwv_part.json
 	mkdir -p $(PART)
-	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL))
+	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL),-keep lms_chan)
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.json
 	mkdir -p $(TOP)
@@ -55,7 +55,8 @@ $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorpla
 	cat $(BUILD)/floorplan.txt
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
+                  flow/scripts/abstract.tcl,$(wildcard flow/scripts/*.tcl))
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 

@@ -38,9 +38,46 @@ set halo_box [list [expr {$sram_x - $halo}] $sram_y $sram_x $core_uy]
 odb::dbBlockage_create $block {*}[lmap value $halo_box {expr {round($value * $dbu)}}]
 set strip_ux [expr {$sram_x - $halo}]
 
-# Eight channel slices below the SRAM, each over its own sample pins. They are not fenced, because a fence
-# also shuts out the known-bit windows and the coefficient readback that neighbouring channels share.
+# Eight channel slices below the SRAM, each over its own sample pins and fenced for its channel and the
+# known-bit window of its track (the windows of tracks 8p-1 and 8p+8 go with channels 0 and 7). A fence
+# also shuts out every other cell, so a band under the SRAM, sized for those cells at half density, and
+# gaps of 8 um between the slices hold rec_log, the shared registers and the repair buffers.
 set slice_width [expr {($core_ux - $core_lx) / 8}]
+set others 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isBlock] && ![string match g_chan* $name] && ![string match g_window* $name]} {
+    set others [expr {$others + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+}
+set gap 8.0
+set band [expr {$others / 0.5 / ($core_ux - $core_lx)}]
+set fence_uy [expr {$sram_y - $halo - $band}]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set region [odb::dbRegion_create $block channel_$channel]
+  set slice_lx [expr {$core_lx + $channel * $slice_width}]
+  odb::dbBox_create $region [expr {round(($slice_lx + $gap / 2) * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round(($slice_lx + $slice_width - $gap / 2) * $dbu)}] [expr {round($fence_uy * $dbu)}]
+  set group [odb::dbGroup_create $region channel_$channel]
+  set windows [list [expr {$channel + 1}]]
+  if {$channel == 0} {
+    lappend windows 0
+  }
+  if {$channel == 7} {
+    lappend windows 9
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set member [string match "g_chan\\\[$channel\\\].*" $name]
+    foreach window $windows {
+      set member [expr {$member || [string match "g_window\\\[$window\\\].*" $name]}]
+    }
+    if {$member} {
+      $group addInst $inst
+    }
+  }
+}
+puts [format "channel slices: band of %.0f um under the SRAM for %.0f um2 of other cells" $band $others]
 
 # Pins go in rows on the upright tracks, a Metal2 and a Metal4 pin at each place
 proc place_pin_row {ports y start pitch} {

@@ -54,23 +54,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Where each channel's registers went, for the record
+# Each channel's cells in its own slice
 for {set channel 0} {$channel < 8} {incr channel} {
-  set sum 0.0
+  set slice_lx [expr {[$core xMin] + $channel * $slice}]
   set count 0
+  set outside 0
   foreach cell $cells {
     if {[string match "g_chan\\\[$channel\\\].*" [string map {\\ {}} [$cell getName]]]} {
-      lassign [box_of $cell] lx
-      set sum [expr {$sum + $lx}]
+      lassign [box_of $cell] lx ly ux uy
       incr count
+      if {$lx < $slice_lx || $ux > $slice_lx + $slice} {
+        incr outside
+      }
     }
   }
-  if {$count} {
-    set middle [expr {$sum / $count}]
-    set slice_lx [expr {[$core xMin] + $channel * $slice}]
-    note [format "channel %d: %d registers, mean x %.0f um, slice %.0f to %.0f um" $channel $count \
-      [um $middle] [um $slice_lx] [um [expr {$slice_lx + $slice}]]]
+  if {!$count || $outside} {
+    fault "channel $channel has $outside of its $count cells outside its slice"
   }
+  note [format "channel %d: %d cells in the slice from %.0f to %.0f um" $channel $count [um $slice_lx] [um [expr {$slice_lx + $slice}]]]
 }
 
 # Eight clk_core chains on scan_in and scan_out 0 to 7
