@@ -114,50 +114,53 @@ channel, and the sizing reports the partition width that would make the die
      - First synthesis (``IN_TAPS`` = 3)
    * - Partition cells and flops
      - 18,000 and 3,200
-     - 24,597 and 3,765
+     - 25,209 and 3,765
    * - Partition cell area after scan
      - 345,000 um\ :sup:`2`
-     - 443,516 um\ :sup:`2`
+     - 448,366 um\ :sup:`2`
    * - Partition outline
      - 857 x 887 um
-     - 988.80 x 945.00 um
+     - 988.80 x 952.56 um
    * - Partition utilization at start
      - 54%
      - 53.7% measured
    * - Top cells and flops (own logic)
      - 11,000 and 4,000
-     - 43,638 and 6,910 (RTL in progress)
+     - 39,805 and 6,910 (RTL in progress)
    * - Top cell area after scan
      - 350,000 um\ :sup:`2`
-     - 766,613 um\ :sup:`2`
+     - 757,684 um\ :sup:`2`
    * - Die
      - 3,560 x 1,440 um
-     - 4,065.60 x 1,621.62 um (2.51:1)
+     - 4,065.60 x 1,625.40 um (2.50:1)
    * - Top utilization at start
      - 52%
-     - 51.6% measured
+     - 51.3% measured
    * - Horizontal channel
      - part of 113 um
-     - 149.3 um
+     - 145.5 um
    * - Gap beside each bank column
      - 172 um
      - 293.3 um
 
-Partition. The cells need 443,516 / 0.54 = 821,300 um\ :sup:`2` of free core.
+The cell counts are synthesis's, without macros. The areas after scan add
+the flow's split tie cells, which is why they count a few hundred cells more.
+
+Partition. The cells need 448,366 / 0.54 = 830,300 um\ :sup:`2` of free core.
 The log SRAM with the 5 um halo on its west edge takes 789.48 x 118.78 =
 93,800 um\ :sup:`2`, because it sits in the north-east corner of the core and
 its other edges have either the core boundary or the pins. That is
-915,100 um\ :sup:`2` of core, 979.2 x 937.4 um, and with margins of 4.8 um
-across and one row up and down the partition is 988.80 x 945.00 um.
+924,100 um\ :sup:`2` of core, 979.2 x 945.0 um, and with margins of 4.8 um
+across and one row up and down the partition is 988.80 x 952.56 um.
 
-Top. The top's cells need 766,613 / 0.52 = 1,474,300 um\ :sup:`2` of free core.
-The partitions take 4 x 0.934 = 3.737 mm\ :sup:`2` and the eight banks with
+Top. The top's cells need 757,684 / 0.52 = 1,457,100 um\ :sup:`2` of free core.
+The partitions take 4 x 0.942 = 3.767 mm\ :sup:`2` and the eight banks with
 their halos on three edges 8 x 695.49 x 224.77 = 1.251 mm\ :sup:`2`, so the core
-has 6.46 mm\ :sup:`2`. Across, four partitions and three 30 um channels take
-4,045.2 um, which leaves a core height of 1,598.9 um and a die of 4,065.60 x
-1,621.62 um. Up the column, the ``rd_port`` strip takes 15.1 um, the
-partitions 945.0 um, the two banks, their outer halos and the 40 um middle
-channel 489.5 um, and the horizontal channel the remaining 149.3 um. The
+has 6.48 mm\ :sup:`2`. Across, four partitions and three 30 um channels take
+4,045.4 um, which leaves a core height of 1,602.7 um and a die of 4,065.60 x
+1,625.40 um. Up the column, the ``rd_port`` strip takes 15.1 um, the
+partitions 952.6 um, the two banks, their outer halos and the 40 um middle
+channel 489.5 um, and the horizontal channel the remaining 145.5 um. The
 channel carries every partition's records, register bus, lost and idle bits
 and scan chains to the west end, about 380 wires at the west, which need
 about 100 um on Metal3 and Metal5.
@@ -169,13 +172,16 @@ the north edge west of the log SRAM. The 64 sample pins lie under their
 channel slices on the south edge, with ``smp_valid`` and ``smp_pos`` between
 slices 3 and 4.
 
-The channels are not fenced into their slices. Fences held the channels in
-place but put each known-bit window and the coefficient readback mux of
-``rec_log`` across the partition from them, which cost 1.0 ns of slack and a
-third more wire on the first partition. Without fences the placer puts the
-channels where timing wants them, mostly toward the middle of the partition,
-and the floorplan check reports where each one lands. A register stage in
-each channel's readback would let the fences back in.
+Each channel is fenced into its slice together with the known-bit window
+of its own track, and the windows of tracks 8p-1 and 8p+8 go with channels
+0 and 7. A fence also shuts out every cell that is not a member, so the
+fences stop below a band under the log SRAM, sized for the other cells at
+half density (73 um), and leave 8 um between slices for the repair buffers.
+Synthesis keeps ``lms_chan`` as a module so that every cell of a channel
+carries its name. The fences cost wire: the partition placed with 14% more
+wire than without them, and its worst path went from 0.08 ns of slack to
+-0.26 ns. That path starts at ``lookback[0]``, which every channel reads and
+which stands in the band, so a copy of it in each channel would mend it.
 
 Signals route on Metal2 to Metal5 at both levels. Metal1 carries the rails
 and the cells' pins.
@@ -240,11 +246,11 @@ unplaced, off the manufacturing grid, outside the core or on another one, and
 when a supply pin is unconnected or a supply net is not one grid. The
 floorplan check, ``make check-floorplan``, holds both placed levels and the
 flow's settings to the utilization targets, the halos and keep-outs, the pin
-edges and layers, the macro orientations, the partition row and its 30 um
+edges and layers, the macro orientations, each channel in its slice, the partition row and its 30 um
 channels, the scan chains traced from ``scan_in`` to ``scan_out`` and the
 routing layers. ``make ci`` runs both levels with these checks, the
-partition's equivalence check and sign-off's early runs in about two and a
-half minutes on 8 threads.
+partition's equivalence check and sign-off's early runs in about two
+minutes on 8 threads.
 
 Each check was seen to fail once. The inputs are in ``tests/cases``.
 
