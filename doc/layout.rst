@@ -246,11 +246,11 @@ unplaced, off the manufacturing grid, outside the core or on another one, and
 when a supply pin is unconnected or a supply net is not one grid. The
 floorplan check, ``make check-floorplan``, holds both placed levels and the
 flow's settings to the utilization targets, the halos and keep-outs, the pin
-edges and layers, the macro orientations, each channel in its slice, the partition row and its 30 um
-channels, the scan chains traced from ``scan_in`` to ``scan_out`` and the
-routing layers. ``make ci`` runs both levels with these checks, the
-partition's equivalence check and sign-off's early runs in about two
-minutes on 8 threads.
+edges and layers, the macro orientations, each channel in its slice, the
+partition row and its 30 um channels, the scan chains traced from
+``scan_in`` to ``scan_out`` and the routing layers. ``make ci`` runs both
+levels with these checks, the partition's equivalence check and sign-off's
+early runs in about two minutes on 8 threads.
 
 Each check was seen to fail once. The inputs are in ``tests/cases``.
 
