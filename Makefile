@@ -1,4 +1,5 @@
 # Ometepe-RWV: synthesis and layout of rwv_part and rwv_top, and the checks on them
+.DEFAULT_GOAL := all
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -24,10 +25,11 @@ include tools/tools.mk
 
 .PHONY: all ci synth-part synth-top place-part place-top abstract-part early early-part early-top \
         check-floorplan check-part check-top clean
-all: place-part place-top check-floorplan early eqcheck-part
+all: place-part place-top check-floorplan early
 
-# What continuous integration runs: both levels through detailed placement with their checks
-ci: place-part check-part eqcheck-part early-part place-top check-top early-top
+# What continuous integration runs: both levels through detailed placement with their checks, and
+# (from tools/tools.mk) the equivalence check of the placed partition
+ci: place-part check-part early-part place-top check-top early-top
 
 # Synthesis
 synth-part: $(PART)/synth.v
