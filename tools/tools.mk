@@ -20,6 +20,7 @@ comma = ,
 space = $(subst x, ,x)
 
 .PHONY: eqcheck-part
+all ci: eqcheck-part
 eqcheck-part: $(PART_PLACED)
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in
