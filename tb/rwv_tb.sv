@@ -157,6 +157,9 @@ module rwv_tb;
   int main_tap [TRACKS];
   int noise_level [TRACKS];
   int dc_level;
+  int echo_tap [TRACKS];
+  bit garbage [TRACKS];
+  bit no_crosstalk [TRACKS];
   bit dead_track [TRACKS];
   int bit_period [TRACKS];
   bit [65535:0] tape [TRACKS];
@@ -195,6 +198,7 @@ module rwv_tb;
   // accepted records
   longint accepted_total;
   longint accepted_count_sum;
+  int saturated_records;
   int track_count_sum [TRACKS];
   int track_records [TRACKS];
   int track_unverified_counted [TRACKS];
@@ -206,6 +210,10 @@ module rwv_tb;
   bit window_on;
   longint window_samples;
   longint window_edges;
+
+  // the last range retirement and the sample index after it
+  longint retire_edge;
+  int retire_samples;
 
   // clock gate tracking
   longint last_busy_edge;
@@ -302,6 +310,10 @@ module rwv_tb;
       for (int a = 7; a > 0; a--) bits_after[a] = bits_after[a-1];
       bits_after[0] = bits_after[1] + int'(write_valid);
       samples_now += int'(sample_valid);
+      if (model.retired_now) begin
+        retire_edge = core_edge;
+        retire_samples = samples_now;
+      end
       if (window_on) begin
         window_edges++;
         if (!sample_valid || !write_valid) tb.fail("throughput window is not steady");
@@ -360,6 +372,7 @@ module rwv_tb;
   int rx_words;
   bit allow_cut_output;
   int ring_trace_from;
+  longint cycle_limit_override;
 
   // expected ring-side registers
   int ring_register [16];
@@ -518,12 +531,12 @@ module rwv_tb;
       centre = bits_back - true_delay[track];
       value = 4 * tape_value(track, centre - 2) + 13 * tape_value(track, centre - 1) +
               main_tap[track] * tape_value(track, centre) + 17 * tape_value(track, centre + 1) +
-              5 * tape_value(track, centre + 2);
-      if (track > 0) begin
+              (5 + echo_tap[track]) * tape_value(track, centre + 2);
+      if (track > 0 && !no_crosstalk[track]) begin
         neighbour = bits_back - true_delay[track - 1];
         value += 6 * tape_value(track - 1, neighbour) + 3 * tape_value(track - 1, neighbour - 1);
       end
-      if (track < TRACKS - 1) begin
+      if (track < TRACKS - 1 && !no_crosstalk[track]) begin
         neighbour = bits_back - true_delay[track + 1];
         value += 6 * tape_value(track + 1, neighbour) + 3 * tape_value(track + 1, neighbour - 1);
       end
@@ -531,6 +544,10 @@ module rwv_tb;
       if (noise_level[track] > 0) begin
         noise = next_random(stimulus_state);
         value += int'(noise[40:8] % 33'(2 * noise_level[track] + 1)) - noise_level[track];
+      end
+      if (garbage[track]) begin
+        noise = next_random(stimulus_state);
+        value = noise[20] ? 127 : -127;
       end
       if (value > 127) value = 127;
       if (value < -128) value = -128;
@@ -542,6 +559,9 @@ module rwv_tb;
         true_delay[t] = delay_low + (t * 11 + seed * 7) % delay_span;
         main_tap[t] = 34 + 2 * (t % 5);
         noise_level[t] = 2;
+        echo_tap[t] = 0;
+        garbage[t] = 1'b0;
+        no_crosstalk[t] = 1'b0;
         dead_track[t] = 1'b0;
         bit_period[t] = 0;
       end
@@ -609,6 +629,7 @@ module rwv_tb;
 
       accepted_total++;
       accepted_count_sum += count;
+      if (energy == 23'h7FFFFF) saturated_records++;
       track_count_sum[track] += count;
       track_records[track]++;
       if (data[56] && count > 0) track_unverified_counted[track]++;
@@ -930,11 +951,17 @@ module rwv_tb;
     endtask
 
     task automatic check_offsets(bit [31:0] tracks, bit against_tape);
+      int response;
+      int data;
+      bit answered;
       for (int t = 0; t < TRACKS; t++) begin
         if (tracks[t]) begin
-          check_core_register(OFFSET + t, $sformatf("OFFSET %0d", t));
-          if (against_tape && model.acquired[t] && model.delay[t] != true_delay[t])
-            fail($sformatf("track %0d acquired delay %0d, the tape delay is %0d", t, model.delay[t], true_delay[t]));
+          read_raw(OFFSET + t, response, data, answered);
+          if (!answered || response != 0) fail($sformatf("OFFSET %0d read answered %0d", t, response));
+          else if (data != core_value(OFFSET + t))
+            fail($sformatf("OFFSET %0d read %0d, the model holds %0d", t, data, core_value(OFFSET + t)));
+          else if (against_tape && model.acquired[t] && data != true_delay[t])
+            fail($sformatf("OFFSET %0d read %0d, the tape delay is %0d", t, data, true_delay[t]));
         end
       end
     endtask
@@ -1019,7 +1046,8 @@ module rwv_tb;
           fail($sformatf("partition %0d: %0d expected records never arrived, first %s", p,
                          model.expect_record[p].size(), record_text(model.expect_record[p][0])));
       end
-      $display("records %0d, samples in records %0d, edges %0d", accepted_total, accepted_count_sum, core_edge);
+      $display("records %0d, samples in records %0d, saturated energies %0d, edges %0d", accepted_total,
+               accepted_count_sum, saturated_records, core_edge);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
@@ -1069,6 +1097,7 @@ module rwv_tb;
     for (int a = 0; a < 64; a++) sample_log[a] = 0;
     accepted_total = 0;
     accepted_count_sum = 0;
+    saturated_records = 0;
     for (int t = 0; t < TRACKS; t++) begin
       track_count_sum[t] = 0;
       track_records[t] = 0;
@@ -1081,6 +1110,8 @@ module rwv_tb;
       for (int e = 0; e < 256; e++) stream_log[p][e] = '0;
     end
     last_accept_edge = 0;
+    retire_edge = 0;
+    retire_samples = 0;
     window_on = 1'b0;
     window_samples = 0;
     window_edges = 0;
@@ -1101,6 +1132,7 @@ module rwv_tb;
     tb.ring_defaults();
 
     if (!$value$plusargs("ring_trace=%d", ring_trace_from)) ring_trace_from = 0;
+    if (!$value$plusargs("edges=%d", cycle_limit_override)) cycle_limit_override = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
@@ -1139,7 +1171,7 @@ module rwv_tb;
 
   // watchdog
   always @(posedge clk_core) begin
-    if (core_edge > cycle_limit && !finishing) begin
+    if (core_edge > (cycle_limit_override > 0 ? cycle_limit_override : cycle_limit) && !finishing) begin
       $display("BENCH FAIL watchdog: %0d clk_core edges", core_edge);
       $finish;
     end

@@ -6,6 +6,9 @@
     task automatic run_workload();
       bit [31:0] tracks;
       real figure;
+      int response;
+      int data;
+      bit answered;
       tracks = '1;
       cycle_limit = 40000;
       configure(tracks, 160, 191);
@@ -38,6 +41,19 @@
       wait_core(400);
       freeze();
       check_status("after the write");
+
+      // With every track acquired the retirement is the last thing the gates wait for.
+      // The closing index follows the same convention as the stall run's.
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0) wait_core(16);
+      wait_core(40);
+      read_raw(GATE_CLOSE, response, data, answered);
+      if (!answered || response != 0) fail("GATE_CLOSE read failed");
+      else if (data != (retire_samples & 16'hFFFF))
+        fail($sformatf("GATE_CLOSE %0d, the last range retired at sample index %0d", data, retire_samples));
+      else note($sformatf("gates closed at sample index %0d, the range retired at %0d", data, retire_samples));
+      freeze();
       check_acquisition_registers();
       check_offsets(tracks, 1'b1);
       check_coefficients(0);
@@ -110,8 +126,8 @@
 
     task automatic run_writes();
       bit [31:0] tracks;
-      int lengths [4];
-      int gaps [4];
+      int lengths [5];
+      int gaps [5];
       int expected;
       int first_write;
       int rewrites [TRACKS];
@@ -139,22 +155,26 @@
       end
       wait_core(30);
 
-      // the first three overlap in the read head, the last finds four ranges held
-      lengths = '{101, 55, 1031, 333};
-      gaps = '{30, 25, 150, 0};
+      // The first three overlap in the read head, the last two find four ranges held.
+      // The last gap is longer than the delay, so its first bits enter the windows
+      // before the range is extended over them.
+      lengths = '{101, 55, 1031, 333, 77};
+      gaps = '{30, 25, 150, 200, 0};
       first_write = write_first.size();
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < 5; w++) begin
         start_write(lengths[w]);
         wait_write_done();
         wait_core(gaps[w]);
         if (w == 1 && model.range_count < 3) fail("three writes are not held at once");
       end
-      if (model.range_count != 4) fail($sformatf("%0d ranges held after the fifth write, expected 4", model.range_count));
+      if (model.range_count != 4) fail($sformatf("%0d ranges held after the sixth write, expected 4", model.range_count));
       wait_core(400);
       wait_drained(2000);
 
-      // every written bit, and the merged gap, entered exactly one record
-      expected = lengths[0] + lengths[1] + (write_last[first_write + 3] - write_first[first_write + 2] + 1);
+      // Every written bit and every merged gap bit entered exactly one record, except the
+      // gap bits that entered a window before the extension, all but the last d - 3.
+      expected = lengths[0] + lengths[1] + (write_last[first_write + 3] - write_first[first_write + 2] + 1) +
+                 (170 - 3) + lengths[4];
       for (int t = 8; t < 16; t++) begin
         if (track_count_sum[t] != expected)
           fail($sformatf("track %0d counted %0d samples over the four writes, expected %0d", t, track_count_sum[t],
@@ -271,13 +291,20 @@
     task automatic run_acquire();
       bit [31:0] tracks;
       bit [31:0] good;
+      bit [1:0] lost;
+      int waited;
       tracks = 32'h0000_00FF;
       good = 32'h0000_003F;
+      waited = 0;
       cycle_limit = 40000;
       for (int t = 0; t < 8; t++) true_delay[t] = 168 + 6 * t;
       dead_track[6] = 1'b1;
       bit_period[7] = 4;
-      configure(tracks, 160, 223, 64, 32, 1, 1, 2);
+
+      // Track 4 has an echo two bit times early. Its sum there is within the margin of
+      // the best, so the track is acquired only because lags two away are no runner-up.
+      echo_tap[4] = 20;
+      configure(tracks, 160, 223, 64, 200, 1, 1, 2, 1200);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
@@ -302,18 +329,32 @@
       if (model.acquired[7:6] != 2'b00) fail("the dead or the periodic track was acquired");
 
       // firmware clears track 3, which is searched again in its turn
+      note($sformatf("acquired %h failed %h", model.acquired, model.failed));
       config_write(REACQ_LO, 16'h0008);
       check_acquisition_registers();
       read_mode = 1;
       write_mode = 1;
       wait_acquired(32'h0000_0008, 8000);
+      note($sformatf("track 3 found again, acquired %h failed %h", model.acquired, model.failed));
 
-      // the tape slips on track 1: residual excess twice clears it, and it is found again
+      // The tape slips on track 1, and track 5 reads back full-scale noise, which
+      // saturates its energy. Residual excess twice clears each, and both are found again.
       true_delay[1] = true_delay[1] + 5;
-      while (model.acquired[1]) wait_core(16);
-      note("track 1 lost after the slip");
-      wait_acquired(32'h0000_0002, 8000);
-      wait_core(200);
+      garbage[5] = 1'b1;
+      lost = 2'b00;
+      while (lost != 2'b11 && waited < 12000) begin
+        wait_core(16);
+        waited += 16;
+        if (!model.acquired[1]) lost[0] = 1'b1;
+        if (!model.acquired[5]) lost[1] = 1'b1;
+      end
+      if (lost != 2'b11) fail($sformatf("residual excess did not clear tracks 1 and 5 (%b)", lost));
+      note($sformatf("tracks 1 and 5 lost, acquired %h failed %h", model.acquired, model.failed));
+      garbage[5] = 1'b0;
+      wait_acquired(32'h0000_0022, 10000);
+
+      // the records after the new acquisitions carry on the consecutive-miss counts
+      wait_core(2500);
       freeze();
       check_acquisition_registers();
       check_offsets(tracks, 1'b1);
@@ -329,11 +370,16 @@
     task automatic run_edges();
       bit [31:0] tracks;
       longint retire_edge;
-      tracks = 32'hE000_0003;
+      tracks = 32'hE001_0003;
       cycle_limit = 30000;
       dead_track[29] = 1'b1;
       dc_level = 6;
-      configure(tracks, 160, 191, 64, 32, 1, 1, 0, 60, 400);
+
+      // THR_X of 0 flags every segment with cross energy. Track 16 has no enabled
+      // neighbour, so its cross energy is 0 and never over the threshold, and it reads no
+      // crosstalk, so its residual lies near THR_E.
+      no_crosstalk[16] = 1'b1;
+      configure(tracks, 160, 191, 64, 32, 1, 1, 0, 100, 0);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
@@ -890,8 +936,8 @@
       for (int a = 0; a <= RING_STATUS; a++) read_expect(a, 0, ring_read_value(a), $sformatf("ring register %h", a));
       check_after_reset(tracks, "after both resets");
 
-      // traffic again from the reset state
-      configure(tracks, 160, 191);
+      // traffic again from the reset state, with a high bound below the low one
+      configure(tracks, 175, 150);
       read_mode = 2;
       write_mode = 2;
       align_samples(20, 90);
@@ -945,7 +991,14 @@
       tracks = pick_tracks(pick(6, 10));
       note($sformatf("tracks %h", tracks));
       steps = '{16'h0054, 16'h0043, 16'h0032, 16'h0065, 16'h0021};
-      configure(tracks, 160, 191, 64, 32, pick(0, 2), 1, pick(0, 3), pick(60, 400), pick(100, 400), steps[pick(0, 4)]);
+
+      // A margin of 0 lets a periodic track be acquired at one of its equal peaks, and a
+      // low window bound under 96 is raised to 96 on the clk_core side.
+      for (int t = 0; t < TRACKS; t++) if (tracks[t]) begin
+        bit_period[t] = 6;
+        break;
+      end
+      configure(tracks, 60, 191, 64, 0, pick(0, 2), 1, pick(0, 3), pick(60, 400), pick(100, 400), steps[pick(0, 4)]);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
@@ -971,7 +1024,7 @@
           1: begin
             freeze();
             check_acquisition_registers();
-            check_offsets(tracks, 1'b1);
+            check_offsets(tracks, 1'b0);
             for (int t = 0; t < TRACKS; t++) if (tracks[t] && model.acquired[t]) begin
               check_coefficients(t);
               break;
@@ -1003,6 +1056,6 @@
       wait_core(400);
       freeze();
       check_acquisition_registers();
-      check_offsets(tracks, 1'b1);
+      check_offsets(tracks, 1'b0);
       check_logs(2);
     endtask
