@@ -116,6 +116,10 @@ module rwv_tb;
 
   rwv_model model ();
 
+  // helpers and runs, declared below
+  typedef class bench_program;
+  bench_program tb;
+
   // ------------------------------------------------------------------
   // Reporting
 
@@ -1055,8 +1059,6 @@ module rwv_tb;
     endtask
 
   endclass
-
-  bench_program tb;
 
   initial begin
     tb = new;
