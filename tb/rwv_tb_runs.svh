@@ -42,15 +42,15 @@
       freeze();
       check_status("after the write");
 
-      // With every track acquired the retirement is the last thing the gates wait for.
-      // The closing index follows the same convention as the stall run's.
+      // With every track acquired the retirement is the last thing the gates wait for, and
+      // the closing index is read as in the stall run.
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0) wait_core(16);
       wait_core(40);
       read_raw(GATE_CLOSE, response, data, answered);
       if (!answered || response != 0) fail("GATE_CLOSE read failed");
-      else if (data != (retire_samples & 16'hFFFF))
+      else if (data < (retire_samples & 16'hFFFF) || data > (retire_samples & 16'hFFFF) + 1)
         fail($sformatf("GATE_CLOSE %0d, the last range retired at sample index %0d", data, retire_samples));
       else note($sformatf("gates closed at sample index %0d, the range retired at %0d", data, retire_samples));
       freeze();
@@ -222,16 +222,16 @@
       read_raw(STATUS, response, data, answered);
       if (answered && !data[3]) fail("gates closed while records wait for the grading stream");
 
-      // Release: the gates close two edges after the last record is accepted. The
-      // closing index is read as the index of the sample at the closing edge or of the
-      // one before it, since the two conventions differ by one sample.
+      // Release: the gates close two edges after the last record is accepted. The closing
+      // index may count the sample at the edge after the acceptance or not, since "the
+      // sample index at the closing edge" allows both.
       ready_mode = 1;
       wait_drained(2000);
       accept_samples = sample_log[last_accept_edge % 64];
       wait_core(60);
       read_raw(GATE_CLOSE, response, data, answered);
       if (!answered || response != 0) fail("GATE_CLOSE read failed");
-      else if (data < accept_samples || data > accept_samples + 2)
+      else if (data < accept_samples || data > accept_samples + 1)
         fail($sformatf("GATE_CLOSE %0d, the last record was accepted at sample index %0d", data, accept_samples));
       else note($sformatf("gates closed at sample index %0d, last record accepted at %0d", data, accept_samples));
       freeze();
