@@ -116,7 +116,7 @@ module rwv_tb;
 
   rwv_model model ();
 
-  // helpers and runs, declared below
+  // checking tasks and runs, declared below
   typedef class bench_program;
   bench_program tb;
 
@@ -481,7 +481,7 @@ module rwv_tb;
   // ------------------------------------------------------------------
   // End of a run
 
-  // Helpers and runs, as methods so the simulator compiles each once
+  // Checking tasks and runs, as class methods so the simulator compiles each once
   class bench_program;
 
     task automatic fail(string text);
