@@ -140,6 +140,10 @@ M(e) - 1, so indices start at 0 and never restart. Indices are kept modulo
 65,536 and compared as differences, which is exact because every live index
 is within 4,096 of the newest.
 
+Every captured bit is kept in the history, whether ``wr_gate`` was high or
+not, so a bit that is in range but was not written (the gap of a merged
+range, see below) has the value that ``wr_bit`` carried when it was captured.
+
 Each track t has a *delay* d(t), the number of bit times between the write
 of a bit and its read. The sample of track t captured at edge k is paired
 with the *centre bit*
@@ -169,9 +173,8 @@ captured at edge e:
   as written. They were not written, so the read head shows old data there
   and the segments are graded as bad, which is the safe outcome.
 * A written bit extends the open range to its index.
-* A range whose last index is 4,096 or more behind the next index (M - last
-  >= 4,097, that is, no track can still read it) is *retired* at the next
-  edge, oldest first, one per edge.
+* A range is *retired* at edge e + 1 when M(e) - last >= 4,097, so that no
+  track can still read it, oldest first and one per edge.
 
 A bit is *in range* when one of the held ranges covers it, the open range
 included. The queue is *outstanding* when it holds at least one range or
@@ -182,7 +185,8 @@ Acquisition
 
 The correlator searches one enabled, unacquired track at a time, and only
 starts a search while the queue is outstanding. Tracks are taken in
-ascending order after the last one searched, with wrap-around.
+ascending order after the last one searched, with wrap-around, and the
+first search after a reset takes the lowest enabled track.
 
 A search of track t covers the delays from ``WIN_LO`` to ``WIN_HI``, both
 clamped to 96 to 4,000 (and ``WIN_HI`` raised to ``WIN_LO`` if below it).
@@ -312,7 +316,7 @@ reset except the segment sums, so coefficients carry over.
        above 0.
    * - 57
      - acquired
-     - The track was acquired at C.
+     - The track was acquired as it stood after edge C - 1.
    * - 56
      - unverified
      - Some sample of the segment was unverified.
@@ -326,13 +330,15 @@ reset except the segment sums, so coefficients carry over.
      - cross
      - X (at most 1,024 x 63^2, so never saturated).
 
-A track's consecutive-miss count is reset by an acquired record with n > 0
-and no residual excess, and raised by one with a residual excess. When it
+Only acquired records with n > 0 change a track's consecutive-miss count. A
+record without a residual excess resets it and one with an excess raises it
+by one. When it
 reaches ``LOSS_COUNT`` (not 0) the count is reset and the track's acquired
 state is cleared at edge C + 8.
 
 Records are first written to the partition's log, then sent on from the log
 to the grading stream in the order they were written. Records of one
+partition that close at the same edge are written lowest channel first. Records of one
 partition leave in that order; records of different partitions leave in the
 order the merger takes them, four partitions in turn, at most one record per
 cycle. A record that finds the log holding 256 unsent records, or a channel
@@ -349,8 +355,9 @@ second edge after ``wr_gate`` rises. They also open for every core-side
 register read except STATUS and GATE_CLOSE, and stay open while any of these holds: the
 queue is outstanding, a search is running, a partition holds a record in its
 pipeline or log, or the merger holds a record. When none has held at two
-consecutive edges the gates close. The sample index at the last closing
-edge is readable in ``GATE_CLOSE``. Gating has no other visible effect.
+consecutive edges the gates close. ``GATE_CLOSE`` holds the sample index J
+(the count of samples captured) as it stood at the edge at which the gates
+closed. Gating has no other visible effect.
 
 Register ring
 -------------
