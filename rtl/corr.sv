@@ -1,0 +1,548 @@
+// Shared delay correlator
+//
+// One enabled, unacquired track at a time is correlated against 32 consecutive delays per step, over
+// sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
+// after each step the 32 sums are scanned for the best and the runner-up, and the window moves on by
+// 32 delays. At the decision sample the track is acquired, the search is repeated or the fail bit is
+// set. The correlator also keeps each track's delay, fail bit and acquired state, and hands a new
+// delay to the banks as soon as the last scan accepts it, so their buffers fill before acquisition.
+module corr
+  import rwv_pkg::*;
+(
+  input  logic               clk,
+  input  logic               clk_free,
+  input  logic               rst_n,
+
+  input  logic [31:0]        track_enabled,
+  input  logic [11:0]        cfg_win_lo,
+  input  logic [11:0]        cfg_win_hi,
+  input  logic [3:0]         cfg_acq_len,
+  input  logic [15:0]        cfg_floor,
+  input  logic [15:0]        cfg_margin,
+  input  logic [3:0]         cfg_retry,
+  input  logic [31:0]        reacq,
+  input  logic [31:0]        lost,
+
+  input  logic [11:0]        bit_index,
+  input  logic [3:2]         valid_late,
+  input  logic               outstanding,
+  input  logic [3:0][12:0]   enter_delay,
+  input  logic [3:0][12:0]   leave_delay,
+  input  logic [3:0]         range_valid,
+  input  logic [2:0]         range_head,
+
+  input  logic               smp_valid,
+  input  logic [15:0]        smp_index,
+  input  logic [7:0]         corr_sample,
+  output logic [4:0]         corr_track,
+
+  output logic [4:0]         slot,
+  output logic [7:0]         bank_rd_en,
+  output logic [8:0]         bank_rd_addr,
+  input  logic [7:0][31:0]   bank_rd_data,
+
+  output logic [31:0]        acquired,
+  output logic [31:0][11:0]  delay,
+  output logic               load_valid,
+  output logic [4:0]         load_track,
+  output logic [2:0]         load_range,
+  output logic               load_inside,
+  output logic               search_busy,
+
+  input  logic               corr_req,
+  input  logic [5:0]         corr_addr,
+  output logic [15:0]        corr_rdata,
+  output logic               corr_ack
+);
+
+  localparam int SUM_W = 19;
+  localparam logic [4:0] CORR_SLOT = 5'd4;
+
+  typedef enum logic [2:0] {
+    SEARCH_IDLE,
+    SEARCH_INIT,
+    SEARCH_WAIT,
+    SEARCH_STEP,
+    SEARCH_GAP,
+    SEARCH_APPLY
+  } phase_t;
+
+  function automatic logic [11:0] clamp_delay(logic [11:0] value);
+    if (value < 12'(DELAY_MIN)) begin
+      return 12'(DELAY_MIN);
+    end
+    if (value > 12'(DELAY_MAX)) begin
+      return 12'(DELAY_MAX);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [4:0] lowest_set(logic [31:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int t = 31; t >= 0; t--) begin
+      if (value[t]) begin
+        position = 5'(t);
+      end
+    end
+    return position;
+  endfunction
+
+  // lags m with m <= value
+  function automatic logic [31:0] lags_upto(logic signed [13:0] value);
+    logic [31:0] lags;
+    for (int m = 0; m < 32; m++) begin
+      lags[m] = ~value[13] & ((|value[12:5]) | (value[4:0] >= 5'(m)));
+    end
+    return lags;
+  endfunction
+
+  // lags m with m >= value
+  function automatic logic [31:0] lags_from(logic signed [13:0] value);
+    logic [31:0] lags;
+    for (int m = 0; m < 32; m++) begin
+      lags[m] = value[13] | (~(|value[12:5]) & (value[4:0] <= 5'(m)));
+    end
+    return lags;
+  endfunction
+
+  phase_t                    phase;
+  logic [4:0]                track;
+  logic [4:0]                search_from;
+  logic [3:0]                attempt;
+  logic [11:0]               step_delay;
+  logic [11:0]               search_hi;
+  logic [3:0]                step_units;
+  logic [15:0]               next_index;
+  logic                      final_step;
+  logic                      decide_ok;
+  logic [31:0]               fail;
+
+  logic [11:0]               win_lo;
+  logic [11:0]               win_hi_clamped;
+  logic [11:0]               win_hi;
+  logic [31:0]               candidates;
+  logic [31:0]               from_mask;
+  logic [31:0]               upper;
+  logic [4:0]                pick;
+  logic                      start;
+  logic                      sample_event;
+  logic [15:0]               step_length;
+  logic                      last_step;
+  logic [8:0]                start_block;
+  logic                      begin_retry;
+  logic                      accept;
+  logic [31:0]               clear;
+
+  logic signed [SUM_W-1:0]   sums [32];
+  logic                      scan_active;
+  logic                      scan_done;
+  logic [4:0]                scan_count;
+  logic [11:0]               scan_delay;
+  logic signed [SUM_W-1:0]   scan_sum;
+  logic                      scan_far;
+  logic [17:0]               best_sum;
+  logic [17:0]               runner_sum;
+  logic [11:0]               best_delay;
+  logic                      has_best;
+
+  logic                      pending;
+  logic [11:0]               saved_delay;
+  logic                      early_load;
+  logic                      late_load;
+
+  logic [2:0][6:0]           index_delayed;
+  logic [3:0][13:0]          first_gap;
+  logic [3:0][13:0]          last_gap;
+  logic [3:0]                range_live;
+  logic [6:0]                window_pos;
+  logic [6:0]                rotate;
+  logic [7:0][127:0]         rotated;
+  logic [31:0]               lag_in_range;
+  logic [31:0]               lag_word;
+  logic [31:0]               lag_mask;
+  logic [31:0]               lag_bit;
+  logic                      accumulate;
+  logic                      accumulate_next;
+  logic signed [SUM_W-1:0]   sample_plus;
+  logic signed [SUM_W-1:0]   sample_minus;
+
+  logic [6:0]                fetch_target;
+  logic [6:0]                top_word;
+  logic [1:0]                word_count;
+  logic                      fetch_resync;
+  logic [1:0]                land_valid;
+  logic [1:0][1:0]           land_word;
+  logic [127:0]              buffer;
+
+  logic [12:0]               load_probe;
+  logic [3:0]                range_passed;
+  logic [3:0]                range_covering;
+  logic [4:0]                offset_track;
+  logic [11:0]               offset_value;
+
+  // window, step length and the attempt's fixed settings
+  assign win_lo = clamp_delay(cfg_win_lo);
+  assign win_hi_clamped = clamp_delay(cfg_win_hi);
+  assign win_hi = (win_hi_clamped < win_lo) ? win_lo : win_hi_clamped;
+  assign step_length = {5'd0, step_units, 7'd0};
+  assign last_step = ({1'b0, step_delay} + 13'd32) > {1'b0, search_hi};
+
+  // next track after the last one searched, with search_from one above it
+  assign candidates = track_enabled & ~acquired;
+  assign from_mask = 32'hFFFF_FFFF << search_from;
+  assign upper = candidates & from_mask;
+  assign pick = (|upper) ? lowest_set(upper) : lowest_set(candidates);
+  assign start = (phase == SEARCH_IDLE) & outstanding & (|candidates);
+
+  // J(0) is the first multiple of 128 at or after J(start) + 128, where J(start) counts the samples
+  // captured up to and including the start edge
+  assign start_block = 9'((smp_index + {15'd0, smp_valid} + 16'd255) >> 7);
+
+  // steps on sample indices
+  assign sample_event = smp_valid & (smp_index == next_index);
+  assign accept = (best_sum != 18'd0) &
+                  ({2'd0, best_sum} >= {cfg_floor, 4'd0}) &
+                  ({2'd0, best_sum - runner_sum} >= {cfg_margin, 4'd0});
+  assign begin_retry = (phase == SEARCH_APPLY) & ~decide_ok & (attempt < cfg_retry);
+  assign clear = reacq | lost | ~track_enabled;
+
+  always_comb begin
+    accumulate_next = 1'b0;
+    case (phase)
+      SEARCH_WAIT: accumulate_next = sample_event;
+      SEARCH_STEP: accumulate_next = smp_valid & ~sample_event;
+      SEARCH_GAP: accumulate_next = sample_event & ~final_step;
+      default: accumulate_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= SEARCH_IDLE;
+      track <= '0;
+      search_from <= '0;
+      attempt <= '0;
+      step_delay <= '0;
+      search_hi <= '0;
+      step_units <= '0;
+      next_index <= '0;
+      final_step <= 1'b0;
+      decide_ok <= 1'b0;
+      fail <= '0;
+      accumulate <= 1'b0;
+    end else begin
+      accumulate <= accumulate_next;
+      case (phase)
+        SEARCH_IDLE: begin
+          if (start) begin
+            phase <= SEARCH_INIT;
+            track <= pick;
+            search_from <= pick + 5'd1;
+            fail[pick] <= 1'b0;
+            attempt <= '0;
+            step_delay <= win_lo;
+            search_hi <= win_hi;
+            step_units <= (cfg_acq_len == 4'd0) ? 4'd1 : cfg_acq_len;
+            final_step <= 1'b0;
+          end
+        end
+        SEARCH_INIT: begin
+          phase <= SEARCH_WAIT;
+          next_index <= {start_block, 7'd0};
+        end
+        SEARCH_WAIT: begin
+          if (sample_event) begin
+            phase <= SEARCH_STEP;
+            next_index <= next_index + step_length;
+          end
+        end
+        SEARCH_STEP: begin
+          if (sample_event) begin
+            phase <= SEARCH_GAP;
+            next_index <= next_index + 16'd128;
+            final_step <= last_step;
+            if (!last_step) begin
+              step_delay <= step_delay + 12'd32;
+            end
+          end
+        end
+        SEARCH_GAP: begin
+          if (sample_event) begin
+            if (final_step) begin
+              phase <= SEARCH_APPLY;
+              decide_ok <= accept;
+            end else begin
+              phase <= SEARCH_STEP;
+              next_index <= next_index + step_length;
+            end
+          end
+        end
+        SEARCH_APPLY: begin
+          // A repeat starts as a new search would at J(dec), so its first step begins at J(dec) + 128.
+          if (begin_retry) begin
+            phase <= SEARCH_WAIT;
+            attempt <= attempt + 4'd1;
+            next_index <= next_index + 16'd128;
+            step_delay <= win_lo;
+            search_hi <= win_hi;
+            step_units <= (cfg_acq_len == 4'd0) ? 4'd1 : cfg_acq_len;
+            final_step <= 1'b0;
+          end else begin
+            phase <= SEARCH_IDLE;
+            if (!decide_ok) begin
+              fail[track] <= 1'b1;
+            end
+          end
+        end
+        default: phase <= SEARCH_IDLE;
+      endcase
+    end
+  end
+
+  assign search_busy = phase != SEARCH_IDLE;
+  assign corr_track = track;
+
+  // scan of the 32 sums in ascending delay, clearing each one
+  assign scan_sum = sums[scan_count];
+  assign scan_far = {1'b0, scan_delay} > ({1'b0, best_delay} + 13'd2);
+  assign has_best = best_sum != 18'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_done <= 1'b0;
+      scan_count <= '0;
+      scan_delay <= '0;
+      best_sum <= '0;
+      runner_sum <= '0;
+      best_delay <= '0;
+    end else begin
+      scan_done <= scan_active & (scan_count == 5'd31);
+      if ((phase == SEARCH_IDLE && start) || begin_retry) begin
+        best_sum <= '0;
+        runner_sum <= '0;
+        best_delay <= '0;
+      end else if (scan_active && scan_delay <= search_hi) begin
+        if (scan_sum > $signed({1'b0, best_sum})) begin
+          if (has_best && scan_far && best_sum > runner_sum) begin
+            runner_sum <= best_sum;
+          end
+          best_sum <= scan_sum[17:0];
+          best_delay <= scan_delay;
+        end else if (has_best && scan_far && scan_sum > $signed({1'b0, runner_sum})) begin
+          runner_sum <= scan_sum[17:0];
+        end
+      end
+      if (phase == SEARCH_STEP && sample_event) begin
+        scan_active <= 1'b1;
+        scan_count <= '0;
+        scan_delay <= step_delay;
+      end else if (scan_active) begin
+        scan_active <= scan_count != 5'd31;
+        scan_count <= scan_count + 5'd1;
+        scan_delay <= scan_delay + 12'd1;
+      end
+    end
+  end
+
+  // Lag masks, queue as after edge k-1 for the sample captured at edge k. M(k-3) - M(k-5) is taken
+  // off the range delays so that the gaps are counted from index M(k-5) - D of lag 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_delayed <= '0;
+      first_gap <= '0;
+      last_gap <= '0;
+      range_live <= '0;
+      window_pos <= '0;
+    end else begin
+      index_delayed <= {index_delayed[1:0], bit_index[6:0]};
+      for (int s = 0; s < 4; s++) begin
+        first_gap[s] <= {1'b0, enter_delay[s]} - {2'd0, step_delay} - 14'd3
+                        - {13'd0, valid_late[2]} - {13'd0, valid_late[3]};
+        last_gap[s] <= {1'b0, leave_delay[s]} - {2'd0, step_delay} - 14'd2
+                       - {13'd0, valid_late[2]} - {13'd0, valid_late[3]};
+      end
+      range_live <= range_valid;
+      window_pos <= index_delayed[2] - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
+    end
+  end
+
+  always_comb begin
+    lag_in_range = '0;
+    for (int s = 0; s < 4; s++) begin
+      lag_in_range = lag_in_range | ({32{range_live[s]}} & lags_upto(first_gap[s]) & lags_from(last_gap[s]));
+    end
+  end
+
+  // lag m reads buffer position window_pos - m
+  assign rotate = window_pos - 7'd31;
+  assign rotated[0] = buffer;
+
+  for (genvar b = 0; b < 7; b++) begin : g_rotate
+    localparam int SHIFT = 64 >> b;
+
+    assign rotated[b+1] = rotate[6-b] ? {rotated[b][SHIFT-1:0], rotated[b][127:SHIFT]} : rotated[b];
+  end
+
+  for (genvar m = 0; m < 32; m++) begin : g_lag
+    assign lag_word[m] = rotated[7][31-m];
+  end
+
+  // accumulation, two edges after the sample
+  assign sample_plus = SUM_W'(signed'(corr_sample));
+  assign sample_minus = -sample_plus;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_mask <= '0;
+      lag_bit <= '0;
+      for (int m = 0; m < 32; m++) begin
+        sums[m] <= '0;
+      end
+    end else begin
+      lag_mask <= lag_in_range;
+      lag_bit <= lag_word;
+      for (int m = 0; m < 32; m++) begin
+        if (scan_active && scan_count == 5'(m)) begin
+          sums[m] <= '0;
+        end else if (accumulate && lag_mask[m]) begin
+          sums[m] <= sums[m] + (lag_bit[m] ? sample_plus : sample_minus);
+        end
+      end
+    end
+  end
+
+  // Correlator reads. Samples captured from edge s+2 to s+33 after a read at edge s use indices
+  // M(s-3) - D - 31 to M(s-3) - D + 31, which lie in three consecutive words, so the read asks for
+  // the top one and word_count tracks how many words below it the buffer holds. These words end
+  // 34 or more bits behind M(s-3) and start less than 4,096 bits back, as in the track reads.
+  assign fetch_target = 7'((bit_index - step_delay + 12'd31 + {7'd0, track[1:0], 3'd0}) >> 5);
+  assign fetch_resync = (phase == SEARCH_IDLE) | (phase == SEARCH_STEP && sample_event && !last_step) |
+                        begin_retry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+      bank_rd_en <= '0;
+      bank_rd_addr <= '0;
+      top_word <= '0;
+      word_count <= '0;
+      land_valid <= '0;
+      land_word <= '0;
+    end else begin
+      slot <= slot + 5'd1;
+      bank_rd_en <= '0;
+      if (slot == CORR_SLOT - 5'd1 && !fetch_resync) begin
+        if (word_count != 2'd0 && fetch_target == top_word + 7'd1) begin
+          bank_rd_en <= 8'd1 << track[4:2];
+          bank_rd_addr <= {track[1:0], fetch_target};
+          top_word <= fetch_target;
+          word_count <= (word_count == 2'd3) ? 2'd3 : word_count + 2'd1;
+        end else if (word_count != 2'd0 && fetch_target == top_word) begin
+          if (word_count != 2'd3) begin
+            bank_rd_en <= 8'd1 << track[4:2];
+            bank_rd_addr <= {track[1:0], top_word - 7'(word_count)};
+            word_count <= word_count + 2'd1;
+          end
+        end else begin
+          bank_rd_en <= 8'd1 << track[4:2];
+          bank_rd_addr <= {track[1:0], fetch_target};
+          top_word <= fetch_target;
+          word_count <= 2'd1;
+        end
+      end else if (fetch_resync) begin
+        word_count <= 2'd0;
+      end
+      land_valid <= {land_valid[0], |bank_rd_en};
+      land_word <= {land_word[0], bank_rd_addr[1:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= '0;
+    end else if (land_valid[1]) begin
+      buffer[32 * land_word[1] +: 32] <= bank_rd_data[track[4:2]];
+    end
+  end
+
+  // Track delays. An accepted delay is loaded when the last scan ends, more than 90 cycles before the
+  // acquisition, so that the bank's buffer and range pointer are ready by then. OFFSET keeps showing
+  // the old delay until the acquisition.
+  assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept;
+  assign late_load = (phase == SEARCH_APPLY) & decide_ok & ~pending & ~clear[track];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+      saved_delay <= '0;
+      pending <= 1'b0;
+      load_valid <= 1'b0;
+      load_track <= '0;
+    end else begin
+      load_valid <= early_load | late_load;
+      load_track <= track;
+      if (early_load) begin
+        delay[track] <= best_delay;
+        saved_delay <= delay[track];
+        pending <= 1'b1;
+      end else if (late_load) begin
+        delay[track] <= best_delay;
+      end else if (phase == SEARCH_APPLY) begin
+        if (pending && (!decide_ok || clear[track])) begin
+          delay[track] <= saved_delay;
+        end
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // range pointer of the newly loaded delay
+  assign load_probe = {1'b0, best_delay};
+
+  for (genvar s = 0; s < 4; s++) begin : g_probe
+    assign range_passed[s] = range_valid[s] & (load_probe <= leave_delay[s]);
+    assign range_covering[s] = range_valid[s] & (load_probe > leave_delay[s]) & (load_probe <= enter_delay[s]);
+  end
+
+  assign load_range = range_head + 3'(range_passed[0]) + 3'(range_passed[1]) + 3'(range_passed[2])
+                      + 3'(range_passed[3]);
+  assign load_inside = |range_covering;
+
+  // The acquired state runs on the ungated clock, because REACQ, a disable and a loss can arrive
+  // while gate GH is closed. A clear wins over an acquisition at the same edge.
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      acquired <= '0;
+    end else begin
+      acquired <= (acquired | ({32{(phase == SEARCH_APPLY) & decide_ok}} & (32'd1 << track))) & ~clear;
+    end
+  end
+
+  // register reads
+  assign offset_track = corr_addr[4:0];
+  assign offset_value = (pending && offset_track == track) ? saved_delay : delay[offset_track];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_ack <= 1'b0;
+      corr_rdata <= '0;
+    end else begin
+      corr_ack <= corr_req;
+      if (corr_req) begin
+        if (corr_addr[5]) begin
+          corr_rdata <= {4'd0, offset_value};
+        end else begin
+          case (corr_addr[1:0])
+            2'd0: corr_rdata <= acquired[15:0];
+            2'd1: corr_rdata <= acquired[31:16];
+            2'd2: corr_rdata <= fail[15:0];
+            default: corr_rdata <= fail[31:16];
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule
