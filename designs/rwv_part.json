@@ -9,9 +9,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rwv_tb",
     "files": [
@@ -31,17 +39,42 @@
       "tb/rwv_model.sv",
       "tb/rwv_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=writes",
+      "+test=stall",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +seed=2",
+      "+test=acquire",
+      "+test=edges",
+      "+test=random +seed=3",
+      "+test=logfull"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rwv_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rwv_part/config.mk", "sdc": ["constraints/rwv_part.func.sdc"]},
+  "flow": {
+    "config": "flow/rwv_part/config.mk",
+    "sdc": [
+      "constraints/rwv_part.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
