@@ -112,14 +112,14 @@ Ports
      - in
      - clk_core
      - Scan shift enable. Held low in functional operation.
-   * - ``scan_in[42:0]``
+   * - ``scan_in[48:0]``
      - in
      - see text
-     - Scan chain inputs, shifting on ``clk_core`` except chain 42, which
+     - Scan chain inputs, shifting on ``clk_core`` except chain 48, which
        shifts on ``clk_ring``. Chains 0 to 31 are the partitions' (eight each,
-       partition p on chains 8p to 8p+7), 32 to 41 the top's clk_core
-       chains and 42 the clk_ring chain.
-   * - ``scan_out[42:0]``
+       partition p on chains 8p to 8p+7), 32 to 47 the top's clk_core
+       chains and 48 the clk_ring chain.
+   * - ``scan_out[48:0]``
      - out
      - see text
      - Scan chain outputs, same numbering. Driven low in the RTL; the

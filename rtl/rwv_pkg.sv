@@ -23,7 +23,7 @@ package rwv_pkg;
 
   // scan chains
   localparam int PART_CHAINS = 8;
-  localparam int TOP_CORE_CHAINS = 10;
+  localparam int TOP_CORE_CHAINS = 16;
   localparam int TOP_RING_CHAINS = 1;
   localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CORE_CHAINS + TOP_RING_CHAINS;
 

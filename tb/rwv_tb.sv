@@ -86,8 +86,8 @@ module rwv_tb;
   logic ring_out_first;
   logic scan_mode;
   logic scan_en;
-  logic [42:0] scan_in;
-  logic [42:0] scan_out;
+  logic [rwv_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [rwv_pkg::SCAN_CHAINS-1:0] scan_out;
 
   rwv_top dut (
     .clk_core(clk_core),
