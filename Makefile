@@ -102,3 +102,8 @@ early-top: $(TOP_PLACED)
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+# The landing checks that CI runs
+.PHONY: test
+test:
+	bash tests/landing.sh
