@@ -88,22 +88,36 @@ module corr
     return position;
   endfunction
 
-  // lags m with m <= value
-  function automatic logic [31:0] lags_upto(logic signed [13:0] value);
-    logic [31:0] lags;
-    for (int m = 0; m < 32; m++) begin
-      lags[m] = ~value[13] & ((|value[12:5]) | (value[4:0] >= 5'(m)));
+  // thermometer of a 5-bit value, bit m set for value >= m, built as a tree of 62 gates
+  function automatic logic [32:0] at_least(logic [4:0] value);
+    logic [32:0] level;
+    level = 33'd1;
+    for (int b = 0; b < 5; b++) begin
+      for (int m = (1 << (b + 1)) - 1; m >= 0; m--) begin
+        if (m >= (1 << b)) begin
+          level[m] = value[b] & level[m - (1 << b)];
+        end else begin
+          level[m] = value[b] | level[m];
+        end
+      end
     end
-    return lags;
+    level[32] = 1'b0;
+    return level;
   endfunction
 
-  // lags m with m >= value
-  function automatic logic [31:0] lags_from(logic signed [13:0] value);
-    logic [31:0] lags;
+  // lags m with first_gap >= m and m >= last_gap
+  function automatic logic [31:0] lags_between(logic signed [13:0] first_gap, logic signed [13:0] last_gap);
+    logic [32:0] first_at_least;
+    logic [32:0] last_at_least;
+    logic [31:0] upto;
+    logic [31:0] from;
+    first_at_least = at_least(first_gap[4:0]);
+    last_at_least = at_least(last_gap[4:0]);
     for (int m = 0; m < 32; m++) begin
-      lags[m] = value[13] | (~(|value[12:5]) & (value[4:0] <= 5'(m)));
+      upto[m] = ~first_gap[13] & ((|first_gap[12:5]) | first_at_least[m]);
+      from[m] = last_gap[13] | (~(|last_gap[12:5]) & ~last_at_least[m+1]);
     end
-    return lags;
+    return upto & from;
   endfunction
 
   phase_t                    phase;
@@ -150,8 +164,13 @@ module corr
   logic [11:0]               saved_delay;
   logic                      early_load;
   logic                      late_load;
+  logic                      restore;
+  logic                      delay_write;
+  logic [11:0]               delay_data;
 
   logic [2:0][6:0]           index_delayed;
+  logic [13:0]               first_offset;
+  logic [13:0]               last_offset;
   logic [3:0][13:0]          first_gap;
   logic [3:0][13:0]          last_gap;
   logic [3:0]                range_live;
@@ -348,6 +367,9 @@ module corr
 
   // Lag masks, queue as after edge k-1 for the sample captured at edge k. M(k-3) - M(k-5) is taken
   // off the range delays so that the gaps are counted from index M(k-5) - D of lag 0.
+  assign first_offset = {2'd0, step_delay} + 14'd3 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
+  assign last_offset = {2'd0, step_delay} + 14'd2 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_delayed <= '0;
@@ -358,10 +380,8 @@ module corr
     end else begin
       index_delayed <= {index_delayed[1:0], bit_index[6:0]};
       for (int s = 0; s < 4; s++) begin
-        first_gap[s] <= {1'b0, enter_delay[s]} - {2'd0, step_delay} - 14'd3
-                        - {13'd0, valid_late[2]} - {13'd0, valid_late[3]};
-        last_gap[s] <= {1'b0, leave_delay[s]} - {2'd0, step_delay} - 14'd2
-                       - {13'd0, valid_late[2]} - {13'd0, valid_late[3]};
+        first_gap[s] <= {1'b0, enter_delay[s]} - first_offset;
+        last_gap[s] <= {1'b0, leave_delay[s]} - last_offset;
       end
       range_live <= range_valid;
       window_pos <= index_delayed[2] - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
@@ -371,7 +391,7 @@ module corr
   always_comb begin
     lag_in_range = '0;
     for (int s = 0; s < 4; s++) begin
-      lag_in_range = lag_in_range | ({32{range_live[s]}} & lags_upto(first_gap[s]) & lags_from(last_gap[s]));
+      lag_in_range = lag_in_range | ({32{range_live[s]}} & lags_between(first_gap[s], last_gap[s]));
     end
   end
 
@@ -459,11 +479,13 @@ module corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-    end else if (land_valid[1]) begin
-      buffer[32 * land_word[1] +: 32] <= bank_rd_data[track[4:2]];
+  for (genvar w = 0; w < 4; w++) begin : g_buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer[32 * w +: 32] <= '0;
+      end else if (land_valid[1] && land_word[1] == 2'(w)) begin
+        buffer[32 * w +: 32] <= bank_rd_data[track[4:2]];
+      end
     end
   end
 
@@ -472,10 +494,22 @@ module corr
   // the old delay until the acquisition.
   assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept;
   assign late_load = (phase == SEARCH_APPLY) & decide_ok & ~pending & ~clear[track];
+  assign restore = (phase == SEARCH_APPLY) & pending & (~decide_ok | clear[track]);
+  assign delay_write = early_load | late_load | restore;
+  assign delay_data = restore ? saved_delay : best_delay;
+
+  for (genvar t = 0; t < 32; t++) begin : g_delay
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay[t] <= '0;
+      end else if (delay_write && track == 5'(t)) begin
+        delay[t] <= delay_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay <= '0;
       saved_delay <= '0;
       pending <= 1'b0;
       load_valid <= 1'b0;
@@ -484,15 +518,9 @@ module corr
       load_valid <= early_load | late_load;
       load_track <= track;
       if (early_load) begin
-        delay[track] <= best_delay;
         saved_delay <= delay[track];
         pending <= 1'b1;
-      end else if (late_load) begin
-        delay[track] <= best_delay;
       end else if (phase == SEARCH_APPLY) begin
-        if (pending && (!decide_ok || clear[track])) begin
-          delay[track] <= saved_delay;
-        end
         pending <= 1'b0;
       end
     end
