@@ -50,10 +50,10 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_in_data[*] ring_in_vali
 set_output_delay {*}$ring_clock -max 18.0 [get_ports {ring_out_data[*] ring_out_valid ring_out_first}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_data[*] ring_out_valid ring_out_first}]
 
-# Scan chains, 0 to 41 on clk_core and 42 on clk_ring
+# Scan chains, 0 to 47 on clk_core and 48 on clk_ring
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 42} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -61,10 +61,10 @@ set_input_delay {*}$core_clock -max 2.0 [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max 2.0 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_clock -max 2.0 [get_ports {scan_in[42]}]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[42]}]
-set_output_delay {*}$ring_clock -max 2.0 [get_ports {scan_out[42]}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[42]}]
+set_input_delay {*}$ring_clock -max 2.0 [get_ports {scan_in[48]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[48]}]
+set_output_delay {*}$ring_clock -max 2.0 [get_ports {scan_out[48]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[48]}]
 
 # Scan enable, held by case analysis here and left free in the layout flow so that shift paths get hold repair
 set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]

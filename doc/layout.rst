@@ -224,18 +224,17 @@ clock or a reset synchronizer's first flop. The flow's repair then gives
      - 3,765 on ``clk_core``
      - 471
    * - ``rwv_top``
-     - 32 to 41
+     - 32 to 47
      - 6,468 on ``clk_core``
-     - 647
+     - 405
    * - ``rwv_top``
-     - 42
+     - 48
      - 442 on ``clk_ring``
      - 442
 
-The top's ten ``clk_core`` chains hold up to 647 flops, over the limit of
-500, because its RTL in progress has 6,910 flops against the 4,000 planned.
-Either the top loses about 1,500 flops or it gets more chains, which changes
-its scan ports.
+The top has 6,910 flops against the 4,000 planned, so ten ``clk_core``
+chains would have held 647 flops each. It has sixteen, which keep every
+chain under the limit of 500 with room for about 1,500 more flops.
 
 Checks
 ------

@@ -40,7 +40,7 @@ export POST_PDN_TCL = $(PROJECT)/flow/scripts/post_pdn.tcl
 
 # Placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.60
-export SCAN_CHAINS = clk_core {10 32} clk_ring {1 42}
+export SCAN_CHAINS = clk_core {16 32} clk_ring {1 48}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export TNS_END_PERCENT = 100

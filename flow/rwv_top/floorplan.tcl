@@ -164,7 +164,7 @@ place_pin_row $west west $west_start $west_pitch {Metal3 Metal5}
 # then the core reset, the test controls and the top's own scan chains
 set north [concat clk_ring rst_ring_n [bits ring_in_data 15 0] ring_in_valid ring_in_first \
   [bits ring_out_data 15 0] ring_out_valid ring_out_first rst_core_n scan_mode scan_en \
-  [bits scan_in 42 32] [bits scan_out 42 32]]
+  [bits scan_in 48 32] [bits scan_out 48 32]]
 place_pin_row $north north [expr {$core_lx + 20.0}] 0.96 {Metal2 Metal4}
 
 # North: each partition's scan chains above the gap of its column, clk_core at the middle of the edge

@@ -115,6 +115,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Ten clk_core chains on scan ports 32 to 41 and one clk_ring chain on 42; the partitions hold 0 to 31
-check_chains $block {clk_core {32 33 34 35 36 37 38 39 40 41} clk_ring {42}}
+# Sixteen clk_core chains on scan ports 32 to 47 and one clk_ring chain on 48; the partitions hold 0 to 31
+check_chains $block {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47} clk_ring {48}}
 check_scan_enable $block
