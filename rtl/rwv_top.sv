@@ -131,7 +131,7 @@ module rwv_top
   logic [3:0]         rec_ready;
   logic [31:0]        lost;
 
-  // The top's own chains (32 to 42) are stitched in the layout, so their RTL ports carry nothing.
+  // The top's own chains, above the partitions' 32, are stitched in the layout, so their RTL ports carry nothing.
   logic               unused_scan;
 
   assign unused_scan = ^scan_in[SCAN_CHAINS-1:PARTS*PART_CHAINS];
