@@ -34,3 +34,8 @@ eqcheck-part: $(PART_PLACED)
 	  > $(EQUIVALENCE)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE))" && $(EQCHECK) --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -5 check.log; exit $$status
+
+# Four-state simulation of a bench, with the kit's cell and memory models as libraries and their timing
+# checks off, since the RTL carries no delays: $(call four_state_sim,TOP,SOURCES,MODELS)
+POPPY ?= poppy
+four_state_sim = $(POPPY) sim -nospecify --top $(1) --seed 1 $(2) $(addprefix -v ,$(3))
