@@ -1,0 +1,117 @@
+# The project's own checks on the routed levels, for the targets that the sign-off command does not
+# measure. Each writes a short report under build/checks and fails unless its report ends in PASS.
+CHECKS := $(BUILD)/checks
+CHECK_TIMEOUT ?= 3600
+
+# Sign-off runs of both levels, whose final netlists, parasitics and reports the checks read
+PART_SIGNOFF ?= $(BUILD)/signoff/rwv_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top
+signoff_spef = $(firstword $(wildcard $(1)/parasitics/$(2)*.spef))
+CHECK_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+CHECK_PART_SPEF_slow ?= $(call signoff_spef,$(PART_SIGNOFF),slow)
+CHECK_PART_SPEF_fast ?= $(call signoff_spef,$(PART_SIGNOFF),fast)
+CHECK_TOP_SPEF_slow ?= $(call signoff_spef,$(TOP_SIGNOFF),slow)
+CHECK_TOP_SPEF_fast ?= $(call signoff_spef,$(TOP_SIGNOFF),fast)
+CHECK_SDC_func ?= constraints/rwv_top.func.sdc
+CHECK_SDC_shift ?= constraints/rwv_top.shift.sdc
+
+# The flow's routed results
+CHECK_PART_ROUTED ?= $(PART_FLOW_RESULTS)/6_final.v
+CHECK_TOP_ROUTED ?= $(TOP_FLOW_RESULTS)/6_final.v
+CHECK_PART_GDS ?= $(PART_FLOW_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(TOP_FLOW_RESULTS)/6_final.gds
+CHECK_PART_CHAINS ?= $(PART)/reports/ihp-sg13g2/rwv_part/base/scan_chains.txt
+CHECK_TOP_CHAINS ?= $(TOP)/reports/ihp-sg13g2/rwv_top/base/scan_chains.txt
+
+# Kit models, read where they lie
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MEMORIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MEMORY_MODELS = $(KIT_MEMORIES)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_MEMORIES)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_MEMORIES)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TYPICAL_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Each mode at each corner
+CHECK_RUNS := func.slow func.fast shift.slow shift.fast
+run_mode = $(basename $(1))
+run_corner = $(subst .,,$(suffix $(1)))
+on_levels = MODE=$(call run_mode,$(1)) CORNER=$(call run_corner,$(1)) SDC=$(CHECK_SDC_$(call run_mode,$(1))) \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(call run_corner,$(1))) \
+  PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF_$(call run_corner,$(1)))
+summarize = python3 flow/checks/summary.py --title $(1) --report $(2) $(3)
+
+.PHONY: checks check-clocks check-flat-timing check-topmetal2 check-ir-split check-four-state check-scan-shift \
+        check-scan-shift-part check-scan-shift-top check-cases FORCE
+checks: check-clocks check-flat-timing check-topmetal2 check-ir-split check-four-state check-scan-shift
+FORCE:
+
+# A run that stops early leaves a report without PASS, which its summary fails
+$(CHECKS)/clocks/%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	-$(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) flow/checks/clock_report.tcl > $(@:.txt=.log) 2>&1
+check-clocks: $(CHECK_RUNS:%=$(CHECKS)/clocks/%.txt)
+	$(call summarize,"Clock report of the routed top",$(CHECKS)/clocks.txt,$^)
+
+$(CHECKS)/flat/%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	-$(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) flow/checks/flat_timing.tcl > $(@:.txt=.log) 2>&1
+check-flat-timing: $(CHECK_RUNS:%=$(CHECKS)/flat/%.txt)
+	$(call summarize,"Flat timing across the hierarchy",$(CHECKS)/flat_timing.txt,$^)
+
+# TopMetal2 of each level, the partition's own shapes joined into the top's
+check-topmetal2:
+	mkdir -p $(CHECKS)/topmetal2
+	rm -f $(CHECKS)/topmetal2/*.txt
+	-$(PYTHON_EXE) flow/checks/topmetal2_spacing.py --gds $(CHECK_PART_GDS) --report $(CHECKS)/topmetal2/rwv_part.txt
+	-$(PYTHON_EXE) flow/checks/topmetal2_spacing.py --gds $(CHECK_TOP_GDS) --macro $(CHECK_PART_GDS) \
+	  --report $(CHECKS)/topmetal2/rwv_top.txt
+	$(call summarize,"TopMetal2 spacing of wide lines",$(CHECKS)/topmetal2.txt,$(CHECKS)/topmetal2/rwv_part.txt \
+	  $(CHECKS)/topmetal2/rwv_top.txt)
+
+check-ir-split:
+	mkdir -p $(CHECKS)
+	python3 flow/checks/ir_split.py --part $(PART_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json \
+	  --report $(CHECKS)/ir_split.txt
+
+# Four-state run of the RTL from power-up
+FOUR_STATE_SOURCES = $(TOP_RTL) flow/checks/four_state_tb.sv
+FOUR_STATE_MODELS = $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(MEMORY_MODELS)
+check-four-state:
+	mkdir -p $(CHECKS)
+	-$(call four_state_sim,four_state_tb,$(FOUR_STATE_SOURCES),$(FOUR_STATE_MODELS)) > $(CHECKS)/four_state.log 2>&1
+	python3 flow/checks/sim_report.py --title "Four-state run of the RTL from power-up" --log $(CHECKS)/four_state.log \
+	  --pass "FOUR-STATE PASS" --report $(CHECKS)/four_state.txt
+
+# Scan shift on the routed netlists, with cell models made from the kit's Liberty at run time
+$(CHECKS)/scan/cells.v: $(TYPICAL_CELLS)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/cells.log 2>&1
+SCAN_CELLS = $(CHECKS)/scan/cells.v flow/checks/clock_gate_cell.v
+check-scan-shift: check-scan-shift-part check-scan-shift-top
+	$(call summarize,"Scan shift through every chain",$(CHECKS)/scan_shift.txt,$(CHECKS)/scan/rwv_part.txt \
+	  $(CHECKS)/scan/rwv_top.txt)
+
+check-scan-shift-part: $(CHECKS)/scan/cells.v
+	mkdir -p $(CHECKS)/scan/rwv_part
+	-python3 flow/checks/scan_bench.py --netlist $(CHECK_PART_ROUTED) --top rwv_part --chains $(CHECK_PART_CHAINS) \
+	  --clock clk --high scan_mode --high scan_en --high rst_n --bench $(CHECKS)/scan/rwv_part/bench.v \
+	  > $(CHECKS)/scan/rwv_part.log 2>&1 && \
+	  iverilog -g2012 -s scan_shift_tb -o $(CHECKS)/scan/rwv_part/sim $(CHECKS)/scan/rwv_part/bench.v \
+	    $(CHECK_PART_ROUTED) $(SCAN_CELLS) $(MEMORY_MODELS) >> $(CHECKS)/scan/rwv_part.log 2>&1 && \
+	  timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS)/scan/rwv_part/sim >> $(CHECKS)/scan/rwv_part.log 2>&1
+	python3 flow/checks/sim_report.py --title "Scan shift of rwv_part" --log $(CHECKS)/scan/rwv_part.log \
+	  --pass "SCAN PASS" --report $(CHECKS)/scan/rwv_part.txt
+
+check-scan-shift-top: $(CHECKS)/scan/cells.v
+	mkdir -p $(CHECKS)/scan/rwv_top
+	-python3 flow/checks/scan_bench.py --netlist $(CHECK_TOP_ROUTED) --top rwv_top --chains $(CHECK_TOP_CHAINS) \
+	  --block-chains $(CHECK_PART_CHAINS) --copies 4 --clock clk_core --clock clk_ring \
+	  --high scan_mode --high scan_en --high rst_core_n --high rst_ring_n --bench $(CHECKS)/scan/rwv_top/bench.v \
+	  > $(CHECKS)/scan/rwv_top.log 2>&1 && \
+	  iverilog -g2012 -s scan_shift_tb -o $(CHECKS)/scan/rwv_top/sim $(CHECKS)/scan/rwv_top/bench.v \
+	    $(CHECK_TOP_ROUTED) $(CHECK_PART_ROUTED) $(SCAN_CELLS) $(MEMORY_MODELS) >> $(CHECKS)/scan/rwv_top.log 2>&1 && \
+	  timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS)/scan/rwv_top/sim >> $(CHECKS)/scan/rwv_top.log 2>&1
+	python3 flow/checks/sim_report.py --title "Scan shift of rwv_top" --log $(CHECKS)/scan/rwv_top.log \
+	  --pass "SCAN PASS" --report $(CHECKS)/scan/rwv_top.txt
