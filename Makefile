@@ -107,3 +107,6 @@ clean:
 .PHONY: test
 test:
 	bash tests/landing.sh
+
+# Own checks on the routed levels
+include flow/checks/checks.mk
