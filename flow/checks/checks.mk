@@ -115,3 +115,35 @@ check-scan-shift-top: $(CHECKS)/scan/cells.v
 	  timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS)/scan/rwv_top/sim >> $(CHECKS)/scan/rwv_top.log 2>&1
 	python3 flow/checks/sim_report.py --title "Scan shift of rwv_top" --log $(CHECKS)/scan/rwv_top.log \
 	  --pass "SCAN PASS" --report $(CHECKS)/scan/rwv_top.txt
+
+# Each check on a deliberately bad input from tests/cases, where it must fail and name the fault.
+# The clock and timing cases run on the same routed levels as the checks themselves.
+CASES := $(CHECKS)/cases
+expect_fault = if ! grep -q '^FAIL$$' $(2) || ! grep -q -- $(3) $(2); then \
+  echo "case $(1): the check did not fail with '$(3)'"; exit 1; else echo "case $(1): failed as it must"; fi
+case_run = $(MAKE) --no-print-directory -s CHECKS=$(CASES)/$(1) $(2) $(3) > $(CASES)/$(1).log 2>&1 || true
+check-cases: $(CHECKS)/scan/cells.v
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	$(call case_run,false_path,CHECK_SDC_func=tests/cases/rwv_top.gate_enable_false_path.sdc,$(CASES)/false_path/clocks/func.slow.txt)
+	$(call expect_fault,gate enable false path,$(CASES)/false_path/clocks/func.slow.txt,"GATE setup: not timed")
+	$(call case_run,multicycle,CHECK_SDC_func=tests/cases/rwv_top.gate_enable_multicycle.sdc,$(CASES)/multicycle/clocks/func.slow.txt)
+	$(call expect_fault,gate enable multicycle,$(CASES)/multicycle/clocks/func.slow.txt,"multicycle exception")
+	$(call case_run,slew,CHECK_SDC_func=tests/cases/rwv_top.clock_slew_limit.sdc,$(CASES)/slew/clocks/func.fast.txt)
+	$(call expect_fault,clock slew limit,$(CASES)/slew/clocks/func.fast.txt,"over their slew limit")
+	$(call case_run,uncertainty,CHECK_SDC_func=tests/cases/rwv_top.setup_uncertainty_over_period.sdc,$(CASES)/uncertainty/flat/func.slow.txt)
+	$(call expect_fault,setup uncertainty over the period,$(CASES)/uncertainty/flat/func.slow.txt,"setup: worst slack")
+	$(call case_run,no_parasitics,CHECK_PART_SPEF_slow=$(CASES)/missing.spef,$(CASES)/no_parasitics/flat/func.slow.txt)
+	$(call expect_fault,partition without parasitics,$(CASES)/no_parasitics/flat/func.slow.txt,"PART_SPEF is missing")
+	$(PYTHON_EXE) tests/cases/topmetal2_close_wide_lines.py $(CASES)/topmetal2.gds
+	-$(PYTHON_EXE) flow/checks/topmetal2_spacing.py --gds $(CASES)/topmetal2.gds --report $(CASES)/topmetal2.txt > /dev/null
+	$(call expect_fault,close wide TopMetal2 lines,$(CASES)/topmetal2.txt,"^violations 3$$")
+	-python3 flow/checks/ir_split.py --part tests/cases/ir_split.part_without_figure.json \
+	  --top tests/cases/ir_split.top_over.json --report $(CASES)/ir_split.txt > /dev/null
+	$(call expect_fault,IR drop over the top's share,$(CASES)/ir_split.txt,"rwv_top: drop 1.200% over its share")
+	$(call expect_fault,IR drop figure missing,$(CASES)/ir_split.txt,"rwv_part: the sign-off run")
+	$(call case_run,no_reset,FOUR_STATE_SOURCES="$(FOUR_STATE_SOURCES) +no_reset",check-four-state)
+	$(call expect_fault,no reset from power-up,$(CASES)/no_reset/four_state.txt,"unknown at")
+	python3 tests/cases/scan_chain_cut.py $(CHECK_PART_ROUTED) $(CASES)/part_cut.v
+	$(call case_run,scan_cut,CHECK_PART_ROUTED=$(CASES)/part_cut.v,check-scan-shift-part)
+	$(call expect_fault,a cut scan chain,$(CASES)/scan_cut/scan/rwv_part.txt,"1 of 8 chains failed")

@@ -168,29 +168,33 @@ foreach instance $gates {
       -digits 3]
     set worst ""
     set paths 0
+    set problems {}
     foreach block [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
       incr paths
       set edges [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)} $block]
       if {[llength $edges] != 6} {
-        fault "$name $check: no launch and capture clock on a path"
+        dict set problems "no launch and capture clock on a path" 1
         continue
       }
       lassign $edges - launch launch_clock - capture capture_clock
       if {$launch_clock ne "clk_core" || $capture_clock ne "clk_core"} {
-        fault "$name $check: path from $launch_clock to $capture_clock"
+        dict set problems "a path from $launch_clock to $capture_clock" 1
       }
       if {abs(($capture - $launch) - $edge_gap) > 0.002} {
-        fault "$name $check: capture edge [format %.3f [expr {$capture - $launch}]] ns after launch, a multicycle exception"
+        dict set problems "capture edge [format %.3f [expr {$capture - $launch}]] ns after launch, a multicycle exception" 1
       }
       if {[regexp -line {^\s*-?[\d.]+\s+-?[\d.]+\s+(max_delay|min_delay)} $block -> exception]} {
-        fault "$name $check: $exception exception"
+        dict set problems "$exception exception" 1
       }
       if {[string match *(ideal)* $block]} {
-        fault "$name $check: ideal clock"
+        dict set problems "ideal clock" 1
       }
       if {[regexp -line {^\s*(-?[\d.]+)\s+slack} $block -> slack] && ($worst eq "" || $slack < $worst)} {
         set worst $slack
       }
+    }
+    foreach problem [dict keys $problems] {
+      fault "$name $check: $problem"
     }
     if {!$paths || $worst eq ""} {
       fault "$name $check: not timed"

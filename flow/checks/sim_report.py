@@ -17,7 +17,9 @@ except OSError:
 
 # What the bench reports, and whatever failed
 kept = [line.removeprefix("report: ") for line in log
-        if line.startswith("report: ") or "FAIL" in line or "chains failed" in line or line.startswith("ERROR")]
+        if line.startswith("report: ") or "FAIL" in line or "chains failed" in line]
+errors = [line for line in log if line.startswith("ERROR")]
+kept += errors[:5] + ([f"and {len(errors) - 5} more errors"] if len(errors) > 5 else [])
 passed = any(line.strip() == args.pass_line for line in log) and not any("FAIL" in line for line in log)
 lines = [args.title, f"log {args.log}"] + kept[:40]
 if not passed:
