@@ -246,6 +246,12 @@ proc spread {entries} {
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
+  # Delays count from the clock edge, so the ports' own arrival (their driver) is part of them
+  foreach port {clk_core clk_ring} {
+    set pin [get_ports $port]
+    say [format "%s port arrival late %.3f ns, early %.3f ns" $port [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise]]
+  }
   say [format "%-9s %6s %5s %9s %9s %9s %7s" region sinks srams "early min" "late max" "skew" "credit"]
   set domain {clk_core {} clk_ring {}}
   foreach region {G0 G1 G2 G3 GH ungated clk_ring} {
