@@ -129,6 +129,8 @@ check-cases: $(CHECKS)/scan/cells.v
 	$(call expect_fault,gate enable false path,$(CASES)/false_path/clocks/func.slow.txt,"GATE setup: not timed")
 	$(call case_run,multicycle,CHECK_SDC_func=tests/cases/rwv_top.gate_enable_multicycle.sdc,$(CASES)/multicycle/clocks/func.slow.txt)
 	$(call expect_fault,gate enable multicycle,$(CASES)/multicycle/clocks/func.slow.txt,"multicycle exception")
+	$(call case_run,derates,CHECK_SDC_func=tests/cases/rwv_top.no_derates.sdc,$(CASES)/derates/clocks/func.slow.txt)
+	$(call expect_fault,no derates,$(CASES)/derates/clocks/func.slow.txt,"do not carry the 5% derates")
 	$(call case_run,slew,CHECK_SDC_func=tests/cases/rwv_top.clock_slew_limit.sdc,$(CASES)/slew/clocks/func.fast.txt)
 	$(call expect_fault,clock slew limit,$(CASES)/slew/clocks/func.fast.txt,"over their slew limit")
 	$(call case_run,uncertainty,CHECK_SDC_func=tests/cases/rwv_top.setup_uncertainty_over_period.sdc,$(CASES)/uncertainty/flat/func.slow.txt)

@@ -277,6 +277,15 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
   }
 
+  # The late and early arrivals must differ by the 5% derates, or the window is judged without OCV
+  set deepest [lindex [lsort -real -index 0 -decreasing [lmap entry $sinks {
+    list [get_property $entry arrival_max_rise] $entry}]] 0 1]
+  set ratio [expr {[get_property $deepest arrival_max_rise] / [get_property $deepest arrival_min_rise]}]
+  say [format "late over early at %s: %.4f, 1.05 / 0.95 = %.4f" [get_full_name $deepest] $ratio [expr {1.05 / 0.95}]]
+  if {abs($ratio - 1.05 / 0.95) > 0.005} {
+    fault "arrivals do not carry the 5% derates"
+  }
+
   # Skew across each whole domain, with credit only for the trunk that all its sinks share
   dict for {clock entries} $domain {
     if {![llength $entries]} {
