@@ -31,9 +31,9 @@ module lms_chan
   input  logic [4:0]         left_qualifier,
   input  logic [4:0]         right_bit,
   input  logic [4:0]         right_qualifier,
-  input  logic [1:0]         lookback,
 
-  input  logic [3:0]         coef_sel,
+  input  logic               reg_req,
+  input  logic [3:0]         reg_addr,
   output logic [COEF_W-1:0]  coef_value,
 
   output logic [REC_W-1:0]   rec_data,
@@ -217,7 +217,21 @@ module lms_chan
 
   // The update needs the windows as they stood for the sample now in c2, three edges back.
   // Rather than carry those known values down the pipeline, the windows are three entries
-  // deeper and the update looks back by the number of advances since then.
+  // deeper and the update looks back by the number of advances since then. Each channel counts
+  // the advances itself, so that the select stays inside its slice.
+  logic [1:0] advance_history;
+  logic [1:0] lookback;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_history <= '0;
+      lookback <= '0;
+    end else begin
+      advance_history <= {advance_history[0], kb_adv};
+      lookback <= 2'(kb_adv) + 2'(advance_history[0]) + 2'(advance_history[1]);
+    end
+  end
+
   logic [TAPS-1:0] past_bit;
   logic [TAPS-1:0] past_qualifier;
 
@@ -234,14 +248,14 @@ module lms_chan
     end
   end
 
-  // Sign-error update, one-hot steps
+  // Sign-error update, steps as masks of the bits below them
   logic update;
-  logic [7:0] step_in;
-  logic [7:0] step_x;
+  logic [7:0] below_in;
+  logic [7:0] below_x;
 
   assign update = qualified_2 & (residual_2 != 8'sd0);
-  assign step_in = {7'd0, update} << cfg_step_in;
-  assign step_x = {7'd0, update} << cfg_step_x;
+  assign below_in = ~(8'hff << cfg_step_in);
+  assign below_x = ~(8'hff << cfg_step_x);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,36 +264,35 @@ module lms_chan
       end
     end else begin
       for (int j = 0; j < TAPS; j++) begin
-        coef[j] <= coef_step(coef[j], j < IN_TAPS ? step_in : step_x, past_qualifier[j],
+        coef[j] <= coef_step(coef[j], j < IN_TAPS ? below_in : below_x, update & past_qualifier[j],
                              past_bit[j] ^ ~residual_2[7]);
       end
     end
   end
 
-  // The step is a single power of two, so the add is a carry chain that starts at the step's
-  // bit, and a coefficient that takes no update sees no step bit and keeps its value.
+  // Adding or taking the step flips the step's bit and every bit above it up to the first one
+  // that stops the carry or borrow. Each flip is an AND over the bits below it, which synthesis
+  // can build as a tree where a carry chain would run through all fourteen bits.
   function automatic logic signed [COEF_W-1:0] coef_step(
     input logic signed [COEF_W-1:0] value,
-    input logic [7:0] step,
+    input logic [7:0] below,
     input logic enable,
     input logic down
   );
-    logic [COEF_W-1:0] sum;
-    logic [COEF_W:0] carry;
+    logic [COEF_W-1:0] below_wide;
+    logic [COEF_W-1:0] pass;
+    logic [COEF_W-1:0] lower;
     logic [COEF_W-1:0] flip;
-    carry[0] = 1'b0;
+    below_wide = COEF_W'(below);
+    pass = (value ^ {COEF_W{down}}) | below_wide;
     for (int b = 0; b < COEF_W; b++) begin
-      flip[b] = carry[b];
-      if (b < 8) begin
-        flip[b] = carry[b] | (enable & step[b]);
-      end
-      sum[b] = value[b] ^ flip[b];
-      carry[b+1] = (value[b] ^ down) & flip[b];
+      lower = (COEF_W'(1) << b) - COEF_W'(1);
+      flip[b] = enable & ~below_wide[b] & (&(pass | ~lower));
     end
-    if (value[COEF_W-1] == down && sum[COEF_W-1] != value[COEF_W-1]) begin
+    if (value[COEF_W-1] == down && flip[COEF_W-1]) begin
       coef_step = {value[COEF_W-1], {(COEF_W-1){~value[COEF_W-1]}}};
     end else begin
-      coef_step = sum;
+      coef_step = value ^ flip;
     end
   endfunction
 
@@ -312,7 +325,7 @@ module lms_chan
     end
   end
 
-  // Stage c4, squares
+  // Stage c4, squares of qualified samples, 0 for the others
   logic [13:0] residual_square_4;
   logic [11:0] cross_square_4;
   logic qualified_4;
@@ -331,8 +344,8 @@ module lms_chan
       closing_4 <= 1'b0;
       flush_4 <= 1'b0;
     end else begin
-      residual_square_4 <= square7(residual_abs_3);
-      cross_square_4 <= square6(cross_abs_3);
+      residual_square_4 <= square7(residual_abs_3) & {14{qualified_3}};
+      cross_square_4 <= square6(cross_abs_3) & {12{qualified_3}};
       qualified_4 <= qualified_3;
       unverified_4 <= unverified_3;
       acquired_4 <= acquired_3;
@@ -402,8 +415,8 @@ module lms_chan
       acquired_5 <= 1'b0;
     end else begin
       count <= count_base + COUNT_W'(qualified_4);
-      energy <= energy_base + (ENERGY_W+1)'(residual_square_4 & {14{qualified_4}});
-      cross_energy <= cross_energy_base + CROSS_W'(cross_square_4 & {12{qualified_4}});
+      energy <= energy_base + (ENERGY_W+1)'(residual_square_4);
+      cross_energy <= cross_energy_base + CROSS_W'(cross_square_4);
       limit_e <= limit_e_base + LIMIT_W'(cfg_thr_e & {16{qualified_4}});
       limit_x <= limit_x_base + LIMIT_W'(cfg_thr_x & {16{qualified_4}});
       segment_unverified <= segment_unverified_base | unverified_4;
@@ -481,6 +494,18 @@ module lms_chan
   end
 
   // Coefficient readback
+  // Each channel keeps its own copy of the register address, so that the select does not cross
+  // the partition from the log.
+  logic [3:0] coef_sel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_sel <= '0;
+    end else if (reg_req) begin
+      coef_sel <= reg_addr;
+    end
+  end
+
   always_comb begin
     coef_value = '0;
     for (int j = 0; j < IN_TAPS; j++) begin

@@ -14,7 +14,6 @@ module rec_log
   input  logic [PART_TRACKS-1:0]        chan_drop,
   input  logic [PART_TRACKS-1:0]        chan_busy,
 
-  output logic [3:0]                    coef_sel,
   input  logic [PART_TRACKS*COEF_W-1:0] coef_value,
 
   output logic [REC_W-1:0]              rec_data,
@@ -180,7 +179,6 @@ module rec_log
   logic [COEF_W-1:0] coef_channel;
   logic [15:0] direct_data;
 
-  assign coef_sel = read_addr[3:0];
   assign coef_channel = coef_value[read_addr[6:4]*COEF_W +: COEF_W];
 
   always_comb begin

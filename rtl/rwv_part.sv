@@ -77,27 +77,12 @@ module rwv_part
     assign window_qualifier[w] = OWN_DEPTH'(entry_qualifier);
   end
 
-  // Window advances at the last three edges
-  logic [1:0] advance_history;
-  logic [1:0] lookback;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advance_history <= '0;
-      lookback <= '0;
-    end else begin
-      advance_history <= {advance_history[0], kb_adv};
-      lookback <= 2'(kb_adv) + 2'(advance_history[0]) + 2'(advance_history[1]);
-    end
-  end
-
   // Channels
   logic [PART_TRACKS*REC_W-1:0] chan_rec;
   logic [PART_TRACKS-1:0] chan_full;
   logic [PART_TRACKS-1:0] chan_take;
   logic [PART_TRACKS-1:0] chan_drop;
   logic [PART_TRACKS-1:0] chan_busy;
-  logic [3:0] coef_sel;
   logic [PART_TRACKS*COEF_W-1:0] coef_value;
 
   for (genvar i = 0; i < PART_TRACKS; i++) begin : g_chan
@@ -124,8 +109,8 @@ module rwv_part
       .left_qualifier  (window_qualifier[i][7:3]),
       .right_bit       (window_bit[i+2][7:3]),
       .right_qualifier (window_qualifier[i+2][7:3]),
-      .lookback        (lookback),
-      .coef_sel        (coef_sel),
+      .reg_req         (reg_req),
+      .reg_addr        (reg_addr[3:0]),
       .coef_value      (coef_value[i*COEF_W +: COEF_W]),
       .rec_data        (chan_rec[i*REC_W +: REC_W]),
       .rec_full        (chan_full[i]),
@@ -145,7 +130,6 @@ module rwv_part
     .chan_take  (chan_take),
     .chan_drop  (chan_drop),
     .chan_busy  (chan_busy),
-    .coef_sel   (coef_sel),
     .coef_value (coef_value),
     .rec_data   (rec_data),
     .rec_valid  (rec_valid),
