@@ -17,6 +17,10 @@ sdc = ["constraints/rwv_part.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The history memory is not in the partition, but the top's bench, which tests the partition where it stands, needs its model
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Port budgets of the partition, from the wire lengths of the top floorplan (specification, Floorplan)
 [[timing.port]]
 name = ["smp_*"]
