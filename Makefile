@@ -62,6 +62,9 @@ FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
+# The flow goes on from a placed level without starting over, given its synthesis as old
+keep_synthesis = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+
 place-part: $(PART_PLACED)
 $(PART_PLACED): $(PART)/synth.v $(PART)/floorplan.mk constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
 	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
@@ -73,12 +76,28 @@ $(TOP_PLACED): $(TOP)/synth.v $(TOP)/floorplan.mk $(PART_ABSTRACT)/rwv_part.lef 
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
 	$(call run_flow,flow/rwv_top,$(TOP)) place
 
-# Views of the placed partition for the top: one session for each corner, and the LEF abstract
+# Clock tree, routing and GDS. grt-* stops after global routing, where congestion and timing are judged first.
+PART_FINAL := $(PART_FLOW_RESULTS)/6_final.gds
+TOP_FINAL := $(TOP_FLOW_RESULTS)/6_final.gds
+.PHONY: grt-part grt-top route-part route-top
+grt-part: $(PART_PLACED)
+	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) grt
+grt-top: $(TOP_PLACED)
+	$(call run_flow,flow/rwv_top,$(TOP)) $(call keep_synthesis,$(abspath $(TOP_FLOW_RESULTS))) grt
+
+route-part: $(PART_FINAL)
+$(PART_FINAL): $(PART_PLACED)
+	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) finish
+route-top: $(TOP_FINAL)
+$(TOP_FINAL): $(TOP_PLACED)
+	$(call run_flow,flow/rwv_top,$(TOP)) $(call keep_synthesis,$(abspath $(TOP_FLOW_RESULTS))) finish
+
+# Views of the routed partition for the top: one session for each corner, and the LEF abstract
 abstract-part: $(PART_ABSTRACT)/rwv_part.lef
-$(PART_ABSTRACT)/rwv_part.lef: $(PART_PLACED) flow/scripts/abstract.tcl
+$(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl constraints/rwv_part.func.sdc
 	mkdir -p $(PART_ABSTRACT)
-	for corner in slow typ fast; do \
-	  DATABASE=$(PART_PLACED) CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
+	for corner in fast typ slow; do \
+	  DATABASE=$(PART_FLOW_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
 	    $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 

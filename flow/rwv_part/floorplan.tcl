@@ -40,18 +40,27 @@ set strip_ux [expr {$sram_x - $halo}]
 
 # Eight channel slices below the SRAM, each over its own sample pins and fenced for its channel and the
 # known-bit window of its track (the windows of tracks 8p-1 and 8p+8 go with channels 0 and 7). A fence
-# also shuts out every other cell, so a band under the SRAM, sized for those cells at half density, and
-# gaps of 8 um between the slices hold rec_log, the shared registers and the repair buffers.
+# also shuts out every other cell, so a band under the SRAM and gaps of 4 um between the slices hold
+# rec_log, the shared registers and the repair buffers. The band, with the strip beside the SRAM, takes
+# those cells at the partition's own density, so that the fences are no fuller than the rest: at half
+# density the band left the fences at 60% and their upper parts could not be routed.
 set slice_width [expr {($core_ux - $core_lx) / 8}]
 set others 0.0
+set cells 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![[$inst getMaster] isBlock] && ![string match g_chan* $name] && ![string match g_window* $name]} {
-    set others [expr {$others + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  if {[[$inst getMaster] isBlock]} continue
+  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  set cells [expr {$cells + $area}]
+  if {![string match g_chan* $name] && ![string match g_window* $name]} {
+    set others [expr {$others + $area}]
   }
 }
-set gap 8.0
-set band [expr {$others / 0.5 / ($core_ux - $core_lx)}]
+set beside [expr {($strip_ux - $core_lx) * ($core_uy - $sram_y + $halo)}]
+set free [expr {($core_ux - $core_lx) * ($sram_y - $halo - $core_ly) + $beside}]
+set density [expr {$cells / $free}]
+set gap 4.0
+set band [expr {max(3 * 3.78, ($others / $density - $beside) / ($core_ux - $core_lx))}]
 set fence_uy [expr {$sram_y - $halo - $band}]
 for {set channel 0} {$channel < 8} {incr channel} {
   set region [odb::dbRegion_create $block channel_$channel]
@@ -77,7 +86,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
     }
   }
 }
-puts [format "channel slices: band of %.0f um under the SRAM for %.0f um2 of other cells" $band $others]
+puts [format "channel slices: band of %.0f um under the SRAM for %.0f um2 of other cells, density %.1f%%" $band $others [expr {100 * $density}]]
 
 # Pins go in rows on the upright tracks, a Metal2 and a Metal4 pin at each place
 proc place_pin_row {ports y start pitch} {

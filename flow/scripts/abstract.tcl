@@ -1,5 +1,7 @@
-# Views of the placed partition for the top: its timing model at one CORNER (a session of its own, so that
-# no other corner's delays leak in) and, at the slow corner, the LEF abstract.
+# Views of the routed partition for the top: its timing model at one CORNER, in a session of its own so
+# that no other corner's delays leak in, and at the slow corner the LEF abstract. The constraints are the
+# committed ones without set_driving_cell, which names the slow library and which the model would
+# count into every arc.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(CORNER)
@@ -10,13 +12,12 @@ read_liberty $platform/lib/$cells.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$memory.lib
 read_db $::env(DATABASE)
 
-# The committed constraints, without the clock port's driver, which the model would count into every arc
 set file [open $::env(CONSTRAINTS)]
 set constraints [read $file]
 close $file
 set kept {}
 foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_driving_cell .*\[get_ports clk\]} $line]} {
+  if {![regexp {^\s*set_driving_cell } $line]} {
     lappend kept $line
   }
 }
@@ -24,13 +25,14 @@ set copy $::env(OUTPUT)/constraints_$corner.sdc
 set file [open $copy w]
 puts $file [join $kept \n]
 close $file
-read_sdc $copy
 
-# The placed partition has no clock tree yet: its clock is ideal, with no source latency in the model
-source $platform/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# The tree is built, so the clock is propagated and its delay inside the partition goes into the model
+set ::clock_tree_built 1
+read_sdc $copy
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name rwv_part_$corner $::env(OUTPUT)/rwv_part_$corner.lib
+report_clock_latency -digits 3
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/rwv_part.lef

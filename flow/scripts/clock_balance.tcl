@@ -1,0 +1,222 @@
+# Balancing of a built clock tree to one latency at every sink. The tree builder keeps skew low only
+# between registers that share a path, while the specification's window holds every flop and SRAM
+# clock pin to one insertion delay. Each branch therefore gets delay cells in front of it, as high up
+# the tree as the delay is shared, and the last few ps come from the size of the leaf buffers.
+
+# Delay cells from the longest down, with their delays at the slow corner driving one clock buffer.
+# A delay cell's slow edge also slows the cell after it, so every cell is measured once it is in.
+set ::clock_pads {
+  sg13g2_dlygate4sd3_1 0.570
+  sg13g2_dlygate4sd2_1 0.270
+  sg13g2_dlygate4sd1_1 0.195
+  sg13g2_buf_4 0.124
+  sg13g2_buf_1 0.090
+}
+set ::clock_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+
+# The cells of a tree pass the clock from their input to their output; every other load is a sink
+proc clock_output {inst} {
+  set cell [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+    return [$inst findITerm X]
+  }
+  if {[string match sg13g2_inv_* $cell]} {
+    return [$inst findITerm Y]
+  }
+  if {[string match sg13g2_*lgcp_* $cell]} {
+    return [$inst findITerm GCLK]
+  }
+  return ""
+}
+
+# Loads of a net: {iterm output-iterm} for tree cells, {iterm ""} for sinks
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set output [clock_output [$iterm getInst]]
+    if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend loads [list $iterm $output]
+    } else {
+      lappend loads [list $iterm ""]
+    }
+  }
+  return $loads
+}
+
+proc clock_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Arrival of the clock's rising edge at a sink, with the delay inside it from offsets
+proc clock_arrival {name offsets} {
+  set time [get_property [get_pins $name] arrival_max_rise]
+  if {[dict exists $offsets $name]} {
+    set time [expr {$time + [dict get $offsets $name]}]
+  }
+  return $time
+}
+
+# Earliest and latest sink under each load of the tree below net, in ::clock_earliest,
+# ::clock_latest and ::clock_latest_sink by the load's pin name. Returns {earliest latest sink}.
+proc clock_measure {net offsets} {
+  set span {}
+  foreach load [clock_loads $net] {
+    lassign $load iterm output
+    set name [clock_pin_name $iterm]
+    if {$output eq ""} {
+      set time [clock_arrival $name $offsets]
+      set times [list $time $time $name]
+    } else {
+      set times [clock_measure [$output getNet] $offsets]
+    }
+    lassign $times ::clock_earliest($name) ::clock_latest($name) ::clock_latest_sink($name)
+    if {![llength $span]} {
+      set span $times
+    }
+    if {[lindex $times 1] > [lindex $span 1]} {
+      set span [list [lindex $span 0] [lindex $times 1] [lindex $times 2]]
+    }
+    lset span 0 [expr {min([lindex $span 0], [lindex $times 0])}]
+  }
+  return $span
+}
+
+# A delay cell in front of a pin; returns the cell
+proc clock_pad_in {name cell} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  lassign [clock_place $iterm] x y
+  set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name clock_pad -net_name clock_pad \
+    -location [list $x $y]]
+  return [[ord::get_db_block] findInst [get_full_name $pad]]
+}
+
+# Takes a delay cell out again, its load back on the net that feeds it
+proc clock_pad_out {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+# Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
+# that what a branch takes is shared by everything below it and the loads below get only the rest
+proc clock_pad {net goal offsets tolerance} {
+  set added 0
+  foreach load [clock_loads $net] {
+    lassign $load iterm output
+    set name [clock_pin_name $iterm]
+    set sink $::clock_latest_sink($name)
+    set need [expr {$goal - [clock_arrival $sink $offsets]}]
+    foreach {cell delay} $::clock_pads {
+      while {$need >= $delay - $tolerance} {
+        set pad [clock_pad_in $name $cell]
+        estimate_parasitics -placement
+        set left [expr {$goal - [clock_arrival $sink $offsets]}]
+        if {$left < -$tolerance} {
+          clock_pad_out $pad
+          estimate_parasitics -placement
+          break
+        }
+        lappend ::clock_added [$pad getName]
+        set need $left
+        incr added
+      }
+    }
+    if {$output ne ""} {
+      incr added [clock_pad [$output getNet] $goal $offsets $tolerance]
+    }
+  }
+  return $added
+}
+
+# Leaf buffers whose sinks still lag by less than a delay cell, or were pushed past the goal by their
+# neighbours, take the size, with or without a small buffer in front, that brings their latest sink
+# nearest the goal without passing it
+set ::clock_trims {"" sg13g2_buf_1 sg13g2_buf_4}
+proc clock_trim {net goal offsets tolerance} {
+  set trimmed 0
+  foreach load [clock_loads $net] {
+    lassign $load iterm output
+    if {$output eq ""} continue
+    set below [$output getNet]
+    if {[llength [lsearch -all -not -index 1 -exact [clock_loads $below] ""]]} {
+      incr trimmed [clock_trim $below $goal $offsets $tolerance]
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [clock_pin_name $iterm]
+    set sink $::clock_latest_sink($name)
+    set original [[$inst getMaster] getName]
+    if {abs($goal - [clock_arrival $sink $offsets]) < $tolerance || $original ni $::clock_leaf_sizes} continue
+    set now [clock_arrival $sink $offsets]
+    set best [list "" $original]
+    set best_gap [expr {$now > $goal + $tolerance ? 1e9 : abs($goal - $now)}]
+    foreach front $::clock_trims {
+      if {$front ne ""} {
+        set pad [clock_pad_in $name $front]
+        estimate_parasitics -placement
+      }
+      foreach size $::clock_leaf_sizes {
+        replace_cell [$inst getName] $size
+        set arrival [clock_arrival $sink $offsets]
+        set gap [expr {abs($goal - $arrival)}]
+        if {$arrival <= $goal + $tolerance && $gap < $best_gap} {
+          set best [list $front $size]
+          set best_gap $gap
+        }
+      }
+      if {$front ne ""} {
+        clock_pad_out $pad
+        estimate_parasitics -placement
+      }
+    }
+    lassign $best front size
+    if {$front ne ""} {
+      lappend ::clock_added [[clock_pad_in $name $front] getName]
+      estimate_parasitics -placement
+    }
+    replace_cell [$inst getName] $size
+    incr trimmed
+  }
+  return $trimmed
+}
+
+# Rounds of padding and trimming up to the latest sink, or a later goal; returns {earliest latest}
+proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
+  set ::clock_added {}
+  estimate_parasitics -placement
+  lassign [clock_measure $net $offsets] earliest latest
+  if {$goal eq ""} {
+    set goal $latest
+  }
+  puts [format "clock balance: sinks from %.3f to %.3f ns, goal %.3f ns" $earliest $latest $goal]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    begin_trial
+    set added [clock_pad $net $goal $offsets $tolerance]
+    estimate_parasitics -placement
+    clock_measure $net $offsets
+    set trimmed [clock_trim $net $goal $offsets $tolerance]
+    estimate_parasitics -placement
+    lassign [clock_measure $net $offsets] round_earliest round_latest
+    puts [format "clock balance round %d: %d delay cells, %d leaf buffers sized, sinks from %.3f to %.3f ns" \
+      $round $added $trimmed $round_earliest $round_latest]
+
+    # A round that widens the spread is taken back, and the balancing ends
+    if {$round_latest - $round_earliest >= $latest - $earliest} {
+      end_trial -undo
+      puts "clock balance round $round taken back"
+      break
+    }
+    end_trial -keep
+    set earliest $round_earliest
+    set latest $round_latest
+  }
+  return [list $earliest $latest]
+}
