@@ -86,11 +86,15 @@ foreach partition $partitions {
   read_spef -path $partition $::env(PART_SPEF)
 }
 
-# Every driver with a load must be annotated, or the parasitics belong to another layout
+# Every driver with a load must be annotated, or the parasitics belong to another layout. Tie cells
+# are left out, since their nets hold a constant that no path times.
 set unannotated {}
 foreach line [split [output_of report_parasitic_annotation -report_unannotated] \n] {
   if {[regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet [list $name]]
+    if {[llength $pin] && [string match sg13g2_tie* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
     if {![llength $pin]} {
       set pin [get_ports -quiet [list $name]]
     }
