@@ -1,5 +1,6 @@
 # The project's own checks on the routed levels, for the targets that the sign-off command does not
 # measure. Each writes a short report under build/checks and fails unless its report ends in PASS.
+# Run them with make -k, so that one that fails does not keep the others from running.
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 
