@@ -182,7 +182,7 @@ module hist_bank
 
   // Delays of 96 and more keep every read at least one word behind the word being written.
   port_a_b_apart : assert property (
-    @(posedge clk) !(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr))
+    @(posedge clk) disable iff (!rst_n) !(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr))
   );
 
   // known-bit stream
