@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, with scan_en low in functional mode"
+
+# Inputs of the fixed port list that the partition has no use for
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "reg_addr[11]"]
+reason = "the partition's reset is synchronized in the top, so no reset bypass reads scan_mode here; its register addresses end at 0x7FF, so reg_master never sets reg_addr[11]"

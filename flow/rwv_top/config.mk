@@ -44,3 +44,18 @@ export SCAN_CHAINS = clk_core {16 32} clk_ring {1 48}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export TNS_END_PERCENT = 100
+
+# Clock trees from the project's script; the flow's own call keeps them. Timing is repaired after the
+# constraints are read again on the built trees.
+export PART_LIBERTY_SLOW = $(PART_ABSTRACT)/rwv_part_slow.lib
+export PRE_CTS_TCL = $(PROJECT)/flow/rwv_top/clock.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing, with antenna repair after global and detailed routing, and fill cells without decap
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/estimates.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

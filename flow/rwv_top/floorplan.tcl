@@ -62,6 +62,15 @@ foreach inst $partitions {
 }
 set channel_ly [expr {$part_y + $part_height}]
 
+# The plain channels between the partitions carry wires and their repeaters only. Soft blockages keep
+# the placer's logic out, which had filled them with the register bus and the gate control and left
+# their wires no room.
+for {set p 1} {$p < 4} {incr p} {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list [expr {$part_x([expr {$p - 1}]) + $part_width}] $part_y \
+    $part_x($p) $channel_ly] {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}
+
 # History banks: bank 2p in R0 at the top of column p, bank 2p+1 below it in MX, both against the east
 # edge of the partition below, pins facing the middle channel; halos on the three edges without pins
 set banks [instances_of $block RM_IHPSG13_2P_512x32*]

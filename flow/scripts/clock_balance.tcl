@@ -1,7 +1,8 @@
 # Balancing of a built clock tree to one latency at every sink. The tree builder keeps skew low only
 # between registers that share a path, while the specification's window holds every flop and SRAM
 # clock pin to one insertion delay. Each branch therefore gets delay cells in front of it, as high up
-# the tree as the delay is shared, and the last few ps come from the size of the leaf buffers.
+# the tree as the delay is shared. Sizing the buffers of the tree as well was tried and dropped: each
+# size changes the load on the net above it, and 1,200 such changes left some sinks 60 ps past the goal.
 
 # Delay cells from the longest down, with their delays at the slow corner driving one clock buffer.
 # A delay cell's slow edge also slows the cell after it, so every cell is measured once it is in.
@@ -12,7 +13,6 @@ set ::clock_pads {
   sg13g2_buf_4 0.124
   sg13g2_buf_1 0.090
 }
-set ::clock_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # The cells of a tree pass the clock from their input to their output; every other load is a sink
 proc clock_output {inst} {
@@ -136,59 +136,7 @@ proc clock_pad {net goal offsets tolerance} {
   return $added
 }
 
-# Leaf buffers whose sinks still lag by less than a delay cell, or were pushed past the goal by their
-# neighbours, take the size, with or without a small buffer in front, that brings their latest sink
-# nearest the goal without passing it
-set ::clock_trims {"" sg13g2_buf_1 sg13g2_buf_4}
-proc clock_trim {net goal offsets tolerance} {
-  set trimmed 0
-  foreach load [clock_loads $net] {
-    lassign $load iterm output
-    if {$output eq ""} continue
-    set below [$output getNet]
-    if {[llength [lsearch -all -not -index 1 -exact [clock_loads $below] ""]]} {
-      incr trimmed [clock_trim $below $goal $offsets $tolerance]
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [clock_pin_name $iterm]
-    set sink $::clock_latest_sink($name)
-    set original [[$inst getMaster] getName]
-    if {abs($goal - [clock_arrival $sink $offsets]) < $tolerance || $original ni $::clock_leaf_sizes} continue
-    set now [clock_arrival $sink $offsets]
-    set best [list "" $original]
-    set best_gap [expr {$now > $goal + $tolerance ? 1e9 : abs($goal - $now)}]
-    foreach front $::clock_trims {
-      if {$front ne ""} {
-        set pad [clock_pad_in $name $front]
-        estimate_parasitics -placement
-      }
-      foreach size $::clock_leaf_sizes {
-        replace_cell [$inst getName] $size
-        set arrival [clock_arrival $sink $offsets]
-        set gap [expr {abs($goal - $arrival)}]
-        if {$arrival <= $goal + $tolerance && $gap < $best_gap} {
-          set best [list $front $size]
-          set best_gap $gap
-        }
-      }
-      if {$front ne ""} {
-        clock_pad_out $pad
-        estimate_parasitics -placement
-      }
-    }
-    lassign $best front size
-    if {$front ne ""} {
-      lappend ::clock_added [[clock_pad_in $name $front] getName]
-      estimate_parasitics -placement
-    }
-    replace_cell [$inst getName] $size
-    incr trimmed
-  }
-  return $trimmed
-}
-
-# Rounds of padding and trimming up to the latest sink, or a later goal; returns {earliest latest}
+# Rounds of padding up to the latest sink, or a later goal; returns {earliest latest}
 proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   set ::clock_added {}
   estimate_parasitics -placement
@@ -201,15 +149,14 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
     begin_trial
     set added [clock_pad $net $goal $offsets $tolerance]
     estimate_parasitics -placement
-    clock_measure $net $offsets
-    set trimmed [clock_trim $net $goal $offsets $tolerance]
-    estimate_parasitics -placement
     lassign [clock_measure $net $offsets] round_earliest round_latest
-    puts [format "clock balance round %d: %d delay cells, %d leaf buffers sized, sinks from %.3f to %.3f ns" \
-      $round $added $trimmed $round_earliest $round_latest]
+    puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" \
+      $round $added $round_earliest $round_latest]
 
-    # A round that widens the spread is taken back, and the balancing ends
-    if {$round_latest - $round_earliest >= $latest - $earliest} {
+    # A round that leaves some sink further from the goal is taken back, and the balancing ends
+    set before [expr {max($goal - $earliest, $latest - $goal)}]
+    set after [expr {max($goal - $round_earliest, $round_latest - $goal)}]
+    if {$after >= $before} {
       end_trial -undo
       puts "clock balance round $round taken back"
       break

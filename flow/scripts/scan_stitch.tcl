@@ -20,16 +20,31 @@ proc chain_input {block chain} {
   return $net
 }
 
-# Where the chain ends: the scan_out port, or its port buffer, moves from the tie cell that holds it low
+# Where the chain ends: the scan_out port's buffer moves from the tie cell that holds it low. A port
+# that the tie drove without a buffer gets one, so that it never meets the logic of the last flop.
 proc chain_output {block chain net} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set reader $port
+  set reader ""
   set old [$port getNet]
   foreach iterm [$old getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set reader [[$iterm getInst] findITerm A]
       set old [$reader getNet]
     }
+  }
+  if {$reader eq ""} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $port disconnect
+    set output [odb::dbNet_create $block "scan_out_net_$chain"]
+    $port connect $output
+    [$buffer findITerm X] connect $output
+    set reader [$buffer findITerm A]
   }
   $reader connect $net
 

@@ -1,0 +1,112 @@
+# Clock trees of rwv_top. clk_core runs from its port at the middle of the north edge down the gap between
+# bank columns 1 and 2 to the cluster of the five clock gates in the horizontal channel. There the gates
+# G0 to G3 drive buffered branches to the partitions' clock pins, gate GH drives the tree of the history
+# banks, their SRAMs and the correlator, and an ungated buffer drives the tree of the port registers and
+# the west-end units. The balancing then brings every sink, the partitions' flops through the delay that
+# their views give, to one insertion delay, with the delay cells that all sinks share in the trunk.
+# clk_ring gets its own tree, brought to the same insertion delay.
+source [file join [file dirname [info script]] .. scripts estimates.tcl]
+source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
+source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer sg13g2_buf_16
+
+# The latest sink of each tree aims at 4.74 ns, which leaves the earliest 0.11 ns down to the 4.63 ns
+# that the specification's window of 4.4 to 5.0 ns allows with 5% OCV. Arrivals are read late, with
+# the derate of 1.05.
+set derate 1.05
+set goal [expr {4.74 * $derate}]
+
+proc port_place {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Clock delay inside the partition, from the slow view: its latest flop at the sharpest edge
+proc partition_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([\d.]+)} $text -> latency]} {
+    error "no max_clock_tree_path in $liberty"
+  }
+  return $latency
+}
+set part_latency [partition_latency $::env(PART_LIBERTY_SLOW)]
+puts [format "partition clock latency %.3f ns from its view" $part_latency]
+
+# The gates and the loads of clk_core
+set core_net [[$block findBTerm clk_core] getNet]
+set gates {}
+set free_sinks {}
+foreach iterm [clock_sinks $core_net] {
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_gate_(part\d|hist)\.} $name -> gate]} {
+    dict set gates $gate $inst
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+if {[lsort [dict keys $gates]] ne {hist part0 part1 part2 part3}} {
+  error "clk_core reaches the gates [dict keys $gates], not the five regional gates"
+}
+
+# Trunk from the port down to the middle of the gate cluster, a buffer every 200 um
+set xs {}
+set ys {}
+dict for {gate inst} $gates {
+  lassign [clock_place [$inst findITerm CLK]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set cluster_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set cluster_y [expr {[tcl::mathfunc::max {*}$ys] + 10.0}]
+lassign [port_place $block clk_core] port_x port_y
+foreach iterm [clock_sinks $core_net] {
+  $iterm disconnect
+}
+set trunk [clock_trunk $block clock_trunk $buffer $port_x [expr {$port_y - 10.0}] $cluster_x $cluster_y 200.0 $core_net]
+dict for {gate inst} $gates {
+  [$inst findITerm CLK] connect $trunk
+}
+
+# Ungated branch from the cluster
+set free [clock_buffer $block clock_free $buffer $cluster_x [expr {$cluster_y + 10.0}] $trunk]
+foreach iterm $free_sinks {
+  $iterm connect $free
+}
+
+# Branches from G0 to G3 to the partitions' clock pins, a buffer every 200 um
+set offsets {}
+foreach p {0 1 2 3} {
+  set gate [dict get $gates part$p]
+  set gated [[$gate findITerm GCLK] getNet]
+  set pin [$block findITerm u_part$p/clk]
+  lassign [clock_place [$gate findITerm GCLK]] gate_x gate_y
+  set part_box [[$pin getInst] getBBox]
+  set mterm_box [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+  set pin_x [expr {([$part_box xMin] + ([$mterm_box xMin] + [$mterm_box xMax]) / 2) / double($dbu)}]
+  set pin_y [expr {([$part_box yMin] + [$mterm_box yMin]) / double($dbu) + 5.0}]
+  $pin disconnect
+  set branch [clock_trunk $block clock_part$p $buffer $gate_x [expr {$gate_y - 10.0}] $pin_x $pin_y 200.0 $gated]
+  $pin connect $branch
+  dict set offsets u_part$p/clk [expr {$part_latency * $derate}]
+}
+
+# Trees of the history region, the ungated branch and clk_ring, by delay alone
+set history [[[dict get $gates hist] findITerm GCLK] getNet]
+set ring_net [[$block findBTerm clk_ring] getNet]
+clock_tree_synthesis -clk_nets [list [$history getName] [$free getName] [$ring_net getName]] \
+  -sink_clustering_size 8 -no_timing -no_inverters -apply_ndr none
+
+# Every sink of both clocks to the goal
+lassign [clock_balance $core_net $goal $offsets] earliest latest
+puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+lassign [clock_balance $ring_net $goal] earliest latest
+puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+clock_keep $core_net
+clock_keep $ring_net
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
