@@ -58,7 +58,7 @@ $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorpla
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
-                  flow/scripts/abstract.tcl,$(wildcard flow/scripts/*.tcl))
+                  flow/scripts/abstract.tcl flow/scripts/picture.tcl,$(wildcard flow/scripts/*.tcl))
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
@@ -101,6 +101,16 @@ $(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl constrain
 	    $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
+# Pictures of both levels for the documents, from the routed layout where there is one
+final_or_placed = $(if $(wildcard $(1)/6_final.def),$(1)/6_final.def,$(1)/3_place.def)
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(call final_or_placed,$(PART_FLOW_RESULTS)) \
+	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef" \
+	  DEF=$(call final_or_placed,$(TOP_FLOW_RESULTS)) IMAGE=doc/rwv_top.png WIDTH=640 \
+	  openroad -exit -no_splash flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
 # Floorplan, scan and settings checks, with the utilization at the start of placement
 check-floorplan: check-part check-top
 check-part: $(PART_PLACED)
@@ -121,6 +131,20 @@ early-top: $(TOP_PLACED)
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+# Sign-off: both levels built anew to GDS, the sign-off command on the partition and then on the top, one
+# whole run at a time, then the project's own checks. Every step runs even when one before it fails, so
+# that the pending list sees every miss; the target fails if any step did. It takes hours, outside CI.
+.PHONY: signoff
+signoff:
+	rm -rf $(PART) $(TOP)
+	status=0; \
+	$(MAKE) --no-print-directory route-part || status=1; \
+	signoff run signoff/rwv_part.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory route-top || status=1; \
+	signoff run signoff/rwv_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # The landing checks that CI runs
 .PHONY: test

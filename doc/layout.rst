@@ -175,13 +175,19 @@ slices 3 and 4.
 Each channel is fenced into its slice together with the known-bit window
 of its own track, and the windows of tracks 8p-1 and 8p+8 go with channels
 0 and 7. A fence also shuts out every cell that is not a member, so the
-fences stop below a band under the log SRAM, sized for the other cells at
-half density (73 um), and leave 8 um between slices for the repair buffers.
-Synthesis keeps ``lms_chan`` as a module so that every cell of a channel
-carries its name. The fences cost wire: the partition placed with 14% more
-wire than without them, and its worst path went from 0.08 ns of slack to
--0.26 ns. That path starts at ``lookback[0]``, which every channel reads and
-which stands in the band, so a copy of it in each channel would mend it.
+fences stop below a band under the log SRAM and leave 4 um between slices.
+The band, together with the strip beside the SRAM, takes the other cells at
+the partition's own density (44 um of band for 35,900 um\ :sup:`2`), so that
+the fences are no fuller than the rest. The first routing showed why: with
+the band at half density the fences were 60% full, and the upper third of
+the slices asked global routing for more than it had. Synthesis keeps
+``lms_chan`` as a module so that every cell of a channel carries its name.
+
+The fences only guide the placement. Once the partition is placed they are
+lifted, because the clock tree, the timing repairs and the antenna diodes
+must stand next to the cells they serve, and a fence would push them out
+into the gaps (the first run that kept them stopped with 1,987 sites short
+after repair on the global routes).
 
 Signals route on Metal2 to Metal5 at both levels. Metal1 carries the rails
 and the cells' pins.
@@ -235,6 +241,84 @@ clock or a reset synchronizer's first flop. The flow's repair then gives
 The top has 6,910 flops against the 4,000 planned, so ten ``clk_core``
 chains would have held 647 flops each. It has sixteen, which keep every
 chain under the limit of 500 with room for about 1,500 more flops.
+
+Clock trees
+-----------
+
+The trees are built by the project's own scripts, ``flow/rwv_part/clock.tcl``
+and ``flow/rwv_top/clock.tcl``, which run before the flow's own tree step.
+That step then keeps them, and the timing repair after it reads the
+constraints again (``flow/scripts/post_cts.tcl``), so that the port budgets
+count from the mean arrival of the built tree.
+
+The tree builder keeps skew low between registers that share a path, but the
+specification's window holds every flop and SRAM clock pin to one insertion
+delay: 4.63 to 4.76 ns nominal at the slow corner, through the hierarchy.
+``flow/scripts/clock_balance.tcl`` therefore measures the latest sink under
+every branch and puts delay cells in front of the branches that lag, as high
+up the tree as the delay is shared, each cell measured once it is in. All
+estimates of the layout steps use the extraction rules
+(``flow/scripts/estimates.tcl``). With the platform's plain wire values the
+partition's tree read 0.1 ns slower at its earliest flops than the extracted
+layout, and a tree balanced on them came out 150 ps wide.
+
+Partition. The clock pin sits at the north-west corner. A trunk of buffers
+every 200 um takes the clock to the middle of the flops, and the tree
+builder grows the tree from there by delay alone. Grown from the pin, the
+same tree clocked the south 200 to 400 ps later than the north.
+
+Top. ``clk_core`` runs from its port at the middle of the north edge down the
+gap between bank columns 1 and 2 to the cluster of the five clock gates in
+the horizontal channel, with a buffer every 200 um. G0 to G3 drive buffered
+branches to the partitions' clock pins. GH drives the tree of the history
+banks, their SRAMs and the correlator, and an ungated buffer beside the
+cluster drives the tree of the port registers, the west-end units and the
+core side of ``ring_node``. The balancing aims the latest sink of every
+branch at 4.74 ns nominal, 4.977 ns read late with the 1.05 derate, and
+counts the partition's clock pins with the partition's latest internal
+delay from its slow view. The delay that every sink shares lands in the
+common trunk, and the rest in front of the branches that are shorter than
+the partition branches. ``clk_ring`` gets its own tree at the north-west
+corner, brought to the same goal by delay cells at its root.
+
+.. list-table:: Insertion delay at placement, slow corner, nominal
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree
+     - Earliest sink
+     - Latest sink
+   * - ``rwv_part`` alone (routed and extracted)
+     - 1.254 ns
+     - 1.327 ns
+   * - ``rwv_top`` clk_core, own sinks and partition pins with their delay
+     - 4.634 ns
+     - 4.747 ns
+   * - ``rwv_top`` clk_ring
+     - 4.650 ns
+     - 4.669 ns
+
+Routing and views
+-----------------
+
+Both levels route their signals on Metal2 to Metal5, with the global-route
+adjustment of 0.3 that the tracks on the cells' grid allow. Antennas are
+repaired after global routing and again after detailed routing. Fill cells
+are the plain fill cells only, since the decap cells break the kit's rule
+M1.b.
+
+The partition's views for the top are written from its routed layout, each
+corner in a session of its own (``flow/scripts/abstract.tcl``), from the
+committed constraints without their ``set_driving_cell`` lines, so that the
+model counts no driver of the slow library into its arcs. The extraction is
+handed to the timer there, and the model carries the clock delay inside the
+partition, which the top's balancing reads from the slow view.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the partition and then on the top, and then the
+project's own checks. What stays open is listed, with its figure, in the
+sign-off configuration's pending list, and the runs are recorded in
+``runs/``.
 
 Checks
 ------

@@ -105,6 +105,38 @@ proc clock_pad_out {pad} {
   odb::dbNet_destroy $output
 }
 
+# The delay cells whose delays add up nearest to need without passing it by more than the tolerance,
+# longest first: the longest cell as often as it leaves 1.5 ns, then the best set of up to four. The
+# smallest cell alone is 90 ps, so a lag under that stays.
+proc clock_pad_choice {need tolerance} {
+  set cells [dict keys $::clock_pads]
+  set longest [lindex $cells 0]
+  set first {}
+  while {$need > 1.5 + [dict get $::clock_pads $longest]} {
+    lappend first $longest
+    set need [expr {$need - [dict get $::clock_pads $longest]}]
+  }
+  set best {}
+  set best_gap $need
+  set count [llength $cells]
+  for {set a 0} {$a < $count} {incr a} {
+    for {set b $a} {$b <= $count} {incr b} {
+      for {set c $b} {$c <= $count} {incr c} {
+        for {set d $c} {$d <= $count} {incr d} {
+          set chosen [lmap index [list $a $b $c $d] {expr {$index < $count ? [lindex $cells $index] : [continue]}}]
+          set sum [tcl::mathop::+ 0.0 {*}[lmap cell $chosen {dict get $::clock_pads $cell}]]
+          set gap [expr {abs($need - $sum)}]
+          if {$sum <= $need + $tolerance && $gap < $best_gap} {
+            set best $chosen
+            set best_gap $gap
+          }
+        }
+      }
+    }
+  }
+  return [concat $first $best]
+}
+
 # Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
 # that what a branch takes is shared by everything below it and the loads below get only the rest
 proc clock_pad {net goal offsets tolerance} {
@@ -113,21 +145,16 @@ proc clock_pad {net goal offsets tolerance} {
     lassign $load iterm output
     set name [clock_pin_name $iterm]
     set sink $::clock_latest_sink($name)
-    set need [expr {$goal - [clock_arrival $sink $offsets]}]
-    foreach {cell delay} $::clock_pads {
-      while {$need >= $delay - $tolerance} {
-        set pad [clock_pad_in $name $cell]
+    foreach cell [clock_pad_choice [expr {$goal - [clock_arrival $sink $offsets]}] $tolerance] {
+      set pad [clock_pad_in $name $cell]
+      estimate_parasitics -placement
+      if {$goal - [clock_arrival $sink $offsets] < -$tolerance} {
+        clock_pad_out $pad
         estimate_parasitics -placement
-        set left [expr {$goal - [clock_arrival $sink $offsets]}]
-        if {$left < -$tolerance} {
-          clock_pad_out $pad
-          estimate_parasitics -placement
-          break
-        }
-        lappend ::clock_added [$pad getName]
-        set need $left
-        incr added
+        break
       }
+      lappend ::clock_added [$pad getName]
+      incr added
     }
     if {$output ne ""} {
       incr added [clock_pad [$output getNet] $goal $offsets $tolerance]

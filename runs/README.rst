@@ -1,0 +1,112 @@
+Runs
+====
+
+Every layout run that decided something, in order. Setup and hold are the
+worst slacks of the flow's own report at the last stage reached, slow and
+fast corners together (after the tree's repair for runs that stopped at
+global routing), unless a sign-off figure is given (marked S). TNS is the
+setup's. Overflow is the global router's count
+of tracks over the adjusted capacity, with the share of the die that asks
+for more than detailed routing can fill. Area is the design area with the
+macros, and its utilization of the core. The records beside this file give
+the failing paths or report lines, the diagnosis, the fix and the figures
+before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 9 9 18 7 12
+
+   * - Run
+     - Stage reached
+     - Setup ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2
+   * - part-1
+     - global route, stopped
+     - 0.29
+     - 0.00
+     - 0.09
+     - 20,063 (14.1%)
+     - 
+     - 634,051 (67%)
+   * - part-2
+     - global route, stopped in repair
+     - 0.01
+     - 0.00
+     - 0.10
+     - 1,244 (1.1%)
+     - 
+     - 593,184 (63%)
+   * - part-3
+     - global route
+     - 0.55
+     - 0.00
+     - 0.10
+     - 67 (0.0%)
+     - 
+     - 579,645 (62%)
+   * - part-4
+     - GDS
+     - 0.52
+     - 0.00
+     - 0.10
+     - 61 (0.0%)
+     - 0
+     - 579,737 (62%)
+   * - part-5
+     - GDS, sign-off
+     - 0.21 S
+     - 0.00
+     - 0.076 S
+     - 83 (0.0%)
+     - 0
+     - 584,731 (62%)
+   * - part-6
+     - GDS, sign-off
+     - 0.23 S
+     - 0.00
+     - 0.083 S
+     - 70 (0.0%)
+     - 0
+     - 580,728 (62%)
+   * - top-1
+     - global route, stopped
+     - 0.01
+     - 0.00
+     - 0.10
+     - 60,293 (10.2%)
+     - 
+     - 5,866,761 (90%)
+   * - top-2
+     - global route, stopped
+     - 0.09
+     - 0.00
+     - 0.10
+     - 41,945 (9.3%)
+     - 
+     - 5,863,083 (90%)
+   * - top-3
+     - global route, stopped
+     - 0.03
+     - 0.00
+     - 0.10
+     - 37,738 (8.6%)
+     - 
+     - 5,867,385 (90%)
+   * - top-4
+     - global route with overflow allowed, repaired
+     - -0.07
+     - -8.97
+     - 0.10
+     - 38,172 (8.7%)
+     - 
+     - 5,893,262 (90%)
+
+Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
+(part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
+sign-off runs of part-5 and part-6) and ``top-congestion.rst`` (top-1 to
+top-4). The partition's RTL moved between runs (a channel's own advance
+count and coefficient select), so cell counts differ by about 2%.

@@ -1,0 +1,79 @@
+Top: congestion at global routing
+=================================
+
+Runs top-1 to top-4, on the partition's views of part-5 and part-6. The top
+stops at global routing in all of them, so no detailed route was run.
+
+top-1, with the top's own clock trees, stopped with:
+
+::
+
+   Total          1290964        737010           57.09%            18 / 29 / 60293
+   [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill,
+   up to 525% near (964.8, 950.4) um ... 16179 gcell edges short of free tracks
+
+The worst place was in the 30 um channel between ``u_part0`` and
+``u_part1``. The placer had filled the three channels between the partitions
+with logic of the register bus and the gate control (``gate_close_index``,
+``core_rdata``, ``answer_rdata``, the ungated clock tree), whose wires then
+had to run up and down the channel. The floorplan now puts soft placement
+blockages over those channels, which keep the placer's logic out and let the
+repair buffers in. In top-2 the gcell edges short of free tracks fell from
+16,179 to 343, and the upright layers stopped overflowing.
+
+What is left is on the across layers (Metal3 64%, Metal5 67% used, against
+40 to 52% on the upright ones), in the horizontal channel beside the bank
+columns 0 to 2 and in the middle channels of the columns, where both SRAMs'
+pins face each other. The nets named most in the congestion report are the
+correlator's ``delay`` (16,056 mentions), the SRAMs' read data
+(``u_bank*.u_sram.rd_data``, 7,247) and the correlator's ``sums`` (3,149). The
+correlator exchanges 640 bits with the eight banks, which stand over 4 mm:
+384 bits of delays out (48 to each bank) and 256 bits of read data in. That
+is RTL, under change by its owners.
+
+One floorplan change was tried on a copy, not committed: the partition
+routed on Metal2 to Metal4 alone (its global route then had 558 tracks over,
+all with free tracks), so that the top could use Metal5 over the partitions.
+With Metal5 opened there, the top still had 5.2% of the die over what
+detailed routing can fill, with the worst places in the middle channel of
+column 0 (936, 1339) and beside column 2 (2362, 1152). It does not reach the
+causes, so the partition keeps Metal5.
+
+top-4 let global routing finish with its overflow, to see the timing after
+the flow's repairs on global routes: the worst setup slack is -0.07 ns (TNS
+-8.97 ns), on the release of the core reset synchronizer fanning out across
+the die, and four nets miss their capacitance limit by up to 0.03 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Die over 100%
+     - Edges short
+   * - top-1
+     - own clock trees
+     - 60,293
+     - 10.2%
+     - 16,179
+   * - top-2
+     - soft blockages in the partition channels
+     - 41,945
+     - 9.3%
+     - 343
+   * - top-3
+     - partition views of part-6
+     - 37,738
+     - 8.6%
+     - 281
+   * - copy
+     - Metal5 free over the partitions
+     - 
+     - 5.2%
+     - 381
+
+The clock trees at top-3, from the placement's estimates: ``clk_core``
+sinks from 4.634 to 4.747 ns nominal, the partitions' clock pins counted
+with their latest internal delay of 1.327 ns, and ``clk_ring`` from 4.650 to
+4.669 ns.
