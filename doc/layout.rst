@@ -201,7 +201,10 @@ across the log SRAM's Metal4 supply pins, joined to the TopMetal1 straps
 above. The top has the same rails and TopMetal1 straps between the
 partitions, TopMetal2 straps of 4 um every 40 um across the whole die that
 are its supply pins and land on the partitions' TopMetal1 pins, and Metal5
-over each bank. No TopMetal2 line is wider than 5 um, so the 5 um spacing
+straps of 2 um every 30 um over each bank. At every 10 um, as over the log
+SRAM, those straps took 40% of the Metal5 tracks over the banks, which the
+top's signals need: global routing had 7.6% of the die over what detailed
+routing can fill, and 3.4% with the wider pitch. No TopMetal2 line is wider than 5 um, so the 5 um spacing
 that the kit asks of wider lines never applies; the rule is still measured
 on the routed layout.
 
@@ -256,7 +259,11 @@ specification's window holds every flop and SRAM clock pin to one insertion
 delay: 4.63 to 4.76 ns nominal at the slow corner, through the hierarchy.
 ``flow/scripts/clock_balance.tcl`` therefore measures the latest sink under
 every branch and puts delay cells in front of the branches that lag, as high
-up the tree as the delay is shared, each cell measured once it is in. All
+up the tree as the delay is shared, each cell measured once it is in. A
+branch takes the set of up to four delay cells whose delays add up nearest
+to its lag. The smallest cell is 90 ps, so lags under that stay, and the
+trees below the balanced branches keep the skew that the tree builder left
+them (37 to 65 ps). All
 estimates of the layout steps use the extraction rules
 (``flow/scripts/estimates.tcl``). With the platform's plain wire values the
 partition's tree read 0.1 ns slower at its earliest flops than the extracted
@@ -292,11 +299,11 @@ corner, brought to the same goal by delay cells at its root.
      - 1.254 ns
      - 1.327 ns
    * - ``rwv_top`` clk_core, own sinks and partition pins with their delay
-     - 4.634 ns
-     - 4.747 ns
+     - 4.663 ns
+     - 4.740 ns
    * - ``rwv_top`` clk_ring
-     - 4.650 ns
-     - 4.669 ns
+     - 4.717 ns
+     - 4.736 ns
 
 Routing and views
 -----------------

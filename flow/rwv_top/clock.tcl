@@ -12,11 +12,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer sg13g2_buf_16
 
-# The latest sink of each tree aims at 4.74 ns, which leaves the earliest 0.11 ns down to the 4.63 ns
-# that the specification's window of 4.4 to 5.0 ns allows with 5% OCV. Arrivals are read late, with
-# the derate of 1.05.
+# The latest sink of each tree aims at 4.72 ns, 40 ps under the 4.76 ns that the specification's window
+# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the tree's cells and the repairs after it
+# moved the latest sinks up to 35 ps later. That leaves the earliest 90 ps down to 4.63 ns. Arrivals
+# are read late, with the derate of 1.05.
 set derate 1.05
-set goal [expr {4.74 * $derate}]
+set goal [expr {4.72 * $derate}]
 
 proc port_place {block name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]

@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells rwv_part -grid_over_pg_pins -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# History banks: Metal5 across their upright Metal4 supply pins, tied to the TopMetal1 straps above
+# History banks: Metal5 across their upright Metal4 supply pins, tied to the TopMetal1 straps above. A
+# pitch of 30 um still crosses the short pins of the periphery twice, and leaves the top's signals most
+# of Metal5 over the SRAMs, which a pitch of 10 um had taken 40% of.
 define_pdn_grid -name banks -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 10.0 -spacing 3.0 -offset 3.0 -starts_with POWER
+add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 30.0 -spacing 3.0 -offset 3.0 -starts_with POWER
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}

@@ -175,6 +175,9 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     begin_trial
     set added [clock_pad $net $goal $offsets $tolerance]
+
+    # Judged where the new cells can stand: legalizing moved them, and 90 ps were lost after it
+    detailed_placement
     estimate_parasitics -placement
     lassign [clock_measure $net $offsets] round_earliest round_latest
     puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" \

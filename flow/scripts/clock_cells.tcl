@@ -60,7 +60,7 @@ proc clock_place {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Every cell and net of the tree below net stays as built through the timing repairs
+# Every cell and net of the tree below net stays as built, and where it stands, through the timing repairs
 proc clock_keep {net} {
   set cells {}
   set nets [list $net]
@@ -80,6 +80,15 @@ proc clock_keep {net} {
   }
   if {[llength $cells]} {
     set_dont_touch [get_cells $cells]
+  }
+
+  # Fixed in place too, so that later legalizing moves the repairs' cells and not the tree's
+  set block [ord::get_db_block]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
   }
   puts "clock tree kept: [llength $cells] cells"
 }
