@@ -651,17 +651,18 @@ Sizes
      - 18,000 (about 345,000 um2)
      - about 3,200
      - 1 log SRAM
-     - not yet run
+     - 25,724 cells, 3,825 flops, 456,044 um2 after scan
    * - ``rwv_top``
      - 11,000 (about 350,000 um2)
      - about 4,000
      - 8 history SRAMs
-     - not yet run
+     - 39,821 cells (2,617 of them buffers), 6,910 flops, 759,190 um2
+       after scan
    * - Whole block
      - 4 x 18,000 + 11,000 = 83,000
      - about 17,000
      - 12
-     - not yet run
+     - 142,717 cells, 22,210 flops
 
 The locked cell figures of the sign-off limits (36,000 and 22,000) are
 ceilings at twice the estimates, because synthesis settings alone move the
@@ -671,7 +672,23 @@ cell counts against the estimates.
 
 ``IN_TAPS`` moves the size most. Each in-track tap adds a 14-bit coefficient,
 its update and a term of the prediction sum to each of the 32 channels.
-Throughput does not depend on it.
+Throughput does not depend on it. The first synthesis of the partition, at
+the slow corner and 8.333 ns, gave 28,056 cells and 4,013 flops with five
+taps and 24,653 cells and 3,765 flops with three, so ``IN_TAPS`` is 3, the
+accepted value nearest the estimate. Giving each channel its own copies of
+the window advance count and the read select for timing brought the partition
+to the 25,724 cells above.
+
+Both levels stay well over their estimates, and we correct the planned size
+to the synthesized figures rather than cut function. In the partition about
+46% of the area is flops: each channel holds its coefficients, its
+three-stage pipeline and its segment sums, and the ten known-bit windows sit
+beside them. At the top the history banks keep 96 flops of word buffers and
+packing for each track, each with a load enable, and the correlator's 32
+lags each need a 19-bit sum and its adder. The partition's 25,054 logic
+cells lie inside the sign-off ceiling of 1.5 times the locked 36,000. The
+top's 37,204 logic cells (buffers and ties aside) lie over 1.5 times the
+locked 22,000, and that miss is listed among the open items.
 
 At least 90% of the ``clk_core`` flops and every SRAM clock pin must stand
 behind a regional gate. The partitions hold about 4 x 3,200 = 12,800 flops
@@ -692,13 +709,13 @@ GH.
      - First synthesis
    * - Partition outline
      - 857 x 887 um
-     - not yet run
+     - 988.80 x 967.68 um, 53.9% at the start
    * - Die
      - 3,560 x 1,440 um
-     - not yet run
+     - 4,065.60 x 1,640.52 um (2.48:1), 51.8% at the start
    * - Column stack height left
      - 113 um
-     - not yet run
+     - 145.5 um for the horizontal channel
    * - Gated flop share
      - 93 to 94%
-     - not yet run
+     - 95.8% (flop counts of the synthesized netlists)
