@@ -137,8 +137,10 @@ proc clock_pad_choice {need tolerance} {
   return [concat $first $best]
 }
 
-# Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
-# that what a branch takes is shared by everything below it and the loads below get only the rest
+# Top down, delay cells in front of each load whose latest sink lags the goal, each one legalized and
+# measured, so that what a branch takes is shared by everything below it and the loads below get only
+# the rest. Measured where they were put in, on top of each other, the cells of a chain later moved
+# apart, and the sinks of clk_ring ended 130 ps apart.
 proc clock_pad {net goal offsets tolerance} {
   set added 0
   foreach load [clock_loads $net] {
@@ -147,6 +149,7 @@ proc clock_pad {net goal offsets tolerance} {
     set sink $::clock_latest_sink($name)
     foreach cell [clock_pad_choice [expr {$goal - [clock_arrival $sink $offsets]}] $tolerance] {
       set pad [clock_pad_in $name $cell]
+      detailed_placement
       estimate_parasitics -placement
       if {$goal - [clock_arrival $sink $offsets] < -$tolerance} {
         clock_pad_out $pad
@@ -176,7 +179,6 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
     begin_trial
     set added [clock_pad $net $goal $offsets $tolerance]
 
-    # Judged where the new cells can stand: legalizing moved them, and 90 ps were lost after it
     detailed_placement
     estimate_parasitics -placement
     lassign [clock_measure $net $offsets] round_earliest round_latest
