@@ -204,7 +204,7 @@ are its supply pins and land on the partitions' TopMetal1 pins, and Metal5
 straps of 2 um every 30 um over each bank. At every 10 um, as over the log
 SRAM, those straps took 40% of the Metal5 tracks over the banks, which the
 top's signals need: global routing had 7.6% of the die over what detailed
-routing can fill, and 3.4% with the wider pitch. No TopMetal2 line is wider than 5 um, so the 5 um spacing
+routing can fill, and 6.0 to 6.3% with the wider pitch. No TopMetal2 line is wider than 5 um, so the 5 um spacing
 that the kit asks of wider lines never applies; the rule is still measured
 on the routed layout.
 
@@ -288,7 +288,7 @@ common trunk, and the rest in front of the branches that are shorter than
 the partition branches. ``clk_ring`` gets its own tree at the north-west
 corner, brought to the same goal by delay cells at its root.
 
-.. list-table:: Insertion delay at placement, slow corner, nominal
+.. list-table:: Insertion delay after the tree's step, slow corner, nominal
    :header-rows: 1
    :widths: 40 30 30
 
@@ -299,11 +299,15 @@ corner, brought to the same goal by delay cells at its root.
      - 1.254 ns
      - 1.327 ns
    * - ``rwv_top`` clk_core, own sinks and partition pins with their delay
-     - 4.663 ns
-     - 4.740 ns
+     - 4.583 ns
+     - 4.719 ns
    * - ``rwv_top`` clk_ring
-     - 4.717 ns
-     - 4.736 ns
+     - 4.671 ns
+     - 4.720 ns
+
+The top's earliest sinks miss the window by 50 ps: the tree behind gate H
+keeps 108 ps of skew of its own, under branches that the delay cells cannot
+split. The specification's window is not met yet.
 
 Routing and views
 -----------------

@@ -105,8 +105,26 @@ before and after.
      - 
      - 5,893,262 (90%)
 
+   * - top-5
+     - global route, stopped
+     - 0.02
+     - 0.00
+     - 0.10
+     - 37,989 (7.6%)
+     - 
+     - 5,863,327 (90%)
+   * - top-6
+     - global route with overflow allowed, repaired
+     - -0.20
+     - -2.70
+     - 0.10
+     - 36,600 (6.3%)
+     - 
+     - 5,890,123 (90%)
+
 Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
-sign-off runs of part-5 and part-6) and ``top-congestion.rst`` (top-1 to
-top-4). The partition's RTL moved between runs (a channel's own advance
+sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
+top-6) and ``top-signoff.rst`` (the top's sign-off run without a routed
+layout). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

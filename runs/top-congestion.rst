@@ -1,7 +1,7 @@
 Top: congestion at global routing
 =================================
 
-Runs top-1 to top-4, on the partition's views of part-5 and part-6. The top
+Runs top-1 to top-6, on the partition's views of part-5 and part-6. The top
 stops at global routing in all of them, so no detailed route was run.
 
 top-1, with the top's own clock trees, stopped with:
@@ -73,7 +73,45 @@ the die, and four nets miss their capacitance limit by up to 0.03 pF.
      - 5.2%
      - 381
 
+top-5 and top-6 follow two changes. The Metal5 straps over the history
+banks, 2 um every 10 um as over the log SRAM, took 40% of the Metal5 tracks
+there; at every 30 um they still cross the SRAMs' short supply pins twice.
+The total overflow fell from 37,989 tracks (top-5) to 36,600 (top-6) and the
+share of the die over what detailed routing can fill from 7.6% to 6.3%,
+while the worst places moved into the middle channels of columns 1 to 3,
+where the SRAMs' read data (``u_bank*.u_sram.rd_data``) and the packing
+registers cross. A copy of top-5 with only the wider straps came out at
+3.4%, so the figure moves by some points from one placement to the next.
+The other change is in the clock balancing, which now legalizes each delay
+cell before it measures it (top-6 has 261 of them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Die over 100%
+   * - top-5
+     - tree with the nearest set of delay cells
+     - 37,989
+     - 7.6%
+   * - top-6
+     - Metal5 straps over the banks every 30 um
+     - 36,600
+     - 6.3%
+
+At top-6 the worst setup slack after the repairs on global routes is
+-0.20 ns (TNS -2.70 ns).
+
 The clock trees at top-3, from the placement's estimates: ``clk_core``
 sinks from 4.634 to 4.747 ns nominal, the partitions' clock pins counted
 with their latest internal delay of 1.327 ns, and ``clk_ring`` from 4.650 to
 4.669 ns.
+
+At top-6 they are ``clk_core`` 4.583 to 4.719 ns and ``clk_ring`` 4.671 to
+4.720 ns, after legalizing. The trees that the tree builder grows behind the
+balanced branches keep up to 100 ps of skew in this placement (gate H's
+tree 108 ps), and the smallest delay cell is 90 ps, so lags under that stay:
+the earliest ``clk_core`` sinks lie 50 ps under the 4.63 ns that the window
+allows.

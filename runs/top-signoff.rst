@@ -1,0 +1,28 @@
+Top: sign-off run without a routed layout
+=========================================
+
+``signoff run signoff/rwv_top.toml`` on 8 cores, with the top stopped at
+global routing (top-5), so that every check which does not need the routed
+layout is judged. It took about 5 minutes.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed, 1 s
+   FAIL  size         1 of 2 items passed, 6 s
+           fail cells: 37190 cells (at most 33000), buffers and ties aside; 22000 planned
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  coverage     3 of 3 items passed, 25 s
+   ERROR gatesim      12 of 13 items passed, 65 s
+           error final/build: files.def: there is no file build/top/results/ihp-sg13g2/rwv_top/base/6_final.def
+   PASS  mutants      2 of 2 items passed, 258 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_samples_per_cycle=32 bench_cycles=33394 synth_cells=39809
+   SIGNOFF FAIL rwv_top (not signed off): 6 passed; failed: gatesim, size, equiv, rtl, structure,
+   crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+   slack, clocks, electrical, sdc, constrained, exceptions, levels, record
+
+Every failure but ``size`` reads the final layout, which does not exist. The
+size is the RTL's: 37,190 cells against the locked ceiling of 33,000, with
+6,910 flops where the plan has 4,000. The bench, its coverage and mutants
+and the throughput goal of 32 samples a cycle pass.
