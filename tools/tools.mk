@@ -7,8 +7,10 @@ EQCHECK ?= eqcheck
 # Synthesis of one level: $(call synthesize,TOP,FOLDER,SDC,SOURCES,OPTIONS)
 synthesize = $(GATESYN) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -threads $(THREADS) $(5) $(4) > $(2)/synth.log 2>&1
 
-# The layout flow, and own scripts on its databases
-FLOW_PROGRAM = OPENROAD_EXE=$(LAYPNR)
+# The layout flow, and own scripts on its databases. laypnr's estimates follow the extraction rules
+# (estimates.tcl), and its tree builder balances by delay alone, without inverters.
+FLOW_PROGRAM = OPENROAD_EXE=$(LAYPNR) ESTIMATES_TCL=$(abspath tools/estimates.tcl) \
+               CLOCK_TREE_OPTIONS="-no_timing -no_inverters"
 run_on_layout = $(LAYPNR) -exit -no_splash
 
 # Equivalence of the partition's placed netlist, scan chains stitched, with its RTL
