@@ -27,9 +27,4 @@ set trunk [clock_trunk $block clock_trunk sg13g2_buf_16 $pin_x $pin_y $middle_x 
 foreach sink $sinks {
   $sink connect $trunk
 }
-
-# The tree from the middle by delay alone, then every sink brought to the latest one
-clock_tree_synthesis -clk_nets [$trunk getName] -sink_clustering_size 8 -no_timing -no_inverters -apply_ndr none
-clock_balance $trunk
-clock_keep $clock_net
-source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+$trunk rename clock_root

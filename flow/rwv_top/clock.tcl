@@ -1,42 +1,20 @@
-# Clock trees of rwv_top. clk_core runs from its port at the middle of the north edge down the gap between
-# bank columns 1 and 2 to the cluster of the five clock gates in the horizontal channel. There the gates
-# G0 to G3 drive buffered branches to the partitions' clock pins, gate GH drives the tree of the history
-# banks, their SRAMs and the correlator, and an ungated buffer drives the tree of the port registers and
-# the west-end units. The balancing then brings every sink, the partitions' flops through the delay that
-# their views give, to one insertion delay, with the delay cells that all sinks share in the trunk.
-# clk_ring gets its own tree, brought to the same insertion delay.
-source [file join [file dirname [info script]] .. scripts estimates.tcl]
+# Clock trunk and branches of rwv_top, ahead of the flow's tree step. clk_core runs from its port at the
+# middle of the north edge down the gap between bank columns 1 and 2 to the cluster of the five clock
+# gates in the horizontal channel. There the gates G0 to G3 drive buffered branches to the partitions'
+# clock pins, gate GH drives the net clock_history of the history banks, their SRAMs and the
+# correlator, and an ungated buffer drives the net clock_free of the port registers and the west-end
+# units. The tree step grows trees on those two nets and on clk_ring (CTS_ARGS), and the balancing
+# follows it.
 source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
-source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer sg13g2_buf_16
-
-# The latest sink of each tree aims at 4.72 ns, 40 ps under the 4.76 ns that the specification's window
-# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the tree's cells and the repairs after it
-# moved the latest sinks up to 35 ps later. That leaves the earliest 90 ps down to 4.63 ns. Arrivals
-# are read late, with the derate of 1.05.
-set derate 1.05
-set goal [expr {4.72 * $derate}]
 
 proc port_place {block name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-
-# Clock delay inside the partition, from the slow view: its latest flop at the sharpest edge
-proc partition_latency {liberty} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([\d.]+)} $text -> latency]} {
-    error "no max_clock_tree_path in $liberty"
-  }
-  return $latency
-}
-set part_latency [partition_latency $::env(PART_LIBERTY_SLOW)]
-puts [format "partition clock latency %.3f ns from its view" $part_latency]
 
 # The gates and the loads of clk_core
 set core_net [[$block findBTerm clk_core] getNet]
@@ -81,7 +59,6 @@ foreach iterm $free_sinks {
 }
 
 # Branches from G0 to G3 to the partitions' clock pins, a buffer every 200 um
-set offsets {}
 foreach p {0 1 2 3} {
   set gate [dict get $gates part$p]
   set gated [[$gate findITerm GCLK] getNet]
@@ -94,20 +71,9 @@ foreach p {0 1 2 3} {
   $pin disconnect
   set branch [clock_trunk $block clock_part$p $buffer $gate_x [expr {$gate_y - 10.0}] $pin_x $pin_y 200.0 $gated]
   $pin connect $branch
-  dict set offsets u_part$p/clk [expr {$part_latency * $derate}]
 }
 
-# Trees of the history region, the ungated branch and clk_ring, by delay alone
-set history [[[dict get $gates hist] findITerm GCLK] getNet]
-set ring_net [[$block findBTerm clk_ring] getNet]
-clock_tree_synthesis -clk_nets [list [$history getName] [$free getName] [$ring_net getName]] \
-  -sink_clustering_size 8 -no_timing -no_inverters -apply_ndr none
 
-# Every sink of both clocks to the goal
-lassign [clock_balance $core_net $goal $offsets] earliest latest
-puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
-lassign [clock_balance $ring_net $goal] earliest latest
-puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
-clock_keep $core_net
-clock_keep $ring_net
-source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+# Names for the tree step's nets
+[[[dict get $gates hist] findITerm GCLK] getNet] rename clock_history
+$free rename clock_free

@@ -45,13 +45,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
-# Clock trees from the project's script; the flow's own call keeps them. Timing is repaired after the
-# constraints are read again on the built trees.
-export PART_LIBERTY_SLOW = $(PART_ABSTRACT)/rwv_part_slow.lib
+# Clock trees: the project's trunk ahead of the flow's tree step, the trees grown from its nets, then
+# the project's balancing. Timing is repaired after the constraints are read again on the built trees.
+# The tools' include adds the tree builder's own options.
 export PRE_CTS_TCL = $(PROJECT)/flow/rwv_top/clock.tcl
-export CTS_ARGS = -keep_tree
+export CTS_ARGS = -clk_nets {clock_history clock_free clk_ring} -sink_clustering_size 8 -apply_ndr none $(CLOCK_TREE_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/rwv_top/clock_balance.tcl
+export PART_LIBERTY_SLOW = $(PART_ABSTRACT)/rwv_part_slow.lib
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing, with antenna repair after global and detailed routing, and fill cells without decap

@@ -26,11 +26,15 @@ set file [open $copy w]
 puts $file [join $kept \n]
 close $file
 
-# The tree is built, so the clock is propagated and its delay inside the partition goes into the model
+# The tree is built, so the clock is propagated and its delay inside the partition goes into the model.
+# The extraction reaches the timer through its SPEF; the first views, without it, timed the partition
+# without its wires.
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUTPUT)/rwv_part_$corner.spef
+read_spef $::env(OUTPUT)/rwv_part_$corner.spef
 write_timing_model -library_name rwv_part_$corner $::env(OUTPUT)/rwv_part_$corner.lib
 report_clock_latency -digits 3
 

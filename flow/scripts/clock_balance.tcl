@@ -166,7 +166,8 @@ proc clock_pad {net goal offsets tolerance} {
   return $added
 }
 
-# Rounds of padding up to the latest sink, or a later goal; returns {earliest latest}
+# Rounds of padding up to the latest sink, or a later goal; returns {earliest latest}. A second round
+# takes what the first left behind once its cells were legalized and the wires estimated anew.
 proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   set ::clock_added {}
   estimate_parasitics -placement
@@ -175,27 +176,14 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
     set goal $latest
   }
   puts [format "clock balance: sinks from %.3f to %.3f ns, goal %.3f ns" $earliest $latest $goal]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    begin_trial
+  set smallest [lindex $::clock_pads end]
+  for {set round 1} {$round <= $rounds && $goal - $earliest >= $smallest - $tolerance} {incr round} {
     set added [clock_pad $net $goal $offsets $tolerance]
-
     detailed_placement
     estimate_parasitics -placement
-    lassign [clock_measure $net $offsets] round_earliest round_latest
-    puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" \
-      $round $added $round_earliest $round_latest]
-
-    # A round that leaves some sink further from the goal is taken back, and the balancing ends
-    set before [expr {max($goal - $earliest, $latest - $goal)}]
-    set after [expr {max($goal - $round_earliest, $round_latest - $goal)}]
-    if {$after >= $before} {
-      end_trial -undo
-      puts "clock balance round $round taken back"
-      break
-    }
-    end_trial -keep
-    set earliest $round_earliest
-    set latest $round_latest
+    lassign [clock_measure $net $offsets] earliest latest
+    puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" $round $added $earliest $latest]
+    if {!$added} break
   }
   return [list $earliest $latest]
 }

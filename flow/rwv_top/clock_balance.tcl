@@ -1,0 +1,42 @@
+# Every sink of both clocks of rwv_top brought to one insertion delay once the trees are built, the
+# partitions' flops through the clock delay that their slow view gives
+source [file join [file dirname [info script]] .. scripts estimates.tcl]
+source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
+source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
+set block [ord::get_db_block]
+
+# The latest sink of each tree aims at 4.72 ns, 40 ps under the 4.76 ns that the specification's window
+# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing and the repairs after the tree moved the latest
+# sinks up to 35 ps later. That leaves the earliest 90 ps down to 4.63 ns. Arrivals are read late, with
+# the derate of 1.05.
+set derate 1.05
+set goal [expr {4.72 * $derate}]
+
+# Clock delay inside the partition, from the slow view: its latest flop at the sharpest edge
+proc partition_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([\d.]+)} $text -> latency]} {
+    error "no max_clock_tree_path in $liberty"
+  }
+  return $latency
+}
+set part_latency [partition_latency $::env(PART_LIBERTY_SLOW)]
+puts [format "partition clock latency %.3f ns from its view" $part_latency]
+set offsets {}
+foreach p {0 1 2 3} {
+  dict set offsets u_part$p/clk [expr {$part_latency * $derate}]
+}
+
+set core_net [[$block findBTerm clk_core] getNet]
+set ring_net [[$block findBTerm clk_ring] getNet]
+lassign [clock_balance $core_net $goal $offsets] earliest latest
+puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+lassign [clock_balance $ring_net $goal] earliest latest
+puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+clock_keep $core_net
+clock_keep $ring_net
+
+# Then the constraints again on the built trees, and the timing repair
+source [file join [file dirname [info script]] .. scripts post_cts.tcl]
