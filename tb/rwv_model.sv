@@ -116,6 +116,14 @@ module rwv_model;
   int log_drop [PARTS];
   int log_unsent [PARTS];
   int log_capacity;
+
+  // The log takes one record per edge, so records that close together wait in their
+  // channels. A channel holds one record: one that closes while the channel's previous
+  // record still waits is dropped. Records of one edge go lowest channel first, and
+  // records of later edges after them.
+  longint log_next_write [PARTS];
+  longint record_write_edge [TRACKS];
+  int channel_drops;
   logic [63:0] expect_record [PARTS][$];
   longint expect_edge [PARTS][$];
   int records_made;
@@ -236,6 +244,7 @@ module rwv_model;
       delay[t] = 0;
       for (int a = 0; a < 3; a++) delay_hist[a][t] = 0;
       clear_edge[t] = -1;
+      record_write_edge[t] = 0;
       miss_count[t] = 0;
       for (int j = 0; j < WINDOW; j++) begin
         window_bit[t][j] = 1'b0;
@@ -265,6 +274,7 @@ module rwv_model;
       log_written[p] = 0;
       log_drop[p] = 0;
       log_unsent[p] = 0;
+      log_next_write[p] = 0;
       expect_record[p].delete();
       expect_edge[p].delete();
       for (int e = 0; e < 256; e++) log_entry[p][e] = '0;
@@ -458,12 +468,17 @@ module rwv_model;
       record[21:0] = 22'(seg_cross[t]);
       records_made++;
       count_made += seg_count[t];
-      if (log_unsent[part] >= log_capacity) begin
+      if (record_write_edge[t] > edge_count) begin
+        if (log_drop[part] < 16'hFFFF) log_drop[part]++;
+        channel_drops++;
+      end else if (log_unsent[part] >= log_capacity) begin
         if (log_drop[part] < 16'hFFFF) log_drop[part]++;
       end else begin
         logic [63:0] entry;
         entry = record;
         entry[63:62] = 2'b00;
+        record_write_edge[t] = log_next_write[part] > edge_count ? log_next_write[part] : edge_count;
+        log_next_write[part] = record_write_edge[t] + 1;
         log_entry[part][log_written[part] % 256] = entry;
         log_written[part]++;
         log_unsent[part]++;
@@ -647,6 +662,7 @@ module rwv_model;
     set_defaults();
     reset_core();
     records_made = 0;
+    channel_drops = 0;
     count_made = 0;
     for (int t = 0; t < TRACKS; t++) history[t] = '0;
   end
