@@ -165,6 +165,7 @@ module rwv_tb;
   bit garbage [TRACKS];
   bit no_crosstalk [TRACKS];
   bit dead_track [TRACKS];
+  int clean_level [TRACKS];
   int bit_period [TRACKS];
   bit [65535:0] tape [TRACKS];
 
@@ -182,6 +183,13 @@ module rwv_tb;
   int ready_percent;
   int write_left;
   bit core_reset_request;
+
+  // The formatter repeats what the tape already holds while the gate is low, so bits
+  // that were never written still match the readback.
+  bit echo_tape;
+
+  // wr_valid rests from the last sample of a search's last step until its decision is applied.
+  bit rest_in_decision;
 
   longint core_edge;
   int bits_after [8];     // M after edges k-1 ... k-8
@@ -267,6 +275,8 @@ module rwv_tb;
     // inputs for this edge
     sample_valid = read_mode == 1 || (read_mode == 2 && tb.stimulus_chance(read_percent));
     write_valid = write_mode == 1 || (write_mode == 2 && tb.stimulus_chance(write_percent));
+    if (rest_in_decision && (model.search_phase == model.SEARCH_DECIDE || model.search_phase == model.SEARCH_APPLY))
+      write_valid = 1'b0;
     gate_now = write_left > 0;
     if (write_valid && write_left > 0) write_left--;
     ready = ready_mode == 1 || (ready_mode == 2 && tb.stimulus_chance(ready_percent));
@@ -274,6 +284,7 @@ module rwv_tb;
     bits = value[47:16];
     for (int t = 0; t < TRACKS; t++) begin
       if (bit_period[t] > 0) bits[t] = (bits_after[0] % bit_period[t]) < bit_period[t] / 2;
+      if (echo_tape && !gate_now) bits[t] = tape[t][bits_after[0] & 16'hFFFF];
     end
     for (int t = 0; t < TRACKS; t++) begin
       if (sample_valid) samples[8*t +: 8] = tb.readback(t, bits_after[4]);
@@ -533,6 +544,7 @@ module rwv_tb;
       bit [63:0] noise;
       if (dead_track[track]) return 8'd0;
       centre = bits_back - true_delay[track];
+      if (clean_level[track] > 0) return 8'(clean_level[track] * tape_value(track, centre));
       value = 4 * tape_value(track, centre - 2) + 13 * tape_value(track, centre - 1) +
               main_tap[track] * tape_value(track, centre) + 17 * tape_value(track, centre + 1) +
               (5 + echo_tap[track]) * tape_value(track, centre + 2);
@@ -567,6 +579,7 @@ module rwv_tb;
         garbage[t] = 1'b0;
         no_crosstalk[t] = 1'b0;
         dead_track[t] = 1'b0;
+        clean_level[t] = 0;
         bit_period[t] = 0;
       end
       dc_level = 0;
@@ -1050,8 +1063,8 @@ module rwv_tb;
           fail($sformatf("partition %0d: %0d expected records never arrived, first %s", p,
                          model.expect_record[p].size(), record_text(model.expect_record[p][0])));
       end
-      $display("records %0d, samples in records %0d, saturated energies %0d, edges %0d", accepted_total,
-               accepted_count_sum, saturated_records, core_edge);
+      $display("records %0d, samples in records %0d, saturated energies %0d, dropped in a channel %0d, edges %0d",
+               accepted_total, accepted_count_sum, saturated_records, model.channel_drops, core_edge);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
@@ -1089,6 +1102,8 @@ module rwv_tb;
     ready_mode = 1;
     ready_percent = 100;
     write_left = 0;
+    echo_tape = 1'b0;
+    rest_in_decision = 1'b0;
     samples_now = 0;
     release_edges = 0;
     core_active = 1'b0;

@@ -9,9 +9,14 @@
       int response;
       int data;
       bit answered;
+      int burst_start [TRACKS];
+      int burst_end [TRACKS];
+      int burst_from;
+      int waited;
+      bit [31:0] seen;
       tracks = '1;
       cycle_limit = 40000;
-      configure(tracks, 160, 191);
+      configure(tracks, 160, 191, 64, 32, 3, 1, 2);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 1;
@@ -21,7 +26,28 @@
       if (accepted_total != 0 || model.pending_records() != 0) fail("records before any write");
       align_samples(20, 90);
       start_write(60000);
-      wait_acquired(tracks, 20000);
+
+      // Each track reads full-scale noise for up to 100 samples right after its acquisition,
+      // ending before its next segment boundary, so its first record is a miss. With
+      // LOSS_COUNT at 2 a single miss clears no track.
+      seen = '0;
+      waited = 0;
+      while ((model.acquired & tracks) != tracks && waited < 20000) begin
+        for (int t = 0; t < TRACKS; t++) begin
+          if (model.acquired[t] && !seen[t]) begin
+            seen[t] = 1'b1;
+            burst_start[t] = samples_now + 8;
+            burst_end[t] = samples_now + 1 + ((32 * model.track_slot(t) - samples_now - 1) & 1023);
+            if (burst_end[t] > burst_start[t] + 100) burst_end[t] = burst_start[t] + 100;
+          end
+          garbage[t] = seen[t] && samples_now >= burst_start[t] && samples_now < burst_end[t];
+        end
+        wait_core(1);
+        waited++;
+      end
+      wait_acquired(tracks, 16);
+      wait_core(120);
+      for (int t = 0; t < TRACKS; t++) garbage[t] = 1'b0;
 
       // steady state once every track has closed a full segment since its acquisition
       wait_core(2100);
@@ -35,6 +61,20 @@
       if (window_samples != 32 * longint'(window_edges))
         fail($sformatf("%0d samples entered records in %0d steady cycles, expected 32 per cycle", window_samples,
                        window_edges));
+
+      // Each track reads full-scale noise again for 100 samples just after its next segment
+      // boundary, so exactly one of its records has a residual excess.
+      burst_from = samples_now;
+      for (int t = 0; t < TRACKS; t++)
+        burst_start[t] = burst_from + 8 + ((32 * model.track_slot(t) - burst_from) & 1023);
+      while (samples_now < burst_from + 1200) begin
+        for (int t = 0; t < TRACKS; t++)
+          garbage[t] = samples_now >= burst_start[t] && samples_now < burst_start[t] + 100;
+        wait_core(1);
+      end
+      for (int t = 0; t < TRACKS; t++) garbage[t] = 1'b0;
+      wait_core(1100);
+      if (model.acquired != tracks) fail($sformatf("single misses cleared tracks %h", tracks & ~model.acquired));
 
       // end of the write and its last records
       write_left = 0;
@@ -71,8 +111,9 @@
       tracks = 32'h0000_FFC0;
       cycle_limit = 40000;
 
-      // small steps leave coefficients off the 16-step grid, so the prediction's rounding shows
-      configure(tracks, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0032);
+      // Small steps leave coefficients off the 16-step grid, so the prediction's rounding
+      // shows. The cross-track limit of 2,064 per sample is never reached.
+      configure(tracks, 160, 191, 64, 32, 3, 1, 0, 400, 16'h0810, 16'h0032);
       read_mode = 2;
       read_percent = 70;
       write_mode = 2;
@@ -122,7 +163,8 @@
 
     // ------------------------------------------------------------------
     // writes: a write after old data, back-to-back and overlapping writes of odd
-    // lengths with equal delays, and a fifth write inside 4,096 bits
+    // lengths with equal delays, a fifth write inside 4,096 bits, and searches
+    // after the last write that find no written bit in their window
 
     task automatic run_writes();
       bit [31:0] tracks;
@@ -130,29 +172,39 @@
       int gaps [5];
       int expected;
       int first_write;
-      int rewrites [TRACKS];
-      tracks = 32'h0000_FF00;
-      cycle_limit = 30000;
+      tracks = '1;
+      cycle_limit = 70000;
       for (int t = 0; t < TRACKS; t++) true_delay[t] = 170;
-      configure(tracks, 160, 191);
+
+      // A cross-track limit of 544 per sample lies far above the crosstalk's energy, so only
+      // residual excess flags a segment. Track 0 reads back with heavy noise, so every record
+      // of it is a miss, and with LOSS_COUNT at 0 the misses go on past 15 without a clear.
+      // An ACQ_LEN of 0 steps as 1 does. Steps of 2 and 4 carry through every coefficient bit.
+      noise_level[0] = 45;
+      configure(tracks, 145, 176, 16, 16, 3, 0, 0, 400, 16'h0220, 16'h0021);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
       ready_percent = 80;
 
-      // the read channel shows other data before the first write
+      // The read channel shows other data before the first write. The formatter rests
+      // while each decision is pending, so every track's first qualified bits are read
+      // before its write index has moved on.
       wait_core(400);
       if (accepted_total != 0 || model.pending_records() != 0) fail("records before any write");
       align_samples(20, 90);
-      start_write(5000);
-      wait_acquired(tracks, 6000);
-      wait_write_done();
+      rest_in_decision = 1'b1;
+      start_write(40000);
+      wait_acquired(tracks, 24000);
+      rest_in_decision = 1'b0;
+      wait_core(1200);
+      while (track_records[0] < 17) wait_core(64);
+      if (model.miss_count[0] < 16)
+        fail($sformatf("track 0 has %0d consecutive misses, expected 16 or more", model.miss_count[0]));
+      write_left = 0;
       wait_core(220);
       wait_drained(2000);
-      for (int t = 0; t < TRACKS; t++) begin
-        track_count_sum[t] = 0;
-        rewrites[t] = 0;
-      end
+      for (int t = 0; t < TRACKS; t++) track_count_sum[t] = 0;
       wait_core(30);
 
       // The first three overlap in the read head, the last two find four ranges held.
@@ -168,6 +220,13 @@
         if (w == 1 && model.range_count < 3) fail("three writes are not held at once");
       end
       if (model.range_count != 4) fail($sformatf("%0d ranges held after the sixth write, expected 4", model.range_count));
+
+      // The tape beyond the last write is erased and reads back as a run of ones, which the
+      // formatter repeats while the gate is low.
+      for (int t = 0; t < TRACKS; t++) begin
+        for (int n = 0; n < 8192; n++) tape[t][(bits_after[0] + n) & 16'hFFFF] = 1'b1;
+      end
+      echo_tape = 1'b1;
       wait_core(400);
       wait_drained(2000);
 
@@ -175,7 +234,7 @@
       // gap bits that entered a window before the extension, all but the last d - 3.
       expected = lengths[0] + lengths[1] + (write_last[first_write + 3] - write_first[first_write + 2] + 1) +
                  (170 - 3) + lengths[4];
-      for (int t = 8; t < 16; t++) begin
+      for (int t = 0; t < TRACKS; t++) begin
         if (track_count_sum[t] != expected)
           fail($sformatf("track %0d counted %0d samples over the four writes, expected %0d", t, track_count_sum[t],
                          expected));
@@ -186,7 +245,29 @@
       check_coefficients(8);
       check_coefficients(12);
       check_coefficients(15);
+      check_coefficients(18);
       check_logs(10);
+
+      // Firmware clears every track while the ranges are still held. Each open segment is
+      // then unverified, so every retirement closes it before the next boundary. The searches
+      // see only bits that were never written, which count as 0 even though they match the
+      // readback at every delay, so each fails.
+      if (model.range_count != 4) fail("the ranges retired before the searches after the writes");
+      config_write(REACQ_LO, 16'hFFFF);
+      config_write(REACQ_HI, 16'hFFFF);
+      check_acquisition_registers();
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.search_running()) wait_core(16);
+      if ((model.failed & tracks) == 0) fail("no search failed after the last write");
+      note($sformatf("after the writes acquired %h failed %h", model.acquired, model.failed));
+      wait_core(100);
+      freeze();
+      check_status("after the searches");
+      check_acquisition_registers();
+      check_offsets(tracks, 1'b0);
+      for (int t = 0; t < TRACKS; t++) check_coefficients(t);
+      check_logs(4);
     endtask
 
     // ------------------------------------------------------------------
@@ -200,15 +281,21 @@
       bit answered;
       tracks = 32'h00FF_0000;
       cycle_limit = 30000;
-      configure(tracks, 160, 191);
+
+      // Track 20 reads back 24 times its bit alone, so its sum at the tape delay over a step
+      // of 128 samples is exactly 16 x FLOOR, and it is acquired only if no sample of the
+      // second step is lost. The cross-track limit of 272 per sample lies above the
+      // crosstalk's energy.
+      clean_level[20] = 24;
+      configure(tracks, 128, 191, 192, 32, 3, 1, 0, 400, 16'h0110);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
       ready_percent = 40;
       wait_core(100);
       align_samples(20, 90);
-      start_write(4800);
-      wait_acquired(tracks, 6000);
+      start_write(7000);
+      wait_acquired(tracks, 8000);
       while (write_left > 150) wait_core(1);
       ready_mode = 0;
       wait_write_done();
@@ -309,6 +396,7 @@
       write_mode = 1;
       ready_mode = 2;
       ready_percent = 70;
+      rest_in_decision = 1'b1;
       wait_core(100);
       align_samples(20, 90);
       start_write(30000);
@@ -379,7 +467,7 @@
       // neighbour, so its cross energy is 0 and never over the threshold, and it reads no
       // crosstalk, so its residual lies near THR_E.
       no_crosstalk[16] = 1'b1;
-      configure(tracks, 160, 191, 64, 32, 1, 1, 0, 100, 0);
+      configure(tracks, 160, 191, 64, 32, 1, 2, 0, 100, 0);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 2;
@@ -401,6 +489,17 @@
       // the last range retires and flushes the open segment of the unacquired track
       while (model.range_count > 0) wait_core(1);
       retire_edge = core_edge;
+
+      // With no write outstanding, firmware shortens the step and narrows the window while
+      // the dead track's search is still in its first try. The repeat takes the new values,
+      // so it ends earlier than the old ones would let it.
+      read_mode = 2;
+      read_percent = 30;
+      config_write(ACQ_LEN, 1);
+      config_write(WIN_LO, 150);
+      config_write(WIN_HI, 160);
+      if (!model.search_running() || model.search_attempt != 0 || model.search_phase == model.SEARCH_APPLY)
+        fail("the search after the retirement was not in its first try when the configuration landed");
       while (model.search_running()) wait_core(1);
       read_mode = 0;
       wait_core(40);
@@ -720,6 +819,10 @@
       if (!answered || frame !== {frame_head(0, KIND_RESPONSE, RESP_SLVERR, 60), 16'(COEF + 16'h300), 16'h0000})
         fail($sformatf("core read cut by a clk_core reset answered %h", frame));
       read_expect(TRACK_EN_HI, 0, 16'hFF00, "TRACK_EN_HI during a clk_core reset");
+
+      // a core-side read that arrives while the clk_core side is in reset cannot be answered
+      read_expect(ACQ_HI, RESP_SLVERR, 0, "ACQ_HI during a clk_core reset");
+      read_expect(COEF + 16'h311, RESP_SLVERR, 0, "COEF during a clk_core reset");
       wait_ring(RESET_RING_CYCLES);
 
       // every input is already active at the first edge after the release
@@ -897,6 +1000,13 @@
       cycle_limit = 50000;
       tracks = pick_tracks(8);
       note($sformatf("tracks %h", tracks));
+
+      // The lowest track's tape delay lies one above the one-delay window used later, so
+      // there it is acquired at 175 although its sum at 176 is larger.
+      for (int t = 0; t < TRACKS; t++) if (tracks[t]) begin
+        true_delay[t] = 176;
+        break;
+      end
       configure(tracks, 160, 191);
       read_mode = 2;
       read_percent = 85;
@@ -958,8 +1068,18 @@
       write_mode = 2;
       wait_core(2500);
 
-      // rst_ring_n alone for the minimum length
+      // The window holds the delay 175 alone, and the sums at larger delays of its step are
+      // no candidates.
       freeze();
+      check_acquisition_registers();
+      check_offsets(tracks, 1'b0);
+      for (int t = 0; t < TRACKS; t++) if (tracks[t]) begin
+        if (!model.acquired[t] || model.delay[t] != 175)
+          fail($sformatf("track %0d was not acquired at 175 in the one-delay window", t));
+        break;
+      end
+
+      // rst_ring_n alone for the minimum length
       @(negedge clk_ring);
       assert_ring_reset();
       wait_ring(RESET_RING_CYCLES - 1);
