@@ -114,8 +114,13 @@
       // Small steps leave coefficients off the 16-step grid, so the prediction's rounding
       // shows. The cross-track limit of 2,064 per sample is never reached.
       configure(tracks, 160, 191, 64, 32, 3, 1, 0, 400, 16'h0810, 16'h0032);
+
+      // The sample stream starts 600 cycles before the bit stream, so the sample index
+      // runs ahead of the write index. The delays still count against the write index.
       read_mode = 2;
       read_percent = 70;
+      write_mode = 0;
+      wait_core(600);
       write_mode = 2;
       write_percent = 80;
       ready_mode = 2;
@@ -383,7 +388,7 @@
       tracks = 32'h0000_00FF;
       good = 32'h0000_003F;
       waited = 0;
-      cycle_limit = 40000;
+      cycle_limit = 50000;
       for (int t = 0; t < 8; t++) true_delay[t] = 168 + 6 * t;
       dead_track[6] = 1'b1;
       bit_period[7] = 4;
@@ -392,8 +397,14 @@
       // the best, so the track is acquired only because lags two away are no runner-up.
       echo_tap[4] = 20;
       configure(tracks, 160, 223, 64, 200, 1, 1, 2, 1200);
-      read_mode = 1;
+
+      // The sample stream starts 10,000 cycles after the bit stream, so the sample
+      // index runs 10,000 behind the write index. The delays count against the write
+      // index and must still be found inside the window.
+      read_mode = 0;
       write_mode = 1;
+      wait_core(10000);
+      read_mode = 1;
       ready_mode = 2;
       ready_percent = 70;
       rest_in_decision = 1'b1;
