@@ -248,11 +248,13 @@ chain under the limit of 500 with room for about 1,500 more flops.
 Clock trees
 -----------
 
-The trees are built by the project's own scripts, ``flow/rwv_part/clock.tcl``
-and ``flow/rwv_top/clock.tcl``, which run before the flow's own tree step.
-That step then keeps them, and the timing repair after it reads the
-constraints again (``flow/scripts/post_cts.tcl``), so that the port budgets
-count from the mean arrival of the built tree.
+The trees come from the project's own scripts around the flow's tree step.
+``flow/rwv_part/clock.tcl`` and ``flow/rwv_top/clock.tcl`` build the trunks
+and branches by hand before it and name the nets that the trees grow from
+(``CTS_ARGS``). ``clock_balance.tcl`` of each level follows the tree step,
+and the timing repair after it reads the constraints again
+(``flow/scripts/post_cts.tcl``), so that the port budgets count from the
+mean arrival of the built tree.
 
 The tree builder keeps skew low between registers that share a path, but the
 specification's window holds every flop and SRAM clock pin to one insertion
@@ -260,10 +262,12 @@ delay: 4.63 to 4.76 ns nominal at the slow corner, through the hierarchy.
 ``flow/scripts/clock_balance.tcl`` therefore measures the latest sink under
 every branch and puts delay cells in front of the branches that lag, as high
 up the tree as the delay is shared, each cell measured once it is in. A
-branch takes the set of up to four delay cells whose delays add up nearest
-to its lag. The smallest cell is 90 ps, so lags under that stay, and the
-trees below the balanced branches keep the skew that the tree builder left
-them (37 to 65 ps). All
+branch takes the set of delay cells whose delays add up nearest to its lag,
+chosen again after each cell. The smallest cell is 90 ps, so lags under that
+stay, and the trees below the balanced branches keep the skew that the tree
+builder left them (37 to 108 ps). The tree's own cells are fixed while the
+delay cells are legalized among them, and legalizing still makes some
+branches up to 76 ps later, which the top's goal allows for. All
 estimates of the layout steps use the extraction rules
 (``flow/scripts/estimates.tcl``). With the platform's plain wire values the
 partition's tree read 0.1 ns slower at its earliest flops than the extracted
@@ -281,7 +285,7 @@ branches to the partitions' clock pins. GH drives the tree of the history
 banks, their SRAMs and the correlator, and an ungated buffer beside the
 cluster drives the tree of the port registers, the west-end units and the
 core side of ``ring_node``. The balancing aims the latest sink of every
-branch at 4.74 ns nominal, 4.977 ns read late with the 1.05 derate, and
+branch at 4.68 ns nominal, 4.914 ns read late with the 1.05 derate, and
 counts the partition's clock pins with the partition's latest internal
 delay from its slow view. The delay that every sink shares lands in the
 common trunk, and the rest in front of the branches that are shorter than

@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 set block [ord::get_db_block]
 
-# The latest sink of each tree aims at 4.72 ns, 40 ps under the 4.76 ns that the specification's window
-# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing and the repairs after the tree moved the latest
-# sinks up to 35 ps later. That leaves the earliest 90 ps down to 4.63 ns. Arrivals are read late, with
-# the derate of 1.05.
+# The latest sink of each tree aims at 4.68 ns, 80 ps under the 4.76 ns that the specification's window
+# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the delay cells moved the latest sinks up to
+# 76 ps later. The earliest then have 50 ps down to 4.63 ns. Arrivals are read late, with the derate of
+# 1.05.
 set derate 1.05
-set goal [expr {4.72 * $derate}]
+set goal [expr {4.68 * $derate}]
 
 # Clock delay inside the partition, from the slow view: its latest flop at the sharpest edge
 proc partition_latency {liberty} {

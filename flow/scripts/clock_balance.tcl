@@ -108,8 +108,11 @@ proc clock_pad_out {pad} {
 # The delay cells whose delays add up nearest to need without passing it by more than the tolerance,
 # longest first: the longest cell as often as it leaves 1.5 ns, then the best set of up to four. The
 # smallest cell alone is 90 ps, so a lag under that stays.
-proc clock_pad_choice {need tolerance} {
-  set cells [dict keys $::clock_pads]
+proc clock_pad_choice {need tolerance {excluded {}}} {
+  set cells [lmap cell [dict keys $::clock_pads] {expr {$cell in $excluded ? [continue] : $cell}}]
+  if {![llength $cells]} {
+    return {}
+  }
   set longest [lindex $cells 0]
   set first {}
   while {$need > 1.5 + [dict get $::clock_pads $longest]} {
@@ -137,24 +140,29 @@ proc clock_pad_choice {need tolerance} {
   return [concat $first $best]
 }
 
-# Top down, delay cells in front of each load whose latest sink lags the goal, each one legalized and
-# measured, so that what a branch takes is shared by everything below it and the loads below get only
-# the rest. Measured where they were put in, on top of each other, the cells of a chain later moved
-# apart, and the sinks of clk_ring ended 130 ps apart.
+# Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
+# that what a branch takes is shared by everything below it and the loads below get only the rest
 proc clock_pad {net goal offsets tolerance} {
   set added 0
   foreach load [clock_loads $net] {
     lassign $load iterm output
     set name [clock_pin_name $iterm]
     set sink $::clock_latest_sink($name)
-    foreach cell [clock_pad_choice [expr {$goal - [clock_arrival $sink $offsets]}] $tolerance] {
+
+    # The best set is chosen again after each cell, from what is left; a cell that overshoots goes out
+    # and its kind is not tried again here
+    set excluded {}
+    while 1 {
+      set choice [clock_pad_choice [expr {$goal - [clock_arrival $sink $offsets]}] $tolerance $excluded]
+      if {![llength $choice]} break
+      set cell [lindex $choice 0]
       set pad [clock_pad_in $name $cell]
-      detailed_placement
       estimate_parasitics -placement
       if {$goal - [clock_arrival $sink $offsets] < -$tolerance} {
         clock_pad_out $pad
         estimate_parasitics -placement
-        break
+        lappend excluded $cell
+        continue
       }
       lappend ::clock_added [$pad getName]
       incr added
@@ -170,6 +178,11 @@ proc clock_pad {net goal offsets tolerance} {
 # takes what the first left behind once its cells were legalized and the wires estimated anew.
 proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   set ::clock_added {}
+
+  # The tree stays where it stands while the delay cells are legalized among its neighbours: left
+  # movable, its buffers made room for them, and the sinks of clk_ring, 7 ps apart, ended 114 ps apart.
+  # Legalizing each delay cell as it came in took 13 minutes at the top and gained nothing.
+  clock_fix $net
   estimate_parasitics -placement
   lassign [clock_measure $net $offsets] earliest latest
   if {$goal eq ""} {
@@ -182,6 +195,7 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
     detailed_placement
     estimate_parasitics -placement
     lassign [clock_measure $net $offsets] earliest latest
+    clock_fix $net
     puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" $round $added $earliest $latest]
     if {!$added} break
   }
