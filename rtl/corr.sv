@@ -4,8 +4,9 @@
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
 // after each step the 32 sums are scanned for the best and the runner-up, and the window moves on by
 // 32 delays. At the decision sample the track is acquired, the search is repeated or the fail bit is
-// set. The correlator also keeps each track's delay, fail bit and acquired state, and hands a new
-// delay to the banks as soon as the last scan accepts it, so their buffers fill before acquisition.
+// set. The correlator keeps each track's fail bit and acquired state, while the delays live in the
+// banks. A new delay goes out on the narrow delay bus as soon as the last scan accepts it, so the
+// bank's buffer fills before acquisition, and delays come back over the banks' read chains.
 module corr
   import rwv_pkg::*;
 (
@@ -39,12 +40,15 @@ module corr
   output logic [4:0]         slot,
   output logic [7:0]         bank_rd_en,
   output logic [8:0]         bank_rd_addr,
-  input  logic [7:0][31:0]   bank_rd_data,
+  input  logic [31:0]        read_west,
+  input  logic [31:0]        read_east,
 
   output logic [31:0]        acquired,
-  output logic [31:0][11:0]  delay,
-  output logic               load_valid,
-  output logic [4:0]         load_track,
+  output logic               delay_valid,
+  output logic               delay_load,
+  output logic               delay_read,
+  output logic [4:0]         delay_track,
+  output logic [11:0]        delay_value,
   output logic [2:0]         load_range,
   output logic               load_inside,
   output logic               search_busy,
@@ -165,8 +169,20 @@ module corr
   logic                      early_load;
   logic                      late_load;
   logic                      restore;
-  logic                      delay_write;
-  logic [11:0]               delay_data;
+  logic                      delay_update;
+
+  logic [1:0]                read_index;
+  logic                      read_due;
+  logic                      save_wait;
+  logic                      offset_wait;
+  logic                      save_start;
+  logic                      offset_start;
+  logic                      read_start;
+  logic [4:0]                read_track;
+  logic                      read_save;
+  logic                      read_land;
+  logic                      read_done;
+  logic [31:0]               read_data;
 
   logic [2:0][6:0]           index_delayed;
   logic [13:0]               first_offset;
@@ -197,7 +213,6 @@ module corr
   logic [12:0]               load_probe;
   logic [3:0]                range_passed;
   logic [3:0]                range_covering;
-  logic [4:0]                offset_track;
   logic [11:0]               offset_value;
 
   // window, step length and the attempt's fixed settings
@@ -479,55 +494,102 @@ module corr
     end
   end
 
+  // Only the bank that was read drives its chain, so the two chains are merged with an OR.
+  assign read_data = read_west | read_east;
+
   for (genvar w = 0; w < 4; w++) begin : g_buffer
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         buffer[32 * w +: 32] <= '0;
       end else if (land_valid[1] && land_word[1] == 2'(w)) begin
-        buffer[32 * w +: 32] <= bank_rd_data[track[4:2]];
+        buffer[32 * w +: 32] <= read_data;
       end
     end
   end
 
-  // Track delays. An accepted delay is loaded when the last scan ends, more than 90 cycles before the
+  // Track delays. An accepted delay is sent when the last scan ends, more than 90 cycles before the
   // acquisition, so that the bank's buffer and range pointer are ready by then. OFFSET keeps showing
-  // the old delay until the acquisition.
+  // the old delay, held in saved_delay, until the acquisition.
   assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept;
   assign late_load = (phase == SEARCH_APPLY) & decide_ok & ~pending & ~clear[track];
   assign restore = (phase == SEARCH_APPLY) & pending & (~decide_ok | clear[track]);
-  assign delay_write = early_load | late_load | restore;
-  assign delay_data = restore ? saved_delay : best_delay;
-
-  for (genvar t = 0; t < 32; t++) begin : g_delay
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        delay[t] <= '0;
-      end else if (delay_write && track == 5'(t)) begin
-        delay[t] <= delay_data;
-      end
-    end
-  end
+  assign delay_update = early_load | late_load | restore;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      saved_delay <= '0;
       pending <= 1'b0;
-      load_valid <= 1'b0;
-      load_track <= '0;
+    end else if (early_load) begin
+      pending <= 1'b1;
+    end else if (phase == SEARCH_APPLY) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Delay reads. A bank answers in a cycle where slot[2:0] is 7, with the delay of track slot[4:3] + 1,
+  // which it selects for its next track read anyway. A read therefore goes out when slot[2:0] is 5 and
+  // that track is the one wanted, and never meets a correlator word, which is on the chains at slot 6.
+  assign read_index = slot[4:3] + 2'd1;
+  assign read_due = (slot[2:0] == 3'd5) & ~delay_update;
+  assign save_start = save_wait & read_due & (track[1:0] == read_index);
+  assign offset_start = offset_wait & read_due & (corr_addr[1:0] == read_index) & ~save_start;
+  assign read_start = save_start | offset_start;
+  assign read_track = save_start ? track : corr_addr[4:0];
+
+  // A delay write on the bus in the answer cycle reaches its bank one edge later, so that answer may be
+  // stale and the read goes out again.
+  assign read_done = read_land & ~delay_valid;
+
+  // delay bus, one write or one read per cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+      delay_load <= 1'b0;
+      delay_read <= 1'b0;
+      delay_track <= '0;
+      delay_value <= '0;
     end else begin
-      load_valid <= early_load | late_load;
-      load_track <= track;
-      if (early_load) begin
-        saved_delay <= delay[track];
-        pending <= 1'b1;
-      end else if (phase == SEARCH_APPLY) begin
-        pending <= 1'b0;
+      delay_valid <= delay_update;
+      delay_load <= early_load | late_load;
+      delay_read <= read_start;
+      if (delay_update) begin
+        delay_track <= track;
+        delay_value <= restore ? saved_delay : best_delay;
+      end else if (read_start) begin
+        delay_track <= read_track;
       end
     end
   end
 
-  // range pointer of the newly loaded delay
-  assign load_probe = {1'b0, best_delay};
+  // The searched track's old delay is read once at the start of its search, long before its first
+  // delay write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      save_wait <= 1'b0;
+      offset_wait <= 1'b0;
+      read_save <= 1'b0;
+      read_land <= 1'b0;
+      saved_delay <= '0;
+    end else begin
+      read_land <= delay_read;
+      if (read_start) begin
+        read_save <= save_start;
+      end
+      if (phase == SEARCH_IDLE && start) begin
+        save_wait <= 1'b1;
+      end else if (read_done && read_save) begin
+        save_wait <= 1'b0;
+        saved_delay <= read_data[11:0];
+      end
+      if (corr_req && corr_addr[5]) begin
+        offset_wait <= 1'b1;
+      end else if (read_done && !read_save) begin
+        offset_wait <= 1'b0;
+      end
+    end
+  end
+
+  // range pointer of the delay on the bus
+  assign load_probe = {1'b0, delay_value};
 
   for (genvar s = 0; s < 4; s++) begin : g_probe
     assign range_passed[s] = range_valid[s] & (load_probe <= leave_delay[s]);
@@ -548,27 +610,24 @@ module corr
     end
   end
 
-  // register reads
-  assign offset_track = corr_addr[4:0];
-  assign offset_value = (pending && offset_track == track) ? saved_delay : delay[offset_track];
+  // register reads, OFFSET answered once its delay read is done
+  assign offset_value = (pending && corr_addr[4:0] == track) ? saved_delay : read_data[11:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_ack <= 1'b0;
       corr_rdata <= '0;
     end else begin
-      corr_ack <= corr_req;
-      if (corr_req) begin
-        if (corr_addr[5]) begin
-          corr_rdata <= {4'd0, offset_value};
-        end else begin
-          case (corr_addr[1:0])
-            2'd0: corr_rdata <= acquired[15:0];
-            2'd1: corr_rdata <= acquired[31:16];
-            2'd2: corr_rdata <= fail[15:0];
-            default: corr_rdata <= fail[31:16];
-          endcase
-        end
+      corr_ack <= (corr_req & ~corr_addr[5]) | (read_done & ~read_save);
+      if (corr_req && !corr_addr[5]) begin
+        case (corr_addr[1:0])
+          2'd0: corr_rdata <= acquired[15:0];
+          2'd1: corr_rdata <= acquired[31:16];
+          2'd2: corr_rdata <= fail[15:0];
+          default: corr_rdata <= fail[31:16];
+        endcase
+      end else if (read_done && !read_save) begin
+        corr_rdata <= {4'd0, offset_value};
       end
     end
   end

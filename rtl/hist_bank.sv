@@ -4,7 +4,9 @@
 // bank's track j end where the bit index is 31 - 8j modulo 32, so no two writes share a cycle. Port B
 // reads one word per track every 32 cycles into a two-word buffer, far enough ahead that the stream
 // always finds its bit there, and gives the correlator a slot of its own. Each track's qualifier
-// follows the write ranges with a pointer to the next range boundary it will meet.
+// follows the write ranges with a pointer to the next range boundary it will meet. The bank keeps its
+// tracks' delays, which the correlator writes and reads over the delay bus, and adds the correlator's
+// words and delay answers to the read chain that passes through it towards the correlator.
 module hist_bank
   import rwv_pkg::*;
 #(
@@ -23,10 +25,12 @@ module hist_bank
   input  logic [2:0]        range_tail,
   input  logic              merge_q,
 
-  input  logic [3:0][11:0]  delay,
   input  logic [3:0]        acquired,
-  input  logic              load_valid,
-  input  logic [4:0]        load_track,
+  input  logic              delay_valid,
+  input  logic              delay_load,
+  input  logic              delay_read,
+  input  logic [4:0]        delay_track,
+  input  logic [11:0]       delay_value,
   input  logic [2:0]        load_range,
   input  logic              load_inside,
   input  logic              gates_open,
@@ -34,7 +38,8 @@ module hist_bank
 
   input  logic              corr_rd_en,
   input  logic [8:0]        corr_rd_addr,
-  output logic [31:0]       rd_data,
+  input  logic [31:0]       read_in,
+  output logic [31:0]       read_out,
 
   output logic [3:0]        kb_bit,
   output logic [3:0]        kb_qual
@@ -45,6 +50,11 @@ module hist_bank
     FETCH_ONE,
     FETCH_BOTH
   } fetch_state_t;
+
+  logic                 bank_hit;
+  logic [3:0]           track_hit;
+  logic [3:0][11:0]     delay;
+  logic                 next_written;
 
   logic [3:0][31:0]     pack;
   logic                 chunk_write;
@@ -75,6 +85,28 @@ module hist_bank
 
   logic                 port_b_en;
   logic [8:0]           port_b_addr;
+  logic [31:0]          rd_data;
+  logic [1:0]           corr_land;
+  logic                 delay_reply;
+
+  // track delays from the bus
+  assign bank_hit = delay_track[4:2] == 3'(BANK);
+
+  for (genvar j = 0; j < 4; j++) begin : g_hit
+    assign track_hit[j] = bank_hit & (delay_track[1:0] == 2'(j));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (delay_valid && track_hit[j]) begin
+          delay[j] <= delay_value;
+        end
+      end
+    end
+  end
 
   // packing, a word of track j completes with the bit whose index is 31 - 8j modulo 32
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +124,9 @@ module hist_bank
       chunk_write <= valid_q & (&bit_index[2:0]);
       chunk_track <= ~bit_index[4:3];
       chunk_word <= bit_index[11:5];
+
+      // Delays of 96 and more keep every read at least one word behind the word being written.
+      port_a_b_apart : assert (!(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr)));
     end
   end
 
@@ -99,7 +134,8 @@ module hist_bank
   // edges after a read captured at edge s, and the next 32 edges stay covered that word and the word
   // after it. So the read asks for the word holding that index plus 32, and the other half of the
   // buffer already holds the word before it. M(s-1) is only known from valid_q in the slot cycle, so
-  // both candidates are kept.
+  // both candidates are kept. A delay on the bus reaches its register one edge later, so a word worked
+  // out meanwhile from the old delay is not read.
   //
   // The word read ends at index M(s-1) - d + 66 or earlier, 30 bits or more behind M(s-1) at d = 96.
   // Its last bit was captured 29 or more edges before s and port A wrote it two edges later, and the
@@ -107,6 +143,7 @@ module hist_bank
   // at M(s-1) - d + 4 or later, less than 4,096 bits back at d = 4,000, so it is not yet overwritten.
   assign next_track = slot[4:3] + 2'd1;
   assign next_delay = delay[next_track];
+  assign next_written = delay_valid & track_hit[next_track];
   assign fetch_sum = bit_index + {11'd0, valid_q} + 12'd35 + {7'd0, next_track, 3'd0} - next_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +158,7 @@ module hist_bank
       word_up <= fetch_sum[11:5] + 7'd1;
       word_down <= fetch_sum[11:5] - 7'd1;
       word_carry <= &fetch_sum[4:0];
-      delay_known <= next_delay != 12'd0;
+      delay_known <= (next_delay != 12'd0) & ~next_written;
     end
   end
 
@@ -143,7 +180,7 @@ module hist_bank
       land_half <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        if (!gates_open || (load_valid && load_track == 5'(4 * BANK + j))) begin
+        if (!gates_open || (delay_load && track_hit[j])) begin
           fetch_state[j] <= FETCH_EMPTY;
         end else if (track_slot && slot_track == 2'(j)) begin
           fetch_state[j] <= (fetch_state[j] == FETCH_EMPTY) ? FETCH_ONE : FETCH_BOTH;
@@ -180,10 +217,19 @@ module hist_bank
     .rd_data (rd_data)
   );
 
-  // Delays of 96 and more keep every read at least one word behind the word being written.
-  port_a_b_apart : assert property (
-    @(posedge clk) disable iff (!rst_n) !(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr))
-  );
+  // The correlator's words and delay answers, each one cycle on the chain and 0 otherwise
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_land <= '0;
+      delay_reply <= 1'b0;
+    end else begin
+      corr_land <= {corr_land[0], corr_rd_en};
+      delay_reply <= delay_read & bank_hit;
+    end
+  end
+
+  // The chain has no register, so a word still reaches the correlator two edges after its read.
+  assign read_out = read_in | ({32{corr_land[1]}} & rd_data) | {20'd0, {12{delay_reply}} & next_delay};
 
   // known-bit stream
   for (genvar j = 0; j < 4; j++) begin : g_track
@@ -210,7 +256,7 @@ module hist_bank
     always_comb begin
       pointer_next = range_pointer;
       covered_next = covered;
-      if (load_valid && load_track == 5'(4 * BANK + j)) begin
+      if (delay_load && track_hit[j]) begin
         pointer_next = load_range;
         covered_next = load_inside;
       end else if (merge_q && !covered && at_tail) begin

@@ -6,6 +6,8 @@
 // known bits of its eight tracks from banks 2p and 2p+1, straight down, and those of tracks 8p-1 and
 // 8p+8 from the neighbouring columns. The missing neighbours of tracks 0 and 31 enter as 0. The window
 // advance is v(E-4), which the write port already holds after edge E-1, so all partitions share it.
+// The correlator in the middle of the die reaches the banks over a narrow delay bus, and their answers
+// come back on two read chains, banks 0 to 3 from the west and banks 7 to 4 from the east.
 module rwv_top
   import rwv_pkg::*;
 (
@@ -114,11 +116,13 @@ module rwv_top
   logic [4:0]         slot;
   logic [7:0]         bank_rd_en;
   logic [8:0]         bank_rd_addr;
-  logic [7:0][31:0]   bank_rd_data;
+  logic [7:0][31:0]   read_chain;
   logic [31:0]        acquired;
-  logic [31:0][11:0]  track_delay;
-  logic               load_valid;
-  logic [4:0]         load_track;
+  logic               delay_valid;
+  logic               delay_load;
+  logic               delay_read;
+  logic [4:0]         delay_track;
+  logic [11:0]        delay_value;
   logic [2:0]         load_range;
   logic               load_inside;
   logic               search_busy;
@@ -300,11 +304,14 @@ module rwv_top
     .slot          (slot),
     .bank_rd_en    (bank_rd_en),
     .bank_rd_addr  (bank_rd_addr),
-    .bank_rd_data  (bank_rd_data),
+    .read_west     (read_chain[3]),
+    .read_east     (read_chain[4]),
     .acquired      (acquired),
-    .delay         (track_delay),
-    .load_valid    (load_valid),
-    .load_track    (load_track),
+    .delay_valid   (delay_valid),
+    .delay_load    (delay_load),
+    .delay_read    (delay_read),
+    .delay_track   (delay_track),
+    .delay_value   (delay_value),
     .load_range    (load_range),
     .load_inside   (load_inside),
     .search_busy   (search_busy),
@@ -314,7 +321,7 @@ module rwv_top
     .corr_ack      (corr_ack)
   );
 
-  // history banks, two per column
+  // history banks, two per column, with the read chains running towards the correlator
   hist_bank #(
     .BANK (0)
   ) u_bank0 (
@@ -328,17 +335,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[3:0]),
     .acquired     (acquired[3:0]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[0]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[0]),
+    .read_in      ('0),
+    .read_out     (read_chain[0]),
     .kb_bit       (track_kb_bit[3:0]),
     .kb_qual      (track_kb_qual[3:0])
   );
@@ -356,17 +366,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[7:4]),
     .acquired     (acquired[7:4]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[1]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[1]),
+    .read_in      (read_chain[0]),
+    .read_out     (read_chain[1]),
     .kb_bit       (track_kb_bit[7:4]),
     .kb_qual      (track_kb_qual[7:4])
   );
@@ -384,17 +397,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[11:8]),
     .acquired     (acquired[11:8]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[2]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[2]),
+    .read_in      (read_chain[1]),
+    .read_out     (read_chain[2]),
     .kb_bit       (track_kb_bit[11:8]),
     .kb_qual      (track_kb_qual[11:8])
   );
@@ -412,17 +428,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[15:12]),
     .acquired     (acquired[15:12]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[3]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[3]),
+    .read_in      (read_chain[2]),
+    .read_out     (read_chain[3]),
     .kb_bit       (track_kb_bit[15:12]),
     .kb_qual      (track_kb_qual[15:12])
   );
@@ -440,17 +459,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[19:16]),
     .acquired     (acquired[19:16]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[4]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[4]),
+    .read_in      (read_chain[5]),
+    .read_out     (read_chain[4]),
     .kb_bit       (track_kb_bit[19:16]),
     .kb_qual      (track_kb_qual[19:16])
   );
@@ -468,17 +490,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[23:20]),
     .acquired     (acquired[23:20]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[5]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[5]),
+    .read_in      (read_chain[6]),
+    .read_out     (read_chain[5]),
     .kb_bit       (track_kb_bit[23:20]),
     .kb_qual      (track_kb_qual[23:20])
   );
@@ -496,17 +521,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[27:24]),
     .acquired     (acquired[27:24]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[6]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[6]),
+    .read_in      (read_chain[7]),
+    .read_out     (read_chain[6]),
     .kb_bit       (track_kb_bit[27:24]),
     .kb_qual      (track_kb_qual[27:24])
   );
@@ -524,17 +552,20 @@ module rwv_top
     .leave_delay  (leave_delay),
     .range_tail   (range_tail),
     .merge_q      (merge_q),
-    .delay        (track_delay[31:28]),
     .acquired     (acquired[31:28]),
-    .load_valid   (load_valid),
-    .load_track   (load_track),
+    .delay_valid  (delay_valid),
+    .delay_load   (delay_load),
+    .delay_read   (delay_read),
+    .delay_track  (delay_track),
+    .delay_value  (delay_value),
     .load_range   (load_range),
     .load_inside  (load_inside),
     .gates_open   (gates_open),
     .slot         (slot),
     .corr_rd_en   (bank_rd_en[7]),
     .corr_rd_addr (bank_rd_addr),
-    .rd_data      (bank_rd_data[7]),
+    .read_in      ('0),
+    .read_out     (read_chain[7]),
     .kb_bit       (track_kb_bit[31:28]),
     .kb_qual      (track_kb_qual[31:28])
   );
