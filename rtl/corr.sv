@@ -560,8 +560,7 @@ module corr
     end
   end
 
-  // The searched track's old delay is read once at the start of its search, long before its first
-  // delay write.
+  // delay reads waiting and landing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       save_wait <= 1'b0;
@@ -585,6 +584,9 @@ module corr
       end else if (read_done && !read_save) begin
         offset_wait <= 1'b0;
       end
+
+      // The searched track's old delay is read at the start of its search, long before its first write.
+      old_delay_first : assert (!(delay_update && save_wait));
     end
   end
 
