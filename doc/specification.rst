@@ -67,11 +67,12 @@ Data flow and units
      - One two-port 512x32 SRAM for four tracks. Packs each track's bits into
        32-bit words and writes them on port A. Reads words on port B and
        streams the aligned known bit of each track, with its qualifier.
+       Holds the delays of its four tracks.
    * - ``corr``
      - top
      - GH
      - The shared correlator. Searches one track at a time for its delay and
-       holds the acquired state and delay of each track.
+       holds the acquired state of each track.
    * - ``gate_ctl``
      - top
      - ungated
@@ -185,6 +186,20 @@ that span and holds the word in use and the next one, which makes one read
 per span enough. The correlator reads at most one word of the searched track
 per span, in its own slot. Port B therefore has at most one request at a
 time.
+
+The correlator stands in the middle of the die, half its width from the
+outer banks, so it reaches them over narrow paths. Each bank keeps the
+delays of its own four tracks. The correlator writes a delay over a bus of 20 wires that every
+bank registers (write and read strobes, a load flag, the track and the
+delay), and a bank applies a write one edge after it is on the bus. The
+correlator's words come back on two read chains, one through banks 0 to 3
+from the west and one through banks 7 to 4 from the east. Each bank ORs its
+own answer into the chain and drives 0 otherwise, so 64 wires reach the
+correlator instead of 256. The chains have no register, and a word reaches
+the correlator two edges after its read, as the word reads need. A delay
+that the correlator asks for (for ``OFFSET``, or the searched track's old
+delay) is answered on the chain in a cycle without a word, from the delay
+that the bank selects for its next track read.
 
 The delay limits come from the two ports of one bank:
 
