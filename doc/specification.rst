@@ -671,13 +671,12 @@ Sizes
      - 11,000 (about 350,000 um2)
      - about 4,000
      - 8 history SRAMs
-     - 39,821 cells (2,617 of them buffers), 6,910 flops, 759,190 um2
-       after scan
+     - 39,167 cells (2,649 of them buffers), 6,952 flops
    * - Whole block
      - 4 x 18,000 + 11,000 = 83,000
      - about 17,000
      - 12
-     - 142,717 cells, 22,210 flops
+     - 142,063 cells, 22,252 flops
 
 The locked cell figures of the sign-off limits (36,000 and 22,000) are
 ceilings at twice the estimates, because synthesis settings alone move the
@@ -702,7 +701,7 @@ beside them. At the top the history banks keep 96 flops of word buffers and
 packing for each track, each with a load enable, and the correlator's 32
 lags each need a 19-bit sum and its adder. The partition's 25,054 logic
 cells lie inside the sign-off ceiling of 1.5 times the locked 36,000. The
-top's 37,204 logic cells (buffers and ties aside) lie over 1.5 times the
+top's 36,516 logic cells (buffers and ties aside) lie over 1.5 times the
 locked 22,000, and that miss is listed among the open items.
 
 At least 90% of the ``clk_core`` flops and every SRAM clock pin must stand
