@@ -173,7 +173,8 @@ describe the result.
        to the distance behind the write index whenever ``rd_valid`` and
        ``wr_valid`` start.
      - ``test=acquire``, with ``rd_valid`` starting 10,000 cycles after
-       ``wr_valid`` and 600 cycles before it
+       ``wr_valid``, and ``test=gaps``, with ``rd_valid`` starting 600
+       cycles before it
    * - 2
      - Partial segments compared with a full-segment threshold
      - A final segment of 100 samples with a residual of 60 has an energy of
