@@ -143,7 +143,7 @@ signoff:
 	signoff run signoff/rwv_part.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory route-top || status=1; \
 	signoff run signoff/rwv_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # The landing checks that CI runs

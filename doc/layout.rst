@@ -348,7 +348,8 @@ edges and layers, the macro orientations, each channel in its slice, the
 partition row and its 30 um channels, the scan chains traced from
 ``scan_in`` to ``scan_out`` and the routing layers. ``make ci`` runs both
 levels with these checks, the partition's equivalence check and sign-off's
-early runs in about two minutes on 8 threads.
+early runs in about four minutes on 8 threads. Since the top is placed on the
+views of the routed partition, CI routes the partition as well.
 
 Each check was seen to fail once. The inputs are in ``tests/cases``.
 

@@ -122,6 +122,28 @@ before and after.
      - 
      - 5,890,123 (90%)
 
+   * - part-7 (``make signoff``)
+     - GDS, sign-off PASS
+     - 0.21 S
+     - 0.00
+     - 0.077 S
+     - 71 (0.0%)
+     - 0
+     - 582,444 (62%)
+   * - top-7 (``make signoff``)
+     - global route, stopped
+     - 0.04
+     - 0.00
+     - 0.10
+     - 29,481 (3.6%)
+     - 
+     - 5,854,075 (90%)
+
+The whole ``make signoff`` took 16 minutes on 8 cores: the partition from
+synthesis to GDS in about 2, its sign-off in 11, the top to its stop at
+global routing in 3, the top's sign-off without a layout and the own checks
+in the rest.
+
 Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to

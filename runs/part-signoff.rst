@@ -1,8 +1,9 @@
 Partition: sign-off runs
 ========================
 
-Three whole runs of ``signoff run signoff/rwv_part.toml`` on 8 cores, each
-about 12 minutes, the first on part-5 and the others on part-6.
+Four whole runs of ``signoff run signoff/rwv_part.toml`` on 8 cores, each
+about 11 to 12 minutes: the first on part-5, the next two on part-6, and
+the last inside ``make signoff`` on part-7, built anew from nothing.
 
 First run (part-5): 25 checks passed, four failed.
 
@@ -64,3 +65,38 @@ figures written once. Third run, with ``--record``:
      - 25.9 mW, 0.02%
    * - DRC, router violations
      - 0, 0
+
+Fourth run, inside ``make signoff`` (part-7), with the figures compared to
+the recorded ones:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_samples_per_cycle=32 bench_cycles=35799 synth_cells=25724 ... power_mw=26.658
+   period_ns=8.333 setup_slack_ns=0.21345 hold_slack_ns=0.077428 timed_endpoints=23134 exceptions=4
+   SIGNOFF PASS rwv_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table:: Slack of part-7 by mode and corner
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, slow
+     - 0.213 ns
+     - 0.241 ns
+   * - func, typical
+     - 1.762 ns
+     - 0.139 ns
+   * - func, fast
+     - 2.571 ns
+     - 0.077 ns
+   * - shift, slow
+     - 31.880 ns
+     - 0.241 ns
+   * - shift, fast
+     - 34.238 ns
+     - 0.077 ns
+
+Clock latency (mean arrival, slow) 1.467 ns, skew 0.070 ns, clock slew 60
+ps, static drop 0.022%, no DRC marker.

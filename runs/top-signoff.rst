@@ -1,5 +1,5 @@
-Top: sign-off run without a routed layout
-=========================================
+Top: sign-off runs without a routed layout
+==========================================
 
 ``signoff run signoff/rwv_top.toml`` on 8 cores, with the top stopped at
 global routing (top-5), so that every check which does not need the routed
@@ -26,3 +26,17 @@ Every failure but ``size`` reads the final layout, which does not exist. The
 size is the RTL's: 37,190 cells against the locked ceiling of 33,000, with
 6,910 flops where the plan has 4,000. The bench, its coverage and mutants
 and the throughput goal of 32 samples a cycle pass.
+
+The second run came inside ``make signoff``, on top-7, with the pending list
+in place: the same six checks pass and every other one is on the list.
+
+::
+
+   SIGNOFF OPEN rwv_top (not signed off): 6 passed; open: gatesim, size, equiv, rtl, structure,
+   crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+   slack, clocks, electrical, sdc, constrained, exceptions, levels, record
+
+The project's own checks then ran: the four-state run from power-up, the
+scan shift of the partition's chains and the TopMetal2 spacing of the
+partition's GDS pass, and every check that reads the routed top fails for
+want of it.
