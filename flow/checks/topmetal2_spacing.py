@@ -5,7 +5,9 @@ import sys
 import klayout.db as db
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--gds", required=True, help="the level's final GDS")
+parser.add_argument("--gds", required=True, help="the level's final GDS, or its DEF")
+parser.add_argument("--lef", action="append", default=[], help="LEF files that a DEF needs")
+parser.add_argument("--map", help="the platform's map of DEF layers to GDS layers, for a DEF")
 parser.add_argument("--macro", action="append", default=[],
                     help="GDS of a hardened block, merged into its cell of the same name")
 parser.add_argument("--report", required=True)
@@ -18,8 +20,14 @@ space = 5.0
 run = 50.0
 
 layout = db.Layout()
+options = db.LoadLayoutOptions()
+if args.gds.endswith(".def"):
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    if args.map:
+        options.lefdef_config.map_file = args.map
 try:
-    layout.read(args.gds)
+    layout.read(args.gds, options)
     for path in args.macro:
         layout.read(path)
 except RuntimeError as error:
