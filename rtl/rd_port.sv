@@ -27,9 +27,13 @@ module rd_port
 
   logic [15:0] index_next;
   logic [2:0][9:0] part_pos;
+  logic [4:0] corr_select;
 
   // smp_index is J of the sample in the port registers, whether or not one was captured
   assign index_next = smp_index + {15'd0, smp_valid};
+
+  // The select is registered here in the strip, a cycle behind the correlator. The track
+  // changes only when a search starts, and a search sums no sample for 128 samples after.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,6 +46,7 @@ module rd_port
       trk_acq <= '0;
       trk_unver <= '0;
       flush <= 1'b0;
+      corr_select <= '0;
       corr_sample <= '0;
     end else begin
       smp_data <= rd_sample;
@@ -53,7 +58,8 @@ module rd_port
       trk_acq <= acquired;
       trk_unver <= track_enabled & ~acquired & {32{outstanding}};
       flush <= retire_q;
-      corr_sample <= smp_data[8 * corr_track +: 8];
+      corr_select <= corr_track;
+      corr_sample <= smp_data[8 * corr_select +: 8];
     end
   end
 
