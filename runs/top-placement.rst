@@ -45,7 +45,7 @@ sample registers (recovery), which the tree's repair handled in top-6.
      - -1.45
      - -42.60
      - -33.4
-   * - next
+   * - a6ae806
      - track select registered in the strip
      - -0.44
      - -9.70
