@@ -163,11 +163,13 @@ for {set track 0} {$track < 32} {incr track} {
 place_pin -pin_name rd_valid -layer Metal2 -location [list [expr {$part_x(1) + $part_width + $between / 2}] 0.0] \
   -force_to_die_boundary
 
-# West: the write formatter and the grading stream beside the west-end units in the gap of column 0
+# West: the write formatter and the grading stream, spread over the height of the horizontal channel
+# and the gap of column 0. Packed at 0.84 um around the middle of the column, they all came in at the
+# level of the middle channel, which the SRAMs' read data already fill.
 set west [concat [bits wr_bit 31 0] wr_valid wr_gate grade_ready grade_valid [bits grade_data 63 0]]
-set west_pitch 0.84
-set west_start [expr {($lower_y + $core_uy) / 2 - [llength $west] * $west_pitch / 2}]
-place_pin_row $west west $west_start $west_pitch {Metal3 Metal5}
+set west_low [expr {$channel_ly + 10.0}]
+set west_pitch [expr {floor(($core_uy - 10.0 - $west_low) / [llength $west] / 0.42) * 0.42}]
+place_pin_row $west west $west_low $west_pitch {Metal3 Metal5}
 
 # North, west half: the register ring and its clock and reset above ring_node in the north-west corner,
 # then the core reset, the test controls and the top's own scan chains
