@@ -4,7 +4,8 @@
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 
-# Sign-off runs of both levels, whose final netlists, parasitics and reports the checks read
+# Sign-off runs of both levels, whose final netlists, parasitics and reports the checks read. Runs of
+# an older layout are refused (CHECK_CURRENT), unless other netlists are given with CHECK_CURRENT=true.
 PART_SIGNOFF ?= $(BUILD)/signoff/rwv_part
 TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top
 signoff_spef = $(firstword $(wildcard $(1)/parasitics/$(2)*.spef))
@@ -14,6 +15,7 @@ CHECK_PART_SPEF_slow ?= $(call signoff_spef,$(PART_SIGNOFF),slow)
 CHECK_PART_SPEF_fast ?= $(call signoff_spef,$(PART_SIGNOFF),fast)
 CHECK_TOP_SPEF_slow ?= $(call signoff_spef,$(TOP_SIGNOFF),slow)
 CHECK_TOP_SPEF_fast ?= $(call signoff_spef,$(TOP_SIGNOFF),fast)
+CHECK_CURRENT ?= python3 flow/checks/layout_current.py --signoff $(PART_SIGNOFF) --signoff $(TOP_SIGNOFF) --report
 CHECK_SDC_func ?= constraints/rwv_top.func.sdc
 CHECK_SDC_shift ?= constraints/rwv_top.shift.sdc
 
@@ -50,14 +52,16 @@ FORCE:
 $(CHECKS)/clocks/%.txt: FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	-$(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) flow/checks/clock_report.tcl > $(@:.txt=.log) 2>&1
+	-$(CHECK_CURRENT) $@ && $(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) \
+	  flow/checks/clock_report.tcl > $(@:.txt=.log) 2>&1
 check-clocks: $(CHECK_RUNS:%=$(CHECKS)/clocks/%.txt)
 	$(call summarize,"Clock report of the routed top",$(CHECKS)/clocks.txt,$^)
 
 $(CHECKS)/flat/%.txt: FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	-$(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) flow/checks/flat_timing.tcl > $(@:.txt=.log) 2>&1
+	-$(CHECK_CURRENT) $@ && $(call on_levels,$*) REPORT=$@ timeout $(CHECK_TIMEOUT) $(run_on_layout) \
+	  flow/checks/flat_timing.tcl > $(@:.txt=.log) 2>&1
 check-flat-timing: $(CHECK_RUNS:%=$(CHECKS)/flat/%.txt)
 	$(call summarize,"Flat timing across the hierarchy",$(CHECKS)/flat_timing.txt,$^)
 
