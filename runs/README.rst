@@ -139,6 +139,15 @@ before and after.
      - 
      - 5,854,075 (90%)
 
+   * - top-8
+     - global route with overflow allowed, repaired
+     - -0.17
+     - -10.38
+     - 0.10
+     - 25,501 (3.0%)
+     - 
+     - 5,879,333 (90%)
+
 The whole ``make signoff`` took 16 minutes on 8 cores: the partition from
 synthesis to GDS in about 2, its sign-off in 11, the top to its stop at
 global routing in 3, the top's sign-off without a layout and the own checks
@@ -147,6 +156,6 @@ in the rest.
 Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
-top-6) and ``top-signoff.rst`` (the top's sign-off run without a routed
+top-8) and ``top-signoff.rst`` (the top's sign-off run without a routed
 layout). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

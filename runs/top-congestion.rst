@@ -115,3 +115,49 @@ balanced branches keep up to 100 ps of skew in this placement (gate H's
 tree 108 ps), and the smallest delay cell is 90 ps, so lags under that stay:
 the earliest ``clk_core`` sinks lie 50 ps under the 4.63 ns that the window
 allows.
+
+After the RTL's narrow delay bus
+--------------------------------
+
+The RTL then cut the wires between the correlator and the eight banks from
+about 704 to about 142 (a narrow delay bus and two read chains). The first
+top on it, top-7 inside ``make signoff``, had 29,481 tracks over and 3.6%
+of the die over what detailed routing can fill. The worst places were now
+the middle channels of the columns, at 53 to 55% cell density, and the
+horizontal channel beside columns 0 to 2. The nets named most there were the
+SRAMs' read data, the banks' delays and ``grade_data``.
+
+The west pins had been packed at 0.84 um around the middle of the column
+stack, so all 100 of them came in at the level of the middle channel of
+column 0. Spread over the height of the horizontal channel and the gap of
+column 0, they gave top-8: 25,501 tracks over, 3.0% of the die. With the
+overflow let stand, the repairs on global routes leave the worst setup slack
+at -0.17 ns (TNS -10.38 ns).
+
+Two more changes were tried and taken back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Overflow (tracks)
+     - Die over 100%
+     - Why it was taken back
+   * - partition on Metal2 to Metal4, its abstract open on Metal5 but for its
+       via pads and the straps over the log SRAM
+     - 29,411
+     - 3.3%
+     - Metal5 over the partitions was 22% used and the overflow stayed where
+       it was, above the partitions; the partition itself routed clean on
+       three layers with 0.33 ns of slack
+   * - partial blockage holding the middle channels to 35% of cells
+     - 93,096
+     - 14.8%
+     - the registers at the SRAM pins moved out into the gaps and their wires
+       grew; setup fell to -1.08 ns
+
+The top stays at global routing. What is left is the SRAMs' read and write
+data, about 160 wires for each column against about 130 tracks that the
+40 um middle channel carries on Metal3 and Metal5, and the horizontal
+channel, which carries the top's own logic, 37,000 cells where the plan has
+11,000.
