@@ -32,6 +32,31 @@ foreach p {0 1 2 3} {
 set core_net [[$block findBTerm clk_core] getNet]
 set ring_net [[$block findBTerm clk_ring] getNet]
 lassign [clock_balance $core_net $goal $offsets] earliest latest
+
+# Each branch to a partition's clock pin ends in a chain of single buffers, so the size of its buffers
+# moves that partition alone: the four branches, left up to 90 ps apart by the delay cells, take the
+# sizes that bring their latest flops nearest 4.72 ns without passing it. That is later than the goal
+# of the other trees because the partition's own flops spread over 73 ps below their latest.
+set part_goal [expr {4.72 * $derate}]
+foreach p {0 1 2 3} {
+  set pin u_part$p/clk
+  foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clock_part${p}_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    set best [[[$block findInst $inst] getMaster] getName]
+    set best_gap [expr {abs($part_goal - [clock_arrival $pin $offsets])}]
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+      replace_cell $inst $size
+      set arrival [clock_arrival $pin $offsets]
+      if {$arrival <= $part_goal + 0.005 && abs($part_goal - $arrival) < $best_gap} {
+        set best $size
+        set best_gap [expr {abs($part_goal - $arrival)}]
+      }
+    }
+    replace_cell $inst $best
+  }
+  puts [format "u_part%d clock pin with the partition's delay at %.3f ns nominal" $p [expr {[clock_arrival $pin $offsets] / $derate}]]
+}
+lassign [clock_measure $core_net $offsets] earliest latest
 puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
 lassign [clock_balance $ring_net $goal] earliest latest
 puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
