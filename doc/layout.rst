@@ -289,7 +289,10 @@ branch at 4.68 ns nominal, 4.914 ns read late with the 1.05 derate, and
 counts the partition's clock pins with the partition's latest internal
 delay from its slow view. The delay that every sink shares lands in the
 common trunk, and the rest in front of the branches that are shorter than
-the partition branches. ``clk_ring`` gets its own tree at the north-west
+the partition branches. The four partition branches are then matched by the
+sizes of their chain buffers, which move one partition each, so that the
+latest flop of every partition comes to 4.72 ns and its earliest, 73 ps
+before, stays inside the window. ``clk_ring`` gets its own tree at the north-west
 corner, brought to the same goal by delay cells at its root.
 
 .. list-table:: Insertion delay after the tree's step, slow corner, nominal

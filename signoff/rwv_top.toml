@@ -50,3 +50,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, with scan_en low in functional mode"
+
+# Crossings between clk_ring and clk_core, all inside ring_node (the specification, Clocks and gating)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_acknowledge", "u_ring_node.hs_request", "u_ring_node.snapshot_ask"]
+reason = "the four-phase handshake of the configuration snapshot and of core reads: the request, the acknowledge and the core side's call for a snapshot each pass sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_up", "u_ring_node.ring_up"]
+reason = "each side's in-reset state passes sync_2ff to the other side, which then leaves its handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_*"]
+reason = "the holding register is loaded before the request rises and has no reset; the clk_core shadow takes it only on the synchronized request, so it is stable whenever it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_rdata", "u_ring_node.answer_resp"]
+reason = "a core read's data and response are held on the clk_core side until the ring side takes them on the synchronized acknowledge"
+
+# The resets assert asynchronously and are released through rst_sync in their own domain
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_rst_core_sync.release_first", "u_rst_core_sync.release_second"]
+reason = "the core reset port, released through rst_sync on clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_rst_ring_sync.release_first", "u_rst_ring_sync.release_second"]
+reason = "the ring reset port, released through rst_sync on clk_ring"

@@ -2,7 +2,7 @@
 # middle of the north edge down the gap between bank columns 1 and 2 to the cluster of the five clock
 # gates in the horizontal channel. There the gates G0 to G3 drive buffered branches to the partitions'
 # clock pins, gate GH drives the net clock_history of the history banks, their SRAMs and the
-# correlator, and an ungated buffer drives the net clock_free of the port registers and the west-end
+# correlator, and an ungated buffer drives the net clock_ungated of the port registers and the west-end
 # units. The tree step grows trees on those two nets and on clk_ring (CTS_ARGS), and the balancing
 # follows it.
 source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
@@ -76,4 +76,4 @@ foreach p {0 1 2 3} {
 
 # Names for the tree step's nets
 [[[dict get $gates hist] findITerm GCLK] getNet] rename clock_history
-$free rename clock_free
+$free rename clock_ungated
