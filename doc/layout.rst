@@ -325,6 +325,25 @@ repaired after global routing and again after detailed routing. Fill cells
 are the plain fill cells only, since the decap cells break the kit's rule
 M1.b.
 
+The top routes on the partition's views. Its global routing leaves about
+2 to 3% of the die over what the detailed router is reckoned to fill, in the
+middle channels of the bank columns and beside columns 0 to 2, and the
+detailed router closes it with no violation left. Three things were added
+once the first routed top had been through sign-off:
+
+* An antenna diode beside every input pin of the partitions, before global
+  routing (``flow/rwv_top/pre_global_route.tcl``). The abstract says nothing
+  of the gates behind those pins, so the router's own check passed nets
+  that sign-off found at antenna ratios of up to 384 against 200.
+* Margins for the repairs: 0.2 ns of hold and setup, and 20% of the slew and
+  load limits. Sign-off read the routed top's fast-corner hold up to 0.17 ns
+  worse and its slews up to 9% over where the flow's last estimates met
+  them.
+* The clock crossings of ``ring_node`` listed for sign-off: the handshake
+  flags through ``sync_2ff``, the in-reset states, the holding register and
+  the read answer as data qualified by the synchronized handshake, and the
+  two reset ports.
+
 The partition's views for the top are written from its routed layout, each
 corner in a session of its own (``flow/scripts/abstract.tcl``), from the
 committed constraints without their ``set_driving_cell`` lines, so that the

@@ -5,13 +5,8 @@ Runs part-4 to part-6, and the experiments before them on the placed
 partition.
 
 The tree builder, run from the clock pin at the north-west corner with a
-skew limit of 0.05 ns, reported a tree within its limit and yet:
-
-::
-
-   [INFO CTS-0901]  Latency 676.7 - 1021.5 ps, skew 344.8 ps
-   [WARNING CTS-0912] The tree of clk_core has a skew of 344.8 ps ... That passes -max_skew.
-
+skew limit of 0.05 ns, reported its tree as within that limit, with sinks
+from 677 to 1,022 ps, a skew of 345 ps.
 It bounds skew only between registers that share a path. The sinks in the
 south, 950 um from the pin, came 200 ps later than those in the north. The
 partition's script (``flow/rwv_part/clock.tcl``) now runs a trunk of
@@ -32,10 +27,9 @@ the estimates (``estimates.tcl``), the tree builder alone gave 37 to 65 ps,
 and the routed partition came out as below.
 
 part-4 wrote its timing views with an extraction that never reached the
-timer (the extraction command hands its result to the timer only with
-``-for_timing``), so its model carried cell delays alone: 0.93 to 1.16 ns of
+timer, so its model carried cell delays alone: 0.93 to 1.16 ns of
 clock latency where the routed layout has 1.30 to 1.60. The views of part-5
-and part-6 are written with the extraction in the timer.
+and part-6 hand the extraction to the timer through a SPEF file.
 
 .. list-table:: Clock of the partition, slow corner, routed and extracted
    :header-rows: 1

@@ -5,14 +5,9 @@ Runs part-1 to part-3. The partition was placed with its eight channels
 fenced into their slices, the clock tree built, and global routing tried
 before any detailed route.
 
-part-1 stopped at global routing:
-
-::
-
-   Metal4          154585        133168           86.15%             0 /  8 / 10631
-   Total           653371        390709           59.80%            12 / 15 / 20063
-   [WARNING GRT-9012] 14% of the die asks for more than detailed routing can fill,
-   up to 166% near (216.0, 849.6) um.
+part-1 stopped at global routing with 20,063 tracks over the adjusted
+capacity, 10,631 of them on Metal4, which was 86% used, and 14% of the die
+asking for more than detailed routing can fill, up to 166% at (216, 850) um.
 
 The overflow lay in the upper third of the slices (y from 500 to 800 um),
 on the upright layers, and in the band under the log SRAM. The placer's own
@@ -25,13 +20,8 @@ widest logic stands, had no room for their wires.
 The floorplan now sizes the band, with the strip beside the SRAM, for the
 other cells at the partition's own density (53.9%), and the gaps are 4 um.
 part-2 came down to 1,244 tracks over, but then stopped in the flow's repair
-on the global routes:
-
-::
-
-   [WARNING RSZ-9906] ... Utilization greater than 100%, impossible to legalize: 634 sites short.
-   [ERROR DPL-0036] Detailed placement failed, 1987 sites short: fixed cells,
-   blockages and regions leave too few where these cells may stand.
+on the global routes: detailed placement found 1,987 sites too few for the
+cells that the fences allowed where the repair had put them.
 
 The 1,577 buffers of that repair, like the clock cells and hold buffers
 before them, belong to no fence and were pushed out of the slices into the

@@ -4,13 +4,10 @@ Top: congestion at global routing
 Runs top-1 to top-6, on the partition's views of part-5 and part-6. The top
 stops at global routing in all of them, so no detailed route was run.
 
-top-1, with the top's own clock trees, stopped with:
-
-::
-
-   Total          1290964        737010           57.09%            18 / 29 / 60293
-   [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill,
-   up to 525% near (964.8, 950.4) um ... 16179 gcell edges short of free tracks
+top-1, with the top's own clock trees, stopped at global routing with
+60,293 tracks over the adjusted capacity, 10% of the die asking for more
+than detailed routing can fill, up to 525% at (965, 950) um, and 16,179
+gcell edges short of free tracks.
 
 The worst place was in the 30 um channel between ``u_part0`` and
 ``u_part1``. The placer had filled the three channels between the partitions

@@ -1,0 +1,49 @@
+Top: routing and sign-off of the routed top
+===========================================
+
+With the RTL's narrow delay bus, the top's global routing inside ``make
+signoff`` (top-9) ended with 52 tracks over on 44 gcell edges, all with
+free tracks beside them, and 3.1% of the die over what the detailed router
+is reckoned to fill. The flow's global routing step took that as routable
+and went on: the detailed router started from 7,651 violations and closed
+them all in 10.7 minutes. Until then the top had stopped at global routing,
+and no detailed route had been tried on it.
+
+The first sign-off of the routed top (top-9) failed in ways of the layout's
+own making:
+
+::
+
+   ERROR: Cannot add cell `\clock_free' because a signal with the same name was already created
+   FAIL  antenna  4 nets break an antenna rule: net17703 on Metal4 at u_part3/trk_unver[2] (ratio 215.01, at most 200.00) ...
+   FAIL  slack    setup/func/slow: -0.240 ns, u_corr.delay_track[4] to u_bank4.kb_bit[1]; hold/func/fast: -0.071 ns, 84 endpoints
+   FAIL  electrical  slew 2 pins over, worst 2.832 ns (at most 2.507); capacitance 4 pins over, worst 348.5 fF (at most 300)
+   ERROR drc, lvs    files.gds: there is no file .../6_final.gds
+
+The ungated clock buffer and the net it drives had both been named
+``clock_free``, which a netlist cannot hold, so every check that reads the
+final netlist stopped (gate simulation, equivalence, RTL, structure,
+crossings, power, drop). The net is now ``clock_ungated``. The GDS merge had
+no layout for the partition, which the top's settings now name. The repairs
+now keep 0.2 ns of hold and setup in hand.
+
+The second sign-off (top-10) read the final netlist: equivalence, the RTL
+comparison, structure, power, gate simulation, the drop and LVS passed. It
+was stopped in DRC to leave time for the whole run. What still failed:
+
+::
+
+   FAIL  antenna      8 nets break an antenna rule: net13240 on Metal3 at u_part2/kb_bit[0] (ratio 383.95, at most 200.00) ...
+   FAIL  crossings    217 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_rst_core_sync.release_second ...
+   FAIL  electrical   slew 3 pins over; worst rebuffer9017/A 2.74 ns (at most 2.507)
+   FAIL  slack        setup/func/slow: -0.873 ns, u_wr_port.valid_q to u_bank6.u_sram.u_macro/B_ADDR[5]; 4 of 15053 endpoints
+
+An antenna repair with a margin of 15% after detailed routing had changed
+nothing, since the router's check finds no violation at those pins: the
+partition's abstract does not carry the gates behind them. The top now puts
+an antenna diode beside every input pin of the partitions before global
+routing, as the kit's notes advise. The crossings of ``ring_node`` are now
+listed in the top's sign-off configuration with their schemes, and the
+repairs keep 20% of the slew and load limits in hand. The setup miss runs
+from the west-end port register of the write formatter to the SRAM address
+of bank 6, 3.5 mm east, with no register between; it is the RTL's.
