@@ -295,7 +295,7 @@ latest flop of every partition comes to 4.72 ns and its earliest, 73 ps
 before, stays inside the window. ``clk_ring`` gets its own tree at the north-west
 corner, brought to the same goal by delay cells at its root.
 
-.. list-table:: Insertion delay after the tree's step, slow corner, nominal
+.. list-table:: Insertion delay after the tree's step, slow corner, nominal, on the placement's estimates
    :header-rows: 1
    :widths: 40 30 30
 
@@ -306,15 +306,19 @@ corner, brought to the same goal by delay cells at its root.
      - 1.254 ns
      - 1.327 ns
    * - ``rwv_top`` clk_core, own sinks and partition pins with their delay
-     - 4.583 ns
-     - 4.719 ns
+     - 4.630 ns
+     - 4.757 ns
    * - ``rwv_top`` clk_ring
-     - 4.671 ns
-     - 4.720 ns
+     - 4.647 ns
+     - 4.712 ns
 
-The top's earliest sinks miss the window by 50 ps: the tree behind gate H
-keeps 108 ps of skew of its own, under branches that the delay cells cannot
-split. The specification's window is not met yet.
+Routed and extracted, the top's trees come out later and wider than these
+estimates: the project's clock report reads the late insertion delay from
+5.07 ns (G3) to 5.74 ns (ungated) at the slow corner, and a clk_core skew of
+1.05 ns. The specification's window and skew limit are not met yet. The
+partition's tree kept its mean latency within 25 ps of its estimate, so the
+error lies in the top's long clock wires, which cross the die through its
+congested channels with no routing rule of their own.
 
 Routing and views
 -----------------

@@ -148,14 +148,40 @@ before and after.
      - 
      - 5,879,333 (90%)
 
-The whole ``make signoff`` took 16 minutes on 8 cores: the partition from
-synthesis to GDS in about 2, its sign-off in 11, the top to its stop at
-global routing in 3, the top's sign-off without a layout and the own checks
-in the rest.
+   * - top-9 (``make signoff``)
+     - routed, no GDS, sign-off
+     - -0.240 S
+     - -1.11 S
+     - -0.071 S
+     - 25,666 (3.1%)
+     - 0
+     - 5,878,041 (90%)
+   * - top-10
+     - GDS, sign-off stopped in DRC
+     - -0.873 S
+     - -1.66 S
+     - met S
+     - 21,450 (2.3%)
+     - 0
+     - 5,908,010 (90%)
+   * - top-11 (``make signoff``)
+     - GDS, sign-off
+     - 0.258 S
+     - 0.00
+     - 0.104 S
+     - 23,381 (2.6%)
+     - 0
+     - 5,914,937 (90%)
+
+A whole ``make signoff`` with the top stopping at global routing took 16
+minutes on 8 cores. With the top routed (top-11) it took 55 minutes: the
+partition from synthesis to GDS in about 2, its sign-off in 11, the top to
+GDS in 6 (detailed routing 4), the top's sign-off in 36, nearly all of it in
+DRC, and the project's own checks in 2.
 
 Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
-top-8) and ``top-signoff.rst`` (the top's sign-off run without a routed
+top-8), ``top-routing.rst`` (top-9 to top-11) and ``top-signoff.rst`` (the top's sign-off run without a routed
 layout). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

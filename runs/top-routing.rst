@@ -47,3 +47,95 @@ listed in the top's sign-off configuration with their schemes, and the
 repairs keep 20% of the slew and load limits in hand. The setup miss runs
 from the west-end port register of the write formatter to the SRAM address
 of bank 6, 3.5 mm east, with no register between; it is the RTL's.
+
+The third run (top-11) is the whole ``make signoff`` on these changes. The
+top routed with no violation, and its sign-off passes all but two checks:
+
+::
+
+   PASS  crossings    8 of 8 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   15 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_bank5.g_track[1].acquired_late$_DFF_PP0_/Q 347 fF (at most 300)
+   PASS  drc          3 of 3 items passed, 2083 s
+   PASS  lvs          11 of 11 items passed, 607 s
+   PASS  levels       1 of 1 items passed
+   OPEN  size         1 of 2 items passed
+   SIGNOFF FAIL rwv_top (not signed off): 27 passed; failed: slack, electrical; open: size, record
+
+``slack`` failed only on its pending row, which nothing fails under any
+more: setup is met by 0.258 ns at the slow corner and hold by 0.104 ns at
+the fast one.
+
+.. list-table:: Slack of top-11 by mode and corner
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, slow
+     - 0.258 ns
+     - 0.455 ns
+   * - func, typical
+     - 1.945 ns
+     - 0.224 ns
+   * - func, fast
+     - 2.498 ns
+     - 0.104 ns
+   * - shift, slow
+     - 1.095 ns
+     - 0.455 ns
+   * - shift, fast
+     - 5.264 ns
+     - 0.104 ns
+
+The project's own checks on top-11: flat timing across the hierarchy, the
+TopMetal2 spacing, the IR split (0.022% in the partition, 0.054% at the top),
+the four-state run and the scan shift through all 49 chains pass. The clock
+report fails: routed and extracted, the trees are later and wider than the
+estimates on which they were balanced.
+
+.. list-table:: Clock report of top-11, func, slow corner (early min and late max, with the derates)
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Early
+     - Late
+   * - G0
+     - 3,826
+     - 4.698 ns
+     - 5.266 ns
+   * - G1
+     - 3,826
+     - 4.541 ns
+     - 5.092 ns
+   * - G2
+     - 3,826
+     - 4.610 ns
+     - 5.169 ns
+   * - G3
+     - 3,826
+     - 4.521 ns
+     - 5.070 ns
+   * - GH
+     - 5,598
+     - 4.691 ns
+     - 5.540 ns
+   * - ungated
+     - 933
+     - 4.763 ns
+     - 5.743 ns
+   * - clk_ring
+     - 442
+     - 4.518 ns
+     - 5.058 ns
+
+Every region's late delay passes 5.0 ns, and the clk_core skew is 1.052 ns
+against 0.6 ns (0.131 ns on clk_ring, against 0.8). On the placement's
+estimates the same trees lay between 4.630 and 4.757 ns nominal. The
+partition's own tree, routed and measured alone, kept its mean latency
+within 25 ps of its estimate, so the error lies in the top's long clock wires, 4 mm across the
+die and routed around its congested channels without a rule of their own.
+The gate enables meet setup by 2.2 ns and hold by 3.6 ns at the least, and
+95.7% of the clk_core flops stand behind a gate.
