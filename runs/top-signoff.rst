@@ -40,3 +40,12 @@ The project's own checks then ran: the four-state run from power-up, the
 scan shift of the partition's chains and the TopMetal2 spacing of the
 partition's GDS pass, and every check that reads the routed top fails for
 want of it.
+
+A last run on top-11, with ``--record`` and the pending list brought to the
+routed top, wrote the top's figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2129 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rwv_top (not signed off): 28 passed; open: size, electrical; not applicable: frozen, rebuilt, faults, record
