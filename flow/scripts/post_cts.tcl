@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# The layout leaves scan_en free, so that the shift paths get their hold repair
-unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
