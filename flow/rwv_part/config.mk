@@ -42,6 +42,8 @@ export POST_PDN_TCL = $(PROJECT)/flow/scripts/post_pdn.tcl
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk {8 0}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
+export RESET_PORTS = rst_n
+export PLACE_REPAIR_TIMING = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
