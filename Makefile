@@ -58,7 +58,7 @@ $(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorpla
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
-                  flow/scripts/abstract.tcl flow/scripts/picture.tcl,$(wildcard flow/scripts/*.tcl))
+                  flow/scripts/abstract.tcl flow/scripts/picture.tcl flow/scripts/extract.tcl,$(wildcard flow/scripts/*.tcl))
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
@@ -78,7 +78,11 @@ $(TOP_PLACED): $(TOP)/synth.v $(TOP)/floorplan.mk $(PART_ABSTRACT)/rwv_part.lef 
 
 # Clock tree, routing and GDS. grt-* stops after global routing, where congestion and timing are judged first.
 PART_FINAL := $(PART_FLOW_RESULTS)/6_final.gds
-TOP_FINAL := $(TOP_FLOW_RESULTS)/6_final.gds
+TOP_ROUTED := $(TOP_FLOW_RESULTS)/6_final.gds
+TOP_ECO := $(TOP)/eco
+TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/eco
+TOP_FINAL := $(TOP_ECO_RESULTS)/6_final.gds
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 .PHONY: grt-part grt-top route-part route-top
 grt-part: $(PART_PLACED)
 	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) grt
@@ -89,16 +93,70 @@ route-part: $(PART_FINAL)
 $(PART_FINAL): $(PART_PLACED)
 	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) finish
 route-top: $(TOP_FINAL)
-$(TOP_FINAL): $(TOP_PLACED)
+$(TOP_ROUTED): $(TOP_PLACED)
 	$(call run_flow,flow/rwv_top,$(TOP)) $(call keep_synthesis,$(abspath $(TOP_FLOW_RESULTS))) finish
+
+# ECO of the routed top, in rounds on its database: each round extracts the layout as sign-off does,
+# times the trees (clock_dump.tcl) and both levels flat (the clock report), chooses the delay cells to
+# take out, change or add (clock_decide.py) while the clock report fails, or, once it passes, the
+# drivers of nets near their slew or load limit to make larger (electrical_decide.tcl), and carries that out with the touched
+# nets routed again (clock_apply.tcl). A round that the rule against changing a cell back leaves with
+# nothing to do is followed by one without that rule. The stage stops when the clock report passes and
+# nothing is left to change, or after ECO_ROUNDS. The
+# last round's database then goes through the flow's final report and GDS as the layout variant eco.
+ECO_ROUNDS ?= 24
+TOP_LEFS = $(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef
+ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/scripts/extract.tcl flow/scripts/clock_balance.tcl \
+              flow/checks/clock_report.tcl flow/checks/load_levels.tcl constraints/rwv_top.func.sdc
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
+	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP)/logs/ihp-sg13g2/rwv_top/eco $(TOP)/reports/ihp-sg13g2/rwv_top/eco
+	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
+	cp $(TOP_FLOW_RESULTS)/6_final.odb $(TOP_ECO)/r0.odb
+	cp $(TOP_FLOW_RESULTS)/6_final.def $(TOP_ECO)/r0.def
+	cp $(TOP_FLOW_RESULTS)/6_final.v $(TOP_ECO)/r0.v
+	set -e; n=0; \
+	while :; do \
+	  r=$(TOP_ECO)/r$$n; \
+	  LEFS="$(TOP_LEFS)" DEF=$$r.def PREFIX=$$r openroad -exit -no_splash -threads $(THREADS) \
+	    flow/scripts/extract.tcl > $$r.extract.log 2>&1; \
+	  DATABASE=$$r.odb SPEF=$${r}_slow.spef CONSTRAINTS=constraints/rwv_top.func.sdc PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib \
+	    OUTPUT=$$r.tsv WHATIF=$$r.whatif.tsv $(run_on_layout) flow/rwv_top/clock_dump.tcl > $$r.dump.log 2>&1; \
+	  MODE=func CORNER=slow SDC=constraints/rwv_top.func.sdc TOP_NETLIST=$$r.v TOP_SPEF=$${r}_slow.spef \
+	    PART_NETLIST=$(PART_FLOW_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$r.clocks.txt \
+	    $(run_on_layout) flow/checks/clock_report.tcl > $$r.clocks.log 2>&1 || test -s $$r.clocks.txt; \
+	  PREVIOUS=$(TOP_ECO)/r$$((n - 1)).decisions.tsv WHATIF=$$r.whatif.tsv python3 flow/rwv_top/clock_decide.py $$r.tsv $(PART_ABSTRACT)/rwv_part_slow.lib $$r.decisions.tsv $$r.summary.txt \
+	    $$r.clocks.txt > /dev/null; \
+	  if [ "$$(tail -1 $$r.clocks.txt)" = PASS ]; then : > $$r.decisions.tsv; fi; \
+	  if [ ! -s $$r.decisions.tsv ]; then \
+	    DATABASE=$$r.odb SPEF=$${r}_slow.spef CONSTRAINTS=constraints/rwv_top.func.sdc \
+	      PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib OUTPUT=$$r.decisions.tsv \
+	      $(run_on_layout) flow/rwv_top/electrical_decide.tcl > $$r.electrical.log 2>&1; \
+	  fi; \
+	  echo "round $$n: $$(grep -c . $$r.decisions.tsv) changes; clock report $$(tail -1 $$r.clocks.txt)"; \
+	  if [ $$n -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  if [ ! -s $$r.decisions.tsv ]; then \
+	    if [ "$$(tail -1 $$r.clocks.txt)" = PASS ] || [ ! -s $(TOP_ECO)/r$$((n - 1)).decisions.tsv ]; then break; fi; \
+	    for kind in odb def v; do cp $$r.$$kind $(TOP_ECO)/r$$((n + 1)).$$kind; done; n=$$((n + 1)); continue; \
+	  fi; \
+	  DATABASE=$$r.odb DECISIONS=$$r.decisions.tsv OUTPUT=$(TOP_ECO)/r$$((n + 1)).odb DRC_REPORT=$$r.drc.rpt \
+	    PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib FILL_CELLS="$(FILL_CELLS)" \
+	    $(run_on_layout) -threads $(THREADS) flow/rwv_top/clock_apply.tcl > $$r.apply.log 2>&1; \
+	  n=$$((n + 1)); \
+	done; \
+	cp $(TOP_ECO)/r$$n.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+$(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(call run_flow,flow/rwv_top,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views of the routed partition for the top: one session for each corner, and the LEF abstract
 abstract-part: $(PART_ABSTRACT)/rwv_part.lef
-$(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl constraints/rwv_part.func.sdc
+$(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl flow/scripts/extract.tcl constraints/rwv_part.func.sdc
 	mkdir -p $(PART_ABSTRACT)
+	LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def CORNERS="fast typ slow" \
+	  PREFIX=$(PART_ABSTRACT)/extracted openroad -exit -no_splash -threads $(THREADS) flow/scripts/extract.tcl \
+	  > $(PART_ABSTRACT)/extract.log 2>&1
 	for corner in fast typ slow; do \
 	  DATABASE=$(PART_FLOW_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
-	    $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	    SPEF=$(PART_ABSTRACT)/extracted_$$corner.spef $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
 # Pictures of both levels for the documents, from the routed layout where there is one
@@ -108,7 +166,7 @@ pictures:
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(call final_or_placed,$(PART_FLOW_RESULTS)) \
 	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef" \
-	  DEF=$(call final_or_placed,$(TOP_FLOW_RESULTS)) IMAGE=doc/rwv_top.png WIDTH=640 \
+	  DEF=$(if $(wildcard $(TOP_ECO_RESULTS)/6_final.def),$(TOP_ECO_RESULTS)/6_final.def,$(call final_or_placed,$(TOP_FLOW_RESULTS))) IMAGE=doc/rwv_top.png WIDTH=640 \
 	  openroad -exit -no_splash flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
 
 # Floorplan, scan and settings checks, with the utilization at the start of placement

@@ -3,8 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/results/ihp-sg13g2/rwv_top/base/6_final.def"
-gds = "build/top/results/ihp-sg13g2/rwv_top/base/6_final.gds"
+def = "build/top/results/ihp-sg13g2/rwv_top/eco/6_final.def"
+gds = "build/top/results/ihp-sg13g2/rwv_top/eco/6_final.gds"
+
+# The clock and load ECO on the routed top adds, removes and resizes buffers and delay cells only
+[frozen]
+start = "build/top/results/ihp-sg13g2/rwv_top/base/6_final.def"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"

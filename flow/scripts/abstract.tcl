@@ -27,14 +27,13 @@ puts $file [join $kept \n]
 close $file
 
 # The tree is built, so the clock is propagated and its delay inside the partition goes into the model.
-# The extraction reaches the timer through its SPEF; the first views, without it, timed the partition
-# without its wires.
+# The wires come from the extraction that sign-off makes (extract.tcl, SPEF): with the layout's own
+# extraction the model's clock tree path read some 75 ps short of what the flat clock report found
+# inside the partitions, and the top's tree was balanced to it.
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUTPUT)/rwv_part_$corner.spef
-read_spef $::env(OUTPUT)/rwv_part_$corner.spef
+read_spef $::env(SPEF)
 write_timing_model -library_name rwv_part_$corner $::env(OUTPUT)/rwv_part_$corner.lib
 report_clock_latency -digits 3
 
