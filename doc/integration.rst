@@ -38,7 +38,7 @@ Pins and sides
    * - Clocks, resets and test
      - North, ``clk_core`` at the middle
      - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
-       ``scan_mode``, ``scan_en``, ``scan_in[42:0]``, ``scan_out[42:0]``
+       ``scan_mode``, ``scan_en``, ``scan_in[48:0]``, ``scan_out[48:0]``
 
 
 Clocks
@@ -195,8 +195,8 @@ cover both. In scan shift both clocks run at 25 MHz, ``scan_mode`` is held
 high and ``scan_en`` high while shifting. ``scan_en`` also opens every clock
 gate of the block. Both are held low in functional operation.
 
-There are 43 chains of at most 500 flops each. Chains 0 to 41 shift on
-``clk_core`` and chain 42 on ``clk_ring``. The interface specification,
+There are 49 chains of at most 500 flops each. Chains 0 to 47 shift on
+``clk_core`` and chain 48 on ``clk_ring``. The interface specification,
 section Ports, gives their numbering.
 
 

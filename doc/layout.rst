@@ -28,7 +28,12 @@ and are released in their own domain. No other exception exists, so the gate
 enables are timed against the propagated clock at each gate in both modes.
 
 The layout flow reads the ``func`` file and then frees ``scan_en``, so that
-the shift paths from flop to flop get their hold repair. The ports of the top
+the shift paths from flop to flop get their hold repair
+(``flow/scripts/scan_enable.tcl``). It leaves out the setup of the paths
+that start at ``scan_en`` itself: both modes of sign-off hold ``scan_en``
+constant, so neither times them, and timed at the functional clock they were
+the worst paths of the placed top (-1.51 ns), on which the repairs strung
+buffer chains. Their hold stays in. The ports of the top
 follow the specification's limits. ``grade_ready`` arrives 4.6 ns after the
 clock, and the scan ports get 2.0 ns each way.
 
@@ -312,13 +317,59 @@ corner, brought to the same goal by delay cells at its root.
      - 4.647 ns
      - 4.712 ns
 
-Routed and extracted, the top's trees come out later and wider than these
-estimates: the project's clock report reads the late insertion delay from
-5.07 ns (G3) to 5.74 ns (ungated) at the slow corner, and a clk_core skew of
-1.05 ns. The specification's window and skew limit are not met yet. The
-partition's tree kept its mean latency within 25 ps of its estimate, so the
-error lies in the top's long clock wires, which cross the die through its
-congested channels with no routing rule of their own.
+Routed and extracted as sign-off does it, the top's trees came out later and
+wider than these estimates: the project's clock report read the late
+insertion delay from 5.07 ns (G3) to 5.74 ns (ungated) at the slow corner,
+and a clk_core skew of 1.05 ns (run top-11). Two causes were found. The
+estimates follow the platform's extraction rules, while sign-off extracts
+with the kit's own OpenRCX rules and, at the slow corner, with the wire
+capacitance of the maximum RC corner, 12% over nominal; together these put
+the top's long clock wires 0.3 to 0.5 ns later than any estimate of the
+layout steps. And the routed wires of the top's trees cross the die through
+its congested channels, with detours that no placement estimate sees. The
+partition's tree, which is short, stayed within 25 ps of its estimate.
+
+Clock and load ECO of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's trees are therefore brought into the window on the routed
+database, by a scripted stage after the flow's own routing (``make
+route-top``; the rules are in the ``Makefile``). Each round:
+
+1. extracts the layout as sign-off does (``flow/scripts/extract.tcl``:
+   OpenRCX with the kit's rules, and the capacitance of each corner's RC);
+2. times every load of every tree net on that extraction
+   (``flow/rwv_top/clock_dump.tcl``), and runs the project's clock report on
+   both levels flat, the partition's own netlist and extraction included;
+3. chooses the changes (``flow/rwv_top/clock_decide.py``). While a sink lies
+   more than 0.1 ns outside the window, delay cells come out of the late
+   branches as high up the tree as all their sinks can spare it, and the early
+   branches are padded again as high up as all their sinks need it. Closer in,
+   each branch whose spread fits the window is moved as a whole by one change
+   toward the middle of the window: a delay cell in or out, or a tree buffer
+   or delay cell in another size or length. The dump times each of the latter
+   before any is chosen: it puts every tree buffer and delay cell into each
+   other size or length in turn and reads the arrival at its output on the
+   same extraction, since a change of size keeps every wire. Estimated in
+   their place, such changes went the wrong way where a larger buffer loaded
+   a weak one, and the rounds flipped a branch back and forth. A branch that
+   is too wide is left to its own loads. The partitions' flops are placed
+   where the flat report finds them;
+4. once the clock report passes, the drivers of signal nets over 95% of the
+   slew or load limit are made one size larger
+   (``flow/rwv_top/electrical_decide.tcl``);
+5. carries the changes out with every other cell locked, routes the touched
+   nets again, checks the antennas and puts the fillers back
+   (``flow/rwv_top/clock_apply.tcl``).
+
+The stage ends when the clock report passes and nothing is left to change,
+or after 24 rounds, and
+its last database goes through the flow's final report and GDS as the layout
+variant ``eco``, which sign-off and the project's checks read. The
+partition's views are written from the same extraction, so that the clock
+delay inside the partition that the top balances against is the one the
+flat report finds. The figures of the run that made the committed layout
+are in ``runs/top-clock-eco.rst``.
 
 Routing and views
 -----------------
@@ -351,9 +402,12 @@ once the first routed top had been through sign-off:
 The partition's views for the top are written from its routed layout, each
 corner in a session of its own (``flow/scripts/abstract.tcl``), from the
 committed constraints without their ``set_driving_cell`` lines, so that the
-model counts no driver of the slow library into its arcs. The extraction is
-handed to the timer there, and the model carries the clock delay inside the
-partition, which the top's balancing reads from the slow view.
+model counts no driver of the slow library into its arcs. Each view is timed
+on the extraction that sign-off makes, with that corner's capacitance
+(``flow/scripts/extract.tcl``); with the layout tool's own extraction the slow
+view's clock delay inside the partition read 75 ps short of the flat clock
+report. The model carries that delay, which the top's balancing reads from
+the slow view.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then on the top, and then the

@@ -525,10 +525,11 @@ Scan
 
 Scan chains are cut by clock domain and hold at most 500 flops each. No chain
 ends on a synchronizer's first stage. Each partition has eight chains, about
-400 flops each, brought to the top ports. The top has ten ``clk_core``
-chains, also about 400 flops each, and one ``clk_ring`` chain for the ring
-side of ``ring_node``. The numbering of the 43 chains is in the interface
-specification, section Ports.
+400 flops each, brought to the top ports. The top has sixteen ``clk_core``
+chains of at most 408 flops, since its first placement held 6,468 flops
+rather than the 4,000 planned, and one ``clk_ring`` chain of 442 flops for
+the ring side of ``ring_node``. The numbering of the 49 chains is in the
+interface specification, section Ports.
 
 In ``shift`` both clocks run at 25 MHz. ``scan_en`` is the test enable of
 all five clock gates, which lets the gated flops shift with the rest, and in

@@ -21,7 +21,7 @@ step() {
 }
 
 # Bench, coverage of the specification's runs and mutants, on the RTL
-step bench signoff run signoff/rwv_top.toml --only lock,design,bench,mutants
+step bench signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mutants
 
 # Partition through placement with its stop-checks, equivalence and early sign-off,
 # the top through placement, and the floorplan and scan checks of both
