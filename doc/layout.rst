@@ -449,6 +449,8 @@ Each check was seen to fail once. The inputs are in ``tests/cases``.
      - ``rwv_part.array_supply_open.tcl``: the supply check stops on the log SRAM's ``VDDARRAY!``
    * - Floorplan check
      - ``rwv_part.routing_above_metal5.mk``: routing allowed up to TopMetal1; the first placements also failed on chains of 502 and 647 flops
+   * - Floorplan check, scan tracing through inverters
+     - ``rwv_part.scan_odd_inverter.tcl`` on the placed partition: "scan chain 3 passes an odd number of inverters after 0 flops". The tracing follows inverters since the placement's setup repair left scan inputs behind inverter pairs (CI stopped on chains that seemed to end after 136 flops)
    * - Equivalence check
      - one NAND2 of the placed netlist changed to a NOR2: not equivalent, with the cell named
    * - Sign-off early run

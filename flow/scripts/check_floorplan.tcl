@@ -136,15 +136,18 @@ proc edge_of {shape} {
   return inside
 }
 
-# Scan chains, followed from scan_in through SCD and Q, across buffers, to scan_out
+# Scan chains, followed from scan_in through SCD and Q, across buffers and inverters, to scan_out. The
+# placement's setup repair can leave a scan input behind an inverter pair, so each reader carries the
+# number of inverters on its way, which must be even.
 proc readers {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets item]
+    lassign $item net inversions
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $inversions]
       }
     }
     foreach iterm [$net getITerms] {
@@ -152,9 +155,11 @@ proc readers {net} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       if {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found [list flop $inst]
+        lappend found [list flop $inst $inversions]
       } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
-        lappend nets [[$inst findITerm X] getNet]
+        lappend nets [list [[$inst findITerm X] getNet] $inversions]
+      } elseif {[string match sg13g2_inv_* $cell] && $inversions < 8} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
       }
     }
   }
@@ -172,7 +177,10 @@ proc trace_chain {block index} {
     if {[llength $next] != 1} {
       return [list $chain "scan chain $index branches or stops after [llength $chain] flops ([llength $next] readers)"]
     }
-    lassign [lindex $next 0] kind object
+    lassign [lindex $next 0] kind object inversions
+    if {$inversions % 2} {
+      return [list $chain "scan chain $index passes an odd number of inverters after [llength $chain] flops"]
+    }
     if {$kind eq "port"} {
       if {$object ne "scan_out\[$index\]"} {
         return [list $chain "scan chain $index ends at $object"]
