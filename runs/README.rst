@@ -172,6 +172,75 @@ before and after.
      - 23,381 (2.6%)
      - 0
      - 5,914,937 (90%)
+   * - part-8
+     - GDS, sign-off PASS
+     - 0.574 S
+     - 0.00
+     - 0.080 S
+     - 15 (0.0%)
+     - 0
+     - 581,869 (62%)
+   * - top-12
+     - GDS
+     - 0.65
+     - 0.00
+     - 
+     - 25,916
+     - 0
+     - 
+   * - top-13
+     - clock ECO on top-12, 9 rounds
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - top-14
+     - clock ECO, GDS, sign-off of some checks
+     - 0.213 S
+     - 0.00
+     - 0.108 S
+     - 
+     - 0
+     - 
+   * - top-15
+     - clock ECO, 16 rounds, not converged
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - top-16
+     - detailed route, 293 shorts
+     - 
+     - 
+     - 
+     - 26,852
+     - 
+     - 
+   * - top-17
+     - clock ECO, 16 rounds, 57 ps late
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - top-18 (``make signoff``, cd22251)
+     - clock ECO, 24 rounds, GDS, sign-off
+     - -0.215 S
+     - -0.39 S
+     - 0.067 S
+     - 
+     - 0
+     - 904,284 cells
+
+For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
+the partition to GDS and its sign-off in about 17, the top to GDS in about 20
+and its ECO of 24 rounds in about 42. The top's sign-off, run by hand with
+``--record`` once the ECO was done, took 41 minutes (DRC 2451 s).
 
 A whole ``make signoff`` with the top stopping at global routing took 16
 minutes on 8 cores. With the top routed (top-11) it took 55 minutes: the
@@ -182,6 +251,7 @@ DRC, and the project's own checks in 2.
 Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
-top-8), ``top-routing.rst`` (top-9 to top-11) and ``top-signoff.rst`` (the top's sign-off run without a routed
-layout). The partition's RTL moved between runs (a channel's own advance
+top-8), ``top-routing.rst`` (top-9 to top-11), ``top-clock-eco.rst`` (part-8
+and top-12 to top-17, the clock trees into the window) and ``top-signoff.rst``
+(the top's sign-off runs). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

@@ -49,3 +49,30 @@ routed top, wrote the top's figures to ``runs/signoff.csv``:
    PASS  drc          3 of 3 items passed, 2129 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN rwv_top (not signed off): 28 passed; open: size, electrical; not applicable: frozen, rebuilt, faults, record
+
+top-18: after the clock ECO
+---------------------------
+
+``make signoff`` on commit cd22251 rebuilt both levels; the partition's
+sign-off gave SIGNOFF PASS with its recorded figures. The top's sign-off was
+run by hand with ``--record`` on the layout that ``make signoff`` had built
+(``signoff run signoff/rwv_top.toml -j 8 --record``):
+
+::
+
+   OPEN  size         36538 cells (at most 33000), buffers and ties aside; 22000 planned
+   OPEN  electrical   slew/func/slow: 7 pins over; worst _50420_/D 3.554 ns (at most 2.507)
+                      capacitance/func/slow: 6 pins over; worst fanout14724/X 391.8 fF (at most 300)
+   FAIL  slack        setup/func/slow: -0.21456 ns, u_wr_port.index_late[0] to u_bank0.kb_bit[0]; 3 of 15053 endpoints
+                      recovery/shift/slow: -0.18625 ns, rst_ring_n to u_ring_node.reacq_pending[19]/RESET_B; 6 of 6340 endpoints
+   FAIL  clocks       slew/func/typ: 157.02 ps (at most 150), u_bank5.u_sram.rd_data[31]/CLK; 22 of 6957 pins over
+   PASS  frozen       3 of 3 items passed
+   PASS  drc          3 of 3 items passed, 2451 s
+   PASS  lvs          11 of 11 items passed, 805 s
+   SIGNOFF FAIL rwv_top (not signed off): 27 passed; failed: slack, clocks; open: size, electrical
+
+The project's checks on top-18: clock report FAIL (two sinks outside the
+window, ``top-clock-eco.rst``), flat timing FAIL (the same two setup misses,
+-0.213 and -0.187 ns), four-state, scan shift (49 of 49 top chains, 8 of 8
+partition chains), TopMetal2 spacing and the IR split (0.020% + 0.069%) PASS.
+The misses are listed in ``signoff/pending``.
