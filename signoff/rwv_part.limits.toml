@@ -25,3 +25,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 988.80 x 967.68 um, 54% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 957000

@@ -1,7 +1,9 @@
 # Ometepe-RWV top level (rwv_top) with four rwv_part instances and eight history SRAMs.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 22000                  # twice the estimate of about 11,000 top-level cells
+# Twice the corrected estimate of about 37,000 top-level cells. The first estimate of 11,000 left out
+# the history banks' word buffers and the correlator's lag sums (first synthesis, RTL freeze).
+cells = 74000
 
 [limits]
 ir_drop_pct = 1.0              # share of the 3% per rail; rwv_part keeps 2.0
@@ -69,3 +71,8 @@ against = "mean"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 32.0
+
+# Outline at RTL freeze: 4,065.60 x 1,640.52 um, 52% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 6670000
