@@ -43,18 +43,16 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.j
 	mkdir -p $(TOP)
 	$(call synthesize,rwv_top,$(TOP),constraints/rwv_top.func.sdc,$(TOP_RTL),-blackbox rwv_part)
 
-# Outlines of both levels from their synthesized areas
+# Utilization that both levels' synthesized areas give in their fixed outlines
 AREA_LEFS = $(PLATFORM_LEFS) $(LOG_SRAM_LEF) $(HISTORY_SRAM_LEF)
 $(BUILD)/%/area.txt: $(BUILD)/%/synth.v flow/scripts/cell_area.tcl flow/scripts/scan_cells.tcl
 	NETLIST=$< LEFS="$(AREA_LEFS)" OUTPUT=$@ openroad -exit -no_splash flow/scripts/cell_area.tcl > $(@D)/area.log 2>&1
 
-$(PART)/floorplan.mk: $(PART)/area.txt flow/scripts/size_floorplan.tcl flow/rwv_part/config.mk
-	PART_AREA=$(PART)/area.txt PART_FLOORPLAN=$@ tclsh flow/scripts/size_floorplan.tcl
-
-$(TOP)/floorplan.mk: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorplan.tcl flow/rwv_part/config.mk
-	PART_AREA=$(PART)/area.txt TOP_AREA=$(TOP)/area.txt PART_FLOORPLAN=$(TOP)/partition.mk \
-	  TOP_FLOORPLAN=$@ SUMMARY=$(BUILD)/floorplan.txt tclsh flow/scripts/size_floorplan.tcl
-	cat $(BUILD)/floorplan.txt
+$(BUILD)/floorplan.txt: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floorplan.tcl flow/rwv_part/config.mk \
+                        flow/rwv_top/config.mk
+	PART_AREA=$(PART)/area.txt TOP_AREA=$(TOP)/area.txt SUMMARY=$@.new tclsh flow/scripts/size_floorplan.tcl
+	mv $@.new $@
+	cat $@
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
@@ -66,12 +64,12 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 keep_synthesis = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 place-part: $(PART_PLACED)
-$(PART_PLACED): $(PART)/synth.v $(PART)/floorplan.mk constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
+$(PART_PLACED): $(PART)/synth.v $(PART)/area.txt constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
 	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
 	$(call run_flow,flow/rwv_part,$(PART)) place
 
 place-top: $(TOP_PLACED)
-$(TOP_PLACED): $(TOP)/synth.v $(TOP)/floorplan.mk $(PART_ABSTRACT)/rwv_part.lef constraints/rwv_top.func.sdc \
+$(TOP_PLACED): $(TOP)/synth.v $(BUILD)/floorplan.txt $(PART_ABSTRACT)/rwv_part.lef constraints/rwv_top.func.sdc \
                $(wildcard flow/rwv_top/*) $(FLOW_SCRIPTS)
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
 	$(call run_flow,flow/rwv_top,$(TOP)) place

@@ -103,12 +103,14 @@ the floorplan after the scan swap: the standard-cell area over the core less
 the macros, the partitions and their halos. The sizing script,
 ``flow/scripts/size_floorplan.tcl``, takes the synthesized netlists, swaps
 each flop for its scan twin (14.5 um\ :sup:`2` more) and counts one tie cell for
-each tied pin, as the flow splits them. The partition's width is a setting
-(``PARTITION_WIDTH`` in ``flow/rwv_part/config.mk``), so that the partition
-needs only its own synthesis, and its height follows from its area. The top's
-height follows from both, the rest of the column stack goes to the horizontal
-channel, and the sizing reports the partition width that would make the die
-2.5:1, so that the setting can follow the top's size.
+each tied pin, as the flow splits them. Until RTL freeze the sizing derived
+the partition's height and the die from the synthesized areas. At RTL freeze
+the outlines were fixed at what 54% and 52% gave on the synthesis of that
+time, 988.80 x 967.68 um for the partition and 4,065.60 x 1,640.52 um for the
+die, and they are now settings (``DIE_AREA`` and ``CORE_AREA`` in each level's
+``config.mk``) that the specification's die-area goals hold. The sizing script
+reports the utilization that each synthesis gives in them and fails when a
+level goes over 55% (partition) or 53% (top), one point above its target.
 
 .. list-table:: Figures from the estimates and from the first synthesis
    :header-rows: 1

@@ -21,10 +21,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LOG_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: the height comes from the synthesized area (size_floorplan.tcl) for 54% utilization at the
-# start; the width is chosen for a die of about 2.5:1, and the sizing reports the width that would give it
-export PARTITION_WIDTH = 988.80
-include $(BUILD)/floorplan.mk
+# Floorplan: the outline that 54% utilization at the start gave on the first synthesis, fixed at RTL
+# freeze (size_floorplan.tcl reports the utilization that each synthesis gives in it)
+export DIE_AREA = 0 0 988.80 967.68
+export CORE_AREA = 4.80 3.78 984.00 963.90
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/rwv_part/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/scripts/check_macros.tcl

@@ -24,8 +24,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_fast_1p32V_m55C.li
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_typ_1p20V_25C.lib $(PART_ABSTRACT)/rwv_part_typ.lib
 export CORNERS = slow fast
 
-# Floorplan: the outline comes from both levels' synthesized areas (size_floorplan.tcl), for 52% utilization
-include $(BUILD)/floorplan.mk
+# Floorplan: the die that 52% utilization at the start gave on the first synthesis of both levels, fixed
+# at RTL freeze (size_floorplan.tcl reports the utilization that each synthesis gives in it)
+export DIE_AREA = 0 0 4065.60 1640.52
+export CORE_AREA = 10.08 11.34 4055.52 1629.18
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/rwv_top/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/scripts/check_macros.tcl
