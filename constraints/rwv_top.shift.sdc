@@ -70,11 +70,13 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[48]}]
 set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
-# Resets
-# Both resets assert asynchronously and are released through rst_sync in their own domain, so the port only needs a bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# The release is synchronized in the destination domain, so the reset ports carry no hold check.
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# Resets, driven by the tester like its other inputs
+# scan_mode takes each reset around its synchronizer to every flop of its own domain, so both ports are
+# timed on that domain's shift clock, with recovery and removal checked at every flop.
+set_input_delay {*}$core_clock -max 2.0 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$ring_clock -max 2.0 [get_ports rst_ring_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports rst_ring_n]
 
 # Crossings between clk_ring and clk_core
 # Every crossing passes sync_2ff or a holding register under a synchronized handshake, bounded to one clk_core period.

@@ -45,6 +45,11 @@ name = ["scan_out*"]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
+name = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
