@@ -322,28 +322,46 @@ reset except the segment sums, so coefficients carry over.
      - Some sample of the segment was unverified.
    * - 55:45
      - count
-     - n, 0 to 1,024.
+     - n, 0 to 1,024, and up to 1,024 + 4i in a merged record of channel i
+       (see below).
    * - 44:22
      - energy
      - E, saturated at 2^23 - 1.
    * - 21:0
      - cross
-     - X (at most 1,024 x 63^2, so never saturated).
+     - X (at most 1,052 x 63^2 = 4,175,388, so never saturated).
 
-Only acquired records with n > 0 change a track's consecutive-miss count. A
-record without a residual excess resets it and one with an excess raises it
-by one. When it
-reaches ``LOSS_COUNT`` (not 0) the count is reset and the track's acquired
-state is cleared at edge C + 8.
+Every segment with n > 0 whose track was acquired after edge C - 1 changes
+the track's consecutive-miss count, whether its record is merged or not. A
+segment without a residual excess resets the count and one with an excess
+raises it by one. When the count reaches ``LOSS_COUNT`` (not 0) it is reset
+and the track's acquired state is cleared at edge C + 8.
 
 Records are first written to the partition's log, then sent on from the log
-to the grading stream in the order they were written. Records of one
-partition that close at the same edge are written lowest channel first. Records of one
-partition leave in that order; records of different partitions leave in the
-order the merger takes them, four partitions in turn, at most one record per
-cycle. A record that finds the log holding 256 unsent records, or a channel
-record that finds the channel's previous record still waiting for the log,
-is dropped and counted in ``LOG_DROP``.
+to the grading stream in the order they were written. The record of a
+segment that closes at edge C is made at edge C + 6 and waits in its
+channel, which holds one record. At every edge the log takes the record of
+the lowest channel that held one after the previous edge, so a record is
+taken at the earliest at the edge after it was made. Records of one
+partition are written in the order they are taken and leave in that order.
+Records of different partitions leave in the order the merger takes them,
+four partitions in turn, at most one record per cycle.
+
+When a channel makes a record at an edge at which it still holds one that
+the log does not take at that edge, the new record is merged into the
+waiting one, which keeps its place in the log order. The count, energy and
+cross fields of the merged record are the sums of the two records' fields,
+with the energy saturated at 2^23 - 1 as before. Its rewrite and unverified
+bits are the OR of the two records' bits, and its acquired bit is that of
+the new record. A waiting record can take several merges. Channel 0 never
+merges, because the log takes its record at the edge after it was made. A
+merged record of channel i counts at most 1,024 + 4i samples (1,052 in
+channel 7), so neither its count nor its cross energy overflows. The
+specification derives this bound.
+
+The log takes records in the same way while it holds 256 unsent records,
+and a record taken then is dropped and counted in ``LOG_DROP``. Outside a
+reset, no record is lost in any other way.
 
 Clock gates
 -----------
@@ -537,7 +555,8 @@ a write to them answers SLVERR.
        takes.
    * - 0x010A + p
      - LOG_DROP
-     - Partition p's dropped records, saturating at 0xFFFF.
+     - Partition p's records that found its log holding 256 unsent records
+       and were dropped, saturating at 0xFFFF.
    * - 0x0120 + t
      - OFFSET
      - d(t) of track t (12 bits), 0 while never acquired.

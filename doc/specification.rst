@@ -280,19 +280,20 @@ once per clock with the ``rd_valid`` pattern instead.
      - 11 x 8,192 = 90,112 (``IN_TAPS`` = 7)
      - 18 bits signed
    * - Count n
-     - 1,024
+     - 1,024, and 1,052 in a merged record
      - 11 bits
    * - Residual energy E
      - 1,024 x 127^2 = 16,516,096
      - 24 bits
    * - Cross-track energy X
-     - 1,024 x 63^2 = 4,064,256
+     - 1,052 x 63^2 = 4,175,388 in a merged record
      - 22 bits
    * - Excess E - ``THR_E`` x n, and likewise for X
      - 1,024 x 65,535 = 67,107,840 below 0
      - 27 bits signed
 
-The record carries E saturated to 23 bits and X as it is.
+The record carries E saturated to 23 bits and X as it is. Merged records
+are explained in the section Segments, records and grading.
 
 
 Correlator
@@ -379,6 +380,42 @@ register that drives the grading stream. It writes the partition number into
 the top two bits of the track field, since the partition's RTL does not know
 its place. The integration notes give the longest stall of ``grade_ready``
 that the log covers.
+
+The log takes one record per cycle, from the lowest channel that holds one.
+When a flush closes the segments of all eight channels at one edge, the
+record of channel 7 therefore waits seven cycles for its turn, and a channel
+whose boundary falls in that time closes a second segment while its first
+record still waits. A dropped record would leave the bits of its segment
+neither graded nor flagged for rewrite, so the channel merges the new record
+into the waiting one instead. The sums add up, the rewrite and unverified
+flags are combined, and the record keeps its place. A second record register
+in each channel would cost more than the merge.
+
+The adders of the segment sums do the merge. At a close the sums restart
+from the current sample, so at that edge their adders add the closing sums
+to the waiting record, or to zero when no record waits, and the result goes
+to the record register. The log chooses the channel it takes one cycle ahead
+and registers that choice, so every operand and every select of these adders
+comes from registers, and nothing is added to the LMS loop. Channel 0 is
+always taken at the next edge and has no merge.
+
+How long a record can wait limits how much a merge can add. While a record
+of channel i waits, only records of the channels below it go first. In that
+time, far less than the 96 bit times of the shortest delay, a segment closes
+only at a boundary, at the end of a run of qualified centre entries, or by a
+flush. A partition has one boundary in 128 samples. The ranges that retire
+in such a span and the ranges whose ends the tracks read in it were all held
+at its start, so there are at most four of them, and each gives a channel at
+most one close. Each channel below i thus makes at most four records in that
+time, and at most one more record comes from a boundary. A record of channel
+i is then taken at most 4i + 2 edges after it was made, and the segments
+merged into it close at most 4i + 1 edges after its first one. A count over
+1,024 needs the channel's own boundary inside the merged record, and then no
+lower channel reaches a boundary in that span, so n stays at or below
+1,024 + 4i. In channel 7 this is 1,052 samples, and X stays at or below
+1,052 x 63^2 = 4,175,388, under 2^22. A single flush makes channel 7 wait seven
+cycles, and longer waits need several ranges to retire or end within a few
+bit times.
 
 
 Clocks and gating

@@ -2,7 +2,8 @@
 // The prediction for the sample captured at edge k is summed in the two cycles before the sample
 // reaches the partition input, from the coefficients and windows as they stood after edge k-1.
 // The residual's sign updates the coefficients at edge k+3. Squares and segment sums follow in
-// two more stages, and a closing segment waits in the record register until the log takes it.
+// two more stages, and a closing segment waits in the record register until the log takes it,
+// while a segment that closes in the meantime is added into the waiting record.
 module lms_chan
   import rwv_pkg::*;
 #(
@@ -39,7 +40,7 @@ module lms_chan
   output logic [REC_W-1:0]   rec_data,
   output logic               rec_full,
   input  logic               rec_take,
-  output logic               rec_drop,
+  output logic               rec_made,
 
   output logic               lost,
   output logic               busy
@@ -375,6 +376,14 @@ module lms_chan
     end
   endfunction
 
+  // Record register, with the record that waits for the log
+  logic record_rewrite;
+  logic record_acquired;
+  logic record_unverified;
+  logic [COUNT_W-1:0] record_count;
+  logic [ENERGY_W-1:0] record_energy;
+  logic [CROSS_W-1:0] record_cross;
+
   // Stage c5, segment sums
   // Each qualified sample also adds the thresholds, so the excess test at the close is a
   // compare and needs no multiplier. The energy is kept exact and saturated in the record.
@@ -388,17 +397,30 @@ module lms_chan
   logic acquired_5;
 
   // A segment that closed after the previous sample hands its sums to the record register at
-  // this edge, so the sums restart from the current sample.
-  logic [COUNT_W-1:0] count_base;
-  logic [ENERGY_W:0] energy_base;
-  logic [CROSS_W-1:0] cross_energy_base;
+  // this edge, and the sums restart from the current sample. Their adders then pass the closing
+  // sums through to the record, or add them to the record that still waits for the log, so a
+  // merge needs no adders of its own. Every operand and the take are registered, which keeps
+  // the adders out of the take's path across the partition. The log serves channel 0 first, so
+  // its record never waits past the next edge and channel 0 never merges.
+  logic merge;
+  logic [COUNT_W-1:0] count_addend;
+  logic [ENERGY_W:0] energy_addend;
+  logic [CROSS_W-1:0] cross_energy_addend;
+  logic [COUNT_W-1:0] count_sum;
+  logic [ENERGY_W+1:0] energy_sum;
+  logic [CROSS_W-1:0] cross_energy_sum;
   logic [LIMIT_W-1:0] limit_e_base;
   logic [LIMIT_W-1:0] limit_x_base;
   logic segment_unverified_base;
 
-  assign count_base = closing_5 ? '0 : count;
-  assign energy_base = closing_5 ? '0 : energy;
-  assign cross_energy_base = closing_5 ? '0 : cross_energy;
+  assign merge = CHANNEL != 0 && closing_5 && rec_full && !rec_take;
+  assign count_addend = merge ? record_count : closing_5 ? '0 : COUNT_W'(qualified_4);
+  assign energy_addend = merge ? (ENERGY_W+1)'(record_energy)
+                       : closing_5 ? '0 : (ENERGY_W+1)'(residual_square_4);
+  assign cross_energy_addend = merge ? record_cross : closing_5 ? '0 : CROSS_W'(cross_square_4);
+  assign count_sum = count + count_addend;
+  assign energy_sum = (ENERGY_W+2)'(energy) + (ENERGY_W+2)'(energy_addend);
+  assign cross_energy_sum = cross_energy + cross_energy_addend;
   assign limit_e_base = closing_5 ? '0 : limit_e;
   assign limit_x_base = closing_5 ? '0 : limit_x;
   assign segment_unverified_base = closing_5 ? 1'b0 : segment_unverified;
@@ -414,9 +436,15 @@ module lms_chan
       closing_5 <= 1'b0;
       acquired_5 <= 1'b0;
     end else begin
-      count <= count_base + COUNT_W'(qualified_4);
-      energy <= energy_base + (ENERGY_W+1)'(residual_square_4);
-      cross_energy <= cross_energy_base + CROSS_W'(cross_square_4);
+      if (closing_5) begin
+        count <= COUNT_W'(qualified_4);
+        energy <= (ENERGY_W+1)'(residual_square_4);
+        cross_energy <= CROSS_W'(cross_square_4);
+      end else begin
+        count <= count_sum;
+        energy <= energy_sum[ENERGY_W:0];
+        cross_energy <= cross_energy_sum;
+      end
       limit_e <= limit_e_base + LIMIT_W'(cfg_thr_e & {16{qualified_4}});
       limit_x <= limit_x_base + LIMIT_W'(cfg_thr_x & {16{qualified_4}});
       segment_unverified <= segment_unverified_base | unverified_4;
@@ -435,30 +463,40 @@ module lms_chan
 
   assign segment_filled = count != '0;
   assign record_made = closing_5 & (segment_filled | segment_unverified);
+  assign rec_made = record_made;
   assign excess_e_over = LIMIT_W'(energy) > limit_e;
   assign excess_x_over = LIMIT_W'(cross_energy) > limit_x;
   assign rewrite = segment_unverified | (segment_filled & (excess_e_over | excess_x_over));
-  assign energy_field = energy[ENERGY_W] ? '1 : energy[ENERGY_W-1:0];
+  assign energy_field = energy_sum[ENERGY_W+1:ENERGY_W] != '0 ? '1 : energy_sum[ENERGY_W-1:0];
 
-  logic [REC_W-6:0] record_body;
+  // Record register
+  // A record made while the previous one waits and is not taken at this edge is merged into it.
   logic miss_6;
   logic hit_6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_body <= '0;
+      record_rewrite <= 1'b0;
+      record_acquired <= 1'b0;
+      record_unverified <= 1'b0;
+      record_count <= '0;
+      record_energy <= '0;
+      record_cross <= '0;
       rec_full <= 1'b0;
-      rec_drop <= 1'b0;
       miss_6 <= 1'b0;
       hit_6 <= 1'b0;
     end else begin
-      if (record_made && (!rec_full || rec_take)) begin
-        record_body <= {rewrite, acquired_5, segment_unverified, count, energy_field, cross_energy};
+      if (record_made) begin
+        record_rewrite <= (merge & record_rewrite) | rewrite;
+        record_acquired <= acquired_5;
+        record_unverified <= (merge & record_unverified) | segment_unverified;
+        record_count <= count_sum;
+        record_energy <= energy_field;
+        record_cross <= cross_energy_sum;
         rec_full <= 1'b1;
       end else if (rec_take) begin
         rec_full <= 1'b0;
       end
-      rec_drop <= record_made & rec_full & ~rec_take;
       miss_6 <= closing_5 & acquired_5 & excess_e_over;
       hit_6 <= closing_5 & acquired_5 & segment_filled & ~excess_e_over;
     end
@@ -466,7 +504,8 @@ module lms_chan
 
   // The partition cannot know its place among the four, so the upper two bits of the track
   // number stay 0 here and the record merger fills them in.
-  assign rec_data = {2'b00, TRACK, record_body};
+  assign rec_data = {2'b00, TRACK, record_rewrite, record_acquired, record_unverified, record_count,
+                     record_energy, record_cross};
 
   // Consecutive misses
   logic [3:0] miss_count;

@@ -11,7 +11,7 @@ module rec_log
   input  logic [PART_TRACKS*REC_W-1:0]  chan_rec,
   input  logic [PART_TRACKS-1:0]        chan_full,
   output logic [PART_TRACKS-1:0]        chan_take,
-  input  logic [PART_TRACKS-1:0]        chan_drop,
+  input  logic [PART_TRACKS-1:0]        chan_made,
   input  logic [PART_TRACKS-1:0]        chan_busy,
 
   input  logic [PART_TRACKS*COEF_W-1:0] coef_value,
@@ -51,7 +51,20 @@ module rec_log
   logic send_go;
   logic fetch_go;
 
-  assign chan_take = chan_full & (~chan_full + PART_TRACKS'(1));
+  // The take is chosen a cycle ahead from the channels' next state, so that it reaches each
+  // channel from a register. It is the lowest channel that holds a record after the edge.
+  logic [PART_TRACKS-1:0] full_next;
+
+  assign full_next = chan_made | (chan_full & ~chan_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_take <= '0;
+    end else begin
+      chan_take <= full_next & (~full_next + PART_TRACKS'(1));
+    end
+  end
+
   assign take_any = |chan_full;
   assign log_full = unsent == (LOG_ADDR_W+1)'(LOG_DEPTH);
   assign write_go = take_any & ~log_full;
@@ -128,24 +141,12 @@ module rec_log
     end
   end
 
-  // Dropped records
-  logic [3:0] drops;
-  logic [16:0] drop_sum;
-
-  always_comb begin
-    drops = 4'(log_drop);
-    for (int i = 0; i < PART_TRACKS; i++) begin
-      drops = drops + 4'(chan_drop[i]);
-    end
-  end
-
-  assign drop_sum = 17'(drop_count) + 17'(drops);
-
+  // Records that find the log full
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
-    end else begin
-      drop_count <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+    end else if (log_drop && drop_count != 16'hffff) begin
+      drop_count <= drop_count + 16'd1;
     end
   end
 

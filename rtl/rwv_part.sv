@@ -81,7 +81,7 @@ module rwv_part
   logic [PART_TRACKS*REC_W-1:0] chan_rec;
   logic [PART_TRACKS-1:0] chan_full;
   logic [PART_TRACKS-1:0] chan_take;
-  logic [PART_TRACKS-1:0] chan_drop;
+  logic [PART_TRACKS-1:0] chan_made;
   logic [PART_TRACKS-1:0] chan_busy;
   logic [PART_TRACKS*COEF_W-1:0] coef_value;
 
@@ -115,7 +115,7 @@ module rwv_part
       .rec_data        (chan_rec[i*REC_W +: REC_W]),
       .rec_full        (chan_full[i]),
       .rec_take        (chan_take[i]),
-      .rec_drop        (chan_drop[i]),
+      .rec_made        (chan_made[i]),
       .lost            (lost[i]),
       .busy            (chan_busy[i])
     );
@@ -128,7 +128,7 @@ module rwv_part
     .chan_rec   (chan_rec),
     .chan_full  (chan_full),
     .chan_take  (chan_take),
-    .chan_drop  (chan_drop),
+    .chan_made  (chan_made),
     .chan_busy  (chan_busy),
     .coef_value (coef_value),
     .rec_data   (rec_data),
