@@ -178,7 +178,7 @@ A session runs as follows.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,
    because the log holds 0 in bits 63:62. ``LOG_DROP`` counts the records
-   that were lost.
+   that were lost because the log was full.
 
 To force a new search, write the track's bit in ``REACQ_LO`` or
 ``REACQ_HI``, which is allowed at any time. A ``LOSS_COUNT`` other than 0
