@@ -209,3 +209,6 @@ test:
 
 # Own checks on the routed levels
 include flow/checks/checks.mk
+
+# Hand-off views of both levels
+include flow/views/views.mk
