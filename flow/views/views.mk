@@ -18,7 +18,7 @@ level_views = $(addprefix $(1)/$(2),.gds .lef .v .pg.v .func.sdc .shift.sdc $(fo
 PART_VIEW_FILES := $(call level_views,$(PART_VIEWS),rwv_part)
 TOP_VIEW_FILES := $(call level_views,$(TOP_VIEWS),rwv_top)
 
-.PHONY: views view-clock-reports
+.PHONY: views view-clock-reports check-views check-views-cases
 views: $(PART_VIEW_FILES) $(TOP_VIEW_FILES) view-clock-reports
 
 # Partition
@@ -77,3 +77,44 @@ view-clock-reports:
 	  if [ ! $$report -nt $(TOP_FINAL) ]; then echo "views: $$report is older than $(TOP_FINAL)"; exit 1; fi; \
 	  cp $$report $(TOP_VIEWS)/clocks/$$run.txt; \
 	done
+
+# Each level's Liberty view at the slow corner against its routed layout at every port with a delay: the
+# partition alone, and the top flat with the partition's netlist and parasitics under each copy
+VIEW_CHECKS := $(CHECKS)/views
+SLOW_LIBERTY := $(CELL_LIBERTY_slow) $(MEMORY_LIBERTY)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(MEMORY_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+port_timing = LEVEL=$(1) SIDE=$(2) CONSTRAINTS=constraints/$(1).func.sdc NETLIST=$(VIEWS)/$(1)/$(1).v \
+  VIEW=$(3) SPEF=$(VIEWS)/$(1)/$(1)_slow.spef PART_NETLIST=$(PART_VIEWS)/rwv_part.v PART_SPEF=$(PART_VIEWS)/rwv_part_slow.spef \
+  LIBERTY="$(SLOW_LIBERTY)" OUTPUT=$(4) timeout $(CHECK_TIMEOUT) $(run_on_layout) -threads $(THREADS) \
+  flow/views/port_timing.tcl > $(4:.tsv=.log) 2>&1
+CHECKED_VIEWS := $(foreach level,rwv_part rwv_top,$(addprefix $(VIEWS)/$(level)/$(level),.v _slow.lib _slow.spef))
+check-views: $(CHECKED_VIEWS)
+	rm -rf $(VIEW_CHECKS)
+	mkdir -p $(VIEW_CHECKS)
+	-$(call port_timing,rwv_part,view,$(PART_VIEWS)/rwv_part_slow.lib,$(VIEW_CHECKS)/rwv_part.view.tsv)
+	-$(call port_timing,rwv_part,layout,,$(VIEW_CHECKS)/rwv_part.layout.tsv)
+	-$(call port_timing,rwv_top,view,$(TOP_VIEWS)/rwv_top_slow.lib,$(VIEW_CHECKS)/rwv_top.view.tsv)
+	-$(call port_timing,rwv_top,layout,,$(VIEW_CHECKS)/rwv_top.layout.tsv)
+	tclsh flow/views/check_liberty.tcl $(CHECKS)/views.txt \
+	  rwv_part $(VIEW_CHECKS)/rwv_part.view.tsv $(VIEW_CHECKS)/rwv_part.layout.tsv \
+	  rwv_top $(VIEW_CHECKS)/rwv_top.view.tsv $(VIEW_CHECKS)/rwv_top.layout.tsv
+
+# The check on a partition view with one arc moved (tests/cases), on missing timing and on a line it
+# cannot read, where it must fail and name the fault
+VIEW_CASES := $(CHECKS)/views_cases
+check-views-cases: $(addprefix $(PART_VIEWS)/rwv_part,.v _slow.lib _slow.spef)
+	rm -rf $(VIEW_CASES)
+	mkdir -p $(VIEW_CASES)
+	tclsh tests/cases/liberty_arc_moved.tcl $(PART_VIEWS)/rwv_part_slow.lib $(VIEW_CASES)/rwv_part_slow.lib flush setup_rising 0.5
+	-$(call port_timing,rwv_part,view,$(VIEW_CASES)/rwv_part_slow.lib,$(VIEW_CASES)/rwv_part.view.tsv)
+	-$(call port_timing,rwv_part,layout,,$(VIEW_CASES)/rwv_part.layout.tsv)
+	-tclsh flow/views/check_liberty.tcl $(VIEW_CASES)/moved.txt \
+	  rwv_part $(VIEW_CASES)/rwv_part.view.tsv $(VIEW_CASES)/rwv_part.layout.tsv > /dev/null
+	$(call expect_fault,setup arc of flush moved by 0.5 ns,$(VIEW_CASES)/moved.txt,"flush setup.*off by 500 ps")
+	-tclsh flow/views/check_liberty.tcl $(VIEW_CASES)/missing.txt \
+	  rwv_part $(VIEW_CASES)/rwv_part.view.tsv $(VIEW_CASES)/missing.tsv > /dev/null
+	$(call expect_fault,layout timing missing,$(VIEW_CASES)/missing.txt,"layout timing .* is missing")
+	sed '3s/\t/ /g' $(VIEW_CASES)/rwv_part.layout.tsv > $(VIEW_CASES)/garbled.tsv
+	-tclsh flow/views/check_liberty.tcl $(VIEW_CASES)/garbled.txt \
+	  rwv_part $(VIEW_CASES)/rwv_part.view.tsv $(VIEW_CASES)/garbled.tsv > /dev/null
+	$(call expect_fault,a line it cannot read,$(VIEW_CASES)/garbled.txt,"line 3 not understood")
