@@ -10,35 +10,84 @@ configures it and reads its logs over the register ring.
 
 The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
-firmware must do around the block.
+firmware must do around the block, and what the hand-off views hold.
+
+The block is not signed off yet. The figures below that come from the
+routed top are from run top-18, which sign-off failed, and they will change
+with the final runs. The open items and their current figures are listed in
+``signoff/pending`` and in the table of targets in ``README.rst``.
 
 
-Pins and sides
---------------
+Ports
+-----
 
-.. list-table::
+The block's port budgets count from the mean clock arrival at its
+registers, which lies inside the insertion delay window below. The chip
+builds the clock trees of the read channel and the write formatter to the
+same window, so these synchronous interfaces carry no skew budget. Every
+input may change right at the clock edge (minimum delay 0 ns). The
+constraints use a setup uncertainty of 250 ps and a hold uncertainty of
+50 ps.
+
+.. list-table:: Ports, edges and budgets (from the constraints of both modes)
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 10 12 48
 
-   * - Interface
+   * - Ports
      - Edge
-     - Ports
-   * - Read channel
+     - Clock
+     - Budget
+   * - ``rd_sample[255:0]``, ``rd_valid``
      - South
-     - ``rd_sample[255:0]``, ``rd_valid``
-   * - Write formatter
+     - ``clk_core``
+     - Arrive up to 4.2 ns after the clock.
+   * - ``wr_bit[31:0]``, ``wr_valid``, ``wr_gate``
      - West
-     - ``wr_bit[31:0]``, ``wr_valid``, ``wr_gate``
-   * - Grading stream
+     - ``clk_core``
+     - Arrive up to 3.3 ns after the clock.
+   * - ``grade_data[63:0]``, ``grade_valid``
      - West
-     - ``grade_data[63:0]``, ``grade_valid``, ``grade_ready``
-   * - Register ring
-     - North, west half
-     - ``ring_in_*``, ``ring_out_*``
-   * - Clocks, resets and test
-     - North, ``clk_core`` at the middle
-     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
-       ``scan_mode``, ``scan_en``, ``scan_in[48:0]``, ``scan_out[48:0]``
+     - ``clk_core``
+     - Required 3.7 ns before the next clock.
+   * - ``grade_ready``
+     - West
+     - ``clk_core``
+     - Arrives up to 4.6 ns after the clock.
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_in_first``
+     - North
+     - ``clk_ring``
+     - Arrive up to 18 ns after the clock.
+   * - ``ring_out_data[15:0]``, ``ring_out_valid``, ``ring_out_first``
+     - North
+     - ``clk_ring``
+     - Required 18 ns before the next clock.
+   * - ``scan_in[47:0]``, ``scan_out[47:0]``, ``scan_en``
+     - North
+     - ``clk_core``
+     - 2.0 ns after the clock for inputs, 2.0 ns before the next clock for
+       outputs.
+   * - ``scan_in[48]``, ``scan_out[48]``
+     - North
+     - ``clk_ring``
+     - As the other scan ports.
+   * - ``scan_mode``
+     - North
+     - static
+     - Held low in functional operation and high in scan shift.
+   * - ``rst_core_n``, ``rst_ring_n``
+     - North
+     - see Resets
+     - At most 8.0 ns from the port in the functional mode. In scan shift,
+       2.0 ns after the own domain's clock.
+   * - ``clk_core``, ``clk_ring``
+     - North
+     -
+     - ``clk_core`` at the middle of the edge.
+
+Signal pins lie on Metal2 to Metal5. On the layout of top-18 the outputs
+``grade_data`` have slow edges, up to 2.0 ns at the slow corner with the
+10 fF load of the constraints, since their drivers reach the pins over long
+wires. The Liberty views carry those slews.
 
 
 Clocks
@@ -63,36 +112,16 @@ Clocks
 
 Inside the block, the insertion delay from each clock port to every flop and
 SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
-125 C) with 5% OCV. The chip builds the trees of the read channel and the
-write formatter to the same window, so their synchronous interfaces carry no
-skew budget. The block keeps its own skew within 0.6 ns on ``clk_core`` and
-0.8 ns on ``clk_ring``. The clock reports handed over with the block give
-the latency and skew of each regional clock.
+125 C) with 5% OCV, so the nominal insertion delay lies between 4.63 and
+4.76 ns. The trees of the read channel and the write formatter must reach
+their launching flops within the same window. The block keeps its own skew
+within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
+in the views give the latency and skew of each regional clock. On top-18
+two sinks lie outside the window (the top's open items below).
 
-Port timing counts from the mean clock arrival at the block's port
-registers. Every input may change right at the clock edge (minimum delay 0).
-The constraints use a setup uncertainty of 250 ps and a hold uncertainty of
-50 ps.
-
-.. list-table:: Port timing
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Clock
-     - Timing
-   * - ``rd_sample``, ``rd_valid``
-     - ``clk_core``
-     - Arrive up to 4.2 ns after the clock.
-   * - ``wr_bit``, ``wr_valid``, ``wr_gate``
-     - ``clk_core``
-     - Arrive up to 3.3 ns after the clock.
-   * - ``grade_data``, ``grade_valid``
-     - ``clk_core``
-     - Required 3.7 ns before the clock.
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``clk_ring``
-     - 18 ns input and output delay.
+Every crossing between the two clocks passes a two-flop synchronizer or a
+holding register under a synchronized handshake, so the clocks need no
+phase relation.
 
 
 Resets
@@ -101,16 +130,30 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` are active low. They may be asserted at any
 time, and the block releases each through its own synchronizer in its domain.
 Each must be held low for at least 16 ``clk_ring`` cycles (640 ns), alone or
-together, and both clocks must run while it is held. The interface
-specification, section Resets, says what each does. For firmware this means:
+together, and both clocks must run while it is held. That covers a crossing
+and one handshake in both domains (specification, section Resets). No port
+accepts a transfer while the logic behind it is in reset.
+
+In the functional mode each reset port has only a bound of 8.0 ns to its
+synchronizer and no hold check, since the release is synchronized.
+In scan shift, ``scan_mode`` takes each reset around its synchronizer to
+every flop of its domain. There the ports are constrained on their own
+domain's shift clock (``rst_core_n`` on ``clk_core``, ``rst_ring_n`` on
+``clk_ring``) with an input delay of 0 to 2.0 ns like the other scan inputs,
+and recovery and removal are timed at every flop. The tester drives them
+like scan inputs.
+
+The interface specification, section Resets, says what each reset does. For
+firmware this means:
 
 * After a ``clk_core`` reset the configuration is kept and reaches the core
   again by itself, and every track is searched afresh. The logs keep their
-  old entries, so until ``LOG_WPTR`` wraps only the entries below it are new.
+  old entries and their pointers restart, so until ``LOG_WPTR`` wraps only
+  the entries below it are new. A record on the grading stream is withdrawn,
+  and a ring read that was waiting for the core answers SLVERR.
 * After a ``clk_ring`` reset the configuration returns to its reset values,
-  in which every track is disabled. Firmware must write it again.
-
-In ``scan_mode`` the reset ports reach the flops directly.
+  in which every track is disabled and loses its acquisition. Firmware must
+  write it again.
 
 
 Write formatter and read channel
@@ -156,7 +199,8 @@ of 1 clears it). Ring-side registers answer in the cycle after the last
 request word. Core-side registers answer after the request has crossed to
 ``clk_core`` and back, and a read that meets a ``clk_core`` reset answers
 SLVERR and may be repeated. The block is addressed by its hop count on the
-ring.
+ring, and frames are three 16-bit words (interface specification, section
+Register ring).
 
 A session runs as follows.
 
@@ -178,7 +222,8 @@ A session runs as follows.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,
    because the log holds 0 in bits 63:62. ``LOG_DROP`` counts the records
-   that were lost.
+   that were lost, and firmware reads it after each write to learn whether
+   the stream or the log missed any.
 
 To force a new search, write the track's bit in ``REACQ_LO`` or
 ``REACQ_HI``, which is allowed at any time. A ``LOSS_COUNT`` other than 0
@@ -193,49 +238,235 @@ Scan
 The block has two modes, functional and scan shift, and the constraints
 cover both. In scan shift both clocks run at 25 MHz, ``scan_mode`` is held
 high and ``scan_en`` high while shifting. ``scan_en`` also opens every clock
-gate of the block. Both are held low in functional operation.
+gate of the block, and ``scan_mode`` takes the resets around their
+synchronizers. Both are held low in functional operation.
 
-There are 49 chains of at most 500 flops each. Chains 0 to 47 shift on
-``clk_core`` and chain 48 on ``clk_ring``. The interface specification,
-section Ports, gives their numbering.
+.. list-table:: Scan chains at the top ports (lengths from the placement of
+   part-8 and of the top of run top-18)
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 31
+     - ``clk_core``
+     - The partitions' chains, partition p on chains 8p to 8p+7: 479 flops
+       each, 472 on the last chain of each partition.
+   * - 32 to 47
+     - ``clk_core``
+     - The top's: 408 flops each, 395 on chain 47.
+   * - 48
+     - ``clk_ring``
+     - The ring side of the register ring node: 442 flops.
+
+There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
+most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
+project's scan shift simulation on the routed netlists of part-8 and top-18
+shifts through every chain.
+
+
+Memories
+--------
+
+The block holds eight two-port history SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist)
+at the top and one single-port log SRAM (RM_IHPSG13_1P_256x64_c2_bm_bist) in
+each partition. Their test and delay pins are tied inside the wrappers, and
+none reaches a port.
+
+.. list-table:: SRAM pins tied off
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - SRAM
+     - Pins
+     - Tied to
+   * - History, ports A and B
+     - ``*_BIST_CLK``, ``*_BIST_EN``, ``*_BIST_MEN``, ``*_BIST_WEN``,
+       ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0 (BIST off)
+   * - History, ports A and B
+     - ``A_DLY``, ``B_DLY``
+     - 1
+   * - History, port A (write only)
+     - ``A_REN``; ``A_DOUT`` open
+     - 0
+   * - History, port B (read only)
+     - ``B_WEN``, ``B_DIN``, ``B_BM``
+     - 0
+   * - Log
+     - ``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0 (BIST off)
+   * - Log
+     - ``A_DLY``
+     - 1
+   * - Log
+     - ``A_BM`` (whole words only)
+     - All ones
+
+Since the BIST inputs are tied off, the chip cannot test the SRAMs through
+their BIST ports. Scan reaches the registers at their pins.
 
 
 Power
 -----
 
-The block's supply pins are on TopMetal2. Its grid uses TopMetal1 and
-TopMetal2 at the top level, with Metal5 and TopMetal1 inside the partitions,
-and its signals route on Metal1 to Metal5. It takes all metal layers of the
-kit, and the chip routes no signal across it. The static IR drop limit of
-3% per rail counts from the block's pins inward. Chip straps that run beside
-the block's TopMetal2 lines must keep the kit's spacing for wide TopMetal2
-lines (5 um where a line is wider than 5 um and they run side by side for
-over 50 um).
+The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps 4 um wide that run
+east to west across the whole die, one every 40 um for each net with ``VDD``
+and ``VSS`` alternating 20 um apart. In the LEF view of top-18 they end
+10 um inside the east and west edges, where the chip's TopMetal2 can join
+them. Below them the top's grid uses Metal1 rails and TopMetal1 straps, with
+Metal5 over the history SRAMs and TopMetal2 alone over the partitions, whose
+own grid uses Metal5 and TopMetal1. Signals route on
+Metal1 to Metal5. The block uses every metal layer of the kit over its whole
+area, so the chip routes no signal across it. Chip straps beside the block's
+TopMetal2 lines must keep the kit's spacing for wide TopMetal2 lines (5 um
+where a line is wider than 5 um and they run side by side for over 50 um).
+
+The static IR drop limit of 3% per rail counts from the block's TopMetal2
+pins inward, and the specification shares it out as 2.0% inside the
+partition and 1.0% at the top. The project's split of sign-off's drop reads
+0.020% in the partition (part-8) and 0.069% at the top (top-18), 0.089% in
+all, which leaves about 2.9% of the block's 3% unused. Any drop of the
+chip's grid ahead of the block's pins comes on top of the block's share and
+is the chip's own budget.
 
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout for the top and for
-the partition.
+``make views`` builds the views of both levels from their final layouts into
+``build/views/rwv_part`` and ``build/views/rwv_top``. The top's final layout
+is the one after its clock and load ECO. The partition's LEF, Liberty and
+SPEF are the ones the top was built with.
 
-.. list-table::
+.. list-table:: Views of each level (``LEVEL`` is ``rwv_top`` or ``rwv_part``)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 26 22 38
 
    * - View
-     - Content
+     - Files
+     - Corner
+     - Use
    * - GDS
-     - Layout of ``rwv_part`` and of ``rwv_top`` with the partitions merged
+     - ``LEVEL.gds``
+     -
+     - Layout. The top's holds the partitions and SRAMs merged in.
    * - LEF
-     - Abstract with outline, pins and obstructions
+     - ``LEVEL.lef``
+     -
+     - Abstract with outline, pins and supply pins. Every layer the block
+       uses is blocked over its whole area.
    * - Liberty
-     - Timing views at the slow and fast corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C;
+       SRAMs at -55 C)
+     - Timing model in the functional mode, for the chip's timing: setup at
+       the slow corner, hold at the fast one.
    * - Netlist
-     - Routed Verilog netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     -
+     - Routed netlist. ``LEVEL.v`` has no supply pins and leaves out fill
+       and decoupling cells (for timing and simulation). ``LEVEL.pg.v``
+       connects ``VDD`` and ``VSS`` and holds every cell (for LVS).
    * - SPEF
-     - Extracted parasitics at each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - slow (wire capacitance +12%), typical, fast (-12%)
+     - Parasitics for flat timing with ``LEVEL.v``. At the top, read the
+       partition's SPEF under each of ``u_part0`` to ``u_part3``.
    * - SDC
-     - Constraints for the functional and scan shift modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     -
+     - The block's constraints in the functional and scan shift modes.
    * - Clock reports
-     - Latency and skew of each regional clock of the routed top
+     - ``rwv_top/clocks/{func,shift}.{slow,fast}.txt``
+     - slow, fast
+     - Insertion delay and skew of each regional clock through both levels,
+       gated share and gate enable timing, from ``make check-clocks``.
+
+Each Liberty view is written in a session of its own, with only that
+corner's libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines, with propagated clocks and with the parasitics
+that sign-off extracts. The top's view takes the partition's view of the same
+corner and the history SRAM's Liberty. The arcs count from the block's clock
+port, with the insertion delay inside. The setup and hold arcs hold the 5%
+derates of the paths inside, and the clock-to-output delays are written
+without them, so the chip derates those as it does any cell. Scan shift is
+not in the views. Time it flat with the netlists and the SPEF.
+
+The clock reports come from ``make check-clocks``, which reads both levels'
+sign-off runs. ``make views`` copies them as they are and stops where one is
+missing or older than the top's final layout.
+
+``make check-views`` compares each level's slow view with its routed layout
+at every port that has a port delay, and fails where they differ by more
+than 30 ps. On the layouts of part-8 and top-18 the partition's view agrees
+within 2.4 ps. The top's view is 45 ps early in the clock-to-output delay of
+``grade_data[30]``, 31 ps short in the hold time of ``scan_in[6]`` and 32 ps
+long in the setup times of ``scan_in[6]`` and ``scan_in[7]``, so the check
+fails there (see Known weaknesses).
+
+The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
+for ``at_mean_arrival``, which takes the register nearest the mean clock
+arrival as the reference of every port delay. A tool without that file needs
+the reference pin named in its place.
+
+
+Known weaknesses
+----------------
+
+* A flush closes up to eight records of one partition at once, and a channel
+  whose segment boundary follows within about seven edges loses that record.
+  It is counted in ``LOG_DROP``.
+* The SRAMs have no test access from the chip (see Memories).
+* The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
+  on top-18.
+* The top's Liberty view differs from its layout by up to 45 ps at
+  ``grade_data[30]`` (clock-to-output, the view early) and 32 ps at
+  ``scan_in[6]`` and ``scan_in[7]`` (setup, the view pessimistic, and hold at
+  ``scan_in[6]``, the view 31 ps short), on top-18. These ports are driven
+  over long wires: ``grade_data[30]`` by a small buffer through about 0.29 pF,
+  ``scan_in[6]`` and ``scan_in[7]`` into the partition with a slew of about
+  0.7 ns, and the views model that wire and slew less exactly. Until the final
+  runs, keep that much margin at those ports or time them flat.
+* The SDC files need the sign-off command's helper (see Hand-off views).
+* The bench leaves three of the partition's mutants alive (``README.rst``).
+
+
+Open items
+----------
+
+The block is not signed off. Each miss stands in ``signoff/pending`` with
+its current figure, and the table of targets in ``README.rst`` gives the
+measured results. Both are the reference, since the final runs will change
+the figures below.
+
+.. list-table:: Open items on top-18, with the figures of ``signoff/pending``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure on top-18, and what it means for the chip
+   * - Setup at the slow corner (``rwv_top:slack``)
+     - -0.215 ns on 3 paths from ``wr_port`` to bank 0, inside the block. The
+       port budgets are not affected.
+   * - Reset recovery in scan shift (``rwv_top:slack``)
+     - -0.186 ns from ``rst_ring_n`` through its synchronizer's scan bypass,
+       under the constraints from before the resets were timed on the shift
+       clocks. The final runs measure it again.
+   * - Clock pin slew at the typical corner (``rwv_top:clocks``)
+     - 157 ps against 150 on 22 register clock pins.
+   * - Slew and load limits (``rwv_top:electrical``)
+     - 7 pins over the slew limit and 6 over the load limit at the slow
+       corner, inside the top.
+   * - Clock report (``check-clocks``)
+     - Two sinks just outside the insertion delay window (4.372 ns in GH,
+       5.004 ns in the ungated tree). The clk_core skew (0.551 ns), the
+       gated share and the gate enables pass.
+   * - Flat timing (``check-flat-timing``)
+     - The same setup misses read across both levels (-0.213 ns in the
+       functional mode, -0.187 ns in scan shift).
+   * - Liberty views against the layout (``make check-views``)
+     - The top's view at ``grade_data[30]``, ``scan_in[6]`` and
+       ``scan_in[7]`` (Known weaknesses). Not yet in ``signoff/pending``.
