@@ -416,9 +416,6 @@ the reference pin named in its place.
 Known weaknesses
 ----------------
 
-* A flush closes up to eight records of one partition at once, and a channel
-  whose segment boundary follows within about seven edges loses that record.
-  It is counted in ``LOG_DROP``.
 * The SRAMs have no test access from the chip (see Memories).
 * The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
   on top-18.
