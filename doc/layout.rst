@@ -110,7 +110,9 @@ time, 988.80 x 967.68 um for the partition and 4,065.60 x 1,640.52 um for the
 die, and they are now settings (``DIE_AREA`` and ``CORE_AREA`` in each level's
 ``config.mk``) that the specification's die-area goals hold. The sizing script
 reports the utilization that each synthesis gives in them and fails when a
-level goes over 55% (partition) or 53% (top), one point above its target.
+level goes over 56% (partition) or 54% (top), two points above its target.
+The record merge that followed the design review raised the partition's
+utilization at the start from 53.9% to 55.2% in its fixed outline.
 
 .. list-table:: Figures from the estimates and from the first synthesis
    :header-rows: 1

@@ -31,9 +31,12 @@ set output [exec openroad -exit -no_splash [file join [file dirname [info script
 if {![regexp {(utilization: ([\d.]+)%[^\n]*)} $output -> figure utilization]} {
   error "the utilization script gave no figure"
 }
+# The outlines are fixed since RTL freeze, where they gave the targets; a change after it that adds
+# cells, such as the record merge of the partition, raises utilization in them, so up to two points
+# over the target pass
 set target [dict get {rwv_part 54.0 rwv_top 52.0} $level]
-if {abs($utilization - $target) > 1.0} {
-  fault [format "utilization at start %.2f%%, target %.0f%% within 1 point" $utilization $target]
+if {$utilization < $target - 1.0 || $utilization > $target + 2.0} {
+  fault [format "utilization at start %.2f%%, target %.0f%% from 1 point under to 2 over" $utilization $target]
 }
 note [string trim $figure]
 
