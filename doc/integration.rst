@@ -188,6 +188,12 @@ records in its log and makes one record every 128 samples, so
 ``grade_ready`` may stay low for up to 256 x 128 = 32,768 samples before
 records are dropped. A dropped record is counted in ``LOG_DROP``.
 
+Near the end of a write a channel can close a second segment while its
+previous record still waits for the log. The two are then sent as one merged
+record, whose count (up to 1,052 samples) and sums cover both segments and
+whose rewrite flag is set if either segment needed a rewrite (interface
+specification, section Segments and records).
+
 
 Firmware
 --------

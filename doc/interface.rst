@@ -313,7 +313,8 @@ reset except the segment sums, so coefficients carry over.
    * - 58
      - rewrite
      - The segment must be rewritten: unverified, or n > 0 and either excess
-       above 0.
+       above 0. A merged record carries the OR of its segments' bits, so its
+       own sums need not show the excess.
    * - 57
      - acquired
      - The track was acquired as it stood after edge C - 1.
@@ -353,7 +354,8 @@ waiting one, which keeps its place in the log order. The count, energy and
 cross fields of the merged record are the sums of the two records' fields,
 with the energy saturated at 2^23 - 1 as before. Its rewrite and unverified
 bits are the OR of the two records' bits, and its acquired bit is that of
-the new record. A waiting record can take several merges. Channel 0 never
+the new record. The merged record is taken when the waiting record would
+have been taken. A waiting record can take several merges. Channel 0 never
 merges, because the log takes its record at the edge after it was made. A
 merged record of channel i counts at most 1,024 + 4i samples (1,052 in
 channel 7), so neither its count nor its cross energy overflows. The

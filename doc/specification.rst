@@ -373,7 +373,9 @@ SRAM and sends them on from there in the order written. The log is the
 partition's output queue as well as the firmware's history. A burst of eight
 final records at the end of a write waits there. The single port serves a
 record write first, then the read that sends a record on, then a register
-read, which waits at most two cycles. In steady state a partition
+read, which waits one cycle for each record write and send ahead of it, up
+to 4 x 7 + 2 = 30 cycles behind a burst of records after a flush (see
+below). In steady state a partition
 needs one write and one read of the log in 128 cycles. ``rec_merge`` takes
 records from the partitions in turn, at most one per cycle, into one output
 register that drives the grading stream. It writes the partition number into
@@ -400,7 +402,9 @@ comes from registers, and nothing is added to the LMS loop. Channel 0 is
 always taken at the next edge and has no merge.
 
 How long a record can wait limits how much a merge can add. While a record
-of channel i waits, only records of the channels below it go first. In that
+of channel i waits, only records of the channels below it go first, those
+made during the wait and those already waiting when it was made, so the span
+below counts from the start of the lower channels' run of takes. In that
 time, far less than the 96 bit times of the shortest delay, a segment closes
 only at a boundary, at the end of a run of qualified centre entries, or by a
 flush. A partition has one boundary in 128 samples. The ranges that retire
