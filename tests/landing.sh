@@ -23,6 +23,9 @@ step() {
 # Bench, coverage of the specification's runs and mutants, on the RTL
 step bench signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mutants
 
+# The partition's locked limits, design and bench
+step bench-part signoff run signoff/rwv_part.toml --only lock,design,bench --out build/landing/signoff-part
+
 # Partition through placement with its stop-checks, equivalence and early sign-off,
 # the top through placement, and the floorplan and scan checks of both
 step layout make ci THREADS=8
