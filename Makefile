@@ -189,7 +189,7 @@ clean:
 	rm -rf $(PART) $(TOP)
 
 # Sign-off: both levels built anew to GDS, the sign-off command on the partition and then on the top, one
-# whole run at a time, then the project's own checks. Every step runs even when one before it fails, so
+# whole run at a time, then the project's own checks, the hand-off views and their check. Every step runs even when one before it fails, so
 # that the pending list sees every miss; the target fails if any step did. It takes hours, outside CI.
 .PHONY: signoff
 signoff:
@@ -200,6 +200,8 @@ signoff:
 	$(MAKE) --no-print-directory route-top || status=1; \
 	signoff run signoff/rwv_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # The landing checks that CI runs
