@@ -159,15 +159,15 @@ $(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl flow/scri
 	    SPEF=$(PART_ABSTRACT)/extracted_$$corner.spef $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
-# Pictures of both levels for the documents, from the routed layout where there is one
-final_or_placed = $(if $(wildcard $(1)/6_final.def),$(1)/6_final.def,$(1)/3_place.def)
+# Pictures of both levels for the documents, from their final layouts: the partition's, and the top's
+# overview, placement, clock trees and global routing congestion. The top's are drawn by the GUI offscreen.
 .PHONY: pictures
 pictures:
-	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(call final_or_placed,$(PART_FLOW_RESULTS)) \
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def \
 	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef" \
-	  DEF=$(if $(wildcard $(TOP_ECO_RESULTS)/6_final.def),$(TOP_ECO_RESULTS)/6_final.def,$(call final_or_placed,$(TOP_FLOW_RESULTS))) IMAGE=doc/rwv_top.png WIDTH=640 \
-	  openroad -exit -no_splash flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  OVERVIEW=doc/rwv_top.png PLACEMENT=doc/rwv_top_placement.png CLOCKS=doc/rwv_top_clocks.png CONGESTION=doc/rwv_top_congestion.png \
+	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) flow/scripts/top_pictures.tcl > $(TOP)/picture.log 2>&1
 
 # Floorplan, scan and settings checks, with the utilization at the start of placement
 check-floorplan: check-part check-top
