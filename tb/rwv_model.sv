@@ -119,11 +119,20 @@ module rwv_model;
 
   // The log takes one record per edge, so records that close together wait in their
   // channels. A channel holds one record: one that closes while the channel's previous
-  // record still waits is dropped. Records of one edge go lowest channel first, and
-  // records of later edges after them.
+  // record still waits is dropped, up to and including the edge at which the log takes the
+  // waiting one. Records of one edge go lowest channel first, and records of later edges
+  // after them.
   longint log_next_write [PARTS];
   longint record_write_edge [TRACKS];
   int channel_drops;
+
+  // the last record that met its channel's previous record still waiting, and the last retirement
+  int collisions;
+  int collision_track;
+  int collision_count;
+  longint collision_edge;
+  longint retire_edge;
+
   logic [63:0] expect_record [PARTS][$];
   longint expect_edge [PARTS][$];
   int records_made;
@@ -434,6 +443,7 @@ module rwv_model;
     end
     retired_now = retire;
     if (retire) begin
+      retire_edge = edge_count;
       for (int r = 0; r < RANGES - 1; r++) begin
         range_first[r] = range_first[r+1];
         range_last[r] = range_last[r+1];
@@ -468,7 +478,11 @@ module rwv_model;
       record[21:0] = 22'(seg_cross[t]);
       records_made++;
       count_made += seg_count[t];
-      if (record_write_edge[t] > edge_count) begin
+      if (record_write_edge[t] >= edge_count) begin
+        collisions++;
+        collision_track = t;
+        collision_count = seg_count[t];
+        collision_edge = edge_count;
         if (log_drop[part] < 16'hFFFF) log_drop[part]++;
         channel_drops++;
       end else if (log_unsent[part] >= log_capacity) begin
@@ -663,6 +677,11 @@ module rwv_model;
     reset_core();
     records_made = 0;
     channel_drops = 0;
+    collisions = 0;
+    collision_track = 0;
+    collision_count = 0;
+    collision_edge = -1;
+    retire_edge = -1;
     count_made = 0;
     for (int t = 0; t < TRACKS; t++) history[t] = '0;
   end

@@ -464,7 +464,8 @@
     // ------------------------------------------------------------------
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
-    // the writes and the flush that closes it
+    // the writes and the flush that closes it, and flushes of a whole partition
+    // that meet a boundary one to seven edges later
 
     task automatic run_edges();
       bit [31:0] tracks;
@@ -535,6 +536,77 @@
       if (model.coef_b[0][0] != 0 || model.coef_b[0][1] != 0 || model.coef_b[31][2] != 0 || model.coef_b[31][3] != 0)
         fail("a missing neighbour's tap moved");
       check_logs(4);
+
+      edges_flushes();
+    endtask
+
+    // A retirement flushes the eight channels of partition 0 at edge F, and the log takes one of
+    // their records per edge. Channel 7 was acquired inside its open segment, so it flushes too, and
+    // its boundary falls k edges after F, while its flush record still waits. The write that follows
+    // keeps its short segment qualified.
+    task automatic flush_then_boundary(int k);
+      int target;
+      int collisions_before;
+      longint edge_before;
+      target = (32 * model.track_slot(7) - 2 - k) & 1023;
+
+      // The last bit of the write is captured at an edge whose sample makes F + k the close edge.
+      while ((samples_now & 1023) != target) wait_core(1);
+      write_left = 1;
+      wait_core(100);
+      start_write(30000);
+
+      // About 650 edges before F, track 7 is cleared and searched first, then the other seven are
+      // cleared, which keeps them unacquired until after F.
+      wait_core(4097 - 100 - 650);
+      freeze();
+      config_write(REACQ_LO, 16'h0080);
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 7) fail("the search of track 7 did not start");
+      config_write(REACQ_LO, 16'h007F);
+      collisions_before = model.collisions;
+      edge_before = model.retire_edge;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.retire_edge == edge_before) wait_core(1);
+      if (!model.acquired[7]) fail($sformatf("track 7 was not acquired again before the flush (k = %0d)", k));
+      wait_core(k + 12);
+      if (model.collisions != collisions_before + 1 || model.collision_track != 7 ||
+          model.collision_edge != model.retire_edge + k || model.collision_count == 0)
+        fail($sformatf("no record of track 7 with qualified samples closed %0d edges after the flush", k));
+      else note($sformatf("flush at %0d, track 7 closed %0d qualified samples %0d edges later", model.retire_edge,
+                          model.collision_count, k));
+
+      // The flushed records are read back from the log while the later records are written and sent.
+      for (int n = 8; n >= 1; n--) check_log_entry(0, model.log_written[0] - n, $sformatf("after the flush, k = %0d", k));
+      check_core_register(LOG_DROP, "LOG_DROP 0 after the flush");
+      wait_acquired(32'h0000_00FF, 8000);
+    endtask
+
+    task automatic edges_flushes();
+      cycle_limit = core_edge + 100000;
+      dc_level = 0;
+      configure(32'h0000_00FF, 160, 191, 64, 32, 3, 1);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 2;
+      ready_percent = 50;
+      align_samples(20, 90);
+      start_write(30000);
+      wait_acquired(32'h0000_00FF, 8000);
+      for (int k = 1; k <= 7; k++) flush_then_boundary(k);
+
+      // the last write ends and retires, and the gates close once its records are accepted
+      write_left = 0;
+      while (model.range_count > 0 || model.search_running()) wait_core(16);
+      wait_drained(2000);
+      wait_core(40);
+      check_status("idle after the flushes");
+      check_gate_close("idle after the flushes");
+      check_acquisition_registers();
+      check_offsets(32'h0000_00FF, 1'b1);
+      check_coefficients(7);
+      check_logs(12);
     endtask
 
     // ------------------------------------------------------------------
