@@ -167,6 +167,14 @@ module rwv_tb;
   bit dead_track [TRACKS];
   int clean_level [TRACKS];
   int bit_period [TRACKS];
+
+  // A written pattern repeats every pattern_length bits, aligned so that every track's bit at
+  // the read head takes the same place in its pattern whatever the delays. A held track reads
+  // back held_level whatever was written.
+  bit [15:0] bit_pattern [TRACKS];
+  int pattern_length [TRACKS];
+  bit held [TRACKS];
+  int held_level [TRACKS];
   bit [65535:0] tape [TRACKS];
 
   // readback of one track for a sample whose M(k-5) is given
@@ -284,6 +292,7 @@ module rwv_tb;
     bits = value[47:16];
     for (int t = 0; t < TRACKS; t++) begin
       if (bit_period[t] > 0) bits[t] = (bits_after[0] % bit_period[t]) < bit_period[t] / 2;
+      if (pattern_length[t] > 0) bits[t] = bit_pattern[t][(bits_after[0] + true_delay[t]) % pattern_length[t]];
       if (echo_tape && !gate_now) bits[t] = tape[t][bits_after[0] & 16'hFFFF];
     end
     for (int t = 0; t < TRACKS; t++) begin
@@ -543,6 +552,7 @@ module rwv_tb;
       int neighbour;
       bit [63:0] noise;
       if (dead_track[track]) return 8'd0;
+      if (held[track]) return 8'(held_level[track]);
       centre = bits_back - true_delay[track];
       if (clean_level[track] > 0) return 8'(clean_level[track] * tape_value(track, centre));
       value = 4 * tape_value(track, centre - 2) + 13 * tape_value(track, centre - 1) +
@@ -581,6 +591,10 @@ module rwv_tb;
         dead_track[t] = 1'b0;
         clean_level[t] = 0;
         bit_period[t] = 0;
+        bit_pattern[t] = '0;
+        pattern_length[t] = 0;
+        held[t] = 1'b0;
+        held_level[t] = 0;
       end
       dc_level = 0;
     endtask

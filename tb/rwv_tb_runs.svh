@@ -465,7 +465,8 @@
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
     // the writes and the flush that closes it, and flushes of a whole partition
-    // that meet a boundary one to seven edges later
+    // that meet a boundary one to seven edges later, and a centre coefficient
+    // driven to both of its limits
 
     task automatic run_edges();
       bit [31:0] tracks;
@@ -538,6 +539,7 @@
       check_logs(4);
 
       edges_flushes();
+      edges_limits();
     endtask
 
     // A retirement flushes the eight channels of partition 0 at edge F, and the log takes one of
@@ -607,6 +609,56 @@
       check_offsets(32'h0000_00FF, 1'b1);
       check_coefficients(7);
       check_logs(12);
+    endtask
+
+    // Track 1 reads back a held level while tracks 0 to 2 write patterns of seven bits. Their seven
+    // windows ask for a centre coefficient of about twice its range, so it saturates, and it is read
+    // back while it stands at the limit.
+    task automatic drive_to_limit(int level, int limit);
+      int waited;
+      held_level[1] = level;
+      for (int tries = 0; tries < 20; tries++) begin
+        read_mode = 1;
+        write_mode = 1;
+        waited = 0;
+        while (model.coef_a[1][1] != limit && waited < 8000) begin
+          wait_core(1);
+          waited++;
+        end
+        freeze();
+        if (model.coef_a[1][1] == limit) break;
+      end
+      if (model.coef_a[1][1] != limit)
+        fail($sformatf("the centre coefficient of track 1 stands at %0d, not at %0d", model.coef_a[1][1], limit));
+      else note($sformatf("track 1 at the limit %0d", limit));
+      check_coefficients(1);
+    endtask
+
+    task automatic edges_limits();
+      cycle_limit = core_edge + 60000;
+      configure(32'h0000_00FF, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0077);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      align_samples(20, 90);
+      start_write(40000);
+      wait_acquired(32'h0000_0007, 8000);
+      bit_pattern[0] = 16'h0068;
+      bit_pattern[1] = 16'h0056;
+      bit_pattern[2] = 16'h0067;
+      for (int t = 0; t < 3; t++) pattern_length[t] = 7;
+      held[1] = 1'b1;
+      drive_to_limit(127, 8191);
+      drive_to_limit(-127, -8192);
+      drive_to_limit(127, 8191);
+      for (int t = 0; t < 3; t++) pattern_length[t] = 0;
+      held[1] = 1'b0;
+      write_left = 0;
+      wait_core(400);
+      freeze();
+      check_coefficients(0);
+      check_coefficients(2);
+      check_logs(4);
     endtask
 
     // ------------------------------------------------------------------
