@@ -1024,21 +1024,23 @@ module rwv_tb;
       end
     endtask
 
-    // a log entry read word by word against the model's log, whether or not it has been sent
-    task automatic check_log_entry(int part, int entry, string what);
+    // log entries read back against the model's log, whether or not they have been sent
+    task automatic check_log_word(int part, int entry, int word, string what);
       int response;
       int data;
       bit answered;
       logic [63:0] expected;
       expected = model.log_entry[part][entry % 256];
-      for (int w = 0; w < 4; w++) begin
-        read_raw(LOG + 16'h400 * part + 4 * (entry % 256) + w, response, data, answered);
-        if (!answered || response != 0)
-          fail($sformatf("LOG %0d entry %0d word %0d (%s) answered %0d", part, entry % 256, w, what, response));
-        else if (data != int'(expected[16 * w +: 16]))
-          fail($sformatf("LOG %0d entry %0d word %0d (%s) read %h, the model holds %h", part, entry % 256, w, what,
-                         data, expected[16 * w +: 16]));
-      end
+      read_raw(LOG + 16'h400 * part + 4 * (entry % 256) + word, response, data, answered);
+      if (!answered || response != 0)
+        fail($sformatf("LOG %0d entry %0d word %0d (%s) answered %0d", part, entry % 256, word, what, response));
+      else if (data != int'(expected[16 * word +: 16]))
+        fail($sformatf("LOG %0d entry %0d word %0d (%s) read %h, the model holds %h", part, entry % 256, word, what,
+                       data, expected[16 * word +: 16]));
+    endtask
+
+    task automatic check_log_entry(int part, int entry, string what);
+      for (int w = 0; w < 4; w++) check_log_word(part, entry, w, what);
     endtask
 
     task automatic wait_first_snapshot();

@@ -550,6 +550,9 @@
       int target;
       int collisions_before;
       longint edge_before;
+      longint flush_edge;
+      int words;
+      words = 0;
       target = (32 * model.track_slot(7) - 2 - k) & 1023;
 
       // The last bit of the write is captured at an edge whose sample makes F + k the close edge.
@@ -570,16 +573,27 @@
       edge_before = model.retire_edge;
       read_mode = 1;
       write_mode = 1;
-      while (model.retire_edge == edge_before) wait_core(1);
-      if (!model.acquired[7]) fail($sformatf("track 7 was not acquired again before the flush (k = %0d)", k));
-      wait_core(k + 12);
+
+      // From about 150 edges before F to 150 after it, reads of the newest log entry meet the
+      // burst's writes and the sends behind them on the log's single port. The start moves by two
+      // edges from one k to the next, so that reads land at different places in the burst.
+      wait_core(494 - 2 * (k % 4));
+      flush_edge = 0;
+      while (flush_edge == 0 || core_edge < flush_edge + 150) begin
+        check_log_word(0, model.log_written[0] - 1, words % 4, $sformatf("around the flush, k = %0d", k));
+        words++;
+        if (flush_edge == 0 && model.retire_edge != edge_before) flush_edge = retire_edge;
+      end
+      if (model.retire_edge == edge_before || flush_edge < retire_edge)
+        fail($sformatf("more than one range retired around the flush (k = %0d)", k));
+      if (!model.acquired[7]) fail($sformatf("track 7 was not acquired at the flush (k = %0d)", k));
       if (model.collisions != collisions_before + 1 || model.collision_track != 7 ||
           model.collision_edge != model.retire_edge + k || model.collision_count == 0)
         fail($sformatf("no record of track 7 with qualified samples closed %0d edges after the flush", k));
-      else note($sformatf("flush at %0d, track 7 closed %0d qualified samples %0d edges later", model.retire_edge,
-                          model.collision_count, k));
+      else note($sformatf("flush at %0d, track 7 closed %0d qualified samples %0d edges later, %0d log words read",
+                          model.retire_edge, model.collision_count, k, words));
 
-      // The flushed records are read back from the log while the later records are written and sent.
+      // the last eight records, the flushed ones among them, read back in traffic
       for (int n = 8; n >= 1; n--) check_log_entry(0, model.log_written[0] - n, $sformatf("after the flush, k = %0d", k));
       check_core_register(LOG_DROP, "LOG_DROP 0 after the flush");
       wait_acquired(32'h0000_00FF, 8000);
