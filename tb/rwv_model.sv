@@ -119,22 +119,25 @@ module rwv_model;
 
   // The log takes one record per edge, so records that close together wait in their
   // channels. A channel holds one record: one that closes while the channel's previous
-  // record still waits is dropped, up to and including the edge at which the log takes the
-  // waiting one. Records of one edge go lowest channel first, and records of later edges
-  // after them.
+  // record still waits is merged into it, up to and including the edge at which the log
+  // takes the waiting one. Records of one edge go lowest channel first, and records of later
+  // edges after them. A record taken while the log holds 256 unsent ones is dropped.
   longint log_next_write [PARTS];
   longint record_write_edge [TRACKS];
-  int channel_drops;
+  int waiting_entry [TRACKS];
 
-  // the last record that met its channel's previous record still waiting, and the last retirement
-  int collisions;
-  int collision_track;
-  int collision_count;
-  longint collision_edge;
+  // the last record merged into its channel's waiting record, and the last retirement
+  int merges;
+  int merge_track;
+  int merge_count;
+  longint merge_edge;
   longint retire_edge;
 
+  // expected grading records with their log entries, and whether they hold a merge
   logic [63:0] expect_record [PARTS][$];
   longint expect_edge [PARTS][$];
+  int expect_entry [PARTS][$];
+  bit expect_merged [PARTS][$];
   int records_made;
   longint count_made;
 
@@ -254,6 +257,7 @@ module rwv_model;
       for (int a = 0; a < 3; a++) delay_hist[a][t] = 0;
       clear_edge[t] = -1;
       record_write_edge[t] = 0;
+      waiting_entry[t] = -1;
       miss_count[t] = 0;
       for (int j = 0; j < WINDOW; j++) begin
         window_bit[t][j] = 1'b0;
@@ -286,6 +290,8 @@ module rwv_model;
       log_next_write[p] = 0;
       expect_record[p].delete();
       expect_edge[p].delete();
+      expect_entry[p].delete();
+      expect_merged[p].delete();
       for (int e = 0; e < 256; e++) log_entry[p][e] = '0;
     end
   endtask
@@ -479,25 +485,27 @@ module rwv_model;
       records_made++;
       count_made += seg_count[t];
       if (record_write_edge[t] >= edge_count) begin
-        collisions++;
-        collision_track = t;
-        collision_count = seg_count[t];
-        collision_edge = edge_count;
-        if (log_drop[part] < 16'hFFFF) log_drop[part]++;
-        channel_drops++;
-      end else if (log_unsent[part] >= log_capacity) begin
-        if (log_drop[part] < 16'hFFFF) log_drop[part]++;
+        merges++;
+        merge_track = t;
+        merge_count = seg_count[t];
+        merge_edge = edge_count;
+        if (waiting_entry[t] >= 0) merge_record(part, waiting_entry[t], record);
       end else begin
-        logic [63:0] entry;
-        entry = record;
-        entry[63:62] = 2'b00;
         record_write_edge[t] = log_next_write[part] > edge_count ? log_next_write[part] : edge_count;
         log_next_write[part] = record_write_edge[t] + 1;
-        log_entry[part][log_written[part] % 256] = entry;
-        log_written[part]++;
-        log_unsent[part]++;
-        expect_record[part].push_back(record);
-        expect_edge[part].push_back(edge_count);
+        if (log_unsent[part] >= log_capacity) begin
+          waiting_entry[t] = -1;
+          if (log_drop[part] < 16'hFFFF) log_drop[part]++;
+        end else begin
+          waiting_entry[t] = log_written[part];
+          log_entry[part][log_written[part] % 256] = {2'b00, record[61:0]};
+          log_written[part]++;
+          log_unsent[part]++;
+          expect_record[part].push_back(record);
+          expect_edge[part].push_back(edge_count);
+          expect_entry[part].push_back(waiting_entry[t]);
+          expect_merged[part].push_back(1'b0);
+        end
       end
       if (was_acquired) begin
         if (residual_excess) miss_count[t]++;
@@ -512,6 +520,38 @@ module rwv_model;
     seg_energy[t] = 0;
     seg_cross[t] = 0;
     seg_unverified[t] = 1'b0;
+  endtask
+
+  // The waiting record keeps its place. Counts and energies add, the energy saturating,
+  // rewrite and unverified combine, and acquired is the new record's.
+  task automatic merge_record(int part, int entry, logic [63:0] record);
+    for (int n = 0; n < expect_record[part].size(); n++) begin
+      if (expect_entry[part][n] == entry) begin
+        logic [63:0] merged;
+        longint energy;
+        merged = expect_record[part][n];
+        energy = longint'(merged[44:22]) + longint'(record[44:22]);
+        merged[58] = merged[58] | record[58];
+        merged[57] = record[57];
+        merged[56] = merged[56] | record[56];
+        merged[55:45] = merged[55:45] + record[55:45];
+        merged[44:22] = 23'(energy > ENERGY_MAX ? ENERGY_MAX : energy);
+        merged[21:0] = merged[21:0] + record[21:0];
+        expect_record[part][n] = merged;
+        expect_merged[part][n] = 1'b1;
+        log_entry[part][entry % 256] = {2'b00, merged[61:0]};
+        return;
+      end
+    end
+    $error("no waiting record of partition %0d to merge into", part);
+  endtask
+
+  // an expected record has arrived
+  task automatic take_expected(int part, int n);
+    expect_record[part].delete(n);
+    expect_edge[part].delete(n);
+    expect_entry[part].delete(n);
+    expect_merged[part].delete(n);
   endtask
 
   task automatic scan_step();
@@ -662,10 +702,7 @@ module rwv_model;
 
   // the last records of a partition turn out to have been dropped
   task automatic drop_last(int part, int count);
-    for (int n = 0; n < count; n++) begin
-      void'(expect_record[part].pop_back());
-      void'(expect_edge[part].pop_back());
-    end
+    for (int n = 0; n < count; n++) take_expected(part, expect_record[part].size() - 1);
     log_written[part] -= count;
     log_unsent[part] -= count;
     log_drop[part] += count;
@@ -676,11 +713,10 @@ module rwv_model;
     set_defaults();
     reset_core();
     records_made = 0;
-    channel_drops = 0;
-    collisions = 0;
-    collision_track = 0;
-    collision_count = 0;
-    collision_edge = -1;
+    merges = 0;
+    merge_track = 0;
+    merge_count = 0;
+    merge_edge = -1;
     retire_edge = -1;
     count_made = 0;
     for (int t = 0; t < TRACKS; t++) history[t] = '0;

@@ -612,6 +612,8 @@ module rwv_tb;
       longint energy;
       longint cross_energy;
       bit expect_rewrite;
+      bit merged;
+      merged = 1'b0;
       part = int'(data[63:62]);
       track = int'(data[63:59]);
       count = int'(data[55:45]);
@@ -633,23 +635,24 @@ module rwv_tb;
           fail($sformatf("partition %0d record %s, model expects %s (closed at edge %0d)", part,
                          record_text(data), record_text(model.expect_record[part][0]),
                          model.expect_edge[part][0]));
-          model.expect_record[part].delete(0);
-          model.expect_edge[part].delete(0);
+          model.take_expected(part, 0);
         end else begin
           fail($sformatf("partition %0d record %s, model expects none", part, record_text(data)));
         end
       end else begin
-        model.expect_record[part].delete(found);
-        model.expect_edge[part].delete(found);
+        merged = model.expect_merged[part][found];
+        model.take_expected(part, found);
       end
       model.record_accepted(part);
 
-      // field rules that hold whatever the model says
-      if (count > 1024) fail($sformatf("record count over 1024: %s", record_text(data)));
+      // Field rules that hold whatever the model says. The rewrite bit of a merged record
+      // combines those of its parts, so only its count bound is judged here.
+      if (count > 1024 + (merged ? 4 * (track % PART_TRACKS) : 0))
+        fail($sformatf("record count over its bound: %s", record_text(data)));
       if (count == 0 && !data[56]) fail($sformatf("empty verified segment sent a record: %s", record_text(data)));
       if (energy > longint'(count) * 16129) fail($sformatf("energy over count x 127^2: %s", record_text(data)));
       if (cross_energy > longint'(count) * 3969) fail($sformatf("cross energy over count x 63^2: %s", record_text(data)));
-      if (energy < 23'h7FFFFF) begin
+      if (!merged && energy < 23'h7FFFFF) begin
         expect_rewrite = data[56] || (count > 0 && (energy > longint'(model.cfg_thr_e) * count ||
                                                     cross_energy > longint'(model.cfg_thr_x) * count));
         if (data[58] !== expect_rewrite)
@@ -1096,8 +1099,8 @@ module rwv_tb;
           fail($sformatf("partition %0d: %0d expected records never arrived, first %s", p,
                          model.expect_record[p].size(), record_text(model.expect_record[p][0])));
       end
-      $display("records %0d, samples in records %0d, saturated energies %0d, dropped in a channel %0d, edges %0d",
-               accepted_total, accepted_count_sum, saturated_records, model.channel_drops, core_edge);
+      $display("records %0d, samples in records %0d, saturated energies %0d, merged in a channel %0d, edges %0d",
+               accepted_total, accepted_count_sum, saturated_records, model.merges, core_edge);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);

@@ -548,7 +548,7 @@
     // keeps its short segment qualified.
     task automatic flush_then_boundary(int k);
       int target;
-      int collisions_before;
+      int merges_before;
       longint edge_before;
       longint flush_edge;
       int words;
@@ -569,7 +569,7 @@
       wait_core(2);
       if (!model.search_running() || model.search_track != 7) fail("the search of track 7 did not start");
       config_write(REACQ_LO, 16'h007F);
-      collisions_before = model.collisions;
+      merges_before = model.merges;
       edge_before = model.retire_edge;
       read_mode = 1;
       write_mode = 1;
@@ -587,11 +587,11 @@
       if (model.retire_edge == edge_before || flush_edge < retire_edge)
         fail($sformatf("more than one range retired around the flush (k = %0d)", k));
       if (!model.acquired[7]) fail($sformatf("track 7 was not acquired at the flush (k = %0d)", k));
-      if (model.collisions != collisions_before + 1 || model.collision_track != 7 ||
-          model.collision_edge != model.retire_edge + k || model.collision_count == 0)
+      if (model.merges != merges_before + 1 || model.merge_track != 7 ||
+          model.merge_edge != model.retire_edge + k || model.merge_count == 0)
         fail($sformatf("no record of track 7 with qualified samples closed %0d edges after the flush", k));
       else note($sformatf("flush at %0d, track 7 closed %0d qualified samples %0d edges later, %0d log words read",
-                          model.retire_edge, model.collision_count, k, words));
+                          model.retire_edge, model.merge_count, k, words));
 
       // the last eight records, the flushed ones among them, read back in traffic
       for (int n = 8; n >= 1; n--) check_log_entry(0, model.log_written[0] - n, $sformatf("after the flush, k = %0d", k));
