@@ -1061,12 +1061,14 @@ module rwv_tb;
       fail("the first snapshot never landed");
     endtask
 
-    task automatic power_up();
+    // Both resets from the start. At the minimum length they are released together, and
+    // otherwise the ring side leaves reset one clk_ring cycle ahead.
+    task automatic power_up(bit minimum);
       core_reset_request = 1'b1;
       ring_reset_request = 1'b1;
-      wait_ring(RESET_RING_CYCLES + 4);
+      wait_ring(minimum ? RESET_RING_CYCLES : RESET_RING_CYCLES + 4);
       ring_reset_request = 1'b0;
-      wait_ring(1);
+      if (!minimum) wait_ring(1);
       core_reset_request = 1'b0;
       wait_core(4);
       wait_first_snapshot();
@@ -1203,7 +1205,7 @@ module rwv_tb;
     cycle_limit = 200000;
     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
 
-    tb.power_up();
+    tb.power_up(test_name == "reset_both");
     case (test_name)
       "workload": tb.run_workload();
       "gaps": tb.run_gaps();

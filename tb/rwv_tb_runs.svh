@@ -1114,6 +1114,65 @@
       check_acquisition_registers();
       check_coefficients(2);
       check_logs(4);
+
+      // rst_ring_n for the minimum length with both streams running and records flowing
+      ring_reset_in_traffic(tracks);
+    endtask
+
+    // The streams stop at the release, before the snapshot that brings the reset values can
+    // land, so that the model takes it between the same two samples as the core side.
+    task automatic ring_reset_in_traffic(bit [31:0] tracks);
+      int last_stamp;
+      longint edges_before;
+      longint samples_before;
+      cycle_limit = core_edge + 20000;
+      configure(tracks, 160, 191);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 2;
+      ready_percent = 70;
+      align_samples(20, 90);
+      start_write(8000);
+      wait_acquired(tracks, 6000);
+      wait_core(pick(100, 400));
+      tx_word.push_back({2'b11, frame_head(0, KIND_WRITE, 0, 84)});
+      tx_word.push_back({2'b10, 16'(TRACK_EN_LO)});
+      ring_flush(last_stamp);
+      allow_cut_output = 1'b1;
+      @(negedge clk_ring);
+      assert_ring_reset();
+      edges_before = core_edge;
+      samples_before = samples_now;
+      wait_ring(RESET_RING_CYCLES - 1);
+      @(negedge clk_ring);
+      rx_frame.delete();
+      rx_stamps.delete();
+      allow_cut_output = 1'b0;
+      if (samples_now - samples_before != core_edge - edges_before)
+        fail("the samples did not run through the clk_ring reset");
+
+      // a request whose first word meets the first edge after the release
+      ring_reset_request = 1'b0;
+      read_mode = 0;
+      write_mode = 0;
+      tx_word.delete();
+      tx_word.push_back(18'd0);
+      tx_word.push_back(18'd0);
+      read_expect(TRACK_EN_LO, 0, 0, "TRACK_EN_LO at the first cycle after a clk_ring reset in traffic");
+      for (int a = 0; a <= RING_STATUS; a++) read_expect(a, 0, ring_read_value(a), $sformatf("ring register %h", a));
+      wait_ring(2 * SNAPSHOT_WAIT);
+      land_snapshot();
+      wait_drained(2000);
+      check_acquisition_registers();
+      check_status("after a clk_ring reset in traffic");
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(300);
+      write_left = 0;
+      wait_core(300);
+      freeze();
+      check_coefficients(3);
+      check_logs(4);
     endtask
 
     // pick n distinct tracks
@@ -1246,6 +1305,44 @@
       wait_core(300);
       freeze();
       check_logs(2);
+
+      // both resets together in each cycle of a snapshot handshake and of a core read
+      cycle_limit = core_edge + 40000;
+      for (int offset = 0; offset <= 40; offset += (offset < 16 ? 1 : 3)) begin
+        both_resets_in_transfer(offset, 1'b0);
+        both_resets_in_transfer(offset, 1'b1);
+      end
+      check_after_reset(tracks, "after both resets in the transfers");
+    endtask
+
+    // A configuration write or a core read, and both resets falling together `offset` clk_core
+    // cycles after its last word, for the minimum length
+    task automatic both_resets_in_transfer(int offset, bit read);
+      int last_stamp;
+      if (read) begin
+        ring_queue_frame(frame_head(0, KIND_READ, 0, 94), OFFSET + 3, 16'h0000);
+        gated_read_busy = 1'b1;
+      end else begin
+        ring_queue_frame(frame_head(0, KIND_WRITE, 0, 95), THR_X, 16'(16'h0300 + offset));
+      end
+      ring_flush(last_stamp);
+      allow_cut_output = 1'b1;
+      wait_core(offset);
+      @(negedge clk_core);
+      assert_core_reset();
+      assert_ring_reset();
+      gated_read_busy = 1'b0;
+      wait_ring(RESET_RING_CYCLES);
+      core_reset_request = 1'b0;
+      ring_reset_request = 1'b0;
+      wait_ring(4);
+      rx_frame.delete();
+      rx_stamps.delete();
+      allow_cut_output = 1'b0;
+      wait_first_snapshot();
+      read_expect(THR_X, 0, ring_read_value(THR_X), $sformatf("THR_X after both resets %0d cycles into a transfer",
+                                                              offset));
+      check_status($sformatf("after both resets %0d cycles into a transfer", offset));
     endtask
 
     // ------------------------------------------------------------------
