@@ -924,10 +924,11 @@ module rwv_tb;
       bit answered;
       read_raw(GATE_CLOSE, response, data, answered);
       if (!answered || response != 0) fail($sformatf("GATE_CLOSE read (%s) answered %0d", what, response));
-      else if (data < (gate_close_low & 16'hFFFF) || data > (gate_close_high & 16'hFFFF))
-        fail($sformatf("GATE_CLOSE (%s) read %0d, expected %0d to %0d", what, data, gate_close_low,
-                       gate_close_high));
-      else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d", what, data, gate_close_low, gate_close_high));
+      else if (((data - gate_close_low) & 16'hFFFF) > gate_close_high - gate_close_low)
+        fail($sformatf("GATE_CLOSE (%s) read %0d, expected %0d to %0d (low 16 bits)", what, data,
+                       gate_close_low & 16'hFFFF, gate_close_high & 16'hFFFF));
+      else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d (low 16 bits)", what, data,
+                          gate_close_low & 16'hFFFF, gate_close_high & 16'hFFFF));
     endtask
 
     task automatic freeze();
