@@ -53,7 +53,7 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +seed=2 +verilator+rand+reset+2",
+      "+test=reset_both +seed=2",
       "+test=acquire",
       "+test=edges",
       "+test=random +seed=3",

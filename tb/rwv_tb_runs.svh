@@ -599,6 +599,40 @@
       wait_acquired(32'h0000_00FF, 8000);
     endtask
 
+    // A retirement flushes the eight channels of partition 0 while track 7 is still searched, and
+    // the search acquires track 7 j edges after F, while the flushed record of track 7 waits for
+    // the log. That record keeps the acquired state from before F. The search decides at a
+    // multiple of 128 samples, so F is placed by the end of the write and the search's start by
+    // the sample at which track 7 is cleared.
+    task automatic flush_then_acquisition(int j);
+      int before_end;
+      int decision;
+      longint edge_before;
+      before_end = (3 - j - 4098) & 1023;
+      while ((samples_now & 1023) != before_end) wait_core(1);
+      decision = samples_now + 4095 + j;
+      write_left = 1;
+      wait_core(100);
+      start_write(30000);
+      while (samples_now < decision - 450) wait_core(1);
+      freeze();
+      config_write(REACQ_LO, 16'h0080);
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 7 || model.step_start + 256 != decision)
+        fail($sformatf("the search of track 7 does not decide at sample %0d", decision));
+      config_write(REACQ_LO, 16'h007F);
+      edge_before = model.retire_edge;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.retire_edge == edge_before) wait_core(1);
+      if (model.acquired[7]) fail("track 7 was acquired before the flush");
+      while (!model.acquired[7] && model.edge_count < model.retire_edge + 20) wait_core(1);
+      if (model.edge_count - model.retire_edge != j)
+        fail($sformatf("track 7 was acquired %0d edges after the flush, not %0d", model.edge_count - model.retire_edge, j));
+      else note($sformatf("flush at %0d, track 7 acquired %0d edges later", model.retire_edge, j));
+      wait_acquired(32'h0000_00FF, 8000);
+    endtask
+
     task automatic edges_flushes();
       cycle_limit = core_edge + 100000;
       dc_level = 0;
@@ -611,6 +645,7 @@
       start_write(30000);
       wait_acquired(32'h0000_00FF, 8000);
       for (int k = 1; k <= 7; k++) flush_then_boundary(k);
+      flush_then_acquisition(3);
 
       // the last write ends and retires, and the gates close once its records are accepted
       write_left = 0;
