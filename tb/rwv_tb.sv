@@ -167,6 +167,14 @@ module rwv_tb;
   bit dead_track [TRACKS];
   int clean_level [TRACKS];
   int bit_period [TRACKS];
+
+  // A written pattern repeats every pattern_length bits, aligned so that every track's bit at
+  // the read head takes the same place in its pattern whatever the delays. A held track reads
+  // back held_level whatever was written.
+  bit [15:0] bit_pattern [TRACKS];
+  int pattern_length [TRACKS];
+  bit held [TRACKS];
+  int held_level [TRACKS];
   bit [65535:0] tape [TRACKS];
 
   // readback of one track for a sample whose M(k-5) is given
@@ -284,6 +292,7 @@ module rwv_tb;
     bits = value[47:16];
     for (int t = 0; t < TRACKS; t++) begin
       if (bit_period[t] > 0) bits[t] = (bits_after[0] % bit_period[t]) < bit_period[t] / 2;
+      if (pattern_length[t] > 0) bits[t] = bit_pattern[t][(bits_after[0] + true_delay[t]) % pattern_length[t]];
       if (echo_tape && !gate_now) bits[t] = tape[t][bits_after[0] & 16'hFFFF];
     end
     for (int t = 0; t < TRACKS; t++) begin
@@ -543,6 +552,7 @@ module rwv_tb;
       int neighbour;
       bit [63:0] noise;
       if (dead_track[track]) return 8'd0;
+      if (held[track]) return 8'(held_level[track]);
       centre = bits_back - true_delay[track];
       if (clean_level[track] > 0) return 8'(clean_level[track] * tape_value(track, centre));
       value = 4 * tape_value(track, centre - 2) + 13 * tape_value(track, centre - 1) +
@@ -581,6 +591,10 @@ module rwv_tb;
         dead_track[t] = 1'b0;
         clean_level[t] = 0;
         bit_period[t] = 0;
+        bit_pattern[t] = '0;
+        pattern_length[t] = 0;
+        held[t] = 1'b0;
+        held_level[t] = 0;
       end
       dc_level = 0;
     endtask
@@ -598,6 +612,8 @@ module rwv_tb;
       longint energy;
       longint cross_energy;
       bit expect_rewrite;
+      bit merged;
+      merged = 1'b0;
       part = int'(data[63:62]);
       track = int'(data[63:59]);
       count = int'(data[55:45]);
@@ -619,23 +635,24 @@ module rwv_tb;
           fail($sformatf("partition %0d record %s, model expects %s (closed at edge %0d)", part,
                          record_text(data), record_text(model.expect_record[part][0]),
                          model.expect_edge[part][0]));
-          model.expect_record[part].delete(0);
-          model.expect_edge[part].delete(0);
+          model.take_expected(part, 0);
         end else begin
           fail($sformatf("partition %0d record %s, model expects none", part, record_text(data)));
         end
       end else begin
-        model.expect_record[part].delete(found);
-        model.expect_edge[part].delete(found);
+        merged = model.expect_merged[part][found];
+        model.take_expected(part, found);
       end
       model.record_accepted(part);
 
-      // field rules that hold whatever the model says
-      if (count > 1024) fail($sformatf("record count over 1024: %s", record_text(data)));
+      // Field rules that hold whatever the model says. The rewrite bit of a merged record
+      // combines those of its parts, so only its count bound is judged here.
+      if (count > 1024 + (merged ? 4 * (track % PART_TRACKS) : 0))
+        fail($sformatf("record count over its bound: %s", record_text(data)));
       if (count == 0 && !data[56]) fail($sformatf("empty verified segment sent a record: %s", record_text(data)));
       if (energy > longint'(count) * 16129) fail($sformatf("energy over count x 127^2: %s", record_text(data)));
       if (cross_energy > longint'(count) * 3969) fail($sformatf("cross energy over count x 63^2: %s", record_text(data)));
-      if (energy < 23'h7FFFFF) begin
+      if (!merged && energy < 23'h7FFFFF) begin
         expect_rewrite = data[56] || (count > 0 && (energy > longint'(model.cfg_thr_e) * count ||
                                                     cross_energy > longint'(model.cfg_thr_x) * count));
         if (data[58] !== expect_rewrite)
@@ -907,10 +924,11 @@ module rwv_tb;
       bit answered;
       read_raw(GATE_CLOSE, response, data, answered);
       if (!answered || response != 0) fail($sformatf("GATE_CLOSE read (%s) answered %0d", what, response));
-      else if (data < (gate_close_low & 16'hFFFF) || data > (gate_close_high & 16'hFFFF))
-        fail($sformatf("GATE_CLOSE (%s) read %0d, expected %0d to %0d", what, data, gate_close_low,
-                       gate_close_high));
-      else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d", what, data, gate_close_low, gate_close_high));
+      else if (((data - gate_close_low) & 16'hFFFF) > gate_close_high - gate_close_low)
+        fail($sformatf("GATE_CLOSE (%s) read %0d, expected %0d to %0d (low 16 bits)", what, data,
+                       gate_close_low & 16'hFFFF, gate_close_high & 16'hFFFF));
+      else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d (low 16 bits)", what, data,
+                          gate_close_low & 16'hFFFF, gate_close_high & 16'hFFFF));
     endtask
 
     task automatic freeze();
@@ -1010,6 +1028,25 @@ module rwv_tb;
       end
     endtask
 
+    // log entries read back against the model's log, whether or not they have been sent
+    task automatic check_log_word(int part, int entry, int word, string what);
+      int response;
+      int data;
+      bit answered;
+      logic [63:0] expected;
+      expected = model.log_entry[part][entry % 256];
+      read_raw(LOG + 16'h400 * part + 4 * (entry % 256) + word, response, data, answered);
+      if (!answered || response != 0)
+        fail($sformatf("LOG %0d entry %0d word %0d (%s) answered %0d", part, entry % 256, word, what, response));
+      else if (data != int'(expected[16 * word +: 16]))
+        fail($sformatf("LOG %0d entry %0d word %0d (%s) read %h, the model holds %h", part, entry % 256, word, what,
+                       data, expected[16 * word +: 16]));
+    endtask
+
+    task automatic check_log_entry(int part, int entry, string what);
+      for (int w = 0; w < 4; w++) check_log_word(part, entry, w, what);
+    endtask
+
     task automatic wait_first_snapshot();
       int response;
       int data;
@@ -1025,12 +1062,14 @@ module rwv_tb;
       fail("the first snapshot never landed");
     endtask
 
-    task automatic power_up();
+    // Both resets from the start. At the minimum length they are released together, and
+    // otherwise the ring side leaves reset one clk_ring cycle ahead.
+    task automatic power_up(bit minimum);
       core_reset_request = 1'b1;
       ring_reset_request = 1'b1;
-      wait_ring(RESET_RING_CYCLES + 4);
+      wait_ring(minimum ? RESET_RING_CYCLES : RESET_RING_CYCLES + 4);
       ring_reset_request = 1'b0;
-      wait_ring(1);
+      if (!minimum) wait_ring(1);
       core_reset_request = 1'b0;
       wait_core(4);
       wait_first_snapshot();
@@ -1063,8 +1102,8 @@ module rwv_tb;
           fail($sformatf("partition %0d: %0d expected records never arrived, first %s", p,
                          model.expect_record[p].size(), record_text(model.expect_record[p][0])));
       end
-      $display("records %0d, samples in records %0d, saturated energies %0d, dropped in a channel %0d, edges %0d",
-               accepted_total, accepted_count_sum, saturated_records, model.channel_drops, core_edge);
+      $display("records %0d, samples in records %0d, saturated energies %0d, merged in a channel %0d, edges %0d",
+               accepted_total, accepted_count_sum, saturated_records, model.merges, core_edge);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
@@ -1167,7 +1206,7 @@ module rwv_tb;
     cycle_limit = 200000;
     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
 
-    tb.power_up();
+    tb.power_up(test_name == "reset_both");
     case (test_name)
       "workload": tb.run_workload();
       "gaps": tb.run_gaps();

@@ -464,7 +464,9 @@
     // ------------------------------------------------------------------
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
-    // the writes and the flush that closes it
+    // the writes and the flush that closes it, and flushes of a whole partition
+    // that meet a boundary one to seven edges later, and a centre coefficient
+    // driven to both of its limits
 
     task automatic run_edges();
       bit [31:0] tracks;
@@ -534,6 +536,177 @@
       check_coefficients(31);
       if (model.coef_b[0][0] != 0 || model.coef_b[0][1] != 0 || model.coef_b[31][2] != 0 || model.coef_b[31][3] != 0)
         fail("a missing neighbour's tap moved");
+      check_logs(4);
+
+      edges_flushes();
+      edges_limits();
+    endtask
+
+    // A retirement flushes the eight channels of partition 0 at edge F, and the log takes one of
+    // their records per edge. Channel 7 was acquired inside its open segment, so it flushes too, and
+    // its boundary falls k edges after F, while its flush record still waits. The write that follows
+    // keeps its short segment qualified.
+    task automatic flush_then_boundary(int k);
+      int target;
+      int merges_before;
+      longint edge_before;
+      longint flush_edge;
+      int words;
+      words = 0;
+      target = (32 * model.track_slot(7) - 2 - k) & 1023;
+
+      // The last bit of the write is captured at an edge whose sample makes F + k the close edge.
+      while ((samples_now & 1023) != target) wait_core(1);
+      write_left = 1;
+      wait_core(100);
+      start_write(30000);
+
+      // About 650 edges before F, track 7 is cleared and searched first, then the other seven are
+      // cleared, which keeps them unacquired until after F.
+      wait_core(4097 - 100 - 650);
+      freeze();
+      config_write(REACQ_LO, 16'h0080);
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 7) fail("the search of track 7 did not start");
+      config_write(REACQ_LO, 16'h007F);
+      merges_before = model.merges;
+      edge_before = model.retire_edge;
+      read_mode = 1;
+      write_mode = 1;
+
+      // From about 150 edges before F to 150 after it, reads of the newest log entry meet the
+      // burst's writes and the sends behind them on the log's single port. The start moves by two
+      // edges from one k to the next, so that reads land at different places in the burst.
+      wait_core(494 - 2 * (k % 4));
+      flush_edge = 0;
+      while (flush_edge == 0 || core_edge < flush_edge + 150) begin
+        check_log_word(0, model.log_written[0] - 1, words % 4, $sformatf("around the flush, k = %0d", k));
+        words++;
+        if (flush_edge == 0 && model.retire_edge != edge_before) flush_edge = retire_edge;
+      end
+      if (model.retire_edge == edge_before || flush_edge < retire_edge)
+        fail($sformatf("more than one range retired around the flush (k = %0d)", k));
+      if (!model.acquired[7]) fail($sformatf("track 7 was not acquired at the flush (k = %0d)", k));
+      if (model.merges != merges_before + 1 || model.merge_track != 7 ||
+          model.merge_edge != model.retire_edge + k || model.merge_count == 0)
+        fail($sformatf("no record of track 7 with qualified samples closed %0d edges after the flush", k));
+      else note($sformatf("flush at %0d, track 7 closed %0d qualified samples %0d edges later, %0d log words read",
+                          model.retire_edge, model.merge_count, k, words));
+
+      // the last eight records, the flushed ones among them, read back in traffic
+      for (int n = 8; n >= 1; n--) check_log_entry(0, model.log_written[0] - n, $sformatf("after the flush, k = %0d", k));
+      check_core_register(LOG_DROP, "LOG_DROP 0 after the flush");
+      wait_acquired(32'h0000_00FF, 8000);
+    endtask
+
+    // A retirement flushes the eight channels of partition 0 while track 7 is still searched, and
+    // the search acquires track 7 j edges after F, while the flushed record of track 7 waits for
+    // the log. That record keeps the acquired state from before F. The search decides at a
+    // multiple of 128 samples, so F is placed by the end of the write and the search's start by
+    // the sample at which track 7 is cleared.
+    task automatic flush_then_acquisition(int j);
+      int before_end;
+      int decision;
+      longint edge_before;
+      before_end = (3 - j - 4098) & 1023;
+      while ((samples_now & 1023) != before_end) wait_core(1);
+      decision = samples_now + 4095 + j;
+      write_left = 1;
+      wait_core(100);
+      start_write(30000);
+      while (samples_now < decision - 450) wait_core(1);
+      freeze();
+      config_write(REACQ_LO, 16'h0080);
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 7 || model.step_start + 256 != decision)
+        fail($sformatf("the search of track 7 does not decide at sample %0d", decision));
+      config_write(REACQ_LO, 16'h007F);
+      edge_before = model.retire_edge;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.retire_edge == edge_before) wait_core(1);
+      if (model.acquired[7]) fail("track 7 was acquired before the flush");
+      while (!model.acquired[7] && model.edge_count < model.retire_edge + 20) wait_core(1);
+      if (model.edge_count - model.retire_edge != j)
+        fail($sformatf("track 7 was acquired %0d edges after the flush, not %0d", model.edge_count - model.retire_edge, j));
+      else note($sformatf("flush at %0d, track 7 acquired %0d edges later", model.retire_edge, j));
+      wait_acquired(32'h0000_00FF, 8000);
+    endtask
+
+    task automatic edges_flushes();
+      cycle_limit = core_edge + 100000;
+      dc_level = 0;
+      configure(32'h0000_00FF, 160, 191, 64, 32, 3, 1);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 2;
+      ready_percent = 50;
+      align_samples(20, 90);
+      start_write(30000);
+      wait_acquired(32'h0000_00FF, 8000);
+      for (int k = 1; k <= 7; k++) flush_then_boundary(k);
+      flush_then_acquisition(3);
+
+      // the last write ends and retires, and the gates close once its records are accepted
+      write_left = 0;
+      while (model.range_count > 0 || model.search_running()) wait_core(16);
+      wait_drained(2000);
+      wait_core(40);
+      check_status("idle after the flushes");
+      check_gate_close("idle after the flushes");
+      check_acquisition_registers();
+      check_offsets(32'h0000_00FF, 1'b1);
+      check_coefficients(7);
+      check_logs(12);
+    endtask
+
+    // Track 1 reads back a held level while tracks 0 to 2 write patterns of seven bits. Their seven
+    // windows ask for a centre coefficient of about twice its range, so it saturates, and it is read
+    // back while it stands at the limit.
+    task automatic drive_to_limit(int level, int limit);
+      int waited;
+      held_level[1] = level;
+      for (int tries = 0; tries < 20; tries++) begin
+        read_mode = 1;
+        write_mode = 1;
+        waited = 0;
+        while (model.coef_a[1][1] != limit && waited < 8000) begin
+          wait_core(1);
+          waited++;
+        end
+        freeze();
+        if (model.coef_a[1][1] == limit) break;
+      end
+      if (model.coef_a[1][1] != limit)
+        fail($sformatf("the centre coefficient of track 1 stands at %0d, not at %0d", model.coef_a[1][1], limit));
+      else note($sformatf("track 1 at the limit %0d", limit));
+      check_coefficients(1);
+    endtask
+
+    task automatic edges_limits();
+      cycle_limit = core_edge + 60000;
+      configure(32'h0000_00FF, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0077);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      align_samples(20, 90);
+      start_write(40000);
+      wait_acquired(32'h0000_0007, 8000);
+      bit_pattern[0] = 16'h0068;
+      bit_pattern[1] = 16'h0056;
+      bit_pattern[2] = 16'h0067;
+      for (int t = 0; t < 3; t++) pattern_length[t] = 7;
+      held[1] = 1'b1;
+      drive_to_limit(127, 8191);
+      drive_to_limit(-127, -8192);
+      drive_to_limit(127, 8191);
+      for (int t = 0; t < 3; t++) pattern_length[t] = 0;
+      held[1] = 1'b0;
+      write_left = 0;
+      wait_core(400);
+      freeze();
+      check_coefficients(0);
+      check_coefficients(2);
       check_logs(4);
     endtask
 
@@ -976,6 +1149,65 @@
       check_acquisition_registers();
       check_coefficients(2);
       check_logs(4);
+
+      // rst_ring_n for the minimum length with both streams running and records flowing
+      ring_reset_in_traffic(tracks);
+    endtask
+
+    // The streams stop at the release, before the snapshot that brings the reset values can
+    // land, so that the model takes it between the same two samples as the core side.
+    task automatic ring_reset_in_traffic(bit [31:0] tracks);
+      int last_stamp;
+      longint edges_before;
+      longint samples_before;
+      cycle_limit = core_edge + 20000;
+      configure(tracks, 160, 191);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 2;
+      ready_percent = 70;
+      align_samples(20, 90);
+      start_write(8000);
+      wait_acquired(tracks, 6000);
+      wait_core(pick(100, 400));
+      tx_word.push_back({2'b11, frame_head(0, KIND_WRITE, 0, 84)});
+      tx_word.push_back({2'b10, 16'(TRACK_EN_LO)});
+      ring_flush(last_stamp);
+      allow_cut_output = 1'b1;
+      @(negedge clk_ring);
+      assert_ring_reset();
+      edges_before = core_edge;
+      samples_before = samples_now;
+      wait_ring(RESET_RING_CYCLES - 1);
+      @(negedge clk_ring);
+      rx_frame.delete();
+      rx_stamps.delete();
+      allow_cut_output = 1'b0;
+      if (samples_now - samples_before != core_edge - edges_before)
+        fail("the samples did not run through the clk_ring reset");
+
+      // a request whose first word meets the first edge after the release
+      ring_reset_request = 1'b0;
+      read_mode = 0;
+      write_mode = 0;
+      tx_word.delete();
+      tx_word.push_back(18'd0);
+      tx_word.push_back(18'd0);
+      read_expect(TRACK_EN_LO, 0, 0, "TRACK_EN_LO at the first cycle after a clk_ring reset in traffic");
+      for (int a = 0; a <= RING_STATUS; a++) read_expect(a, 0, ring_read_value(a), $sformatf("ring register %h", a));
+      wait_ring(2 * SNAPSHOT_WAIT);
+      land_snapshot();
+      wait_drained(2000);
+      check_acquisition_registers();
+      check_status("after a clk_ring reset in traffic");
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(300);
+      write_left = 0;
+      wait_core(300);
+      freeze();
+      check_coefficients(3);
+      check_logs(4);
     endtask
 
     // pick n distinct tracks
@@ -1108,6 +1340,44 @@
       wait_core(300);
       freeze();
       check_logs(2);
+
+      // both resets together in each cycle of a snapshot handshake and of a core read
+      cycle_limit = core_edge + 40000;
+      for (int offset = 0; offset <= 40; offset += (offset < 16 ? 1 : 3)) begin
+        both_resets_in_transfer(offset, 1'b0);
+        both_resets_in_transfer(offset, 1'b1);
+      end
+      check_after_reset(tracks, "after both resets in the transfers");
+    endtask
+
+    // A configuration write or a core read, and both resets falling together `offset` clk_core
+    // cycles after its last word, for the minimum length
+    task automatic both_resets_in_transfer(int offset, bit read);
+      int last_stamp;
+      if (read) begin
+        ring_queue_frame(frame_head(0, KIND_READ, 0, 94), OFFSET + 3, 16'h0000);
+        gated_read_busy = 1'b1;
+      end else begin
+        ring_queue_frame(frame_head(0, KIND_WRITE, 0, 95), THR_X, 16'(16'h0300 + offset));
+      end
+      ring_flush(last_stamp);
+      allow_cut_output = 1'b1;
+      wait_core(offset);
+      @(negedge clk_core);
+      assert_core_reset();
+      assert_ring_reset();
+      gated_read_busy = 1'b0;
+      wait_ring(RESET_RING_CYCLES);
+      core_reset_request = 1'b0;
+      ring_reset_request = 1'b0;
+      wait_ring(4);
+      rx_frame.delete();
+      rx_stamps.delete();
+      allow_cut_output = 1'b0;
+      wait_first_snapshot();
+      read_expect(THR_X, 0, ring_read_value(THR_X), $sformatf("THR_X after both resets %0d cycles into a transfer",
+                                                              offset));
+      check_status($sformatf("after both resets %0d cycles into a transfer", offset));
     endtask
 
     // ------------------------------------------------------------------
