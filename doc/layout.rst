@@ -23,9 +23,14 @@ its port budgets from the mean clock arrival at the registers.
 The crossings between ``clk_ring`` and ``clk_core`` are bounded to 8.0 ns
 both ways with the clock latency ignored, and their hold checks are removed,
 because every crossing passes ``sync_2ff`` or the handshake-held snapshot.
-The reset ports get the same bound, since both resets assert asynchronously
-and are released in their own domain. No other exception exists, so the gate
-enables are timed against the propagated clock at each gate in both modes.
+In ``func`` the reset ports get the same bound, since both resets assert
+asynchronously and are released through ``rst_sync`` in their own domain. In
+``shift`` ``scan_mode`` takes each reset around its synchronizer to every flop
+of its domain, so the tester drives them like its other inputs: each is an
+input on its own domain's shift clock with 2.0 ns of input delay, and
+recovery and removal are timed at every flop. No other exception exists, so
+the gate enables are timed against the propagated clock at each gate in both
+modes.
 
 The layout flow reads the ``func`` file and then frees ``scan_en``, so that
 the shift paths from flop to flop get their hold repair
@@ -293,10 +298,14 @@ the horizontal channel, with a buffer every 200 um. G0 to G3 drive buffered
 branches to the partitions' clock pins. GH drives the tree of the history
 banks, their SRAMs and the correlator, and an ungated buffer beside the
 cluster drives the tree of the port registers, the west-end units and the
-core side of ``ring_node``. The balancing aims the latest sink of every
-branch at 4.68 ns nominal, 4.914 ns read late with the 1.05 derate, and
-counts the partition's clock pins with the partition's latest internal
-delay from its slow view. The delay that every sink shares lands in the
+core side of ``ring_node``. The trunk and the branches to the partitions
+route on a non-default rule of twice the width and spacing, and the tree
+builder gives its own rule to every level above the leaves; the tree nets
+above the leaves route on Metal4 and Metal5. The balancing aims the latest
+sink of every branch at 4.68 ns nominal, 4.914 ns read late with the 1.05
+derate, and counts the partition's clock pins with the partition's latest
+internal delay from its slow view. A sink that needs delay gets a clock
+buffer in front of it first, so that no delay cell drives a clock pin. The delay that every sink shares lands in the
 common trunk, and the rest in front of the branches that are shorter than
 the partition branches. The four partition branches are then matched by the
 sizes of their chain buffers, which move one partition each, so that the
@@ -322,7 +331,12 @@ corner, brought to the same goal by delay cells at its root.
      - 4.712 ns
 
 Routed and extracted as sign-off does it, the top's trees came out later and
-wider than these estimates: the project's clock report read the late
+wider than these estimates. The two large trees (history and ungated) spread
+over the whole die and route through its crowded channels, so each region's
+sinks now carry, in the balancing, the gap between the placement's estimates
+and sign-off's extraction that the routed top showed (``::clock_gaps`` in
+``flow/rwv_top/clock_balance.tcl``, settled over runs top-22 to top-24,
+``runs/top-clock-build.rst``). Before that, the project's clock report read the late
 insertion delay from 5.07 ns (G3) to 5.74 ns (ungated) at the slow corner,
 and a clk_core skew of 1.05 ns (run top-11). Two causes were found. The
 estimates follow the platform's extraction rules, while sign-off extracts
@@ -359,21 +373,31 @@ route-top``; the rules are in the ``Makefile``). Each round:
    a weak one, and the rounds flipped a branch back and forth. A branch that
    is too wide is left to its own loads. The partitions' flops are placed
    where the flat report finds them;
-4. once the clock report passes, the drivers of signal nets over 95% of the
-   slew or load limit are made one size larger
+4. in every round, after the clock changes, the drivers of signal nets over
+   95% of the slew or load limit are made one size larger
    (``flow/rwv_top/electrical_decide.tcl``);
 5. carries the changes out with every other cell locked, routes the touched
    nets again, checks the antennas and puts the fillers back
    (``flow/rwv_top/clock_apply.tcl``).
 
-The stage ends when the clock report passes and nothing is left to change,
-or after 24 rounds, and
-its last database goes through the flow's final report and GDS as the layout
-variant ``eco``, which sign-off and the project's checks read. The
+No round changes or takes out a cell that the round before changed or put
+in, so a branch cannot flip between two states. In front of a clock pin the
+last cell is always a buffer, and no tree buffer behind more than two sinks
+becomes a single-drive one, whose edge at the typical corner broke the
+150 ps limit of the clock pins (run top-23). The rounds end when nothing is
+left to change, or after 8. A repair of setup, hold, slew, capacitance and
+fanout on a new extraction follows, with the trees left as they stand, in
+the functional mode and then in scan shift (``flow/rwv_top/eco_repair.tcl``):
+sizes, buffers and swaps of like pins only, so that the logic stays the
+frozen netlist's. Its changed cells are legalized with every other cell
+locked and their nets routed again. The last database goes through the
+flow's final report and GDS as the layout variant ``eco``, which sign-off
+and the project's checks read. The
 partition's views are written from the same extraction, so that the clock
 delay inside the partition that the top balances against is the one the
-flat report finds. The figures of the run that made the committed layout
-are in ``runs/top-clock-eco.rst``.
+flat report finds. The figures of the runs are in ``runs/top-clock-eco.rst``
+(top-12 to top-18, the first form of the stage) and
+``runs/top-clock-build.rst`` (top-19 on).
 
 Routing and views
 -----------------
