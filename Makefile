@@ -96,16 +96,17 @@ $(TOP_ROUTED): $(TOP_PLACED)
 
 # ECO of the routed top, in rounds on its database: each round extracts the layout as sign-off does,
 # times the trees (clock_dump.tcl) and both levels flat (the clock report), chooses the delay cells to
-# take out, change or add (clock_decide.py) while the clock report fails, or, once it passes, the
-# drivers of nets near their slew or load limit to make larger (electrical_decide.tcl), and carries that out with the touched
-# nets routed again (clock_apply.tcl). A round that the rule against changing a cell back leaves with
-# nothing to do is followed by one without that rule. The stage stops when the clock report passes and
-# nothing is left to change, or after ECO_ROUNDS. The
-# last round's database then goes through the flow's final report and GDS as the layout variant eco.
-ECO_ROUNDS ?= 24
+# take out, change or add (clock_decide.py) while the clock report fails, and the drivers of nets near
+# their slew or load limit to make larger (electrical_decide.tcl), and carries that out with the touched
+# nets routed again (clock_apply.tcl). No round changes or takes out a cell that the round before
+# changed or put in. The rounds stop when nothing is left to change, or after ECO_ROUNDS. Then setup,
+# hold and the limits are repaired on a new extraction, in the functional mode and then in scan shift
+# (eco_repair.tcl), and the result goes through the flow's final report and GDS as the layout variant eco.
+ECO_ROUNDS ?= 8
 TOP_LEFS = $(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef
-ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/scripts/extract.tcl flow/scripts/clock_balance.tcl \
-              flow/checks/clock_report.tcl flow/checks/load_levels.tcl constraints/rwv_top.func.sdc
+ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/rwv_top/eco_repair.tcl \
+              flow/scripts/extract.tcl flow/scripts/clock_balance.tcl flow/checks/clock_report.tcl \
+              flow/checks/load_levels.tcl constraints/rwv_top.func.sdc constraints/rwv_top.shift.sdc
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP)/logs/ihp-sg13g2/rwv_top/eco $(TOP)/reports/ihp-sg13g2/rwv_top/eco
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
@@ -122,26 +123,34 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	  MODE=func CORNER=slow SDC=constraints/rwv_top.func.sdc TOP_NETLIST=$$r.v TOP_SPEF=$${r}_slow.spef \
 	    PART_NETLIST=$(PART_FLOW_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$r.clocks.txt \
 	    $(run_on_layout) flow/checks/clock_report.tcl > $$r.clocks.log 2>&1 || test -s $$r.clocks.txt; \
-	  PREVIOUS=$(TOP_ECO)/r$$((n - 1)).decisions.tsv WHATIF=$$r.whatif.tsv python3 flow/rwv_top/clock_decide.py $$r.tsv $(PART_ABSTRACT)/rwv_part_slow.lib $$r.decisions.tsv $$r.summary.txt \
+	  PREVIOUS=$(TOP_ECO)/r$$((n - 1)).decisions.tsv PREVIOUS_INSERTED=$$r.inserted WHATIF=$$r.whatif.tsv \
+	    python3 flow/rwv_top/clock_decide.py $$r.tsv $(PART_ABSTRACT)/rwv_part_slow.lib $$r.clock_decisions.tsv $$r.summary.txt \
 	    $$r.clocks.txt > /dev/null; \
-	  if [ "$$(tail -1 $$r.clocks.txt)" = PASS ]; then : > $$r.decisions.tsv; fi; \
-	  if [ ! -s $$r.decisions.tsv ]; then \
-	    DATABASE=$$r.odb SPEF=$${r}_slow.spef CONSTRAINTS=constraints/rwv_top.func.sdc \
-	      PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib OUTPUT=$$r.decisions.tsv \
-	      $(run_on_layout) flow/rwv_top/electrical_decide.tcl > $$r.electrical.log 2>&1; \
-	  fi; \
-	  echo "round $$n: $$(grep -c . $$r.decisions.tsv) changes; clock report $$(tail -1 $$r.clocks.txt)"; \
-	  if [ $$n -ge $(ECO_ROUNDS) ]; then break; fi; \
-	  if [ ! -s $$r.decisions.tsv ]; then \
-	    if [ "$$(tail -1 $$r.clocks.txt)" = PASS ] || [ ! -s $(TOP_ECO)/r$$((n - 1)).decisions.tsv ]; then break; fi; \
-	    for kind in odb def v; do cp $$r.$$kind $(TOP_ECO)/r$$((n + 1)).$$kind; done; n=$$((n + 1)); continue; \
-	  fi; \
+	  if [ "$$(tail -1 $$r.clocks.txt)" = PASS ]; then : > $$r.clock_decisions.tsv; fi; \
+	  DATABASE=$$r.odb SPEF=$${r}_slow.spef CONSTRAINTS=constraints/rwv_top.func.sdc \
+	    PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib OUTPUT=$$r.electrical.tsv \
+	    $(run_on_layout) flow/rwv_top/electrical_decide.tcl > $$r.electrical.log 2>&1; \
+	  cat $$r.clock_decisions.tsv $$r.electrical.tsv > $$r.decisions.tsv; \
+	  echo "round $$n: $$(grep -c . $$r.clock_decisions.tsv) clock and $$(grep -c . $$r.electrical.tsv) load changes; clock report $$(tail -1 $$r.clocks.txt)"; \
+	  if [ $$n -ge $(ECO_ROUNDS) ] || [ ! -s $$r.decisions.tsv ]; then break; fi; \
 	  DATABASE=$$r.odb DECISIONS=$$r.decisions.tsv OUTPUT=$(TOP_ECO)/r$$((n + 1)).odb DRC_REPORT=$$r.drc.rpt \
 	    PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib FILL_CELLS="$(FILL_CELLS)" \
 	    $(run_on_layout) -threads $(THREADS) flow/rwv_top/clock_apply.tcl > $$r.apply.log 2>&1; \
 	  n=$$((n + 1)); \
 	done; \
-	cp $(TOP_ECO)/r$$n.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	previous=$(TOP_ECO)/r$$n; \
+	for mode in func shift; do \
+	  LEFS="$(TOP_LEFS)" DEF=$$previous.def CORNERS="slow fast" PREFIX=$$previous openroad -exit -no_splash \
+	    -threads $(THREADS) flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
+	  DATABASE=$$previous.odb MODE=$$mode CONSTRAINTS=constraints/rwv_top.$$mode.sdc SPEF_SLOW=$${previous}_slow.spef \
+	    SPEF_FAST=$${previous}_fast.spef PART_ABSTRACT=$(PART_ABSTRACT) OUTPUT=$(TOP_ECO)/repair_$$mode.odb \
+	    REPORT=$(TOP_ECO)/repair_$$mode.txt DRC_REPORT=$(TOP_ECO)/repair_$$mode.drc.rpt FILL_CELLS="$(FILL_CELLS)" \
+	    ESTIMATES_TCL=$(abspath tools/estimates.tcl) $(run_on_layout) -threads $(THREADS) flow/rwv_top/eco_repair.tcl \
+	    > $(TOP_ECO)/repair_$$mode.log 2>&1; \
+	  cat $(TOP_ECO)/repair_$$mode.txt; \
+	  previous=$(TOP_ECO)/repair_$$mode; \
+	done; \
+	cp $$previous.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 $(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call run_flow,flow/rwv_top,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 

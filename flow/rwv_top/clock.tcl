@@ -77,3 +77,14 @@ foreach p {0 1 2 3} {
 # Names for the tree step's nets
 [[[dict get $gates hist] findITerm GCLK] getNet] rename clock_history
 $free rename clock_ungated
+
+# The trunk and the branches to the partitions run at twice the width and spacing of the layer: half the
+# resistance, and a capacitance that depends little on their neighbours, so that the routed trunk keeps
+# the delay that the balancing counted on
+create_ndr -name clock_wide -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|part\d)_\d+_out$} [$net getName]]} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+  }
+}
+

@@ -1,7 +1,7 @@
 # Clock ECO of the routed top, one round: the decisions of clock_decide.py (or electrical_decide.tcl) carried out on the routed
 # database, the new and changed cells legalized with every other cell locked, the touched nets routed
 # again, antennas checked, and the fillers put back. Reads DATABASE, DECISIONS, OUTPUT (database, with
-# its DEF and netlist beside it), DRC_REPORT, PART_LIBERTY_SLOW and FILL_CELLS.
+# its DEF, netlist and list of inserted cells beside it), DRC_REPORT, PART_LIBERTY_SLOW and FILL_CELLS.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set moved {}
+set inserted {}
 set counts {remove 0 swap 0 insert 0 move 0}
 foreach line $decisions {
   if {$line eq ""} continue
@@ -92,6 +93,7 @@ foreach line $decisions {
           -net_name clock_pad -location $location]
         set inst [$block findInst [get_full_name $pad]]
         $inst setPlacementStatus PLACED
+        lappend inserted [$inst getName]
         lappend moved [$inst getName]
         lappend kept [$inst getName]
         dict set touched [[$iterm getNet] getName] 1
@@ -151,6 +153,9 @@ if {[check_antennas]} {
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
+set file [open [file rootname $::env(OUTPUT)].inserted w]
+puts $file [join $inserted \n]
+close $file
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v

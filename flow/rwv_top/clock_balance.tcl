@@ -1,67 +1,13 @@
-# Every sink of both clocks of rwv_top brought to one insertion delay once the trees are built, the
-# partitions' flops through the clock delay that their slow view gives
+# After the tree step: every sink of both clocks brought to one insertion delay on the placement's
+# estimates, then the constraints read again on the built trees and timing repaired
 source [file join [file dirname [info script]] .. scripts estimates.tcl]
-source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
-source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
-set block [ord::get_db_block]
 
-# The latest sink of each tree aims at 4.68 ns, 80 ps under the 4.76 ns that the specification's window
-# of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the delay cells moved the latest sinks up to
-# 76 ps later. The earliest then have 50 ps down to 4.63 ns. Arrivals are read late, with the derate of
-# 1.05.
-set derate 1.05
-set goal [expr {4.68 * $derate}]
-
-# Clock delay inside the partition, from the slow view: its latest flop at the sharpest edge
-proc partition_latency {liberty} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([\d.]+)} $text -> latency]} {
-    error "no max_clock_tree_path in $liberty"
-  }
-  return $latency
-}
-set part_latency [partition_latency $::env(PART_LIBERTY_SLOW)]
-puts [format "partition clock latency %.3f ns from its view" $part_latency]
-set offsets {}
-foreach p {0 1 2 3} {
-  dict set offsets u_part$p/clk [expr {$part_latency * $derate}]
-}
-
-set core_net [[$block findBTerm clk_core] getNet]
-set ring_net [[$block findBTerm clk_ring] getNet]
-lassign [clock_balance $core_net $goal $offsets] earliest latest
-
-# Each branch to a partition's clock pin ends in a chain of single buffers, so the size of its buffers
-# moves that partition alone: the four branches, left up to 90 ps apart by the delay cells, take the
-# sizes that bring their latest flops nearest 4.72 ns without passing it. That is later than the goal
-# of the other trees because the partition's own flops spread over 73 ps below their latest.
-set part_goal [expr {4.72 * $derate}]
-foreach p {0 1 2 3} {
-  set pin u_part$p/clk
-  foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match clock_part${p}_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
-    set best [[[$block findInst $inst] getMaster] getName]
-    set best_gap [expr {abs($part_goal - [clock_arrival $pin $offsets])}]
-    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-      replace_cell $inst $size
-      set arrival [clock_arrival $pin $offsets]
-      if {$arrival <= $part_goal + 0.005 && abs($part_goal - $arrival) < $best_gap} {
-        set best $size
-        set best_gap [expr {abs($part_goal - $arrival)}]
-      }
-    }
-    replace_cell $inst $best
-  }
-  puts [format "u_part%d clock pin with the partition's delay at %.3f ns nominal" $p [expr {[clock_arrival $pin $offsets] / $derate}]]
-}
-lassign [clock_measure $core_net $offsets] earliest latest
-puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
-lassign [clock_balance $ring_net $goal] earliest latest
-puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
-clock_keep $core_net
-clock_keep $ring_net
+# The global routes later read the trees up to 0.32 ns later than the placement's estimates (run
+# top-19), so the trees are balanced here to 0.35 ns under the final aim, and brought up to it on the
+# parasitics of the global routes (post_global_route.tcl). Delay can be added there but not taken out.
+set ::clock_aim [expr {4.68 - 0.35}]
+set ::clock_estimate -placement
+source [file join [file dirname [info script]] clock_regions.tcl]
 
 # Then the constraints again on the built trees, and the timing repair
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]

@@ -15,9 +15,12 @@ With the flat clock report of the same layout (clock_report.tcl, which times the
 netlists and wires), each partition's flops are taken where that report finds them; the view alone
 read them up to 75 ps early.
 
-A cell that the round before changed in size, by an estimate, is not changed again, so that a branch that one size
-puts just late and the other just early is mended below it, not flipped back and forth (PREVIOUS
-names that round's decisions).
+A cell that the round before changed or put in is not changed or taken out again, so that a branch
+that one size puts just late and the other just early is mended below it, not flipped back and forth
+(PREVIOUS names that round's decisions, PREVIOUS_INSERTED the cells that it put in).
+
+A delay cell never drives a register, SRAM or partition clock pin, whose slew limit its slow edge would
+break: in front of such a pin the last cell is a buffer, and a delay cell there changes only into one.
 
 Where the dump timed each tree cell in the other sizes or lengths (WHATIF), those changes are taken
 as timed; else they are estimated from the delays measured on like loads.
@@ -41,6 +44,8 @@ PADS = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd1_1", 
 # A delay cell may change into another one of these only: their delay is mostly their own, where a
 # buffer's follows its load, and a buffer made larger was seen to come out faster on a long wire
 DELAY_CELLS = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd1_1"]
+# The cells that may drive a sink's clock pin
+SINK_DRIVERS = ["sg13g2_buf_4", "sg13g2_buf_1"]
 # Delays at the slow corner driving one clock buffer, used until the dump measures them
 DEFAULT_DELAY = {"sg13g2_dlygate4sd3_1": 0.570, "sg13g2_dlygate4sd2_1": 0.270, "sg13g2_dlygate4sd1_1": 0.195,
                  "sg13g2_buf_4": 0.124, "sg13g2_buf_1": 0.090}
@@ -200,8 +205,11 @@ def main():
     if previous and os.path.exists(previous):
         for line in open(previous):
             words = line.rstrip("\n").split("\t")
-            if words[0] == "swap" and words[1] not in whatif:
+            if words[0] == "swap":
                 changed.add(words[1])
+    inserted = os.environ.get("PREVIOUS_INSERTED", "")
+    if inserted and os.path.exists(inserted):
+        changed.update(line.strip() for line in open(inserted) if line.strip())
     added = [0]
     MIDDLE = (WINDOW[0] + WINDOW[1]) / 2
     KEEP = 0.004               # a branch inside the window by this much is left as it stands
@@ -210,6 +218,10 @@ def main():
     LIGHT = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2",
              "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"}
 
+    def by_pin_is_sink(node):
+        """a delay cell that drives one clock pin of a register, SRAM or partition"""
+        return len(node.children) == 1 and node.children[0].output is None
+
     def chain_delay(cells, load):
         """cells in front of a load, the last one driving it"""
         total = 0.0
@@ -217,14 +229,17 @@ def main():
             total += delay_into(cell, cells[k + 1] if k + 1 < len(cells) else load)
         return total
 
-    def insertions(load, cap):
-        """sets of up to three delay cells in front of load, with their delays, up to cap"""
+    def insertions(load, cap, sink=False):
+        """sets of up to three delay cells in front of load, with their delays, up to cap; in front of a
+        sink the last one is a buffer (PADS lists the buffers last)"""
         found = {}
         count = len(PADS)
         for a in range(count):
             for b in range(a, count + 1):
                 for c in range(b, count + 1):
                     chosen = tuple(PADS[i] for i in (a, b, c) if i < count)
+                    if sink and chosen[-1] not in SINK_DRIVERS:
+                        continue
                     total = chain_delay(list(chosen), load)
                     if total <= cap:
                         found[chosen] = total
@@ -233,7 +248,7 @@ def main():
     def options_at(child, lowest, highest):
         """changes at child that keep its sinks between lowest and highest shift: (shift, decision)"""
         options = []
-        for cells, total in insertions(child.cell, highest).items():
+        for cells, total in insertions(child.cell, highest, child.output is None).items():
             if total >= lowest:
                 options.append((total, ("insert", child.pin, cells)))
         if child.is_pad() and child.name not in changed:
@@ -243,6 +258,8 @@ def main():
             load = child.children[0].cell if len(child.children) == 1 else None
             if child.name not in whatif:
                 kinds = list(DELAY_CELLS) if child.cell in DELAY_CELLS else []
+                if load is not None and by_pin_is_sink(child):
+                    kinds = [k for k in SINK_DRIVERS]
                 if child.cell in ("sg13g2_buf_1", "sg13g2_buf_4") and load is not None:
                     kinds += ["sg13g2_buf_1", "sg13g2_buf_4"]
                 for other in kinds:
@@ -254,6 +271,8 @@ def main():
         if child.name in whatif and child.name not in changed:
             # timed: a buffer of the tree or a delay cell in another size or length
             for other, change in whatif[child.name].items():
+                if by_pin_is_sink(child) and other in DELAY_CELLS:
+                    continue
                 if lowest <= change <= highest:
                     options.append((change, ("swap", child.name, other)))
         if child.cell == "rwv_part":
@@ -356,7 +375,7 @@ def main():
                     load = child.children[0].cell if len(child.children) == 1 else None
                     options = [(d, ("remove", child.name))]
                     if child.cell in DELAY_CELLS:
-                        for other in DELAY_CELLS:
+                        for other in (SINK_DRIVERS if by_pin_is_sink(child) else DELAY_CELLS):
                             cut = delay_into(child.cell, load) - delay_into(other, load)
                             if cut > 0:
                                 options.append((cut, ("swap", child.name, other)))
@@ -394,11 +413,11 @@ def main():
             if early < LOW and late < AIM - TOLERANCE:
                 want, cap = AIM - late, CEILING - late
                 options = []
-                for cells, total in insertions(child.cell, cap).items():
+                for cells, total in insertions(child.cell, cap, child.output is None).items():
                     options.append((total, ("insert", child.pin, cells)))
                 if child.is_pad() and child.name not in changed and child.cell in DELAY_CELLS:
                     load = child.children[0].cell if len(child.children) == 1 else None
-                    for other in DELAY_CELLS:
+                    for other in (SINK_DRIVERS if by_pin_is_sink(child) else DELAY_CELLS):
                         grow = delay_into(other, load) - delay_into(child.cell, load)
                         if 0 < grow <= cap:
                             options.append((grow, ("swap", child.name, other)))

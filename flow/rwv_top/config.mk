@@ -52,7 +52,7 @@ export TNS_END_PERCENT = 100
 # the project's balancing. Timing is repaired after the constraints are read again on the built trees.
 # The tools' include adds the tree builder's own options.
 export PRE_CTS_TCL = $(PROJECT)/flow/rwv_top/clock.tcl
-export CTS_ARGS = -clk_nets {clock_history clock_ungated clk_ring} -sink_clustering_size 8 -apply_ndr none $(CLOCK_TREE_OPTIONS)
+export CTS_ARGS = -clk_nets {clock_history clock_ungated clk_ring} -sink_clustering_size 8 -apply_ndr full $(CLOCK_TREE_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/rwv_top/clock_balance.tcl
 export PART_LIBERTY_SLOW = $(PART_ABSTRACT)/rwv_part_slow.lib
@@ -67,6 +67,7 @@ export CAP_MARGIN = 20
 
 # Routing, with antenna repair after global and detailed routing, and fill cells without decap
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rwv_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rwv_top/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -28,3 +28,8 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 puts "partition inputs: $count antenna diodes"
+
+# Clock nets above the leaves route on Metal4 and Metal5 only, where their resistance is what the
+# estimates of the balancing took
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+

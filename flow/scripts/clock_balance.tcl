@@ -14,6 +14,16 @@ set ::clock_pads {
   sg13g2_buf_1 0.090
 }
 
+# Parasitics for the balancing: the placement's estimates, or those of the global routes where
+# ::clock_estimate is -global_routing
+proc clock_estimate {} {
+  if {[info exists ::clock_estimate]} {
+    estimate_parasitics $::clock_estimate
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # The cells of a tree pass the clock from their input to their output; every other load is a sink
 proc clock_output {inst} {
   set cell [[$inst getMaster] getName]
@@ -143,11 +153,23 @@ proc clock_pad_choice {need tolerance {excluded {}}} {
 # Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
 # that what a branch takes is shared by everything below it and the loads below get only the rest
 proc clock_pad {net goal offsets tolerance} {
+  set ::clock_goal $goal
   set added 0
   foreach load [clock_loads $net] {
     lassign $load iterm output
     set name [clock_pin_name $iterm]
     set sink $::clock_latest_sink($name)
+
+    # A delay cell's slow edge must not reach a register or SRAM clock pin: a sink that needs delay
+    # gets a clock buffer in front of it first, and the delay cells go in front of that buffer
+    set buffer_delay [dict get $::clock_pads sg13g2_buf_4]
+    if {$output eq "" && $::clock_goal - [clock_arrival $sink $offsets] >= $buffer_delay - $tolerance} {
+      set buffer [clock_pad_in $name sg13g2_buf_4]
+      clock_estimate
+      lappend ::clock_added [$buffer getName]
+      incr added
+      set name [$buffer getName]/A
+    }
 
     # The best set is chosen again after each cell, from what is left; a cell that overshoots goes out
     # and its kind is not tried again here
@@ -157,10 +179,10 @@ proc clock_pad {net goal offsets tolerance} {
       if {![llength $choice]} break
       set cell [lindex $choice 0]
       set pad [clock_pad_in $name $cell]
-      estimate_parasitics -placement
+      clock_estimate
       if {$goal - [clock_arrival $sink $offsets] < -$tolerance} {
         clock_pad_out $pad
-        estimate_parasitics -placement
+        clock_estimate
         lappend excluded $cell
         continue
       }
@@ -183,7 +205,7 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   # movable, its buffers made room for them, and the sinks of clk_ring, 7 ps apart, ended 114 ps apart.
   # Legalizing each delay cell as it came in took 13 minutes at the top and gained nothing.
   clock_fix $net
-  estimate_parasitics -placement
+  clock_estimate
   lassign [clock_measure $net $offsets] earliest latest
   if {$goal eq ""} {
     set goal $latest
@@ -193,7 +215,7 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   for {set round 1} {$round <= $rounds && $goal - $earliest >= $smallest - $tolerance} {incr round} {
     set added [clock_pad $net $goal $offsets $tolerance]
     detailed_placement
-    estimate_parasitics -placement
+    clock_estimate
     lassign [clock_measure $net $offsets] earliest latest
     clock_fix $net
     puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" $round $added $earliest $latest]
