@@ -2,11 +2,14 @@
 # estimates, then the constraints read again on the built trees and timing repaired
 source [file join [file dirname [info script]] .. scripts estimates.tcl]
 
-# The global routes later read the trees up to 0.32 ns later than the placement's estimates (run
-# top-19), so the trees are balanced here to 0.35 ns under the final aim, and brought up to it on the
-# parasitics of the global routes (post_global_route.tcl). Delay can be added there but not taken out.
-set ::clock_aim [expr {4.68 - 0.35}]
-set ::clock_estimate -placement
+# The placement's estimates read the routed trees early, by how much depends on the region: the
+# history and ungated trees spread over the whole die and route through its crowded channels, the
+# branches to the partitions are short runs of large buffers. Each region's sinks therefore carry the
+# gap between these estimates and sign-off's extraction of the routed top of run top-22 (latest sinks,
+# nominal, slow corner), and the balancing aims the sum at 4.68 ns. Balancing on the global routes'
+# parasitics instead (top-22) still left the history and ungated trees 0.34 and 0.40 ns early.
+set ::clock_gaps {GH 0.63 ungated 0.79 ring 0.10 part0 0.10 part1 0.05 part2 -0.03 part3 -0.05}
+set ::clock_aim 4.68
 source [file join [file dirname [info script]] clock_regions.tcl]
 
 # Then the constraints again on the built trees, and the timing repair

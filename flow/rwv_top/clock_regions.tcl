@@ -1,14 +1,13 @@
 # Every sink of both clocks of rwv_top brought to one insertion delay, the partitions' flops through the
-# clock delay that their slow view gives. Sourced after the tree step (clock_balance.tcl) and again after
-# global routing (post_global_route.tcl).
+# clock delay that their slow view gives. Sourced after the tree step (clock_balance.tcl).
 source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 set block [ord::get_db_block]
 
-# The latest sink of each tree aims at ::clock_aim nominal (4.68 ns once the routes are known, 80 ps under
-# the 4.76 ns that the specification's window of 4.4 to 5.0 ns allows with 5% OCV, because legalizing
-# the delay cells moved the latest sinks up to 76 ps later). Arrivals are read late, with the derate of
-# 1.05, on the parasitics that ::clock_estimate names.
+# The latest sink of each tree aims at ::clock_aim nominal (4.68 ns, 80 ps under the 4.76 ns that the
+# specification's window of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the delay cells moved
+# the latest sinks up to 76 ps later). Arrivals are read late, with the derate of 1.05, and each region's
+# sinks carry its gap to sign-off's extraction (::clock_gaps).
 set derate 1.05
 set goal [expr {$::clock_aim * $derate}]
 
@@ -26,7 +25,26 @@ set part_latency [partition_latency $::env(PART_LIBERTY_SLOW)]
 puts [format "partition clock latency %.3f ns from its view" $part_latency]
 set offsets {}
 foreach p {0 1 2 3} {
-  dict set offsets u_part$p/clk [expr {$part_latency * $derate}]
+  dict set offsets u_part$p/clk [expr {($part_latency + [dict get $::clock_gaps part$p]) * $derate}]
+}
+
+# The sinks below a net of the tree
+proc region_sinks {net} {
+  set sinks {}
+  foreach load [clock_loads $net] {
+    lassign $load iterm output
+    if {$output eq ""} {
+      lappend sinks [clock_pin_name $iterm]
+    } else {
+      lappend sinks {*}[region_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+foreach {region name} {GH clock_history ungated clock_ungated ring clk_ring} {
+  foreach pin [region_sinks [$block findNet $name]] {
+    dict set offsets $pin [expr {[dict get $::clock_gaps $region] * $derate}]
+  }
 }
 
 set core_net [[$block findBTerm clk_core] getNet]
@@ -58,8 +76,15 @@ foreach p {0 1 2 3} {
 }
 lassign [clock_measure $core_net $offsets] earliest latest
 puts [format "clk_core sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
-lassign [clock_balance $ring_net $goal] earliest latest
+lassign [clock_balance $ring_net $goal $offsets] earliest latest
 puts [format "clk_ring sinks from %.3f to %.3f ns nominal" [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+
+# Each region as the balancing sees it, gaps included, to compare with sign-off's extraction of the
+# routed layout
+foreach {region name} {GH clock_history ungated clock_ungated} {
+  lassign [clock_measure [$block findNet $name] $offsets] earliest latest
+  puts [format "region %s: sinks from %.3f to %.3f ns nominal" $region [expr {$earliest / $derate}] [expr {$latest / $derate}]]
+}
 clock_keep $core_net
 clock_keep $ring_net
 

@@ -67,7 +67,6 @@ export CAP_MARGIN = 20
 
 # Routing, with antenna repair after global and detailed routing, and fill cells without decap
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rwv_top/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rwv_top/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

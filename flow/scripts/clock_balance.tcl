@@ -14,16 +14,6 @@ set ::clock_pads {
   sg13g2_buf_1 0.090
 }
 
-# Parasitics for the balancing: the placement's estimates, or those of the global routes where
-# ::clock_estimate is -global_routing
-proc clock_estimate {} {
-  if {[info exists ::clock_estimate]} {
-    estimate_parasitics $::clock_estimate
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 # The cells of a tree pass the clock from their input to their output; every other load is a sink
 proc clock_output {inst} {
   set cell [[$inst getMaster] getName]
@@ -44,6 +34,8 @@ proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    # antenna diodes hang on some tree nets after global routing; they are no sinks
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     set output [clock_output [$iterm getInst]]
     if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
       lappend loads [list $iterm $output]
@@ -165,7 +157,7 @@ proc clock_pad {net goal offsets tolerance} {
     set buffer_delay [dict get $::clock_pads sg13g2_buf_4]
     if {$output eq "" && $::clock_goal - [clock_arrival $sink $offsets] >= $buffer_delay - $tolerance} {
       set buffer [clock_pad_in $name sg13g2_buf_4]
-      clock_estimate
+      estimate_parasitics -placement
       lappend ::clock_added [$buffer getName]
       incr added
       set name [$buffer getName]/A
@@ -179,10 +171,10 @@ proc clock_pad {net goal offsets tolerance} {
       if {![llength $choice]} break
       set cell [lindex $choice 0]
       set pad [clock_pad_in $name $cell]
-      clock_estimate
+      estimate_parasitics -placement
       if {$goal - [clock_arrival $sink $offsets] < -$tolerance} {
         clock_pad_out $pad
-        clock_estimate
+        estimate_parasitics -placement
         lappend excluded $cell
         continue
       }
@@ -205,7 +197,7 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   # movable, its buffers made room for them, and the sinks of clk_ring, 7 ps apart, ended 114 ps apart.
   # Legalizing each delay cell as it came in took 13 minutes at the top and gained nothing.
   clock_fix $net
-  clock_estimate
+  estimate_parasitics -placement
   lassign [clock_measure $net $offsets] earliest latest
   if {$goal eq ""} {
     set goal $latest
@@ -215,7 +207,7 @@ proc clock_balance {net {goal ""} {offsets {}} {rounds 2} {tolerance 0.005}} {
   for {set round 1} {$round <= $rounds && $goal - $earliest >= $smallest - $tolerance} {incr round} {
     set added [clock_pad $net $goal $offsets $tolerance]
     detailed_placement
-    clock_estimate
+    estimate_parasitics -placement
     lassign [clock_measure $net $offsets] earliest latest
     clock_fix $net
     puts [format "clock balance round %d: %d delay cells, sinks from %.3f to %.3f ns" $round $added $earliest $latest]
