@@ -44,8 +44,9 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Sizes, buffers and swaps of like pins only, so that the logic stays that of the frozen netlist
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.03
+repair_timing -setup -setup_margin 0.03 -sequence {size buffer unbuffer swap}
 repair_timing -hold -hold_margin 0.03
 foreach inst [$block getInsts] {
   set name [$inst getName]
