@@ -218,6 +218,12 @@ def main():
     LIGHT = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2",
              "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"}
 
+    def weak_for(node, other):
+        """a single-drive buffer behind more than two sinks: at the typical corner their clock pins came
+        out at up to 159 ps, over the limit of 150 (run top-23)"""
+        sinks = sum(1 for c in node.children if c.output is None)
+        return other == "sg13g2_buf_1" and sinks > 2
+
     def by_pin_is_sink(node):
         """a delay cell that drives one clock pin of a register, SRAM or partition"""
         return len(node.children) == 1 and node.children[0].output is None
@@ -263,7 +269,7 @@ def main():
                 if child.cell in ("sg13g2_buf_1", "sg13g2_buf_4") and load is not None:
                     kinds += ["sg13g2_buf_1", "sg13g2_buf_4"]
                 for other in kinds:
-                    if other == child.cell:
+                    if other == child.cell or weak_for(child, other):
                         continue
                     change = delay_into(other, load) - delay_into(child.cell, load)
                     if lowest <= change <= highest:
@@ -271,7 +277,7 @@ def main():
         if child.name in whatif and child.name not in changed:
             # timed: a buffer of the tree or a delay cell in another size or length
             for other, change in whatif[child.name].items():
-                if by_pin_is_sink(child) and other in DELAY_CELLS:
+                if by_pin_is_sink(child) and other in DELAY_CELLS or weak_for(child, other):
                     continue
                 if lowest <= change <= highest:
                     options.append((change, ("swap", child.name, other)))
@@ -279,6 +285,8 @@ def main():
             driver = by_instance.get(child.driver)
             if driver is not None and driver.name in whatif and driver.name not in changed:
                 for other, change in whatif[driver.name].items():
+                    if weak_for(driver, other):
+                        continue
                     if lowest <= change <= highest:
                         options.append((change, ("swap", driver.name, other)))
             elif driver is not None and driver.cell in BUFFERS and driver.name not in changed:
