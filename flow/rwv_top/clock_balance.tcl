@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] .. scripts estimates.tcl]
 # The placement's estimates read the routed trees early, by how much depends on the region: the
 # history and ungated trees spread over the whole die and route through its crowded channels, the
 # branches to the partitions are short runs of large buffers. Each region's sinks therefore carry the
-# gap between these estimates and sign-off's extraction of the routed top of run top-23 (latest sinks,
-# nominal, slow corner), and the balancing aims the sum at 4.68 ns. Balancing on the global routes'
-# parasitics instead (top-22) still left the history and ungated trees 0.34 and 0.40 ns early.
-set ::clock_gaps {GH 0.22 ungated 0.32 ring 0.18 part0 0.14 part1 0.09 part2 0.07 part3 0.12}
+# gap between these estimates and sign-off's extraction of the routed top, found by running the flow
+# with the gaps of the run before until they settled (runs top-22 to top-24: the history tree's gap
+# went from 0.63 to 0.22 and 0.26 ns as the delay cells in it came and went), and the balancing aims
+# the sum at 4.68 ns. Balancing on the global routes' parasitics instead (top-22) left the history
+# and ungated trees 0.34 and 0.40 ns early.
+set ::clock_gaps {GH 0.26 ungated 0.47 ring 0.09 part0 0.22 part1 0.13 part2 0.17 part3 0.19}
 set ::clock_aim 4.68
 source [file join [file dirname [info script]] clock_regions.tcl]
 
