@@ -45,7 +45,9 @@ PADS = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd1_1", 
 # buffer's follows its load, and a buffer made larger was seen to come out faster on a long wire
 DELAY_CELLS = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd1_1"]
 # The cells that may drive a sink's clock pin
-SINK_DRIVERS = ["sg13g2_buf_4", "sg13g2_buf_1"]
+# A single-drive buffer put in front of an SRAM's clock pin was legalized far from it and gave the
+# pin a 1.2 ns edge (run top-24), so only the four-drive buffer serves there
+SINK_DRIVERS = ["sg13g2_buf_4"]
 # Delays at the slow corner driving one clock buffer, used until the dump measures them
 DEFAULT_DELAY = {"sg13g2_dlygate4sd3_1": 0.570, "sg13g2_dlygate4sd2_1": 0.270, "sg13g2_dlygate4sd1_1": 0.195,
                  "sg13g2_buf_4": 0.124, "sg13g2_buf_1": 0.090}

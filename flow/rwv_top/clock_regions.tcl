@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] .. scripts clock_cells.tcl]
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 set block [ord::get_db_block]
 
-# The latest sink of each tree aims at ::clock_aim nominal (4.68 ns, 80 ps under the 4.76 ns that the
-# specification's window of 4.4 to 5.0 ns allows with 5% OCV, because legalizing the delay cells moved
-# the latest sinks up to 76 ps later). Arrivals are read late, with the derate of 1.05, and each region's
+# The latest sink of each tree aims at ::clock_aim nominal (clock_balance.tcl; the ECO's aim is
+# 4.705 ns, under the 4.76 ns that the specification's window of 4.4 to 5.0 ns allows with 5% OCV). Arrivals are read late, with the derate of 1.05, and each region's
 # sinks carry its gap to sign-off's extraction (::clock_gaps).
 set derate 1.05
 set goal [expr {$::clock_aim * $derate}]
