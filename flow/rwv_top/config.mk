@@ -52,7 +52,7 @@ export TNS_END_PERCENT = 100
 # the project's balancing. Timing is repaired after the constraints are read again on the built trees.
 # The tools' include adds the tree builder's own options.
 export PRE_CTS_TCL = $(PROJECT)/flow/rwv_top/clock.tcl
-export CTS_ARGS = -clk_nets {clock_history clock_ungated clk_ring} -sink_clustering_size 8 -apply_ndr none $(CLOCK_TREE_OPTIONS)
+export CTS_ARGS = -clk_nets {clock_history clock_ungated clk_ring} -sink_clustering_size 8 -apply_ndr full $(CLOCK_TREE_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/rwv_top/clock_balance.tcl
 export PART_LIBERTY_SLOW = $(PART_ABSTRACT)/rwv_part_slow.lib

@@ -34,6 +34,8 @@ proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    # antenna diodes hang on some tree nets after global routing; they are no sinks
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     set output [clock_output [$iterm getInst]]
     if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
       lappend loads [list $iterm $output]
@@ -143,11 +145,23 @@ proc clock_pad_choice {need tolerance {excluded {}}} {
 # Top down, delay cells in front of each load whose latest sink lags the goal, each one measured, so
 # that what a branch takes is shared by everything below it and the loads below get only the rest
 proc clock_pad {net goal offsets tolerance} {
+  set ::clock_goal $goal
   set added 0
   foreach load [clock_loads $net] {
     lassign $load iterm output
     set name [clock_pin_name $iterm]
     set sink $::clock_latest_sink($name)
+
+    # A delay cell's slow edge must not reach a register or SRAM clock pin: a sink that needs delay
+    # gets a clock buffer in front of it first, and the delay cells go in front of that buffer
+    set buffer_delay [dict get $::clock_pads sg13g2_buf_4]
+    if {$output eq "" && $::clock_goal - [clock_arrival $sink $offsets] >= $buffer_delay - $tolerance} {
+      set buffer [clock_pad_in $name sg13g2_buf_4]
+      estimate_parasitics -placement
+      lappend ::clock_added [$buffer getName]
+      incr added
+      set name [$buffer getName]/A
+    }
 
     # The best set is chosen again after each cell, from what is left; a cell that overshoots goes out
     # and its kind is not tried again here
