@@ -48,8 +48,11 @@ close $file
 puts "clock dump: $::env(OUTPUT)"
 
 # What each buffer and delay cell of the trees would give in another size or length: the cell is
-# changed, the arrival at its output read on the same extraction (a change of size keeps every wire),
-# and the cell put back. One line for each cell and kind, with the change at its output, nominal.
+# changed, the arrivals read one stage further on the same extraction (a change of size keeps every
+# wire), and the cell put back. A smaller cell's slower edge also slows the cells that it drives, so
+# the change is read at their outputs, or at the sinks that it drives, and averaged: read at the
+# cell's own output, a branch buffer made single-drive came out 0.19 ns later than timed (run top-25).
+# One line for each cell and kind, with the change, nominal.
 if {[info exists ::env(WHATIF)]} {
   set kinds {
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -69,15 +72,21 @@ if {[info exists ::env(WHATIF)]} {
         continue
       }
       set name [$inst getName]
+      set probes {}
+      foreach load [clock_loads [[$inst findITerm X] getNet]] {
+        lassign $load iterm output
+        lappend probes [get_pins [clock_pin_name [expr {$output ne "" ? $output : $iterm}]]]
+      }
+      if {![llength $probes]} continue
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      set pin [get_pins $name/X]
-      set before [get_property $pin arrival_max_rise]
+      set before [lmap pin $probes {get_property $pin arrival_max_rise}]
       foreach other $others {
         if {$other eq $cell} continue
         replace_cell $name $other
-        set after [get_property $pin arrival_max_rise]
-        puts $file [format "%s\t%s\t%.5f" $name $other [expr {($after - $before) / 1.05}]]
+        set changes [lmap pin $probes old $before {expr {[get_property $pin arrival_max_rise] - $old}}]
+        set change [expr {[tcl::mathop::+ {*}$changes] / [llength $changes]}]
+        puts $file [format "%s\t%s\t%.5f" $name $other [expr {$change / 1.05}]]
         incr count
       }
       replace_cell $name $cell
