@@ -10,7 +10,7 @@ rwv_part,hold_slack_ns,0.079555
 rwv_part,period_ns,8.333
 rwv_part,power_mw,26.8064
 rwv_part,setup_slack_ns,0.573944
-rwv_part,synth_cells,25724
+rwv_part,synth_cells,26642
 rwv_part,timed_endpoints,23134
 rwv_part,wire_length_um,1.51092e+06
 rwv_top,bench_cycles,36711
