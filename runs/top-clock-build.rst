@@ -1,7 +1,7 @@
 Top: clock trees built toward sign-off's parasitics, and a short ECO
 =====================================================================
 
-Runs top-19 to top-24, on 8 cores (top-24 on 6), with the partition of the
+Runs top-19 to top-26, on 8 cores (top-24 on 6), with the partition of the
 record merge (part-9). The clock trees of top-18 had been balanced on the
 placement's estimates, which sign-off's extraction read 0.5 to 0.7 ns later,
 and 24 ECO rounds with 4,256 delay cells then pulled them into the window.
@@ -46,7 +46,21 @@ What was tried
   estimates on top-22 (history 0.63 ns, ungated 0.79, clk_ring 0.10, the
   partitions -0.05 to 0.10). The gap itself moved with the tree: top-23's
   trees came out 0.41 ns (history) and 0.47 ns (ungated) early, the
-  partitions 0.05 to 0.17 ns late. top-24 carries top-23's gaps.
+  partitions 0.05 to 0.17 ns late.
+* top-24: top-23's gaps. Most regions came within 0.04 to 0.10 ns, the
+  ungated tree 0.15 ns late, but with both edges of the window reached in
+  the same region the ECO padded hundreds of single sinks (734 changes in
+  its fourth round), put a single-drive buffer in front of an SRAM clock pin
+  that legalization took far from it (a 1.2 ns edge, 6.02 ns of insertion
+  delay), and did not converge. It was stopped by hand.
+* top-25 and top-26: top-24's gaps, with the trees aimed 0.15 ns under the
+  ECO's aim, so that the ECO adds delay high up in each tree, and only
+  four-drive buffers in front of sinks. In top-25 the ECO's what-if timing
+  of a smaller branch buffer read only the cell's own output, and a branch
+  buffer of ``u_part0`` made single-drive came out 0.19 ns later than timed;
+  top-25 was stopped by hand. The what-if sizes are now read at the outputs
+  of the cells that the changed cell drives. top-26, on the same tree,
+  converged in five rounds.
 
 Sign-off latency after the tree build
 -------------------------------------
@@ -83,9 +97,37 @@ against what the balancing aimed at (4.68 ns nominal is 4.914 ns late):
      - 1.066
      - 1.089
 
-So the tree's own timing did not come within 30 ps of sign-off's in any of
-these runs: the gap of the two large trees depends on the delay cells that
-the balancing puts into them and on where legalization takes those cells.
+Up to top-23 the tree's own timing did not come within 30 ps of sign-off's
+in any region that mattered: the gap of the two large trees depends on the
+delay cells that the balancing puts into them and on where legalization
+takes those cells. With the settled gaps (top-25 and top-26, the same
+tree), the balancing's own figure and sign-off's latest sink, both nominal:
+
+.. list-table:: Latest sink, balancing's estimate with its gap against sign-off's extraction, top-26
+   :header-rows: 1
+
+   * - Region
+     - Balancing
+     - Sign-off
+     - Difference
+   * - G0 / G1 / G2 / G3
+     - 4.571 / 4.570 / 4.535 / 4.571
+     - 4.582 / 4.548 / 4.481 / 4.501
+     - +11 / -22 / -54 / -70 ps
+   * - GH
+     - 4.583
+     - 4.568
+     - -15 ps
+   * - ungated
+     - 4.592
+     - 4.489
+     - -103 ps
+   * - clk_ring
+     - 4.653
+     - 4.627
+     - -26 ps
+
+Four regions are within 30 ps; G2, G3 and the ungated tree are not.
 
 The ECO
 -------
@@ -132,3 +174,30 @@ The setup miss before the repair comes from the rounds moving the history
 and ungated trees by up to 0.5 ns against each other; the scan-shift hold
 miss is the removal of ``rst_ring_n`` at its own synchronizer, which only
 scan shift times.
+
+Sign-off on top-23 (``signoff run signoff/rwv_top.toml``, stopped by hand in
+its DRC): slack, electrical, frozen, equivalence and the RTL comparison
+passed; clocks failed on 14 register clock pins at up to 158.55 ps against
+150 at the typical corner, behind leaf buffers that the ECO had made
+single-drive (``clkbuf_leaf_484_clock_history``, seven sinks, 0.249 ns of
+slew at the slow corner). The ECO now makes no tree buffer behind more than
+two sinks a single-drive one. LVS stopped because that partition copy had
+no sign-off run of its own.
+
+top-26's ECO, from trees 0.1 to 0.2 ns early:
+
+::
+
+   round 0: 140 clock and 10 load changes; clock report FAIL
+   round 1: 57 clock and 1 load changes; clock report FAIL
+   round 2: 69 clock and 0 load changes; clock report FAIL
+   round 3: 6 clock and 0 load changes; clock report FAIL
+   round 4: 2 clock and 0 load changes; clock report FAIL
+   round 5: 0 clock and 0 load changes; clock report PASS
+   round 5: G0 4.971, G1 4.949, G2 4.964, G3 4.982, GH 4.995, ungated 4.989,
+            clk_ring 4.949 ns late at most; clk_core skew 0.437 ns
+
+   func before: setup -0.278 ns, hold 0.025 ns, 0 slew, 1 load and 0 fanout faults
+   func after, on estimates for the new nets: setup 0.032 ns, hold 0.135 ns, 0 slew, 0 load and 0 fanout faults
+   shift before: setup 5.719 ns, hold -0.209 ns, 0 slew, 1 load and 0 fanout faults
+   shift after, on estimates for the new nets: setup 5.719 ns, hold 0.128 ns, 0 slew, 0 load and 0 fanout faults
