@@ -101,8 +101,12 @@ $(TOP_ROUTED): $(TOP_PLACED)
 # nets routed again (clock_apply.tcl). No round changes or takes out a cell that the round before
 # changed or put in. The rounds stop when nothing is left to change, or after ECO_ROUNDS. Then setup,
 # hold and the limits are repaired on a new extraction, in the functional mode and then in scan shift
-# (eco_repair.tcl), and the result goes through the flow's final report and GDS as the layout variant eco.
+# (eco_repair.tcl), again on the routed result until a pass finds both modes clean, at most
+# REPAIR_PASSES times: the first pass repairs on estimates for its new nets, and their routes came out
+# 0.31 ns slower on one path (run top-27). The result goes through the flow's final report and GDS as
+# the layout variant eco.
 ECO_ROUNDS ?= 8
+REPAIR_PASSES ?= 3
 TOP_LEFS = $(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef
 ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/rwv_top/eco_repair.tcl \
               flow/scripts/extract.tcl flow/scripts/clock_balance.tcl flow/checks/clock_report.tcl \
@@ -138,17 +142,24 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	    $(run_on_layout) -threads $(THREADS) flow/rwv_top/clock_apply.tcl > $$r.apply.log 2>&1; \
 	  n=$$((n + 1)); \
 	done; \
-	previous=$(TOP_ECO)/r$$n; \
-	for mode in func shift; do \
-	  LEFS="$(TOP_LEFS)" DEF=$$previous.def CORNERS="slow fast" PREFIX=$$previous openroad -exit -no_splash \
-	    -threads $(THREADS) flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
-	  DATABASE=$$previous.odb MODE=$$mode CONSTRAINTS=constraints/rwv_top.$$mode.sdc SPEF_SLOW=$${previous}_slow.spef \
-	    SPEF_FAST=$${previous}_fast.spef PART_ABSTRACT=$(PART_ABSTRACT) OUTPUT=$(TOP_ECO)/repair_$$mode.odb \
-	    REPORT=$(TOP_ECO)/repair_$$mode.txt DRC_REPORT=$(TOP_ECO)/repair_$$mode.drc.rpt FILL_CELLS="$(FILL_CELLS)" \
-	    ESTIMATES_TCL=$(abspath tools/estimates.tcl) $(run_on_layout) -threads $(THREADS) flow/rwv_top/eco_repair.tcl \
-	    > $(TOP_ECO)/repair_$$mode.log 2>&1; \
-	  cat $(TOP_ECO)/repair_$$mode.txt; \
-	  previous=$(TOP_ECO)/repair_$$mode; \
+	previous=$(TOP_ECO)/r$$n; pass=1; \
+	while :; do \
+	  clean=1; \
+	  for mode in func shift; do \
+	    LEFS="$(TOP_LEFS)" DEF=$$previous.def CORNERS="slow fast" PREFIX=$$previous openroad -exit -no_splash \
+	      -threads $(THREADS) flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
+	    repair=$(TOP_ECO)/repair$${pass}_$$mode; \
+	    DATABASE=$$previous.odb MODE=$$mode CONSTRAINTS=constraints/rwv_top.$$mode.sdc SPEF_SLOW=$${previous}_slow.spef \
+	      SPEF_FAST=$${previous}_fast.spef PART_ABSTRACT=$(PART_ABSTRACT) OUTPUT=$$repair.odb \
+	      REPORT=$$repair.txt DRC_REPORT=$$repair.drc.rpt FILL_CELLS="$(FILL_CELLS)" \
+	      ESTIMATES_TCL=$(abspath tools/estimates.tcl) $(run_on_layout) -threads $(THREADS) flow/rwv_top/eco_repair.tcl \
+	      > $$repair.log 2>&1; \
+	    cat $$repair.txt; \
+	    grep -q "^$$mode clean$$" $$repair.txt || clean=0; \
+	    previous=$$repair; \
+	  done; \
+	  if [ $$clean = 1 ] || [ $$pass -ge $(REPAIR_PASSES) ]; then break; fi; \
+	  pass=$$((pass + 1)); \
 	done; \
 	cp $$previous.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 $(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -390,7 +390,10 @@ fanout on a new extraction follows, with the trees left as they stand, in
 the functional mode and then in scan shift (``flow/rwv_top/eco_repair.tcl``):
 sizes, buffers and swaps of like pins only, so that the logic stays the
 frozen netlist's. Its changed cells are legalized with every other cell
-locked and their nets routed again. The last database goes through the
+locked and their nets routed again. A pass repairs on estimates for the nets
+it adds, so the repair runs again on the routed result until a pass finds
+both modes clean, three passes at most: after the first, one path of top-27
+came out 0.31 ns slower once routed (-0.238 ns), and the second closed it. The last database goes through the
 flow's final report and GDS as the layout variant ``eco``, which sign-off
 and the project's checks read. The
 partition's views are written from the same extraction, so that the clock

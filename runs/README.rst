@@ -236,6 +236,78 @@ before and after.
      - 
      - 0
      - 904,284 cells
+   * - part-9
+     - record merge, GDS, sign-off (bench model not yet merged)
+     - 0.486 S
+     - 0.00
+     - 0.085 S
+     - 
+     - 0
+     - 591,224 (63%)
+   * - top-19
+     - wide clock rules, clock layers, Metal4-5 adjustment 0.15
+     - 
+     - 
+     - 
+     - 7,655 (2.4%)
+     - 496
+     - 
+   * - top-20
+     - balancing on global routes, fill stopped (DPL-0033)
+     - 
+     - 
+     - 
+     - 19,368 (2.4%)
+     - 29
+     - 
+   * - top-21
+     - as top-20, global route stopped (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-22
+     - GDS of the base layout, ECO stopped on a diode
+     - 
+     - 
+     - 
+     - 19,368 (2.4%)
+     - 0
+     - 
+   * - top-23
+     - region gaps, ECO of 5 rounds, GDS, sign-off of most checks
+     - 0.30
+     - 0.00
+     - 
+     - 19,870 (2.4%)
+     - 0
+     - 
+   * - top-24
+     - top-23's gaps, ECO not converged, stopped
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - top-25
+     - aimed 0.15 ns early, ECO stopped in round 3
+     - 
+     - 
+     - 
+     - 18,791 (2.2%)
+     - 0
+     - 
+   * - top-26
+     - as top-25 with the what-if read downstream, ECO of 5 rounds, GDS
+     - 0.42
+     - 0.00
+     - 
+     - 18,791 (2.2%)
+     - 0
+     - 5,916,476 (90%)
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -252,6 +324,7 @@ Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 (part-4 to part-6, the clock tree and the views), ``part-signoff.rst`` (the
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
 top-8), ``top-routing.rst`` (top-9 to top-11), ``top-clock-eco.rst`` (part-8
-and top-12 to top-17, the clock trees into the window) and ``top-signoff.rst``
-(the top's sign-off runs). The partition's RTL moved between runs (a channel's own advance
+and top-12 to top-17, the clock trees into the window), ``top-clock-build.rst``
+(part-9 and top-19 to top-27, the trees built toward sign-off's parasitics
+and the short ECO) and ``top-signoff.rst`` (the top's sign-off runs). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

@@ -1,4 +1,4 @@
-# Last step of the top's ECO, once in each MODE: setup, hold, slew, capacitance and fanout repaired on
+# Last step of the top's ECO, in each MODE: setup, hold, slew, capacitance and fanout repaired on
 # the parasitics that sign-off's extraction gives (slow corner for setup and limits, fast corner for
 # hold), with the clock trees left as the rounds built them, and the changed nets routed again. Reads
 # DATABASE, MODE, CONSTRAINTS, SPEF_SLOW, SPEF_FAST, PART_ABSTRACT, OUTPUT, REPORT, DRC_REPORT and
@@ -33,6 +33,19 @@ proc slack_line {label} {
   return $line
 }
 set before [slack_line before]
+
+# Nothing to repair: the database stays as it is
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0} {
+  set file [open $::env(REPORT) w]
+  puts $file $before
+  puts $file "$::env(MODE) clean"
+  close $file
+  write_db $::env(OUTPUT)
+  write_def [file rootname $::env(OUTPUT)].def
+  write_verilog [file rootname $::env(OUTPUT)].v
+  exit
+}
 
 # Repairs on the routed layout. New and resized cells are legalized with every other cell locked, and
 # the router lays their nets again.
