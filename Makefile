@@ -103,10 +103,13 @@ $(TOP_ROUTED): $(TOP_PLACED)
 # hold and the limits are repaired on a new extraction, in the functional mode and then in scan shift
 # (eco_repair.tcl), again on the routed result until a pass finds both modes clean, at most
 # REPAIR_PASSES times: the first pass repairs on estimates for its new nets, and their routes came out
-# 0.31 ns slower on one path (run top-27). The result goes through the flow's final report and GDS as
-# the layout variant eco.
+# 0.31 ns slower on one path (run top-27). The repair's routing can move a clock sink by some 10 ps,
+# which put one ungated sink 2 ps past the window in run top-28, so the clock report is read again on
+# the repaired layout, and where it fails the rounds and the repair run once more (ECO_SWEEPS). The
+# result goes through the flow's final report and GDS as the layout variant eco.
 ECO_ROUNDS ?= 8
 REPAIR_PASSES ?= 3
+ECO_SWEEPS ?= 2
 TOP_LEFS = $(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef
 ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/rwv_top/eco_repair.tcl \
               flow/scripts/extract.tcl flow/scripts/clock_balance.tcl flow/checks/clock_report.tcl \
@@ -117,7 +120,9 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	cp $(TOP_FLOW_RESULTS)/6_final.odb $(TOP_ECO)/r0.odb
 	cp $(TOP_FLOW_RESULTS)/6_final.def $(TOP_ECO)/r0.def
 	cp $(TOP_FLOW_RESULTS)/6_final.v $(TOP_ECO)/r0.v
-	set -e; n=0; \
+	set -e; n=0; sweep=1; \
+	while :; do \
+	first=$$n; \
 	while :; do \
 	  r=$(TOP_ECO)/r$$n; \
 	  LEFS="$(TOP_LEFS)" DEF=$$r.def PREFIX=$$r openroad -exit -no_splash -threads $(THREADS) \
@@ -136,7 +141,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	    $(run_on_layout) flow/rwv_top/electrical_decide.tcl > $$r.electrical.log 2>&1; \
 	  cat $$r.clock_decisions.tsv $$r.electrical.tsv > $$r.decisions.tsv; \
 	  echo "round $$n: $$(grep -c . $$r.clock_decisions.tsv) clock and $$(grep -c . $$r.electrical.tsv) load changes; clock report $$(tail -1 $$r.clocks.txt)"; \
-	  if [ $$n -ge $(ECO_ROUNDS) ] || [ ! -s $$r.decisions.tsv ]; then break; fi; \
+	  if [ $$((n - first)) -ge $(ECO_ROUNDS) ] || [ ! -s $$r.decisions.tsv ]; then break; fi; \
 	  DATABASE=$$r.odb DECISIONS=$$r.decisions.tsv OUTPUT=$(TOP_ECO)/r$$((n + 1)).odb DRC_REPORT=$$r.drc.rpt \
 	    PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib FILL_CELLS="$(FILL_CELLS)" \
 	    $(run_on_layout) -threads $(THREADS) flow/rwv_top/clock_apply.tcl > $$r.apply.log 2>&1; \
@@ -148,7 +153,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	  for mode in func shift; do \
 	    LEFS="$(TOP_LEFS)" DEF=$$previous.def CORNERS="slow fast" PREFIX=$$previous openroad -exit -no_splash \
 	      -threads $(THREADS) flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
-	    repair=$(TOP_ECO)/repair$${pass}_$$mode; \
+	    repair=$(TOP_ECO)/repair$${sweep}.$${pass}_$$mode; \
 	    DATABASE=$$previous.odb MODE=$$mode CONSTRAINTS=constraints/rwv_top.$$mode.sdc SPEF_SLOW=$${previous}_slow.spef \
 	      SPEF_FAST=$${previous}_fast.spef PART_ABSTRACT=$(PART_ABSTRACT) OUTPUT=$$repair.odb \
 	      REPORT=$$repair.txt DRC_REPORT=$$repair.drc.rpt FILL_CELLS="$(FILL_CELLS)" \
@@ -160,6 +165,17 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	  done; \
 	  if [ $$clean = 1 ] || [ $$pass -ge $(REPAIR_PASSES) ]; then break; fi; \
 	  pass=$$((pass + 1)); \
+	done; \
+	if [ $$sweep -ge $(ECO_SWEEPS) ]; then break; fi; \
+	LEFS="$(TOP_LEFS)" DEF=$$previous.def PREFIX=$$previous openroad -exit -no_splash -threads $(THREADS) \
+	  flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
+	MODE=func CORNER=slow SDC=constraints/rwv_top.func.sdc TOP_NETLIST=$$previous.v TOP_SPEF=$${previous}_slow.spef \
+	  PART_NETLIST=$(PART_FLOW_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$previous.clocks.txt \
+	  $(run_on_layout) flow/checks/clock_report.tcl > $$previous.clocks.log 2>&1 || test -s $$previous.clocks.txt; \
+	echo "after the repair of sweep $$sweep: clock report $$(tail -1 $$previous.clocks.txt)"; \
+	if [ "$$(tail -1 $$previous.clocks.txt)" = PASS ]; then break; fi; \
+	n=$$((n + 1)); sweep=$$((sweep + 1)); \
+	for kind in odb def v; do cp $$previous.$$kind $(TOP_ECO)/r$$n.$$kind; done; \
 	done; \
 	cp $$previous.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 $(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -325,6 +325,6 @@ Records: ``part-congestion.rst`` (part-1 to part-3), ``part-clock.rst``
 sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
 top-8), ``top-routing.rst`` (top-9 to top-11), ``top-clock-eco.rst`` (part-8
 and top-12 to top-17, the clock trees into the window), ``top-clock-build.rst``
-(part-9 and top-19 to top-27, the trees built toward sign-off's parasitics
+(part-9 to part-11 and top-19 to top-28, the trees built toward sign-off's parasitics
 and the short ECO) and ``top-signoff.rst`` (the top's sign-off runs). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

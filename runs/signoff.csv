@@ -15,16 +15,16 @@ rwv_part,timed_endpoints,23134
 rwv_part,wire_length_um,1.51092e+06
 rwv_top,bench_cycles,36711
 rwv_top,bench_samples_per_cycle,32
-rwv_top,cell_area_um2,904284
+rwv_top,cell_area_um2,883936
 rwv_top,core_area_um2,6.54487e+06
 rwv_top,die_area_um2,6.6697e+06
-rwv_top,excepted_endpoints,13560
-rwv_top,exceptions,16
-rwv_top,hold_slack_ns,0.067108
+rwv_top,excepted_endpoints,864
+rwv_top,exceptions,14
+rwv_top,hold_slack_ns,0.123883
 rwv_top,max_delays_ns,8
 rwv_top,period_ns,8.333
-rwv_top,power_mw,167.393
-rwv_top,setup_slack_ns,-0.214556
+rwv_top,power_mw,160.8
+rwv_top,setup_slack_ns,0.06956
 rwv_top,synth_cells,39245
 rwv_top,timed_endpoints,43052
-rwv_top,wire_length_um,4.94844e+06
+rwv_top,wire_length_um,5.26767e+06

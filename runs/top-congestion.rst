@@ -158,3 +158,77 @@ data, about 160 wires for each column against about 130 tracks that the
 40 um middle channel carries on Metal3 and Metal5, and the horizontal
 channel, which carries the top's own logic, 37,000 cells where the plan has
 11,000.
+
+After RTL freeze
+----------------
+
+The top of run top-26 goes into detailed routing with 18,791 tracks over the
+adjusted capacity and 2.2% of the die above what detailed routing can fill
+(tightest 140% at (331, 1354) um, in the middle channel of column 0), and
+detailed routing closes it with no violation. A trial branch looked for the
+causes in the congestion report, gcell edge by gcell edge, with the route
+guides cut at the ends of the channels and the nets traced back through
+their buffers:
+
+* Each middle channel held about 1,200 cells, of which about 580 belong
+  there (about 520 ties, one for each tied SRAM pin, and the 62 read
+  registers). The rest were repeaters, hold buffers and logic of other
+  units. At the west end of column 0's channel, 157 of the 178 nets that
+  crossed it had nothing to do with its SRAMs. The four channels carried
+  about 7,000 tracks of the overflow.
+* The placer put the read buffers of five banks into other columns' gaps
+  (bank 0's at x of about 2,065 um, its SRAM at 308 to 994 um), so their read
+  data crosses the channels. Read-data nets make 8.3% of the overflow and the
+  banks' delay registers 14.9%.
+* In the horizontal channel at the middle of the die (x 1,750 to 2,750 um)
+  the placer gathers each track's range-boundary compare logic, every bank's
+  delay registers and the write port's 104-bit delay bus, each bit of which
+  goes to 32 places. That cluster takes about 36% of the wire there; the
+  clock nets take 1.6%.
+* The die is full: the cells reach about 850,000 um2 of about
+  1,330,000 um2 free after the repairs, and every area cleared of logic
+  pushed the overflow into the horizontal channel.
+
+.. list-table:: Trials on a copy of the top (8 or 6 cores, not committed)
+   :header-rows: 1
+
+   * - Try
+     - Overflow (tracks)
+     - Die over 100%
+     - Result
+   * - read registers placed at their SRAM pins with their ties, the rest of
+       each middle channel blocked until the resize step, and each bank's
+       read buffer started west of its own column
+     - 31,518
+     - 4.3%
+     - detailed routing clean, final report 0.34 ns; channel overflow down
+       from about 7,000 to 4,400 but the total up
+   * - a fence on each middle channel
+     - 35,963
+     - 
+     - worse
+   * - ties shared, up to 8 pins each
+     - 10,000 to 13,000 more
+     - 
+     - worse; the repair splits them again unless they are kept
+   * - read buffers held in place through the flow
+     - 
+     - 
+     - routed clean, but reset recovery failed by -3.25 ns
+   * - partial-density blockages in the channels
+     - 73,000 to 79,000
+     - 
+     - worse
+   * - channels between the partitions opened
+     - 12,335 in the horizontal channel
+     - 
+     - those channels took 17,553 tracks of upright overflow
+   * - the banks fenced into their columns
+     - 62,000 to 83,000
+     - 
+     - worse
+
+None reached a global route without overflow, so the top keeps the
+placement of top-26, which detailed routing closes, and the overflow stays
+open with its figure. Removing it needs the compare cluster at the middle of
+the die changed in the RTL or in synthesis, or more area.
