@@ -13,8 +13,8 @@ the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
 The block is not signed off yet. The figures below that come from the
-routed top are from run top-18, which sign-off failed, and they will change
-with the final runs. The open items and their current figures are listed in
+routed layouts are from ``make signoff`` on commit 6cf9527 (runs part-11
+and top-28) unless another run is named. The open items and their current figures are listed in
 ``signoff/pending`` and in the table of targets in ``README.rst``.
 
 
@@ -116,8 +116,9 @@ SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 4.76 ns. The trees of the read channel and the write formatter must reach
 their launching flops within the same window. The block keeps its own skew
 within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On top-18
-two sinks lie outside the window (the top's open items below).
+in the views give the latency and skew of each regional clock. On top-28
+one sink of the ungated tree lies 2 ps past the window (the top's open items
+below).
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
 holding register under a synchronized handshake, so the clocks need no
@@ -268,7 +269,7 @@ synchronizers. Both are held low in functional operation.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-8 and top-18
+project's scan shift simulation on the routed netlists of part-11 and top-28
 shifts through every chain.
 
 
@@ -333,8 +334,8 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.020% in the partition (part-8) and 0.069% at the top (top-18), 0.089% in
-all, which leaves about 2.9% of the block's 3% unused. Any drop of the
+0.029% in the partition and 0.047% at the top (part-11 and top-28), 0.076%
+in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
 
@@ -407,11 +408,10 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-8 and top-18 the partition's view agrees
-within 2.4 ps. The top's view is 45 ps early in the clock-to-output delay of
-``grade_data[30]``, 31 ps short in the hold time of ``scan_in[6]`` and 32 ps
-long in the setup times of ``scan_in[6]`` and ``scan_in[7]``, so the check
-fails there (see Known weaknesses).
+than 30 ps. On the layouts of part-11 and top-28 the partition's view agrees
+within 2.4 ps and the top's within 27 ps (setup and hold of ``scan_in[7]``),
+so the check passes. On part-8 and top-18 the top's view had been 45 ps
+early at ``grade_data[30]``.
 
 The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
 for ``at_mean_arrival``, which takes the register nearest the mean clock
@@ -425,14 +425,11 @@ Known weaknesses
 * The SRAMs have no test access from the chip (see Memories).
 * The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
   on top-18.
-* The top's Liberty view differs from its layout by up to 45 ps at
-  ``grade_data[30]`` (clock-to-output, the view early) and 32 ps at
-  ``scan_in[6]`` and ``scan_in[7]`` (setup, the view pessimistic, and hold at
-  ``scan_in[6]``, the view 31 ps short), on top-18. These ports are driven
-  over long wires: ``grade_data[30]`` by a small buffer through about 0.29 pF,
-  ``scan_in[6]`` and ``scan_in[7]`` into the partition with a slew of about
-  0.7 ns, and the views model that wire and slew less exactly. Until the final
-  runs, keep that much margin at those ports or time them flat.
+* The top's Liberty view differs from its flat layout by up to 27 ps at
+  ``scan_in[7]`` (setup and hold) on top-28, inside the 30 ps that
+  ``make check-views`` allows; on top-18 it was 45 ps at ``grade_data[30]``.
+  Ports driven over long wires are modelled less exactly by the views, so
+  keep about 30 ps of margin at them or time them flat.
 * The SDC files need the sign-off command's helper (see Hand-off views).
 * The bench leaves three of the partition's mutants alive (``README.rst``).
 
@@ -440,36 +437,23 @@ Known weaknesses
 Open items
 ----------
 
-The block is not signed off. Each miss stands in ``signoff/pending`` with
-its current figure, and the table of targets in ``README.rst`` gives the
-measured results. Both are the reference, since the final runs will change
-the figures below.
+The block is not signed off yet. On the layouts of ``make signoff`` on
+commit 6cf9527 (runs part-11 and top-28) the partition signs off and every
+sign-off check of the top passes, while its recorded figures were renewed
+after that run. Each open item stands in ``signoff/pending`` with its
+figure, and the table of targets in ``README.rst`` gives the measured
+results.
 
-.. list-table:: Open items on top-18, with the figures of ``signoff/pending``
+.. list-table:: Open items on top-28
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Figure on top-18, and what it means for the chip
-   * - Setup at the slow corner (``rwv_top:slack``)
-     - -0.215 ns on 3 paths from ``wr_port`` to bank 0, inside the block. The
-       port budgets are not affected.
-   * - Reset recovery in scan shift (``rwv_top:slack``)
-     - -0.186 ns from ``rst_ring_n`` through its synchronizer's scan bypass,
-       under the constraints from before the resets were timed on the shift
-       clocks. The final runs measure it again.
-   * - Clock pin slew at the typical corner (``rwv_top:clocks``)
-     - 157 ps against 150 on 22 register clock pins.
-   * - Slew and load limits (``rwv_top:electrical``)
-     - 7 pins over the slew limit and 6 over the load limit at the slow
-       corner, inside the top.
+     - Figure, and what it means for the chip
    * - Clock report (``check-clocks``)
-     - Two sinks just outside the insertion delay window (4.372 ns in GH,
-       5.004 ns in the ungated tree). The clk_core skew (0.551 ns), the
-       gated share and the gate enables pass.
-   * - Flat timing (``check-flat-timing``)
-     - The same setup misses read across both levels (-0.213 ns in the
-       functional mode, -0.187 ns in scan shift).
-   * - Liberty views against the layout (``make check-views``)
-     - The top's view at ``grade_data[30]``, ``scan_in[6]`` and
-       ``scan_in[7]`` (Known weaknesses). Not yet in ``signoff/pending``.
+     - One sink of the ungated tree at 5.002 ns against 5.0
+       (``u_rd_port.smp_data[83]``), 2 ps late. Every other region, the
+       clk_core skew (0.443 ns), the gated share and the gate enables pass.
+   * - Global-route overflow of the top
+     - 18,791 tracks over the adjusted capacity, 2.2% of the die; detailed
+       routing closes it with no violation. No effect at the ports.
