@@ -308,6 +308,38 @@ before and after.
      - 18,791 (2.2%)
      - 0
      - 5,916,476 (90%)
+   * - part-10 (``make signoff``, 807567b)
+     - GDS, sign-off PASS
+     - 0.486 S
+     - 0.00
+     - 0.085 S
+     - 
+     - 0
+     - 498,044 cells
+   * - top-27 (``make signoff``, 807567b)
+     - ECO of 5 rounds and one repair, GDS, sign-off stopped in DRC
+     - -0.238 S
+     - -0.39 S
+     - 
+     - 18,791 (2.2%)
+     - 0
+     - 
+   * - part-11 (``make signoff``, 6cf9527)
+     - GDS, sign-off PASS
+     - 0.486 S
+     - 0.00
+     - 0.085 S
+     - 
+     - 0
+     - 498,044 cells
+   * - top-28 (``make signoff``, 6cf9527)
+     - ECO of 5 rounds and three repair passes, GDS, sign-off (record only failed)
+     - 0.070 S
+     - 0.00
+     - 0.124 S
+     - 18,791 (2.2%)
+     - 0
+     - 883,936 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20

@@ -1,8 +1,8 @@
 Top: clock trees built toward sign-off's parasitics, and a short ECO
 =====================================================================
 
-Runs top-19 to top-26, on 8 cores (top-24 on 6), with the partition of the
-record merge (part-9). The clock trees of top-18 had been balanced on the
+Runs top-19 to top-28, on 8 cores (top-24 on 6), with the partition of the
+record merge (part-9 to part-11, one layout). The clock trees of top-18 had been balanced on the
 placement's estimates, which sign-off's extraction read 0.5 to 0.7 ns later,
 and 24 ECO rounds with 4,256 delay cells then pulled them into the window.
 The aim here was a tree whose own timing agrees with sign-off's, so that the
@@ -201,3 +201,11 @@ top-26's ECO, from trees 0.1 to 0.2 ns early:
    func after, on estimates for the new nets: setup 0.032 ns, hold 0.135 ns, 0 slew, 0 load and 0 fanout faults
    shift before: setup 5.719 ns, hold -0.209 ns, 0 slew, 1 load and 0 fanout faults
    shift after, on estimates for the new nets: setup 5.719 ns, hold 0.128 ns, 0 slew, 0 load and 0 fanout faults
+
+top-27 and top-28 are the tops of ``make signoff`` on commits 807567b and
+6cf9527. Both built the same trees and ECO rounds as top-26, round for round
+(the flow repeats itself with the thread count pinned). They differ in the
+repair after the rounds, which top-28 ran until both modes were clean
+(``top-signoff.rst``). The routing of that repair moved one ungated sink from
+4.989 to 5.002 ns, so the stage now reads the clock report again after the
+repair and, where it fails, runs the rounds and the repair once more.

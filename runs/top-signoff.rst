@@ -76,3 +76,47 @@ window, ``top-clock-eco.rst``), flat timing FAIL (the same two setup misses,
 -0.213 and -0.187 ns), four-state, scan shift (49 of 49 top chains, 8 of 8
 partition chains), TopMetal2 spacing and the IR split (0.020% + 0.069%) PASS.
 The misses are listed in ``signoff/pending``.
+
+top-27 and top-28: after the new clock build
+--------------------------------------------
+
+top-27 is the top of ``make signoff`` on commit 807567b (partition part-10,
+SIGNOFF PASS with its recorded figures). Its sign-off failed setup, which the
+ECO's repair had read +0.032 ns on estimates for its new nets:
+
+::
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.23831 ns, u_ring_node.cfg_thr_e[5] to u_part3/cfg_thr_e[5]; 2 of 15053 endpoints miss
+
+The path crosses the die behind ``load_slew24118`` (a single-drive buffer,
+1.27 ns of slew) that the repair had put in. The run was stopped in its DRC.
+A second repair pass on the routed result read the same -0.238 ns before it
+and +0.070 ns after, once routed and extracted again, so the repair now runs
+until a pass finds both modes clean.
+
+top-28 is the top of ``make signoff`` on commit 6cf9527 (partition part-11,
+SIGNOFF PASS again). The repair took three passes (the third found both
+modes clean). Its sign-off, all in about 45 minutes:
+
+::
+
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  lvs          11 of 11 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 2163 s
+   PASS  mutants      2 of 2 items passed, 822 s
+   FAIL  record       11 of 17 items passed
+           fail setup_slack_ns: 0.06956, recorded as -0.21456 (within 0.167)
+           (and cell area, wire length, power, exceptions, excepted endpoints)
+   figures: setup_slack_ns=0.06956 hold_slack_ns=0.12388 power_mw=160.8 wire_length_um=5.2677e+06
+   SIGNOFF FAIL rwv_top (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+The figures were then recorded from this layout with ``signoff run
+signoff/rwv_top.toml --record --only bench,size,placement,slack,exceptions,
+sdc,routing,power,parasitics,corners`` (commit b41d30c). The project's checks
+on top-28: flat timing, four-state, scan shift (49 of 49 and 8 of 8 chains),
+TopMetal2 spacing, the IR split (0.029% + 0.047%) and the views' check
+(27 ps worst against 30) pass; the clock report fails on one ungated sink
+2 ps late (5.002 ns), which the repair's routing moved from 4.989 ns.
