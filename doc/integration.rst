@@ -120,6 +120,35 @@ in the views give the latency and skew of each regional clock. On top-28
 one sink of the ungated tree lies 2 ps past the window (the top's open items
 below).
 
+.. list-table:: Insertion delay and skew of the routed top, flat through both
+   levels, slow corner, 5% OCV (project's clock report, top-28)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - Earliest sink
+     - Latest sink
+     - Skew in the region
+   * - G0 / G1 / G2 / G3 (partitions)
+     - 4.452 / 4.425 / 4.438 / 4.455 ns
+     - 4.980 / 4.949 / 4.964 / 4.982 ns
+     - 0.132 ns
+   * - GH (history banks and correlator)
+     - 4.411 ns
+     - 4.995 ns
+     - 0.267 ns
+   * - ungated
+     - 4.408 ns
+     - 5.002 ns
+     - 0.346 ns
+   * - ``clk_ring``
+     - 4.409 ns
+     - 4.949 ns
+     - 0.130 ns
+
+Across the whole ``clk_core`` domain the skew is 0.443 ns, with credit for
+the trunk that every sink shares.
+
 Every crossing between the two clocks passes a two-flop synchronizer or a
 holding register under a synchronized handshake, so the clocks need no
 phase relation.

@@ -120,3 +120,26 @@ on top-28: flat timing, four-state, scan shift (49 of 49 and 8 of 8 chains),
 TopMetal2 spacing, the IR split (0.029% + 0.047%) and the views' check
 (27 ps worst against 30) pass; the clock report fails on one ungated sink
 2 ps late (5.002 ns), which the repair's routing moved from 4.989 ns.
+
+The project's clock report on top-28, functional mode, slow corner, flat
+through both levels (``build/checks/clocks/func.slow.txt``, excerpt; the
+fast corner and scan shift pass):
+
+::
+
+   gate enable u_gate_ctl.u_gate_hist.u_cell/GATE       setup  3 paths  worst slack   2.359 ns
+   gate enable u_gate_ctl.u_gate_part0.u_cell/GATE      setup  3 paths  worst slack   1.287 ns
+   gate enable u_gate_ctl.u_gate_hist.u_cell/GATE       hold   3 paths  worst slack   3.871 ns
+   region     sinks srams early min  late max      skew  credit
+   G0          3826     1     4.452     4.980     0.132   0.396
+   G1          3826     1     4.425     4.949     0.132   0.393
+   G2          3826     1     4.438     4.964     0.132   0.394
+   G3          3826     1     4.455     4.982     0.132   0.396
+   GH          5598    16     4.411     4.995     0.267   0.316
+   ungated      933     0     4.408     5.002     0.346   0.248
+   fault: ungated: late insertion delay 5.002 ns at u_rd_port.smp_data[83]$_DFF_PP0_/CLK, over 5.0 ns
+   clk_ring     442     0     4.409     4.949     0.130   0.410
+   clk_core skew 0.443 ns ... limit 0.6
+   clk_ring skew 0.130 ns ... limit 0.8
+   gated clk_core flops 20882 of 21815 (95.7%), limit 90%
+   memory clock pins behind a gate: 20 expected 20
