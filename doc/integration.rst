@@ -12,9 +12,10 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-The block is not signed off yet. The figures below that come from the
-routed layouts are from ``make signoff`` on commit 6cf9527 (runs part-11
-and top-28) unless another run is named. The open items and their current figures are listed in
+The figures below that come from the
+routed layouts are from ``make signoff`` on commit 79f0104 (runs part-12
+and top-29), which gave SIGNOFF PASS at both levels, unless another run is
+named. The open items and their current figures are listed in
 ``signoff/pending`` and in the table of targets in ``README.rst``.
 
 
@@ -116,12 +117,11 @@ SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 4.76 ns. The trees of the read channel and the write formatter must reach
 their launching flops within the same window. The block keeps its own skew
 within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On top-28
-one sink of the ungated tree lies 2 ps past the window (the top's open items
-below).
+in the views give the latency and skew of each regional clock. On top-29
+every sink lies inside the window.
 
 .. list-table:: Insertion delay and skew of the routed top, flat through both
-   levels, slow corner, 5% OCV (project's clock report, top-28)
+   levels, slow corner, 5% OCV (project's clock report, top-29)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -139,14 +139,14 @@ below).
      - 0.267 ns
    * - ungated
      - 4.408 ns
-     - 5.002 ns
-     - 0.346 ns
+     - 4.995 ns
+     - 0.339 ns
    * - ``clk_ring``
      - 4.409 ns
      - 4.949 ns
      - 0.130 ns
 
-Across the whole ``clk_core`` domain the skew is 0.443 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.436 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -298,7 +298,7 @@ synchronizers. Both are held low in functional operation.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-11 and top-28
+project's scan shift simulation on the routed netlists of part-12 and top-29
 shifts through every chain.
 
 
@@ -363,7 +363,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.029% in the partition and 0.047% at the top (part-11 and top-28), 0.076%
+0.029% in the partition and 0.047% at the top (part-12 and top-29), 0.076%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -437,7 +437,7 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-11 and top-28 the partition's view agrees
+than 30 ps. On the layouts of part-12 and top-29 the partition's view agrees
 within 2.4 ps and the top's within 27 ps (setup and hold of ``scan_in[7]``),
 so the check passes. On part-8 and top-18 the top's view had been 45 ps
 early at ``grade_data[30]``.
@@ -455,7 +455,7 @@ Known weaknesses
 * The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
   on top-18.
 * The top's Liberty view differs from its flat layout by up to 27 ps at
-  ``scan_in[7]`` (setup and hold) on top-28, inside the 30 ps that
+  ``scan_in[7]`` (setup and hold) on top-29, inside the 30 ps that
   ``make check-views`` allows; on top-18 it was 45 ps at ``grade_data[30]``.
   Ports driven over long wires are modelled less exactly by the views, so
   keep about 30 ps of margin at them or time them flat.
@@ -466,23 +466,12 @@ Known weaknesses
 Open items
 ----------
 
-The block is not signed off yet. On the layouts of ``make signoff`` on
-commit 6cf9527 (runs part-11 and top-28) the partition signs off and every
-sign-off check of the top passes, while its recorded figures were renewed
-after that run. Each open item stands in ``signoff/pending`` with its
-figure, and the table of targets in ``README.rst`` gives the measured
-results.
+Both levels sign off (``make signoff`` on 79f0104), every project check
+passes, and ``signoff/pending`` is empty. Left open, with no effect at the
+ports:
 
-.. list-table:: Open items on top-28
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Figure, and what it means for the chip
-   * - Clock report (``check-clocks``)
-     - One sink of the ungated tree at 5.002 ns against 5.0
-       (``u_rd_port.smp_data[83]``), 2 ps late. Every other region, the
-       clk_core skew (0.443 ns), the gated share and the gate enables pass.
-   * - Global-route overflow of the top
-     - 18,791 tracks over the adjusted capacity, 2.2% of the die; detailed
-       routing closes it with no violation. No effect at the ports.
+* Global routing of the top leaves 18,791 tracks over the adjusted
+  capacity, 2.2% of the die; detailed routing closes it with no violation.
+* The clock trees' own timing agrees with sign-off's extraction within
+  30 ps in four of seven regions; the ECO closes the rest.
+* Release 1.0 (the sign-off command's release bars) has not been run.

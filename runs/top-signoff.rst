@@ -143,3 +143,27 @@ fast corner and scan shift pass):
    clk_ring skew 0.130 ns ... limit 0.8
    gated clk_core flops 20882 of 21815 (95.7%), limit 90%
    memory clock pins behind a gate: 20 expected 20
+
+top-29: SIGNOFF PASS
+--------------------
+
+top-29 is the top of ``make signoff`` on commit 79f0104, started from an
+empty build folder, with the record of top-28 and the ECO's second sweep.
+Its rounds and repair repeated top-28's; the clock report after the repair
+then failed on the one ungated sink (5.002 ns), and the second sweep's three
+rounds (1, 3 and 0 changes) brought it to 4.995 ns, after which the repair
+found both modes clean. The partition (part-12) signed off as before.
+
+::
+
+   SIGNOFF PASS rwv_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=0.06956 hold_slack_ns=0.12388 cell_area_um2=8.8398e+05 wire_length_um=5.2681e+06 power_mw=160.83
+   SIGNOFF PASS rwv_top: 32 passed; not applicable: rebuilt, faults
+
+   ungated      933     0     4.408     4.995     0.339   0.248
+   clk_core skew 0.436 ns ... limit 0.6
+
+The project's checks on the same layouts all pass: the clock report in both
+modes at both corners, flat timing, four-state, scan shift, TopMetal2
+spacing, the IR split and the views' check. ``make signoff`` ended with
+exit status 0 after about 80 minutes on 8 cores.
