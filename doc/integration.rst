@@ -474,4 +474,5 @@ ports:
   capacity, 2.2% of the die; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
   30 ps in four of seven regions; the ECO closes the rest.
-* Release 1.0 (the sign-off command's release bars) has not been run.
+* Release 1.0: the partition passes the sign-off command's release bars on
+  the layouts of 79f0104; the top's release run has not been made.
