@@ -586,7 +586,11 @@ module corr
       end
 
       // The searched track's old delay is read at the start of its search, long before its first write.
-      old_delay_first : assert (!(delay_update && save_wait));
+      // Judged once the reset is known to be released: a four-state run from power-up enters this branch
+      // at time 0 with the reset and these registers still unknown.
+      if (rst_n === 1'b1) begin
+        old_delay_first : assert (!(delay_update && save_wait));
+      end
     end
   end
 
