@@ -41,3 +41,27 @@ eqcheck-part: $(PART_PLACED)
 # checks off, since the RTL carries no delays: $(call four_state_sim,TOP,SOURCES,MODELS)
 POPPY ?= poppy
 four_state_sim = $(POPPY) sim -nospecify --top $(1) --seed 1 $(2) $(addprefix -v ,$(3))
+
+# The bench's runs (design.json) in four states from power-up, with the kit's models: each run must exit 0,
+# print BENCH PASS and print no ERROR line. The case runs the RTL with the reset guard taken off the
+# history banks' assertion, which fires on unknown values at time 0, and must fail.
+BENCH_FOUR_STATE = $(BUILD)/bench-four-state
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS = $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(MEMORY_MODELS)
+bench_four_state = python3 tb/bench_runs.py --design design.json $(1) -- \
+  $(call four_state_sim,rwv_tb,-I tb $(2) $(BENCH_FILES),$(BENCH_MODELS))
+.PHONY: bench-four-state bench-four-state-case
+all ci: bench-four-state bench-four-state-case
+bench-four-state:
+	rm -rf $(BENCH_FOUR_STATE)
+	$(call bench_four_state,--out $(BENCH_FOUR_STATE),$(TOP_RTL))
+bench-four-state-case:
+	rm -rf $(BENCH_FOUR_STATE)-case
+	mkdir -p $(BENCH_FOUR_STATE)-case/rtl
+	sed -f tests/cases/hist_bank.assertion_unguarded.sed rtl/hist_bank.sv > $(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv
+	! cmp -s rtl/hist_bank.sv $(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv
+	$(call bench_four_state,--out $(BENCH_FOUR_STATE)-case --only "+test=reset_core",\
+	  $(patsubst rtl/hist_bank.sv,$(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv,$(TOP_RTL))) > /dev/null || true
+	grep -q '^FAIL$$' $(BENCH_FOUR_STATE)-case/report.txt
+	grep -q 'ERROR lines, first: ERROR: .*hist_bank.sv' $(BENCH_FOUR_STATE)-case/report.txt
+	@echo "case assertion without its reset guard: the bench runs failed as they must"
