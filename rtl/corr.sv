@@ -587,10 +587,9 @@ module corr
 
       // The searched track's old delay is read at the start of its search, long before its first write.
       // Judged once the reset is known to be released: a four-state run from power-up enters this branch
-      // at time 0 with the reset and these registers still unknown.
-      if (rst_n === 1'b1) begin
-        old_delay_first : assert (!(delay_update && save_wait));
-      end
+      // at time 0 with the reset and these registers still unknown. The guard is part of the condition, so
+      // that it adds no branch to the coverage.
+      old_delay_first : assert (rst_n !== 1'b1 || !(delay_update && save_wait));
     end
   end
 

@@ -127,10 +127,9 @@ module hist_bank
 
       // Delays of 96 and more keep every read at least one word behind the word being written.
       // Judged once the reset is known to be released: a four-state run from power-up enters this branch
-      // at time 0 with the reset and these registers still unknown.
-      if (rst_n === 1'b1) begin
-        port_a_b_apart : assert (!(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr)));
-      end
+      // at time 0 with the reset and these registers still unknown. The guard is part of the condition, so
+      // that it adds no branch to the coverage.
+      port_a_b_apart : assert (rst_n !== 1'b1 || !(chunk_write && port_b_en && ({chunk_track, chunk_word} == port_b_addr)));
     end
   end
 

@@ -1,2 +1,2 @@
 # The history bank's assertion without its reset guard: in four states it fires at time 0
-s/^\( *\)if (rst_n === 1'b1) begin$/\1begin/
+s/assert (rst_n !== 1'b1 || /assert (/
