@@ -12,10 +12,12 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-The figures below that come from the
-routed layouts are from ``make signoff`` on commit 79f0104 (runs part-12
-and top-29), which gave SIGNOFF PASS at both levels, unless another run is
-named. The open items and their current figures are listed in
+This is release 1.0, commit 9ca7dd6. Unless another run is named, the
+figures below that come from the routed layouts are from ``make signoff`` on
+that commit (runs part-13 and top-30), which gave SIGNOFF PASS at both levels
+and was followed by the sign-off command's release runs, also SIGNOFF PASS.
+Its layouts are identical to those of part-12 and top-29 on 79f0104. The
+open items and their current figures are listed in
 ``signoff/pending`` and in the table of targets in ``README.rst``.
 
 
@@ -117,11 +119,11 @@ SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 4.76 ns. The trees of the read channel and the write formatter must reach
 their launching flops within the same window. The block keeps its own skew
 within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On top-29
+in the views give the latency and skew of each regional clock. On top-30
 every sink lies inside the window.
 
 .. list-table:: Insertion delay and skew of the routed top, flat through both
-   levels, slow corner, 5% OCV (project's clock report, top-29)
+   levels, slow corner, 5% OCV (project's clock report, top-30)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -298,7 +300,7 @@ synchronizers. Both are held low in functional operation.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-12 and top-29
+project's scan shift simulation on the routed netlists of part-13 and top-30
 shifts through every chain.
 
 
@@ -363,7 +365,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.029% in the partition and 0.047% at the top (part-12 and top-29), 0.076%
+0.029% in the partition and 0.047% at the top (part-13 and top-30), 0.076%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -437,7 +439,7 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-12 and top-29 the partition's view agrees
+than 30 ps. On the layouts of part-13 and top-30 the partition's view agrees
 within 2.4 ps and the top's within 27 ps (setup and hold of ``scan_in[7]``),
 so the check passes. On part-8 and top-18 the top's view had been 45 ps
 early at ``grade_data[30]``.
@@ -455,7 +457,7 @@ Known weaknesses
 * The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
   on top-18.
 * The top's Liberty view differs from its flat layout by up to 27 ps at
-  ``scan_in[7]`` (setup and hold) on top-29, inside the 30 ps that
+  ``scan_in[7]`` (setup and hold) on top-30, inside the 30 ps that
   ``make check-views`` allows; on top-18 it was 45 ps at ``grade_data[30]``.
   Ports driven over long wires are modelled less exactly by the views, so
   keep about 30 ps of margin at them or time them flat.
@@ -466,13 +468,17 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off (``make signoff`` on 79f0104), every project check
-passes, and ``signoff/pending`` is empty. Left open, with no effect at the
-ports:
+Both levels sign off (``make signoff`` on 9ca7dd6, release 1.0, and the
+sign-off command's release runs on its layouts), every project check passes,
+and ``signoff/pending`` is empty. Left open, with no effect at the ports:
 
 * Global routing of the top leaves 18,791 tracks over the adjusted
   capacity, 2.2% of the die; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
   30 ps in four of seven regions; the ECO closes the rest.
-* Release 1.0: the partition passes the sign-off command's release bars on
-  the layouts of 79f0104; the top's release run has not been made.
+* Density: sign-off's DRC notes at both levels that density was not
+  checked. The block has filler cells but no metal or active fill of its
+  own, so the chip's fill has to bring its area within the kit's density
+  rules.
+* The release runs leave out the kit's extra DRC rules at this size;
+  ``make signoff``'s sign-off runs on the same layouts ran them and passed.

@@ -356,6 +356,23 @@ before and after.
      - 18,791 (2.2%)
      - 0
      - 883,980 cells
+   * - part-13 (``make signoff``, 9ca7dd6, release 1.0)
+     - GDS, sign-off PASS, release run PASS
+     - 0.486 S
+     - 0.00
+     - 0.085 S
+     - 
+     - 0
+     - 498,044 cells
+   * - top-30 (``make signoff``, 9ca7dd6, release 1.0)
+     - ECO of two sweeps (8 rounds), GDS, sign-off PASS, own checks PASS,
+       release run PASS
+     - 0.070 S
+     - 0.00
+     - 0.124 S
+     - 18,791 (2.2%)
+     - 0
+     - 883,980 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -374,5 +391,7 @@ sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
 top-8), ``top-routing.rst`` (top-9 to top-11), ``top-clock-eco.rst`` (part-8
 and top-12 to top-17, the clock trees into the window), ``top-clock-build.rst``
 (part-9 to part-12 and top-19 to top-29, the trees built toward sign-off's parasitics
-and the short ECO) and ``top-signoff.rst`` (the top's sign-off runs). The partition's RTL moved between runs (a channel's own advance
+and the short ECO), ``top-signoff.rst`` (the top's sign-off runs) and
+``release-1.0.rst`` (part-13 and top-30, ``make signoff`` and the release
+runs on the release commit). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select), so cell counts differ by about 2%.

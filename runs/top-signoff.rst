@@ -167,3 +167,13 @@ The project's checks on the same layouts all pass: the clock report in both
 modes at both corners, flat timing, four-state, scan shift, TopMetal2
 spacing, the IR split and the views' check. ``make signoff`` ended with
 exit status 0 after about 80 minutes on 8 cores.
+
+top-30: SIGNOFF PASS, release 1.0
+---------------------------------
+
+top-30 is the top of ``make signoff`` on commit 9ca7dd6, release 1.0, in a
+clean checkout with an empty build folder. Its ECO took the same two sweeps
+and eight rounds as top-29, and its routed DEF is byte-identical to
+top-29's. Sign-off and ``signoff run signoff/rwv_top.toml --release`` both
+gave SIGNOFF PASS (32 checks), and ``make signoff`` ended with exit status 0
+after 67 minutes on 8 threads. The record is ``release-1.0.rst``.
