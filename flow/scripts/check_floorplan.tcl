@@ -31,12 +31,13 @@ set output [exec openroad -exit -no_splash [file join [file dirname [info script
 if {![regexp {(utilization: ([\d.]+)%[^\n]*)} $output -> figure utilization]} {
   error "the utilization script gave no figure"
 }
-# The outlines are fixed since RTL freeze, where they gave the targets; a change after it that adds
-# cells, such as the record merge of the partition, raises utilization in them, so up to two points
-# over the target pass
+# The specification's targets are upper bounds. The outlines are fixed since RTL freeze, so a figure far
+# under its target would mean an outline larger than the design needs: more than 1.5 points under fails.
 set target [dict get {rwv_part 54.0 rwv_top 52.0} $level]
-if {$utilization < $target - 1.0 || $utilization > $target + 2.0} {
-  fault [format "utilization at start %.2f%%, target %.0f%% from 1 point under to 2 over" $utilization $target]
+if {$utilization > $target} {
+  fault [format "utilization at start %.2f%% over the target of %.1f%%" $utilization $target]
+} elseif {$utilization < $target - 1.5} {
+  fault [format "utilization at start %.2f%% more than 1.5 points under the target of %.1f%%" $utilization $target]
 }
 note [string trim $figure]
 
