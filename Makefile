@@ -250,3 +250,6 @@ include flow/checks/checks.mk
 
 # Hand-off views of both levels
 include flow/views/views.mk
+
+# Proofs outside CI: the partition's RTL against release 1.0's
+include formal/equivalence.mk

@@ -23,9 +23,10 @@ module lms_chan
   input  logic [9:0]         smp_pos,
   input  logic               trk_acq,
   input  logic               trk_unver,
-  input  logic               flush,
+  input  logic               flush_4,
 
   input  logic               kb_adv,
+  input  logic [1:0]         lookback,
   input  logic [IN_TAPS+2:0] own_bit,
   input  logic [IN_TAPS+2:0] own_qualifier,
   input  logic [4:0]         left_bit,
@@ -33,8 +34,7 @@ module lms_chan
   input  logic [4:0]         right_bit,
   input  logic [4:0]         right_qualifier,
 
-  input  logic               reg_req,
-  input  logic [3:0]         reg_addr,
+  input  logic [3:0]         coef_sel,
   output logic [COEF_W-1:0]  coef_value,
 
   output logic [REC_W-1:0]   rec_data,
@@ -192,10 +192,7 @@ module lms_chan
   logic unverified_2;
   logic acquired_2;
   logic closing_2;
-  logic flush_2;
 
-  // A flush arrives one cycle after the last sample of the segment it closes, so it joins that
-  // sample here rather than at the partition input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_2 <= '0;
@@ -204,7 +201,6 @@ module lms_chan
       unverified_2 <= 1'b0;
       acquired_2 <= 1'b0;
       closing_2 <= 1'b0;
-      flush_2 <= 1'b0;
     end else begin
       residual_2 <= residual_next;
       cross_2 <= cross_1;
@@ -212,27 +208,12 @@ module lms_chan
       unverified_2 <= unverified_1;
       acquired_2 <= acquired_1;
       closing_2 <= closing_1;
-      flush_2 <= flush;
     end
   end
 
   // The update needs the windows as they stood for the sample now in c2, three edges back.
   // Rather than carry those known values down the pipeline, the windows are three entries
-  // deeper and the update looks back by the number of advances since then. Each channel counts
-  // the advances itself, so that the select stays inside its slice.
-  logic [1:0] advance_history;
-  logic [1:0] lookback;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advance_history <= '0;
-      lookback <= '0;
-    end else begin
-      advance_history <= {advance_history[0], kb_adv};
-      lookback <= 2'(kb_adv) + 2'(advance_history[0]) + 2'(advance_history[1]);
-    end
-  end
-
+  // deeper and the update looks back by the number of advances since then (lookback).
   logic [TAPS-1:0] past_bit;
   logic [TAPS-1:0] past_qualifier;
 
@@ -304,7 +285,6 @@ module lms_chan
   logic unverified_3;
   logic acquired_3;
   logic closing_3;
-  logic flush_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +294,6 @@ module lms_chan
       unverified_3 <= 1'b0;
       acquired_3 <= 1'b0;
       closing_3 <= 1'b0;
-      flush_3 <= 1'b0;
     end else begin
       residual_abs_3 <= residual_2[7] ? 7'(-residual_2) : 7'(residual_2);
       cross_abs_3 <= cross_2[6] ? 6'(-cross_2) : 6'(cross_2);
@@ -322,7 +301,6 @@ module lms_chan
       unverified_3 <= unverified_2;
       acquired_3 <= acquired_2;
       closing_3 <= closing_2;
-      flush_3 <= flush_2;
     end
   end
 
@@ -333,7 +311,6 @@ module lms_chan
   logic unverified_4;
   logic acquired_4;
   logic closing_4;
-  logic flush_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,7 +320,6 @@ module lms_chan
       unverified_4 <= 1'b0;
       acquired_4 <= 1'b0;
       closing_4 <= 1'b0;
-      flush_4 <= 1'b0;
     end else begin
       residual_square_4 <= square7(residual_abs_3) & {14{qualified_3}};
       cross_square_4 <= square6(cross_abs_3) & {12{qualified_3}};
@@ -351,7 +327,6 @@ module lms_chan
       unverified_4 <= unverified_3;
       acquired_4 <= acquired_3;
       closing_4 <= closing_3;
-      flush_4 <= flush_3;
     end
   end
 
@@ -533,18 +508,6 @@ module lms_chan
   end
 
   // Coefficient readback
-  // Each channel keeps its own copy of the register address, so that the select does not cross
-  // the partition from the log.
-  logic [3:0] coef_sel;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_sel <= '0;
-    end else if (reg_req) begin
-      coef_sel <= reg_addr;
-    end
-  end
-
   always_comb begin
     coef_value = '0;
     for (int j = 0; j < IN_TAPS; j++) begin

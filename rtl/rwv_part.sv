@@ -77,6 +77,41 @@ module rwv_part
     assign window_qualifier[w] = OWN_DEPTH'(entry_qualifier);
   end
 
+  // Flush, lookback and coefficient select, shared by the channels
+  // A flush arrives one cycle after the last sample of the segment it closes, so it joins that
+  // sample at c2 and reaches the channels' segment sums with it at c4. The lookback counts the
+  // window advances of the last three edges, for the coefficient update of the sample in c2.
+  logic flush_2;
+  logic flush_3;
+  logic flush_4;
+  logic [1:0] advance_history;
+  logic [1:0] lookback;
+  logic [3:0] coef_sel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_2 <= 1'b0;
+      flush_3 <= 1'b0;
+      flush_4 <= 1'b0;
+      advance_history <= '0;
+      lookback <= '0;
+    end else begin
+      flush_2 <= flush;
+      flush_3 <= flush_2;
+      flush_4 <= flush_3;
+      advance_history <= {advance_history[0], kb_adv};
+      lookback <= 2'(kb_adv) + 2'(advance_history[0]) + 2'(advance_history[1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_sel <= '0;
+    end else if (reg_req) begin
+      coef_sel <= reg_addr[3:0];
+    end
+  end
+
   // Channels
   logic [PART_TRACKS*REC_W-1:0] chan_rec;
   logic [PART_TRACKS-1:0] chan_full;
@@ -101,16 +136,16 @@ module rwv_part
       .smp_pos         (smp_pos),
       .trk_acq         (trk_acq[i]),
       .trk_unver       (trk_unver[i]),
-      .flush           (flush),
+      .flush_4         (flush_4),
       .kb_adv          (kb_adv),
+      .lookback        (lookback),
       .own_bit         (window_bit[i+1][3-HALF +: IN_TAPS+3]),
       .own_qualifier   (window_qualifier[i+1][3-HALF +: IN_TAPS+3]),
       .left_bit        (window_bit[i][7:3]),
       .left_qualifier  (window_qualifier[i][7:3]),
       .right_bit       (window_bit[i+2][7:3]),
       .right_qualifier (window_qualifier[i+2][7:3]),
-      .reg_req         (reg_req),
-      .reg_addr        (reg_addr[3:0]),
+      .coef_sel        (coef_sel),
       .coef_value      (coef_value[i*COEF_W +: COEF_W]),
       .rec_data        (chan_rec[i*REC_W +: REC_W]),
       .rec_full        (chan_full[i]),

@@ -1,0 +1,1 @@
+s/flush_4 <= flush_3;/flush_4 <= flush_2;/
