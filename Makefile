@@ -56,7 +56,8 @@ $(BUILD)/floorplan.txt: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floor
 
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
-                  flow/scripts/abstract.tcl flow/scripts/picture.tcl flow/scripts/extract.tcl,$(wildcard flow/scripts/*.tcl))
+                  flow/scripts/abstract.tcl flow/scripts/picture.tcl flow/scripts/part_pictures.tcl flow/scripts/area_classes.tcl \
+                  flow/scripts/extract.tcl,$(wildcard flow/scripts/*.tcl))
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
@@ -199,6 +200,8 @@ $(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl flow/scri
 pictures:
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def \
 	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def IMAGE=doc/rwv_part_layout.png \
+	  WIDTH=1000 openroad -gui -exit -no_splash -no_settings flow/scripts/part_pictures.tcl > $(PART)/part_pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  OVERVIEW=doc/rwv_top.png PLACEMENT=doc/rwv_top_placement.png CLOCKS=doc/rwv_top_clocks.png CONGESTION=doc/rwv_top_congestion.png \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) flow/scripts/top_pictures.tcl > $(TOP)/picture.log 2>&1
