@@ -4,6 +4,7 @@ set top ""
 set out ""
 set sdc ""
 set threads 8
+set effort medium
 set blackboxes {}
 set block_libs {}
 set kept {}
@@ -15,6 +16,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -out { set out [lindex $argv [incr i]] }
     -sdc { set sdc [lindex $argv [incr i]] }
     -threads { set threads [lindex $argv [incr i]] }
+    -effort { set effort [lindex $argv [incr i]] }
     -blackbox { lappend blackboxes [lindex $argv [incr i]] }
     -lib { lappend block_libs [lindex $argv [incr i]] }
     -keep { lappend kept [lindex $argv [incr i]] }
@@ -68,10 +70,8 @@ foreach module $kept {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-# The stages guide the equivalence check. The longest search on sizes (max) takes both levels about a
-# minute and keeps the smallest netlist that still meets the clock by the estimate: 1.9% less cell area in
-# the partition than the default effort, where paths have the slack to give.
-synthesize -effort max -stages $out/stages
+# The stages guide the equivalence check
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
