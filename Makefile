@@ -35,9 +35,12 @@ ci: place-part check-part early-part place-top check-top early-top
 synth-part: $(PART)/synth.v
 synth-top: $(TOP)/synth.v
 
+# The partition's outline is fixed and nearly full, so it is synthesized with the longest search on cell
+# sizes, for the smallest netlist that meets its clock (1.9% less area). The top keeps the default search:
+# at the longest one its netlist did not route clean (run top-31).
 $(PART)/synth.v: $(PART_RTL) constraints/rwv_part.func.sdc tools/synth.tcl designs/rwv_part.json
 	mkdir -p $(PART)
-	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL),-keep lms_chan)
+	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL),-keep lms_chan -effort max)
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.json
 	mkdir -p $(TOP)
