@@ -115,9 +115,14 @@ time, 988.80 x 967.68 um for the partition and 4,065.60 x 1,640.52 um for the
 die, and they are now settings (``DIE_AREA`` and ``CORE_AREA`` in each level's
 ``config.mk``) that the specification's die-area goals hold. The sizing script
 reports the utilization that each synthesis gives in them and fails when a
-level goes over 56% (partition) or 54% (top), two points above its target.
-The record merge that followed the design review raised the partition's
-utilization at the start from 53.9% to 55.2% in its fixed outline.
+level goes over its target of 54% (partition) or 52% (top). The floorplan
+check measures it again on the placed floorplan and fails over the target
+or more than 1.5 points under it. The record merge that followed the design
+review raised the partition's utilization at the start from 53.9% to 55.0%
+in its fixed outline, which release 1.0 left as an open miss. Release 1.1
+brought it to 53.35% (``runs/part-area.rst``): the partition is synthesized
+with the longest search on cell sizes, and the channels share the registers
+that each of them had kept a copy of.
 
 .. list-table:: Figures from the estimates and from the first synthesis
    :header-rows: 1

@@ -43,9 +43,9 @@ on_levels = MODE=$(call run_mode,$(1)) CORNER=$(call run_corner,$(1)) SDC=$(CHEC
   PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF_$(call run_corner,$(1)))
 summarize = python3 flow/checks/summary.py --title $(1) --report $(2) $(3)
 
-.PHONY: checks check-clocks check-flat-timing check-topmetal2 check-ir-split check-four-state check-scan-shift \
-        check-scan-shift-part check-scan-shift-top check-cases FORCE
-checks: check-clocks check-flat-timing check-topmetal2 check-ir-split check-four-state check-scan-shift
+.PHONY: checks check-clocks check-clock-margin check-flat-timing check-topmetal2 check-ir-split check-four-state \
+        check-scan-shift check-scan-shift-part check-scan-shift-top check-cases FORCE
+checks: check-clocks check-clock-margin check-flat-timing check-topmetal2 check-ir-split check-four-state check-scan-shift
 FORCE:
 
 # A run that stops early leaves a report without PASS, which its summary fails
@@ -56,6 +56,10 @@ $(CHECKS)/clocks/%.txt: FORCE
 	  flow/checks/clock_report.tcl > $(@:.txt=.log) 2>&1
 check-clocks: $(CHECK_RUNS:%=$(CHECKS)/clocks/%.txt)
 	$(call summarize,"Clock report of the routed top",$(CHECKS)/clocks.txt,$^)
+
+# Every region 30 ps inside the window at both ends, from the functional report at the slow corner
+check-clock-margin: $(CHECKS)/clocks/func.slow.txt
+	python3 flow/checks/clock_margin.py $< $(CHECKS)/clock_margin.txt
 
 $(CHECKS)/flat/%.txt: FORCE
 	mkdir -p $(@D)

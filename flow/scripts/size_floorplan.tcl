@@ -40,14 +40,14 @@ puts $file [format "rwv_top: %d cells, %d flops, %.0f um2 after scan; fixed die 
   [expr {$die_width / $die_height}] $top_utilization]
 close $file
 
-# The utilization targets are 54% and 52%; in the fixed outlines the floorplan check allows up to two
-# points over them
+# The specification's targets of 54% and 52% are upper bounds. This figure counts every synthesized
+# buffer, which the floorplan partly takes out, so it reads a little over the floorplan check's.
 set faults {}
-if {$part_utilization > 56.0} {
-  lappend faults [format "rwv_part: %.1f%% in its fixed outline, over 56%%" $part_utilization]
+if {$part_utilization > 54.0} {
+  lappend faults [format "rwv_part: %.1f%% in its fixed outline, over 54%%" $part_utilization]
 }
-if {$top_utilization > 54.0} {
-  lappend faults [format "rwv_top: %.1f%% in its fixed die, over 54%%" $top_utilization]
+if {$top_utilization > 52.0} {
+  lappend faults [format "rwv_top: %.1f%% in its fixed die, over 52%%" $top_utilization]
 }
 if {[llength $faults]} {
   error [join $faults \n]
