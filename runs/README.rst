@@ -373,6 +373,63 @@ before and after.
      - 18,791 (2.2%)
      - 0
      - 883,980 cells
+   * - part-14 (RTL of 1.0, longest search on cell sizes)
+     - GDS
+     - 0.22
+     - 0.00
+     - 
+     - 
+     - 
+     - 584,119 (62%)
+   * - part-15 (channels share the flush stages, lookback and select)
+     - GDS, sign-off PASS, figures recorded
+     - 0.336 S
+     - 0.00
+     - 0.077 S
+     - 
+     - 0
+     - 486,092 cells
+   * - part-16 (part-15 with a trim of leaf buffer sizes)
+     - clock tree, not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-17 (part-15 with the tree builder's skew bound of 30 ps)
+     - GDS, not taken
+     - 0.36
+     - 0.00
+     - 
+     - 
+     - 
+     - 
+   * - top-31 (top at the longest search, views of part-15)
+     - detailed route, stopped at about 900 violations
+     - 
+     - 
+     - 
+     - 16,693
+     - 
+     - 
+   * - top-32 (views of part-15, ECO toward 4.43 to 4.97 ns)
+     - ECO, stopped after 6 rounds
+     - 
+     - 
+     - 
+     - 27,717 (3.2%)
+     - 0
+     - 
+   * - top-33 (views of part-15)
+     - ECO of two sweeps (11 rounds), GDS, sign-off PASS, figures recorded,
+       own checks PASS but the clock margin
+     - 0.037 S
+     - 0.00
+     - 0.069 S
+     - 27,717 (3.2%)
+     - 0
+     - 875,243 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
