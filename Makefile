@@ -257,5 +257,7 @@ include flow/checks/checks.mk
 # Hand-off views of both levels
 include flow/views/views.mk
 
-# Proofs outside CI: the partition's RTL against release 1.0's
+# Proofs outside CI: the partition's RTL against release 1.0's, and the properties that its surviving
+# mutants rest on
 include formal/equivalence.mk
+include formal/formal.mk
