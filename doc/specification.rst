@@ -710,8 +710,8 @@ Sizes
      - 18,000
      - about 3,200
      - 1 log SRAM
-     - 26,642 cells, 3,825 flops, 467,478 um2 after scan (record merge
-       included; 25,724 at RTL freeze)
+     - 25,228 cells, 3,748 flops, 452,980 um2 after scan (release 1.1;
+       26,642 at release 1.0 with the record merge, 25,724 at RTL freeze)
    * - ``rwv_top``
      - 11,000 (about 350,000 um2)
      - about 37,000
@@ -723,7 +723,7 @@ Sizes
      - 4 x 18,000 + 37,000 = 109,000
      - about 17,000
      - 12
-     - 145,735 cells, 22,252 flops
+     - 140,079 cells, 21,944 flops
 
 The locked cell figures of the sign-off limits are ceilings at twice the
 plan, because synthesis settings alone move the count by half: 36,000 for

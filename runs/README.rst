@@ -430,6 +430,23 @@ before and after.
      - 27,717 (3.2%)
      - 0
      - 875,243 cells
+   * - part-18 (``make signoff``, 6d2bd2a, release 1.1)
+     - GDS, sign-off PASS, release run PASS
+     - 0.336 S
+     - 0.00
+     - 0.077 S
+     - 
+     - 0
+     - 486,092 cells
+   * - top-34 (``make signoff``, 6d2bd2a, release 1.1)
+     - ECO of two sweeps (11 rounds), GDS, sign-off PASS, own checks PASS
+       but the clock margin and the top's view, release run PASS
+     - 0.037 S
+     - 0.00
+     - 0.069 S
+     - 27,717 (3.2%)
+     - 0
+     - 875,243 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -448,7 +465,14 @@ sign-off runs of part-5 and part-6), ``top-congestion.rst`` (top-1 to
 top-8), ``top-routing.rst`` (top-9 to top-11), ``top-clock-eco.rst`` (part-8
 and top-12 to top-17, the clock trees into the window), ``top-clock-build.rst``
 (part-9 to part-12 and top-19 to top-29, the trees built toward sign-off's parasitics
-and the short ECO), ``top-signoff.rst`` (the top's sign-off runs) and
+and the short ECO), ``top-signoff.rst`` (the top's sign-off runs),
 ``release-1.0.rst`` (part-13 and top-30, ``make signoff`` and the release
-runs on the release commit). The partition's RTL moved between runs (a channel's own advance
-count and coefficient select), so cell counts differ by about 2%.
+runs on the release commit), ``part-area.rst`` (part-14 and part-15, the
+partition's cell area down to the 54% start, and top-31),
+``top-clock-margin.rst`` (top-32, part-16 and part-17, the attempts at
+30 ps of margin inside the insertion-delay window), ``mutant-proofs.rst``
+(the proofs on the partition's surviving mutants) and ``release-1.1.rst``
+(part-18 and top-34, ``make signoff`` and the release runs of release
+1.1). The partition's RTL moved between runs (a channel's own advance
+count and coefficient select, and in part-15 the registers that the channels
+now share), so cell counts differ by about 2 to 5%.
