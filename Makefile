@@ -67,8 +67,9 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # The flow goes on from a placed level without starting over, given its synthesis as old
 keep_synthesis = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
+PART_FLOW_FILES := $(filter-out flow/rwv_part/eco_repair.tcl,$(wildcard flow/rwv_part/*))
 place-part: $(PART_PLACED)
-$(PART_PLACED): $(PART)/synth.v $(PART)/area.txt constraints/rwv_part.func.sdc $(wildcard flow/rwv_part/*) $(FLOW_SCRIPTS)
+$(PART_PLACED): $(PART)/synth.v $(PART)/area.txt constraints/rwv_part.func.sdc $(PART_FLOW_FILES) $(FLOW_SCRIPTS)
 	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
 	$(call run_flow,flow/rwv_part,$(PART)) place
 
@@ -79,7 +80,10 @@ $(TOP_PLACED): $(TOP)/synth.v $(BUILD)/floorplan.txt $(PART_ABSTRACT)/rwv_part.l
 	$(call run_flow,flow/rwv_top,$(TOP)) place
 
 # Clock tree, routing and GDS. grt-* stops after global routing, where congestion and timing are judged first.
-PART_FINAL := $(PART_FLOW_RESULTS)/6_final.gds
+PART_ROUTED := $(PART_FLOW_RESULTS)/6_final.gds
+PART_ECO := $(PART)/eco
+PART_RESULTS := $(PART)/results/ihp-sg13g2/rwv_part/eco
+PART_FINAL := $(PART_RESULTS)/6_final.gds
 TOP_ROUTED := $(TOP_FLOW_RESULTS)/6_final.gds
 TOP_ECO := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/eco
@@ -92,11 +96,44 @@ grt-top: $(TOP_PLACED)
 	$(call run_flow,flow/rwv_top,$(TOP)) $(call keep_synthesis,$(abspath $(TOP_FLOW_RESULTS))) grt
 
 route-part: $(PART_FINAL)
-$(PART_FINAL): $(PART_PLACED)
+$(PART_ROUTED): $(PART_PLACED)
 	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) finish
 route-top: $(TOP_FINAL)
 $(TOP_ROUTED): $(TOP_PLACED)
 	$(call run_flow,flow/rwv_top,$(TOP)) $(call keep_synthesis,$(abspath $(TOP_FLOW_RESULTS))) finish
+
+# ECO of the routed partition: setup, hold and the limits repaired on sign-off's extraction, in the
+# functional mode and then in scan shift (eco_repair.tcl), again on the routed result until a pass finds
+# both modes clean, at most REPAIR_PASSES times. A clean layout goes through unchanged. The result goes
+# through the flow's final report and GDS as the layout variant eco.
+PART_LEFS = $(PLATFORM_LEFS) $(LOG_SRAM_LEF)
+PART_ECO_INPUTS := flow/rwv_part/eco_repair.tcl flow/scripts/extract.tcl constraints/rwv_part.func.sdc \
+                   constraints/rwv_part.shift.sdc
+$(PART_RESULTS)/6_1_fill.odb: $(PART_ROUTED) $(PART_ECO_INPUTS)
+	rm -rf $(PART_ECO) $(PART_RESULTS) $(PART)/logs/ihp-sg13g2/rwv_part/eco $(PART)/reports/ihp-sg13g2/rwv_part/eco
+	mkdir -p $(PART_ECO) $(PART_RESULTS)
+	for kind in odb def v; do cp $(PART_FLOW_RESULTS)/6_final.$$kind $(PART_ECO)/r0.$$kind; done
+	set -e; previous=$(PART_ECO)/r0; pass=1; \
+	while :; do \
+	  clean=1; \
+	  for mode in func shift; do \
+	    LEFS="$(PART_LEFS)" DEF=$$previous.def CORNERS="slow fast" PREFIX=$$previous openroad -exit -no_splash \
+	      -threads $(THREADS) flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
+	    repair=$(PART_ECO)/repair$${pass}_$$mode; \
+	    DATABASE=$$previous.odb MODE=$$mode CONSTRAINTS=constraints/rwv_part.$$mode.sdc SPEF_SLOW=$${previous}_slow.spef \
+	      SPEF_FAST=$${previous}_fast.spef OUTPUT=$$repair.odb REPORT=$$repair.txt DRC_REPORT=$$repair.drc.rpt \
+	      FILL_CELLS="$(FILL_CELLS)" ESTIMATES_TCL=$(abspath tools/estimates.tcl) $(run_on_layout) -threads $(THREADS) \
+	      flow/rwv_part/eco_repair.tcl > $$repair.log 2>&1; \
+	    cat $$repair.txt; \
+	    grep -q "^$$mode clean$$" $$repair.txt || clean=0; \
+	    previous=$$repair; \
+	  done; \
+	  if [ $$clean = 1 ] || [ $$pass -ge $(REPAIR_PASSES) ]; then break; fi; \
+	  pass=$$((pass + 1)); \
+	done; \
+	cp $$previous.odb $@; cp $(PART_FLOW_RESULTS)/6_final.sdc $(PART_RESULTS)/6_1_fill.sdc
+$(PART_FINAL): $(PART_RESULTS)/6_1_fill.odb
+	$(call run_flow,flow/rwv_part,$(PART)) FLOW_VARIANT=eco do-6_report do-gds
 
 # ECO of the routed top, in rounds on its database: each round extracts the layout as sign-off does,
 # times the trees (clock_dump.tcl) and both levels flat (the clock report), chooses the delay cells to
@@ -134,7 +171,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	  DATABASE=$$r.odb SPEF=$${r}_slow.spef CONSTRAINTS=constraints/rwv_top.func.sdc PART_LIBERTY_SLOW=$(PART_ABSTRACT)/rwv_part_slow.lib \
 	    OUTPUT=$$r.tsv WHATIF=$$r.whatif.tsv $(run_on_layout) flow/rwv_top/clock_dump.tcl > $$r.dump.log 2>&1; \
 	  MODE=func CORNER=slow SDC=constraints/rwv_top.func.sdc TOP_NETLIST=$$r.v TOP_SPEF=$${r}_slow.spef \
-	    PART_NETLIST=$(PART_FLOW_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$r.clocks.txt \
+	    PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$r.clocks.txt \
 	    $(run_on_layout) flow/checks/clock_report.tcl > $$r.clocks.log 2>&1 || test -s $$r.clocks.txt; \
 	  PREVIOUS=$(TOP_ECO)/r$$((n - 1)).decisions.tsv PREVIOUS_INSERTED=$$r.inserted WHATIF=$$r.whatif.tsv \
 	    python3 flow/rwv_top/clock_decide.py $$r.tsv $(PART_ABSTRACT)/rwv_part_slow.lib $$r.clock_decisions.tsv $$r.summary.txt \
@@ -174,7 +211,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	LEFS="$(TOP_LEFS)" DEF=$$previous.def PREFIX=$$previous openroad -exit -no_splash -threads $(THREADS) \
 	  flow/scripts/extract.tcl > $$previous.extract.log 2>&1; \
 	MODE=func CORNER=slow SDC=constraints/rwv_top.func.sdc TOP_NETLIST=$$previous.v TOP_SPEF=$${previous}_slow.spef \
-	  PART_NETLIST=$(PART_FLOW_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$previous.clocks.txt \
+	  PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_ABSTRACT)/extracted_slow.spef REPORT=$$previous.clocks.txt \
 	  $(run_on_layout) flow/checks/clock_report.tcl > $$previous.clocks.log 2>&1 || test -s $$previous.clocks.txt; \
 	echo "after the repair of sweep $$sweep: clock report $$(tail -1 $$previous.clocks.txt)"; \
 	if [ "$$(tail -1 $$previous.clocks.txt)" = PASS ]; then break; fi; \
@@ -189,11 +226,11 @@ $(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb
 abstract-part: $(PART_ABSTRACT)/rwv_part.lef
 $(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl flow/scripts/extract.tcl constraints/rwv_part.func.sdc
 	mkdir -p $(PART_ABSTRACT)
-	LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def CORNERS="fast typ slow" \
+	LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_RESULTS)/6_final.def CORNERS="fast typ slow" \
 	  PREFIX=$(PART_ABSTRACT)/extracted openroad -exit -no_splash -threads $(THREADS) flow/scripts/extract.tcl \
 	  > $(PART_ABSTRACT)/extract.log 2>&1
 	for corner in fast typ slow; do \
-	  DATABASE=$(PART_FLOW_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
+	  DATABASE=$(PART_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_part.func.sdc CORNER=$$corner OUTPUT=$(PART_ABSTRACT) \
 	    SPEF=$(PART_ABSTRACT)/extracted_$$corner.spef $(run_on_layout) flow/scripts/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -201,9 +238,9 @@ $(PART_ABSTRACT)/rwv_part.lef: $(PART_FINAL) flow/scripts/abstract.tcl flow/scri
 # overview, placement, clock trees and global routing congestion. The top's are drawn by the GUI offscreen.
 .PHONY: pictures
 pictures:
-	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_RESULTS)/6_final.def \
 	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_FLOW_RESULTS)/6_final.def IMAGE=doc/rwv_part_layout.png \
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_RESULTS)/6_final.def IMAGE=doc/rwv_part_layout.png \
 	  WIDTH=1000 openroad -gui -exit -no_splash -no_settings flow/scripts/part_pictures.tcl > $(PART)/part_pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  OVERVIEW=doc/rwv_top.png PLACEMENT=doc/rwv_top_placement.png CLOCKS=doc/rwv_top_clocks.png CONGESTION=doc/rwv_top_congestion.png \

@@ -3,8 +3,8 @@ design = "designs/rwv_part.json"
 
 [files]
 synth = "build/part/synth.v"
-def = "build/part/results/ihp-sg13g2/rwv_part/base/6_final.def"
-gds = "build/part/results/ihp-sg13g2/rwv_part/base/6_final.gds"
+def = "build/part/results/ihp-sg13g2/rwv_part/eco/6_final.def"
+gds = "build/part/results/ihp-sg13g2/rwv_part/eco/6_final.gds"
 
 [[mode]]
 name = "func"

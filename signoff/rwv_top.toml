@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "rwv_part"
 lef = "build/part/abstract/rwv_part.lef"
-gds = "build/part/results/ihp-sg13g2/rwv_part/base/6_final.gds"
+gds = "build/part/results/ihp-sg13g2/rwv_part/eco/6_final.gds"
 lib = { slow = "build/part/abstract/rwv_part_slow.lib", typical = "build/part/abstract/rwv_part_typ.lib", fast = "build/part/abstract/rwv_part_fast.lib" }
 
 # Ports that the specification's limits leave to the implementation

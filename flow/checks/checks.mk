@@ -20,9 +20,9 @@ CHECK_SDC_func ?= constraints/rwv_top.func.sdc
 CHECK_SDC_shift ?= constraints/rwv_top.shift.sdc
 
 # The flow's routed results
-CHECK_PART_ROUTED ?= $(PART_FLOW_RESULTS)/6_final.v
+CHECK_PART_ROUTED ?= $(PART_RESULTS)/6_final.v
 CHECK_TOP_ROUTED ?= $(TOP_ECO_RESULTS)/6_final.v
-CHECK_PART_GDS ?= $(PART_FLOW_RESULTS)/6_final.gds
+CHECK_PART_GDS ?= $(PART_RESULTS)/6_final.gds
 CHECK_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 CHECK_PART_CHAINS ?= $(PART)/reports/ihp-sg13g2/rwv_part/base/scan_chains.txt
 CHECK_TOP_CHAINS ?= $(TOP)/reports/ihp-sg13g2/rwv_top/base/scan_chains.txt

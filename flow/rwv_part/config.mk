@@ -41,7 +41,7 @@ export POST_PDN_TCL = $(PROJECT)/flow/scripts/post_pdn.tcl
 # Placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk {8 0}
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/rwv_part/post_global_place.tcl
 export RESET_PORTS = rst_n
 export PLACE_REPAIR_TIMING = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl

@@ -36,7 +36,7 @@ $(PART_VIEWS)/rwv_part_%.spef: $(PART_ABSTRACT)/rwv_part.lef
 	cp $(PART_ABSTRACT)/extracted_$*.spef $@
 $(PART_VIEWS)/rwv_part.v $(PART_VIEWS)/rwv_part.pg.v &: $(PART_FINAL) flow/views/layout_views.tcl
 	mkdir -p $(@D) $(VIEW_LOGS)
-	DATABASE=$(PART_FLOW_RESULTS)/6_final.odb NETLIST=$(PART_VIEWS)/rwv_part.v POWER_NETLIST=$(PART_VIEWS)/rwv_part.pg.v \
+	DATABASE=$(PART_RESULTS)/6_final.odb NETLIST=$(PART_VIEWS)/rwv_part.v POWER_NETLIST=$(PART_VIEWS)/rwv_part.pg.v \
 	  $(run_on_layout) flow/views/layout_views.tcl > $(VIEW_LOGS)/rwv_part.layout.log 2>&1
 $(PART_VIEWS)/rwv_part.%.sdc: constraints/rwv_part.%.sdc
 	mkdir -p $(@D)
