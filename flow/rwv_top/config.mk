@@ -42,7 +42,10 @@ export PDN_TCL = $(PROJECT)/flow/rwv_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/scripts/post_pdn.tcl
 
 # Placement, with the scan chains stitched after global placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer packed the mouths of the bank columns' middle channels so tightly that global
+# routing left some 380 gcell edges with more wires than free tracks and detailed routing stalled near
+# 10,000 violations (runs top-35 and top-36); at 0.55 there were about 100 and it closed
+export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = clk_core {16 32} clk_ring {1 48}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
