@@ -2,7 +2,7 @@
 PROJECT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(PROJECT)/build/top
 PART_ABSTRACT ?= $(PROJECT)/build/part/abstract
-PART_GDS ?= $(PROJECT)/build/part/results/ihp-sg13g2/rwv_part/base/6_final.gds
+PART_GDS ?= $(PROJECT)/build/part/results/ihp-sg13g2/rwv_part/eco/6_final.gds
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HISTORY_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 
