@@ -435,6 +435,25 @@ once the first routed top had been through sign-off:
   the read answer as data qualified by the synchronized handshake, and the
   two reset ports.
 
+Every input of the partition but the clock drives one buffer that stands
+beside its pin (``flow/rwv_part/port_buffers.tcl``, after the scan chains
+are stitched). Left to the placer, the port buffers went to their loads and
+left up to 0.22 pF of wire on a pin. A Liberty view can only lump that
+capacitance at the pin, and behind the top's small repeaters the top's view
+then read hold at ``scan_in[22]`` 58 ps short of its layout. With the
+buffers at the pins, no input pin is over 0.03 pF.
+
+The routed partition then goes through an ECO stage like the top's
+(``flow/rwv_part/eco_repair.tcl``): setup, hold and the limits are repaired
+on sign-off's extraction in both modes, and a layout that is clean already
+passes through unchanged. The flow's global-route estimates read long nets
+light: a register read-back path to ``u_log.reg_rdata`` had 0.90 ns of slack
+at global routing and missed by 0.05 ns at sign-off.
+
+The top is placed at a density of 0.55. At 0.60 the placer packed the
+mouths of the bank columns' middle channels, and detailed routing stalled
+near 10,000 violations (``runs/port-buffers.rst``).
+
 The partition's views for the top are written from its routed layout, each
 corner in a session of its own (``flow/scripts/abstract.tcl``), from the
 committed constraints without their ``set_driving_cell`` lines, so that the

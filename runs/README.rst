@@ -448,6 +448,57 @@ before and after.
      - 0
      - 875,243 cells
 
+   * - part-19 (inputs buffered at their pins)
+     - GDS, sign-off FAIL (setup)
+     - -0.049 S
+     - -0.05
+     - 0.072 S
+     - 
+     - 0
+     - 484,750 cells
+   * - part-20 (part-19 with the ECO on sign-off's extraction)
+     - GDS, sign-off PASS, figures recorded
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-35 (views of part-19, density 0.60)
+     - detailed route, stopped at 8,383 violations
+     - 
+     - 
+     - 
+     - 18,310 (2%)
+     - 
+     - 
+   * - top-36 (views of part-20, density 0.60)
+     - detailed route, stopped at 10,769 violations
+     - 
+     - 
+     - 
+     - 20,676 (2%)
+     - 
+     - 
+   * - top-37 (views of part-20, density 0.55, global routing with its
+       stop lifted)
+     - ECO of one sweep (9 rounds), GDS, not taken
+     - 0.040
+     - 0.00
+     - 0.128
+     - 18,093 (2.3%)
+     - 0
+     - 
+   * - top-38 (views of part-20, density 0.55)
+     - ECO of two sweeps (11 rounds), GDS, sign-off PASS, figures
+       recorded, own checks PASS but the clock margin
+     - 0.058 S
+     - 0.00
+     - 0.116 S
+     - 14,630 (1.4%)
+     - 0
+     - 885,630 cells
+
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
 and its ECO of 24 rounds in about 42. The top's sign-off, run by hand with
@@ -473,6 +524,8 @@ partition's cell area down to the 54% start, and top-31),
 30 ps of margin inside the insertion-delay window), ``mutant-proofs.rst``
 (the proofs on the partition's surviving mutants) and ``release-1.1.rst``
 (part-18 and top-34, ``make signoff`` and the release runs of release
-1.1). The partition's RTL moved between runs (a channel's own advance
+1.1's first candidate), ``port-buffers.rst`` (part-19, part-20 and top-35
+to top-38, the partition's inputs buffered at their pins for its views, the
+partition's ECO and the top's placement density). The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

@@ -1,30 +1,30 @@
 name,figure,value
 rwv_part,bench_cycles,36711
 rwv_part,bench_samples_per_cycle,32
-rwv_part,cell_area_um2,486092
+rwv_part,cell_area_um2,484790
 rwv_part,core_area_um2,940150
 rwv_part,die_area_um2,956842
 rwv_part,excepted_endpoints,0
 rwv_part,exceptions,4
-rwv_part,hold_slack_ns,0.076731
+rwv_part,hold_slack_ns,0.089426
 rwv_part,period_ns,8.333
-rwv_part,power_mw,26.3393
-rwv_part,setup_slack_ns,0.335832
+rwv_part,power_mw,26.4471
+rwv_part,setup_slack_ns,0.084742
 rwv_part,synth_cells,25228
 rwv_part,timed_endpoints,22672
-rwv_part,wire_length_um,1.56548e+06
+rwv_part,wire_length_um,1.57355e+06
 rwv_top,bench_cycles,36711
 rwv_top,bench_samples_per_cycle,32
-rwv_top,cell_area_um2,875243
+rwv_top,cell_area_um2,885630
 rwv_top,core_area_um2,6.54487e+06
 rwv_top,die_area_um2,6.6697e+06
 rwv_top,excepted_endpoints,864
 rwv_top,exceptions,14
-rwv_top,hold_slack_ns,0.069147
+rwv_top,hold_slack_ns,0.116333
 rwv_top,max_delays_ns,8
 rwv_top,period_ns,8.333
-rwv_top,power_mw,158.987
-rwv_top,setup_slack_ns,0.037478
+rwv_top,power_mw,158.631
+rwv_top,setup_slack_ns,0.058343
 rwv_top,synth_cells,39245
 rwv_top,timed_endpoints,43048
-rwv_top,wire_length_um,5.47342e+06
+rwv_top,wire_length_um,5.03663e+06
