@@ -12,11 +12,11 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.1, commit 6d2bd2a. Unless another run is named, the
+This is release 1.1, commit 65ca6c8. Unless another run is named, the
 figures below that come from the routed layouts are from ``make signoff`` on
-that commit (runs part-18 and top-34), which gave SIGNOFF PASS at both levels
+that commit (runs part-21 and top-39), which gave SIGNOFF PASS at both levels
 and was followed by the sign-off command's release runs, also SIGNOFF PASS.
-Its layouts are identical to those of part-15 and top-33. Release 1.1
+Its layouts are identical to those of part-20 and top-38. Release 1.1
 changes no port, register or cycle of the block: the partition's RTL is
 proved equivalent to release 1.0's at its ports. The open items and their
 current figures are listed in ``signoff/pending`` and in the table of
@@ -121,12 +121,12 @@ SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 4.76 ns. The trees of the read channel and the write formatter must reach
 their launching flops within the same window. The block keeps its own skew
 within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On top-34
+in the views give the latency and skew of each regional clock. On top-39
 every sink lies inside the window, but no region keeps 30 ps from both of
 its ends (see Open items).
 
 .. list-table:: Insertion delay and skew of the routed top, flat through both
-   levels, slow corner, 5% OCV (project's clock report, top-34)
+   levels, slow corner, 5% OCV (project's clock report, top-39)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -135,23 +135,23 @@ its ends (see Open items).
      - Latest sink
      - Skew in the region
    * - G0 / G1 / G2 / G3 (partitions)
-     - 4.418 / 4.433 / 4.424 / 4.429 ns
-     - 4.955 / 4.972 / 4.961 / 4.967 ns
-     - 0.146 ns
+     - 4.446 / 4.430 / 4.443 / 4.433 ns
+     - 4.995 / 4.977 / 4.992 / 4.981 ns
+     - 0.155 ns
    * - GH (history banks and correlator)
-     - 4.404 ns
-     - 4.992 ns
-     - 0.307 ns
+     - 4.408 ns
+     - 4.995 ns
+     - 0.281 ns
    * - ungated
-     - 4.409 ns
-     - 4.989 ns
-     - 0.339 ns
+     - 4.410 ns
+     - 4.986 ns
+     - 0.296 ns
    * - ``clk_ring``
-     - 4.418 ns
-     - 4.973 ns
-     - 0.185 ns
+     - 4.421 ns
+     - 4.928 ns
+     - 0.097 ns
 
-Across the whole ``clk_core`` domain the skew is 0.458 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.447 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -303,7 +303,7 @@ synchronizers. Both are held low in functional operation.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-18 and top-34
+project's scan shift simulation on the routed netlists of part-21 and top-39
 shifts through every chain.
 
 
@@ -368,7 +368,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.023% in the partition and 0.056% at the top (part-18 and top-34), 0.079%
+0.023% in the partition and 0.088% at the top (part-21 and top-39), 0.110%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -442,12 +442,16 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-18 and top-34 the partition's view agrees
-within 6 ps, and the top's within 11 ps at every port but three scan
-inputs, where it differs by up to 58 ps (``scan_in[22]``, ``[6]`` and
-``[30]``), so the check fails there. On part-13 and top-30 of release 1.0
-the top's view agreed within 27 ps, and on part-8 and top-18 it had been
-45 ps early at ``grade_data[30]``.
+than 30 ps. On the layouts of part-21 and top-39 the partition's view agrees
+within 2.1 ps at every port, and the top's within 5.6 ps at every input and
+11.7 ps at every output (``scan_out[8]``). Every input of the partition
+drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
+A Liberty view lumps a pin's capacitance at the pin, and when the
+partition's inputs carried up to 0.22 pF of wire (release 1.1's first
+candidate, top-34), the top's view read hold 58 ps short of its layout at
+``scan_in[22]``. On part-13 and top-30 of release 1.0 the top's view agreed
+within 27 ps, and on part-8 and top-18 it had been 45 ps early at
+``grade_data[30]``.
 
 The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
 for ``at_mean_arrival``, which takes the register nearest the mean clock
@@ -461,14 +465,6 @@ Known weaknesses
 * The SRAMs have no test access from the chip (see Memories).
 * The ``grade_data`` outputs have slow edges, up to 2.0 ns at the slow corner
   on top-18.
-* The top's Liberty view differs from its flat layout by up to 58 ps at
-  ``scan_in[22]`` (hold, with the view asking for less hold than the
-  layout; setup 54 ps), 47 ps at ``scan_in[6]`` and 39 ps at
-  ``scan_in[30]`` on top-34, over the 30 ps that ``make check-views``
-  allows. Every other port is within 11 ps. On top-30 the worst was 27 ps
-  at ``scan_in[7]``, and on top-18 45 ps at ``grade_data[30]``.
-  Ports driven over long wires are modelled less exactly by the views, so
-  keep about 30 ps of margin at them or time them flat.
 * The SDC files need the sign-off command's helper (see Hand-off views).
 * The bench leaves three of the partition's mutants alive. ``make formal``
   proves that none of them shows at the block's ports (``README.rst``).
@@ -477,17 +473,17 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off (``make signoff`` on 6d2bd2a, release 1.1, and the
+Both levels sign off (``make signoff`` on 65ca6c8, release 1.1, and the
 sign-off command's release runs on its layouts), and every project check
 passes but one. Left open, with no effect at the ports:
 
 * No clock region keeps 30 ps from both ends of the 4.4 to 5.0 ns window
   (``make check-clock-margin``, in ``signoff/pending``); the regions reach
-  from 4.404 to 4.992 ns. A change of the top's clock trees or of the
+  from 4.408 to 4.995 ns. A change of the top's clock trees or of the
   partition's views can therefore move a region out of the window, and
   the top's clock ECO has to run again after any such change.
-* Global routing of the top leaves 27,717 tracks over the adjusted
-  capacity, 3.2% of the die; detailed routing closes it with no violation.
+* Global routing of the top leaves 14,630 tracks over the adjusted
+  capacity, 1.4% of the die; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
   30 ps in four of seven regions; the ECO closes the rest.
 * Density: sign-off's DRC notes at both levels that density was not

@@ -498,6 +498,23 @@ before and after.
      - 14,630 (1.4%)
      - 0
      - 885,630 cells
+   * - part-21 (``make signoff``, 65ca6c8, release 1.1)
+     - GDS, sign-off PASS, release run PASS
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-39 (``make signoff``, 65ca6c8, release 1.1)
+     - ECO of two sweeps (11 rounds), GDS, sign-off PASS, own checks PASS
+       but the clock margin, release run PASS
+     - 0.058 S
+     - 0.00
+     - 0.116 S
+     - 14,630 (1.4%)
+     - 0
+     - 885,630 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -522,10 +539,12 @@ runs on the release commit), ``part-area.rst`` (part-14 and part-15, the
 partition's cell area down to the 54% start, and top-31),
 ``top-clock-margin.rst`` (top-32, part-16 and part-17, the attempts at
 30 ps of margin inside the insertion-delay window), ``mutant-proofs.rst``
-(the proofs on the partition's surviving mutants) and ``release-1.1.rst``
+(the proofs on the partition's surviving mutants), ``release-1.1.rst``
 (part-18 and top-34, ``make signoff`` and the release runs of release
 1.1's first candidate), ``port-buffers.rst`` (part-19, part-20 and top-35
 to top-38, the partition's inputs buffered at their pins for its views, the
-partition's ECO and the top's placement density). The partition's RTL moved between runs (a channel's own advance
+partition's ECO and the top's placement density). ``release-1.1.rst`` also
+holds part-21 and top-39, ``make signoff`` and the release runs of release
+1.1. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.
