@@ -372,7 +372,7 @@ The five regional gates (G0 to G3 to the partitions, GH to the history
 memory, banks and correlator) open together. The gate request is
 ``wr_gate`` as registered at the port, so the gated clocks pulse from the
 second edge after ``wr_gate`` rises. They also open for every core-side
-register read except STATUS and GATE_CLOSE, and stay open while any of these holds: the
+register read except STATUS, GATE_CLOSE and REWRITE_COUNT, and stay open while any of these holds: the
 queue is outstanding, a search is running, a partition holds a record in its
 pipeline or log, or the merger holds a record. When none has held at two
 consecutive edges the gates close. ``GATE_CLOSE`` holds the sample index J
@@ -559,6 +559,10 @@ a write to them answers SLVERR.
      - LOG_DROP
      - Partition p's records that found its log holding 256 unsent records
        and were dropped, saturating at 0xFFFF.
+   * - 0x010E
+     - REWRITE_COUNT
+     - Records with the rewrite bit (bit 58) accepted on the grading stream
+       since the last ``rst_core_n``, modulo 2^16 (from release 1.2).
    * - 0x0120 + t
      - OFFSET
      - d(t) of track t (12 bits), 0 while never acquired.
@@ -576,6 +580,18 @@ a write to them answers SLVERR.
 Every other address answers DECERR. Reads of coefficients and log entries
 open the gates and see the values at the time of the read.
 
+``REWRITE_COUNT`` counts a record at each edge at which ``grade_valid`` and
+``grade_ready`` are both high and ``grade_data`` bit 58 is 1. It runs freely
+and wraps from 0xFFFF to 0. A read does not change it, so firmware takes
+the difference of two reads modulo 2^16 and must read at least once every
+65,535 flagged records. The count is not cleared by a read because a
+``rst_ring_n`` in the middle of a core-side read drops the ring frame after
+the clk_core side has answered, and the records counted up to then would be
+lost. Like STATUS and GATE_CLOSE, ``REWRITE_COUNT`` is answered in the
+decode cycle and never opens the gates, so STATUS bit 3 read right after it
+is what it would have been without it. A write to it answers SLVERR. In
+release 1.1 the address answered DECERR.
+
 Requests that meet
 ------------------
 
@@ -592,6 +608,11 @@ Requests that meet
   the updates applied up to the read's cycle; order against a sample in
   flight is free. A LOG read of an entry that is being overwritten returns
   either the old or the new record; firmware reads behind ``LOG_WPTR``.
+* ``REWRITE_COUNT`` read against a flagged record: the read returns the
+  count as it stood after the edge before the decode edge. A record accepted
+  at the decode edge itself is not in the answer and shows in the next read.
+  A read while ``grade_ready`` is held low returns the count unchanged for
+  as long as no record is accepted.
 * Snapshots against traffic: a snapshot lands between two edges, and every
   unit uses the new values from the next edge on. The window clamp is
   applied on the clk_core side, so a torn value cannot be seen there.
@@ -607,12 +628,14 @@ Each reset is held for at least 16 ``clk_ring`` cycles (640 ns). That
 covers the two synchronizer stages and one handshake on both sides.
 
 * ``rst_core_n`` alone clears every clk_core register: indices, range queue,
-  acquisition, coefficients, segments, logs and the merger. A record on the
+  acquisition, coefficients, segments, logs, the merger and
+  ``REWRITE_COUNT``. A record on the
   grading stream is withdrawn. The clk_ring configuration is kept and a new
   snapshot is taken. A ring read waiting for the clk_core side answers
   SLVERR.
 * ``rst_ring_n`` alone returns the configuration to its reset values and
-  drops any frame in progress. The clk_core side keeps running on its shadow
-  until the snapshot that follows the ring side's release brings the reset
-  values.
+  drops any frame in progress. The clk_core side keeps running on its
+  shadow until the snapshot that follows the ring side's release brings the
+  reset values. ``REWRITE_COUNT`` keeps counting, and a read whose answer
+  the ring reset dropped can be repeated with no count lost.
 * Both together: as after power-up.

@@ -783,3 +783,44 @@ GH.
    * - Gated flop share
      - 93 to 94%
      - 95.8% (flop counts of the synthesized netlists)
+
+
+Release 1.2: rewrite count
+--------------------------
+
+Firmware needs the number of segments flagged for rewrite without draining
+the grading stream. Release 1.2 adds one core-side status register,
+``REWRITE_COUNT`` at 0x010E, whose behaviour at the ports is given in the
+interface specification, section Registers. Release 1.1 is frozen, so the
+register is delivered as a functional ECO on 1.1's final routed top. The
+partition, its views and GDS, the top's ports, pins, outline and power grid,
+and the place of every cell of 1.1 stay as they are.
+
+The counter stands beside ``rec_merge``, on the ungated ``clk_core`` branch,
+and is reset by ``rst_core_n`` through its synchronizer. ``grade_ready``
+arrives 4.6 ns after the clock, too late for a 16-bit increment in the same
+cycle, so one flop registers that the merger's output register held a record
+with bit 58 set while ``grade_ready`` was high, and the 16-bit total adds it
+at the next edge. The count given out is the total plus that registered
+record, which is the number accepted up to the last edge. ``reg_master``
+decodes 0x010E in the decode cycle, as it does STATUS and GATE_CLOSE, and
+loads the count into its read-data register, so a read returns the count as
+it stood after the previous edge and never opens the gates. Only the
+read-data and response registers of ``reg_master`` take new logic: the
+acknowledge and the access state machine compute the same functions as in
+1.1, because 0x010E answered at once with DECERR there and now answers at
+once with OKAY (SLVERR for a write).
+
+We chose a free-running count over a clear-on-read one. A ``rst_ring_n`` in
+the middle of a core-side read drops the ring frame after the clk_core side
+has answered. A count cleared by that read would lose every record counted
+up to it, while a free-running count only needs the read repeated.
+
+The ECO adds 17 flops, two 16-bit incrementers, the decode and one more
+input to each read-data bit, about 250 cells after synthesis. The new flops
+are ungated, which lowers the gated share by less than 0.1 of a point. The clock
+report of the routed top counts it. They take two clock leaf buffers of their own on an ungated branch
+net that has fanout to spare, because 17 more sinks on an existing leaf
+would break the kit's fanout limit of 8, and they join the nearest top
+``clk_core`` scan chain. The
+integration notes describe the ECO stage.
