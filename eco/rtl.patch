@@ -1,15 +1,17 @@
 --- a/rtl/rec_merge.sv
-+++ b/rtl/rec_merge.sv
-@@ -1,6 +1,8 @@
++++ b2/rtl/rec_merge.sv
+@@ -1,6 +1,10 @@
  // Merges the records of the four partitions into the grading stream.
  // The partitions take turns, one per cycle in which the output register is empty, so the ready of a
  // partition is a plain register decode. The partition number is written into bits 63:62 on the way.
 +// Records accepted with the rewrite bit are counted modulo 2^16 for REWRITE_COUNT. A read never clears
-+// the count, so a ring reset that drops a read's answer loses nothing.
++// the count, so a ring reset that drops a read's answer loses nothing. grade_ready arrives late in the
++// cycle, so an accepted flagged record is registered first and counted one edge later, and the count
++// given out adds that registered record back.
  module rec_merge (
    input  logic         clk,
    input  logic         rst_n,
-@@ -12,7 +14,8 @@
+@@ -12,12 +16,15 @@
    output logic [63:0]  grade_data,
    output logic         grade_valid,
    input  logic         grade_ready,
@@ -19,22 +21,33 @@
  );
  
    logic [1:0]  turn;
-@@ -44,4 +47,13 @@
+   logic        take;
+   logic [61:0] record;
++  logic        flagged_taken;
++  logic [15:0] flagged_total;
+ 
+   // partition on turn
+   assign rec_ready = grade_valid ? 4'd0 : 4'b0001 << turn;
+@@ -44,4 +51,17 @@
  
    assign idle = ~grade_valid;
  
 +  // flagged records accepted
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      rewrite_count <= 16'd0;
-+    end else if (grade_valid & grade_ready & grade_data[58]) begin
-+      rewrite_count <= rewrite_count + 16'd1;
++      flagged_taken <= 1'b0;
++      flagged_total <= 16'd0;
++    end else begin
++      flagged_taken <= grade_valid & grade_ready & grade_data[58];
++      flagged_total <= flagged_total + {15'd0, flagged_taken};
 +    end
 +  end
 +
++  assign rewrite_count = flagged_total + {15'd0, flagged_taken};
++
  endmodule
 --- a/rtl/reg_master.sv
-+++ b/rtl/reg_master.sv
++++ b2/rtl/reg_master.sv
 @@ -1,5 +1,5 @@
  // Core-side register access for the ring node.
 -// A request is decoded in its first cycle. Writes, unmapped addresses, STATUS and GATE_CLOSE are answered
@@ -87,7 +100,7 @@
            core_ack <= 1'b1;
            core_rdata <= 16'd0;
 --- a/rtl/rwv_top.sv
-+++ b/rtl/rwv_top.sv
++++ b2/rtl/rwv_top.sv
 @@ -84,6 +84,7 @@
    logic [15:0]        gate_close_index;
    logic [3:0]         part_idle;
