@@ -1,13 +1,19 @@
 # Proofs on the partition's three surviving mutants and on the top's units that read the ports they
-# touch, outside all and ci. make formal fails unless every proof ends PASS, and make formal-case runs
-# each proof on a wrong variant and fails unless every one ends FAIL. FORMAL_RTL may name another RTL
-# folder, such as that of an earlier release.
+# touch, outside all and ci, with the query of the top's netlist that finds those units, and the
+# proofs of release 1.2's changes on the patched RTL. make formal fails unless every proof ends PASS,
+# and make formal-case runs each proof on a wrong variant and fails unless every one ends FAIL.
+# FORMAL_RTL may name another RTL folder, such as that of an earlier release, FORMAL_ECO_RTL another
+# patched one, and FORMAL_NETLIST and FORMAL_ECO_NETLIST other netlists of the top.
 FORMAL := $(BUILD)/formal
 FORMAL_RTL ?= rtl
+FORMAL_ECO_RTL ?= $(ECO_SOURCES)/rtl
+FORMAL_NETLIST ?= $(TOP)/synth.v
+FORMAL_ECO_NETLIST ?= $(ECO)/synth/synth.v
 FORMAL_TIMEOUT ?= 1200
 FORMAL_PART_FILES := rwv_pkg sram_1p256x64 lms_chan rec_log rwv_part
 
-FORMAL_PROOFS := part_line58 part_line563 part_line212 gate_ctl reg_master
+FORMAL_PROOFS := part_line58 part_line563 part_line212 gate_ctl reg_master connectivity connectivity_eco \
+                 reg_master_eco rewrite_count reg_master_count
 FORMAL_CASES := $(addsuffix _case,$(FORMAL_PROOFS))
 
 # Each run names its proof, the sed script that makes its variant, and for a partition miter the
@@ -43,6 +49,45 @@ reg_master_VARIANT :=
 reg_master_case_PROOF := reg_master
 reg_master_case_VARIANT := tests/cases/reg_master.data_without_ack.sed
 
+# Release 1.2's proofs read the patched RTL
+reg_master_eco_PROOF := reg_master
+reg_master_eco_RTL := $(FORMAL_ECO_RTL)
+reg_master_eco_VARIANT :=
+reg_master_eco_case_PROOF := reg_master
+reg_master_eco_case_RTL := $(FORMAL_ECO_RTL)
+reg_master_eco_case_VARIANT := tests/cases/reg_master.data_without_ack.sed
+
+rewrite_count_PROOF := rewrite_count
+rewrite_count_RTL := $(FORMAL_ECO_RTL)
+rewrite_count_VARIANT :=
+rewrite_count_case_PROOF := rewrite_count
+rewrite_count_case_RTL := $(FORMAL_ECO_RTL)
+rewrite_count_case_VARIANT := tests/cases/rec_merge.count_saturates.sed
+
+reg_master_count_PROOF := reg_master_count
+reg_master_count_RTL := $(FORMAL_ECO_RTL)
+reg_master_count_VARIANT :=
+reg_master_count_case_PROOF := reg_master_count
+reg_master_count_case_RTL := $(FORMAL_ECO_RTL)
+reg_master_count_case_VARIANT := tests/cases/reg_master.count_bit12_dropped.sed
+
+$(addprefix formal-run-,reg_master_eco reg_master_eco_case rewrite_count rewrite_count_case \
+  reg_master_count reg_master_count_case): $(ECO_SOURCES)/rtl/applied
+
+# The netlist query names the netlist and, for a case, the script that makes a wrong copy of it
+FORMAL_QUERIES := connectivity connectivity_eco connectivity_case connectivity_eco_case
+connectivity_NETLIST := $(FORMAL_NETLIST)
+connectivity_VARIANT :=
+connectivity_case_NETLIST := $(FORMAL_NETLIST)
+connectivity_case_VARIANT := tests/cases/rwv_top.partition_pins_elsewhere.py
+connectivity_eco_NETLIST := $(FORMAL_ECO_NETLIST)
+connectivity_eco_VARIANT :=
+connectivity_eco_case_NETLIST := $(FORMAL_ECO_NETLIST)
+connectivity_eco_case_VARIANT := $(connectivity_case_VARIANT)
+
+# Each run's RTL folder
+formal_rtl = $(or $($(1)_RTL),$(FORMAL_RTL))
+
 .PHONY: formal formal-case
 formal: $(addprefix formal-run-,$(FORMAL_PROOFS))
 	@status=0; \
@@ -72,17 +117,19 @@ formal-run-%:
 	inputs=$(FORMAL)/$*/inputs; \
 	variant=$($*_VARIANT); \
 	target=$$(basename "$$variant" | cut -d. -f1); \
-	if [ -n "$$variant" ] && [ ! -f $(FORMAL_RTL)/$$target.sv ]; then echo "$$variant names no RTL file"; exit 1; fi; \
+	if [ -n "$$variant" ] && [ ! -f $(call formal_rtl,$*)/$$target.sv ]; then echo "$$variant names no RTL file"; exit 1; fi; \
 	case $($*_PROOF) in \
 	  part_*) files="rwv_part rec_log lms_chan";; \
+	  rewrite_count) files=rec_merge;; \
+	  reg_master_count) files=reg_master;; \
 	  *) files=$($*_PROOF);; \
 	esac; \
 	for file in $$files; do \
 	  if [ "$$file" = "$$target" ]; then \
-	    sed -f $$variant $(FORMAL_RTL)/$$file.sv > $$inputs/$$file.variant; \
-	    if cmp -s $(FORMAL_RTL)/$$file.sv $$inputs/$$file.variant; then echo "$$variant changes nothing in $$file.sv"; exit 1; fi; \
+	    sed -f $$variant $(call formal_rtl,$*)/$$file.sv > $$inputs/$$file.variant; \
+	    if cmp -s $(call formal_rtl,$*)/$$file.sv $$inputs/$$file.variant; then echo "$$variant changes nothing in $$file.sv"; exit 1; fi; \
 	  else \
-	    cp $(FORMAL_RTL)/$$file.sv $$inputs/$$file.variant; \
+	    cp $(call formal_rtl,$*)/$$file.sv $$inputs/$$file.variant; \
 	  fi; \
 	  case $($*_PROOF) in \
 	    part_*) sed -f formal/mutant_names.sed $$inputs/$$file.variant > $$inputs/$$file.sv;; \
@@ -92,7 +139,7 @@ formal-run-%:
 	case $($*_PROOF) in \
 	  part_*) \
 	    yosys -q -p "read_verilog -sv -lib formal/log_sram_pins.sv; \
-	      read_slang --top rwv_part $(foreach file,$(FORMAL_PART_FILES),$(FORMAL_RTL)/$(file).sv); \
+	      read_slang --top rwv_part $(foreach file,$(FORMAL_PART_FILES),$(call formal_rtl,$*)/$(file).sv); \
 	      tee -q -o $$inputs/registers.list select -list t:\$$*dff*"; \
 	    sed -n 's/^rwv_part\/\$$driver\$$//p' $$inputs/registers.list \
 	      | grep -v -x -F $(foreach register,$($*_OWN),-e $(register)) \
@@ -100,7 +147,7 @@ formal-run-%:
 	    if [ $$(wc -l < $$inputs/registers.svh) -lt 100 ]; then echo "too few registers listed"; exit 1; fi;; \
 	esac
 	@start=$$(date +%s); \
-	(cd formal && FORMAL_RTL=$(abspath $(FORMAL_RTL)) FORMAL_INPUTS=$(abspath $(FORMAL)/$*/inputs) TMPDIR=/tmp \
+	(cd formal && FORMAL_RTL=$(abspath $(call formal_rtl,$*)) FORMAL_INPUTS=$(abspath $(FORMAL)/$*/inputs) TMPDIR=/tmp \
 	  timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(FORMAL)/$*/sby) $($*_PROOF).sby $(if $(filter %_case,$*),case,proof)) \
 	  > $(FORMAL)/$*/sby.log 2>&1; \
 	result=$$(cut -d' ' -f1 $(FORMAL)/$*/sby/status 2>/dev/null || true); \
@@ -108,3 +155,31 @@ formal-run-%:
 	if [ "$$result" = UNKNOWN ]; then result="UNDECIDED (UNKNOWN)"; fi; \
 	engine=$$(sed -n 's/.*summary: engine_0 (\(.*\)) returned.*/\1/p' $(FORMAL)/$*/sby/logfile.txt 2>/dev/null | head -1); \
 	echo "$*: $$result in $$(( $$(date +%s) - start )) s ($${engine:-no engine result})" > $(FORMAL)/$*/result
+
+# The partitions' idle and read data in the top's netlist, through gates up to the first registers.
+# The kit's cells are read with their functions, to tell registers from gates, and the macros, the
+# clock gate cells and the partition are black boxes.
+FORMAL_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FORMAL_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+$(addprefix formal-run-,$(FORMAL_QUERIES)): formal-run-%:
+	@rm -rf $(FORMAL)/$*
+	@mkdir -p $(FORMAL)/$*/inputs
+	@set -e; \
+	if [ ! -f $($*_NETLIST) ]; then echo "$($*_NETLIST) is missing: make synth-top or eco-synth first"; exit 1; fi; \
+	if [ -n "$($*_VARIANT)" ]; then \
+	  python3 $($*_VARIANT) $($*_NETLIST) $(FORMAL)/$*/inputs/synth.v > $(FORMAL)/$*/inputs/variant.log; \
+	else \
+	  ln -s $(abspath $($*_NETLIST)) $(FORMAL)/$*/inputs/synth.v; \
+	fi
+	@start=$$(date +%s); \
+	CELLS=$(FORMAL_CELLS) MEMORIES="$(FORMAL_MEMORIES)" PART_RTL=$(abspath $(FORMAL_RTL)) \
+	  NETLIST=$(abspath $(FORMAL)/$*/inputs/synth.v) OUTPUT=$(abspath $(FORMAL)/$*) \
+	  timeout $(FORMAL_TIMEOUT) yosys -q -l $(FORMAL)/$*/yosys.log -c formal/connectivity.tcl > /dev/null 2>&1 || true; \
+	summary=$$(tail -1 $(FORMAL)/$*/report.txt 2>/dev/null || true); \
+	result=$${summary%%:*}; \
+	case "$$result" in \
+	  PASS|FAIL) summary="$${summary#*: }";; \
+	  *) result="UNDECIDED (time-out or error)"; summary="no summary";; \
+	esac; \
+	echo "$*: $$result in $$(( $$(date +%s) - start )) s (query of $($*_NETLIST), $$summary)" > $(FORMAL)/$*/result

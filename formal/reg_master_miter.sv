@@ -10,6 +10,7 @@ module reg_master_miter (
   input  logic        outstanding,
   input  logic        search_busy,
   input  logic [15:0] gate_close_index,
+  input  logic [15:0] rewrite_count,
   input  logic [63:0] part_rdata_original,
   input  logic [63:0] part_rdata_mutant,
   input  logic [3:0]  part_ack,
@@ -26,20 +27,18 @@ module reg_master_miter (
   logic        corr_req [2];
   logic [5:0]  corr_addr [2];
 
+  // Inputs shared by both copies connect by name. The miter's rewrite_count stays unread on release
+  // 1.1's reg_master, which has no such input, so one miter serves both releases.
   reg_master u_original (
-    .clk, .rst_n, .core_req, .core_addr, .core_write,
     .core_ack (core_ack[0]), .core_rdata (core_rdata[0]), .core_resp (core_resp[0]),
-    .open_req (open_req[0]), .gates_open, .cfg_valid, .outstanding, .search_busy, .gate_close_index,
-    .part_req (part_req[0]), .part_addr (part_addr[0]), .part_rdata (part_rdata_original), .part_ack,
-    .corr_req (corr_req[0]), .corr_addr (corr_addr[0]), .corr_rdata, .corr_ack
+    .open_req (open_req[0]), .part_req (part_req[0]), .part_addr (part_addr[0]),
+    .part_rdata (part_rdata_original), .corr_req (corr_req[0]), .corr_addr (corr_addr[0]), .*
   );
 
   reg_master u_mutant (
-    .clk, .rst_n, .core_req, .core_addr, .core_write,
     .core_ack (core_ack[1]), .core_rdata (core_rdata[1]), .core_resp (core_resp[1]),
-    .open_req (open_req[1]), .gates_open, .cfg_valid, .outstanding, .search_busy, .gate_close_index,
-    .part_req (part_req[1]), .part_addr (part_addr[1]), .part_rdata (part_rdata_mutant), .part_ack,
-    .corr_req (corr_req[1]), .corr_addr (corr_addr[1]), .corr_rdata, .corr_ack
+    .open_req (open_req[1]), .part_req (part_req[1]), .part_addr (part_addr[1]),
+    .part_rdata (part_rdata_mutant), .corr_req (corr_req[1]), .corr_addr (corr_addr[1]), .*
   );
 
   // Power-up reset in the first cycle
