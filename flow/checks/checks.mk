@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 3600
 # Sign-off runs of both levels, whose final netlists, parasitics and reports the checks read. Runs of
 # an older layout are refused (CHECK_CURRENT), unless other netlists are given with CHECK_CURRENT=true.
 PART_SIGNOFF ?= $(BUILD)/signoff/rwv_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top
+TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top_eco
 signoff_spef = $(firstword $(wildcard $(1)/parasitics/$(2)*.spef))
 CHECK_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
@@ -21,11 +21,11 @@ CHECK_SDC_shift ?= constraints/rwv_top.shift.sdc
 
 # The flow's routed results
 CHECK_PART_ROUTED ?= $(PART_RESULTS)/6_final.v
-CHECK_TOP_ROUTED ?= $(TOP_ECO_RESULTS)/6_final.v
+CHECK_TOP_ROUTED ?= $(ECO_RESULTS)/6_final.v
 CHECK_PART_GDS ?= $(PART_RESULTS)/6_final.gds
-CHECK_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(ECO_RESULTS)/6_final.gds
 CHECK_PART_CHAINS ?= $(PART)/reports/ihp-sg13g2/rwv_part/base/scan_chains.txt
-CHECK_TOP_CHAINS ?= $(TOP)/reports/ihp-sg13g2/rwv_top/base/scan_chains.txt
+CHECK_TOP_CHAINS ?= $(ECO)/layout/scan_chains.txt
 
 # Kit models, read where they lie
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
