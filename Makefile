@@ -60,7 +60,7 @@ $(BUILD)/floorplan.txt: $(PART)/area.txt $(TOP)/area.txt flow/scripts/size_floor
 # Layout through detailed placement. The flow starts over whenever one of its inputs changes.
 FLOW_SCRIPTS := $(filter-out flow/scripts/check_floorplan.tcl flow/scripts/check_rwv_%.tcl flow/scripts/utilization.tcl \
                   flow/scripts/abstract.tcl flow/scripts/picture.tcl flow/scripts/part_pictures.tcl flow/scripts/area_classes.tcl \
-                  flow/scripts/extract.tcl,$(wildcard flow/scripts/*.tcl))
+                  flow/scripts/extract.tcl flow/scripts/path_correlation.tcl,$(wildcard flow/scripts/*.tcl))
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1))/config.mk \
            WORK_HOME=$(abspath $(2)) BUILD=$(abspath $(2)) NUM_CORES=$(THREADS) $(FLOW_PROGRAM) $(FLOW_SETTINGS)
 
@@ -227,6 +227,31 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	cp $$previous.odb $@; cp $(TOP_FLOW_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 $(TOP_FINAL): $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call run_flow,flow/rwv_top,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
+
+# Setup path of the routed partition before its ECO, net by net: the flow's global-route estimates of
+# 5_1_grt.odb against sign-off's extraction of 6_final.def (runs/part-readback-correlation.rst). The
+# extraction's table gives the path, and the estimate's run times exactly its pins and writes the report.
+PART_CORRELATION = $(PART)/correlation
+CORRELATION_ENDPOINT ?= u_log.reg_rdata[3]$$_DFFE_PN0P_/D
+.PHONY: correlation-part
+correlation-part: $(PART_CORRELATION)/path.rpt
+$(PART_CORRELATION)/path.rpt: $(PART_ROUTED) flow/scripts/path_correlation.tcl flow/scripts/extract.tcl \
+                              flow/scripts/estimates.tcl tools/estimates.tcl constraints/rwv_part.func.sdc
+	rm -rf $(PART_CORRELATION)
+	mkdir -p $(PART_CORRELATION)
+	LEFS="$(PART_LEFS)" DEF=$(PART_FLOW_RESULTS)/6_final.def CORNERS="slow fast" PREFIX=$(PART_CORRELATION)/extracted \
+	  openroad -exit -no_splash -threads $(THREADS) flow/scripts/extract.tcl > $(PART_CORRELATION)/extract.log 2>&1
+	DATABASE=$(PART_FLOW_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_part.func.sdc \
+	  ENDPOINT='$(CORRELATION_ENDPOINT)' SPEF_SLOW=$(PART_CORRELATION)/extracted_slow.spef \
+	  SPEF_FAST=$(PART_CORRELATION)/extracted_fast.spef OUTPUT=$(PART_CORRELATION)/extraction.tsv \
+	  ESTIMATES_TCL=$(abspath tools/estimates.tcl) $(run_on_layout) -threads $(THREADS) flow/scripts/path_correlation.tcl \
+	  > $(PART_CORRELATION)/extraction.log 2>&1
+	DATABASE=$(PART_FLOW_RESULTS)/5_1_grt.odb CONSTRAINTS=constraints/rwv_part.func.sdc \
+	  ESTIMATE_SPEF=$(PART_CORRELATION)/estimate.spef OTHER_TABLE=$(PART_CORRELATION)/extraction.tsv \
+	  OUTPUT=$(PART_CORRELATION)/estimate.tsv REPORT=$@.new ESTIMATES_TCL=$(abspath tools/estimates.tcl) \
+	  $(run_on_layout) -threads $(THREADS) flow/scripts/path_correlation.tcl > $(PART_CORRELATION)/estimate.log 2>&1
+	mv $@.new $@
+	cat $@
 
 # Views of the routed partition for the top: one session for each corner, and the LEF abstract
 abstract-part: $(PART_ABSTRACT)/rwv_part.lef
