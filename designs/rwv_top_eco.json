@@ -1,21 +1,21 @@
 {
   "top": "rwv_top",
   "files": [
-    "build/eco/src/rtl/rwv_pkg.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/rst_sync.sv",
-    "build/eco/src/rtl/clk_gate.sv",
-    "build/eco/src/rtl/sram_2p512x32.sv",
-    "build/eco/src/rtl/sram_1p256x64.sv",
-    "build/eco/src/rtl/lms_chan.sv",
-    "build/eco/src/rtl/rec_log.sv",
-    "build/eco/src/rtl/rwv_part.sv",
-    "build/eco/src/rtl/rd_port.sv",
-    "build/eco/src/rtl/wr_port.sv",
-    "build/eco/src/rtl/hist_bank.sv",
-    "build/eco/src/rtl/corr.sv",
-    "build/eco/src/rtl/gate_ctl.sv",
-    "build/eco/src/rtl/ring_node.sv",
+    "rtl/rwv_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/rst_sync.sv",
+    "rtl/clk_gate.sv",
+    "rtl/sram_2p512x32.sv",
+    "rtl/sram_1p256x64.sv",
+    "rtl/lms_chan.sv",
+    "rtl/rec_log.sv",
+    "rtl/rwv_part.sv",
+    "rtl/rd_port.sv",
+    "rtl/wr_port.sv",
+    "rtl/hist_bank.sv",
+    "rtl/corr.sv",
+    "rtl/gate_ctl.sv",
+    "rtl/ring_node.sv",
     "build/eco/src/rtl/reg_master.sv",
     "build/eco/src/rtl/rec_merge.sv",
     "build/eco/src/rtl/rwv_top.sv"

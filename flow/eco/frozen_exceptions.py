@@ -38,7 +38,8 @@ if not removed and not leaves:
 def block(comment, names):
     if not names:
         return []
-    return [f"  # {comment}"] + [f'  "{name}",' for name in sorted(names)]
+    # literal strings, since the database escapes the brackets of register names
+    return [f"  # {comment}"] + [f"  '{name}'," for name in sorted(names)]
 
 
 out = ["# Written by flow/eco/frozen_exceptions.py from the ECO stage's lists", "except = ["]

@@ -91,8 +91,10 @@ foreach line $lines {
   switch -- [lindex $words 0] {
     register {
       lassign $words - name master
+      # Named as the database names the start's registers, brackets escaped, so that netlists,
+      # parasitics and the simulations all find them
       set master [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
       dict set new_cells $name $inst
       lappend registers $inst
     }
@@ -174,7 +176,9 @@ proc source_net {words} {
       set net [[$::block findBTerm [lindex $words 1]] getNet]
       set loads {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads [$iterm getInst]
+        }
       }
       if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
         set net [[[lindex $loads 0] findITerm X] getNet]
