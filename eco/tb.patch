@@ -158,15 +158,52 @@ diff -ru a/tb/rwv_tb.sv b/tb/rwv_tb.sv
        finishing = 1'b1;
        if (errors == 0) $display("BENCH PASS");
        else $display("BENCH FAIL (%0d errors)", errors);
-@@ -1134,6 +1176,8 @@
+@@ -1118,8 +1160,8 @@
+     ring_cycle = 0;
+     errors = 0;
+     finishing = 1'b0;
+-    rst_core_n = 1'b0;
+-    rst_ring_n = 1'b0;
++    rst_core_n = 1'b1;
++    rst_ring_n = 1'b1;
+     rd_sample = '0;
+     rd_valid = 1'b0;
+     wr_bit = '0;
+@@ -1129,11 +1171,13 @@
+     ring_in_data = '0;
+     ring_in_valid = 1'b0;
+     ring_in_first = 1'b0;
+-    scan_mode = 1'b0;
++    scan_mode = 1'b1;
+     scan_en = 1'b0;
      scan_in = '0;
-     core_reset_request = 1'b1;
-     ring_reset_request = 1'b1;
+-    core_reset_request = 1'b1;
+-    ring_reset_request = 1'b1;
++    core_reset_request = 1'b0;
++    ring_reset_request = 1'b0;
 +    ready_edge = -1;
 +    gate_edge = -1;
      read_mode = 0;
      read_percent = 100;
      write_mode = 0;
+@@ -1206,6 +1250,17 @@
+     cycle_limit = 200000;
+     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+ 
++    // Both resets fall once in the first half period of clk_core, with scan_mode high so that they
++    // pass straight through the synchronizers. An RTL flop clears only on a falling edge of its
++    // reset, and a random start state can hold a synchronizer's output low from time 0.
++    #(period_ns / 8.0 * 1ns);
++    core_reset_request = 1'b1;
++    ring_reset_request = 1'b1;
++    rst_core_n = 1'b0;
++    rst_ring_n = 1'b0;
++    #(period_ns / 8.0 * 1ns);
++    scan_mode = 1'b0;
++
+     tb.power_up(test_name == "reset_both");
+     case (test_name)
+       "workload": tb.run_workload();
 diff -ru a/tb/rwv_tb_runs.svh b/tb/rwv_tb_runs.svh
 --- a/tb/rwv_tb_runs.svh
 +++ b/tb/rwv_tb_runs.svh
