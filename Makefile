@@ -93,6 +93,7 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Release 1.2's top is release 1.1's after the functional ECO of flow/eco/eco.mk. Its checks and
 # hand-off views are those of the product.
 ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
 ECO_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/function
 ECO_FINAL := $(ECO_RESULTS)/6_final.gds
 .PHONY: grt-part grt-top route-part route-top

@@ -18,200 +18,201 @@ read-data cones, which the copied cones replace, are removed."""
 # Written by flow/eco/frozen_exceptions.py from the ECO stage's lists
 except = [
   # leaf buffers of the new flops, and the new flops as clock sinks
-  "eco_clock_leaf_0",
-  "eco_clock_leaf_1",
-  "eco_clock_leaf_2",
-  "u_rec_merge.flagged_taken$_DFF_PP0_",
-  "u_rec_merge.flagged_total[0]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[10]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[11]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[12]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[13]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[14]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[15]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[1]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[2]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[3]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[4]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[5]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[6]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[7]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[8]$_DFF_PP0_",
-  "u_rec_merge.flagged_total[9]$_DFF_PP0_",
+  'eco_clock_leaf_0',
+  'eco_clock_leaf_1',
+  'eco_clock_leaf_2',
+  'u_rec_merge.flagged_taken$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[0\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[10\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[11\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[12\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[13\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[14\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[15\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[1\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[2\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[3\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[4\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[5\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[6\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[7\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[8\]$_DFF_PP0_',
+  'u_rec_merge.flagged_total\[9\]$_DFF_PP0_',
   # tree cells that the clock rounds changed, moved or put in
-  "clock_pad24860",
-  "clock_part0_1",
-  "clock_part1_1",
-  "clock_part2_1",
+  'clock_pad24860',
+  'clock_part0_1',
+  'clock_part1_1',
+  'clock_part1_2',
+  'clock_part2_1',
   # gates of the old cones that nothing reads after the patch, removed
-  "_33976_",
-  "_37714_",
-  "_37716_",
-  "_37717_",
-  "_37718_",
-  "_37719_",
-  "_37720_",
-  "_37721_",
-  "_37722_",
-  "_37723_",
-  "_37724_",
-  "_37725_",
-  "_37726_",
-  "_37727_",
-  "_37728_",
-  "_37729_",
-  "_37730_",
-  "_37731_",
-  "_37732_",
-  "_37733_",
-  "_37739_",
-  "_37740_",
-  "_37742_",
-  "_37746_",
-  "_37752_",
-  "_37753_",
-  "_37754_",
-  "_37756_",
-  "_37759_",
-  "_37760_",
-  "_37761_",
-  "_37762_",
-  "_37763_",
-  "_37764_",
-  "_37765_",
-  "_37766_",
-  "_37767_",
-  "_37768_",
-  "_37770_",
-  "_37771_",
-  "_37772_",
-  "_37773_",
-  "_37774_",
-  "_37775_",
-  "_37776_",
-  "_37777_",
-  "_37778_",
-  "_37779_",
-  "_37780_",
-  "_37781_",
-  "_37786_",
-  "_37787_",
-  "_37789_",
-  "_37790_",
-  "_37791_",
-  "_37792_",
-  "_37793_",
-  "_37794_",
-  "_37796_",
-  "_37797_",
-  "_37799_",
-  "_37800_",
-  "_37801_",
-  "_37802_",
-  "_37803_",
-  "_37804_",
-  "_37806_",
-  "_37807_",
-  "_37808_",
-  "_37809_",
-  "_37810_",
-  "_37811_",
-  "_37812_",
-  "_37813_",
-  "_37815_",
-  "_37816_",
-  "_37817_",
-  "_37818_",
-  "_37819_",
-  "_37820_",
-  "_37821_",
-  "_37822_",
-  "_37823_",
-  "_37824_",
-  "_37825_",
-  "_37826_",
-  "_37827_",
-  "_37828_",
-  "_37829_",
-  "_37830_",
-  "fanout23414",
-  "hold24584",
-  "hold25053",
-  "hold25083",
-  "hold25088",
-  "hold25119",
-  "hold25219",
-  "hold25220",
-  "hold25221",
-  "hold25250",
-  "hold25271",
-  "hold25304",
-  "hold25320",
-  "hold25336",
-  "hold25406",
-  "hold25407",
-  "hold25412",
-  "hold25509",
-  "hold25510",
-  "hold25573",
-  "load_slew15535",
-  "load_slew15536",
-  "load_slew15537",
-  "load_slew15538",
-  "load_slew15539",
-  "load_slew15540",
-  "load_slew15541",
-  "load_slew15542",
-  "load_slew15543",
-  "load_slew15544",
-  "load_slew15545",
-  "load_slew15546",
-  "load_slew15548",
-  "load_slew15549",
-  "rebuffer14052",
-  "rebuffer14551",
-  "rebuffer17172",
-  "rebuffer17173",
-  "rebuffer18187",
-  "rebuffer18207",
-  "rebuffer18210",
-  "rebuffer18212",
-  "rebuffer18214",
-  "rebuffer23626",
-  "rebuffer2746",
-  "rebuffer2747",
-  "rebuffer2748",
-  "rebuffer2749",
-  "rebuffer6815",
-  "rebuffer6816",
-  "rebuffer8217",
-  "rebuffer8503",
-  "rebuffer8504",
-  "rebuffer8505",
-  "rebuffer8769",
-  "rebuffer8770",
-  "rebuffer8772",
-  "rebuffer8774",
-  "rebuffer8775",
-  "rebuffer8776",
-  "rebuffer8777",
-  "rebuffer8778",
-  "rebuffer8779",
-  "rebuffer8851",
-  "rebuffer8852",
-  "rebuffer9026",
-  "remap17483",
-  "remap17484",
-  "remap17485",
-  "remap17515",
-  "remap17541",
-  "remap17542",
-  "remap18302",
-  "remap18326",
-  "remap18327",
-  "remap18330",
-  "remap18341",
-  "remap18342",
+  '_33976_',
+  '_37714_',
+  '_37716_',
+  '_37717_',
+  '_37718_',
+  '_37719_',
+  '_37720_',
+  '_37721_',
+  '_37722_',
+  '_37723_',
+  '_37724_',
+  '_37725_',
+  '_37726_',
+  '_37727_',
+  '_37728_',
+  '_37729_',
+  '_37730_',
+  '_37731_',
+  '_37732_',
+  '_37733_',
+  '_37739_',
+  '_37740_',
+  '_37742_',
+  '_37746_',
+  '_37752_',
+  '_37753_',
+  '_37754_',
+  '_37756_',
+  '_37759_',
+  '_37760_',
+  '_37761_',
+  '_37762_',
+  '_37763_',
+  '_37764_',
+  '_37765_',
+  '_37766_',
+  '_37767_',
+  '_37768_',
+  '_37770_',
+  '_37771_',
+  '_37772_',
+  '_37773_',
+  '_37774_',
+  '_37775_',
+  '_37776_',
+  '_37777_',
+  '_37778_',
+  '_37779_',
+  '_37780_',
+  '_37781_',
+  '_37786_',
+  '_37787_',
+  '_37789_',
+  '_37790_',
+  '_37791_',
+  '_37792_',
+  '_37793_',
+  '_37794_',
+  '_37796_',
+  '_37797_',
+  '_37799_',
+  '_37800_',
+  '_37801_',
+  '_37802_',
+  '_37803_',
+  '_37804_',
+  '_37806_',
+  '_37807_',
+  '_37808_',
+  '_37809_',
+  '_37810_',
+  '_37811_',
+  '_37812_',
+  '_37813_',
+  '_37815_',
+  '_37816_',
+  '_37817_',
+  '_37818_',
+  '_37819_',
+  '_37820_',
+  '_37821_',
+  '_37822_',
+  '_37823_',
+  '_37824_',
+  '_37825_',
+  '_37826_',
+  '_37827_',
+  '_37828_',
+  '_37829_',
+  '_37830_',
+  'fanout23414',
+  'hold24584',
+  'hold25053',
+  'hold25083',
+  'hold25088',
+  'hold25119',
+  'hold25219',
+  'hold25220',
+  'hold25221',
+  'hold25250',
+  'hold25271',
+  'hold25304',
+  'hold25320',
+  'hold25336',
+  'hold25406',
+  'hold25407',
+  'hold25412',
+  'hold25509',
+  'hold25510',
+  'hold25573',
+  'load_slew15535',
+  'load_slew15536',
+  'load_slew15537',
+  'load_slew15538',
+  'load_slew15539',
+  'load_slew15540',
+  'load_slew15541',
+  'load_slew15542',
+  'load_slew15543',
+  'load_slew15544',
+  'load_slew15545',
+  'load_slew15546',
+  'load_slew15548',
+  'load_slew15549',
+  'rebuffer14052',
+  'rebuffer14551',
+  'rebuffer17172',
+  'rebuffer17173',
+  'rebuffer18187',
+  'rebuffer18207',
+  'rebuffer18210',
+  'rebuffer18212',
+  'rebuffer18214',
+  'rebuffer23626',
+  'rebuffer2746',
+  'rebuffer2747',
+  'rebuffer2748',
+  'rebuffer2749',
+  'rebuffer6815',
+  'rebuffer6816',
+  'rebuffer8217',
+  'rebuffer8503',
+  'rebuffer8504',
+  'rebuffer8505',
+  'rebuffer8769',
+  'rebuffer8770',
+  'rebuffer8772',
+  'rebuffer8774',
+  'rebuffer8775',
+  'rebuffer8776',
+  'rebuffer8777',
+  'rebuffer8778',
+  'rebuffer8779',
+  'rebuffer8851',
+  'rebuffer8852',
+  'rebuffer9026',
+  'remap17483',
+  'remap17484',
+  'remap17485',
+  'remap17515',
+  'remap17541',
+  'remap17542',
+  'remap18302',
+  'remap18326',
+  'remap18327',
+  'remap18330',
+  'remap18341',
+  'remap18342',
 ]
 
 # The ECO's own bounds, set from the patch's synthesis before its first layout run: 17 new registers

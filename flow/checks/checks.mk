@@ -84,10 +84,10 @@ check-ir-split:
 	python3 flow/checks/ir_split.py --part $(PART_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json \
 	  --report $(CHECKS)/ir_split.txt
 
-# Four-state run of the RTL from power-up
-FOUR_STATE_SOURCES = $(TOP_RTL) flow/checks/four_state_tb.sv
+# Four-state run of the RTL from power-up: release 1.2's, with the ECO's patch applied
+FOUR_STATE_SOURCES = $(ECO_RTL) flow/checks/four_state_tb.sv
 FOUR_STATE_MODELS = $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(MEMORY_MODELS)
-check-four-state:
+check-four-state: $(ECO_SOURCES)/rtl/applied
 	mkdir -p $(CHECKS)
 	-$(call four_state_sim,four_state_tb,$(FOUR_STATE_SOURCES),$(FOUR_STATE_MODELS)) > $(CHECKS)/four_state.log 2>&1
 	python3 flow/checks/sim_report.py --title "Four-state run of the RTL from power-up" --log $(CHECKS)/four_state.log \

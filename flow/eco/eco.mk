@@ -1,7 +1,6 @@
 # Release 1.2: the rewrite count, as a functional ECO on release 1.1's final routed top.
 # The RTL and bench changes stand as patches in eco/ (rtl.patch, tb.patch), each applied here to a
 # copy of its folder.
-ECO_SOURCES := $(ECO)/src
 ECO_RTL = $(call design_files,designs/rwv_top_eco.json)
 
 .SECONDEXPANSION:
