@@ -28,3 +28,18 @@ rwv_top,setup_slack_ns,0.058343
 rwv_top,synth_cells,39245
 rwv_top,timed_endpoints,43048
 rwv_top,wire_length_um,5.03663e+06
+rwv_top_eco,bench_cycles,36812
+rwv_top_eco,bench_samples_per_cycle,32
+rwv_top_eco,cell_area_um2,890310
+rwv_top_eco,core_area_um2,6.54487e+06
+rwv_top_eco,die_area_um2,6.6697e+06
+rwv_top_eco,excepted_endpoints,864
+rwv_top_eco,exceptions,14
+rwv_top_eco,hold_slack_ns,0.125143
+rwv_top_eco,max_delays_ns,8
+rwv_top_eco,period_ns,8.333
+rwv_top_eco,power_mw,158.706
+rwv_top_eco,setup_slack_ns,0.012651
+rwv_top_eco,synth_cells,39356
+rwv_top_eco,timed_endpoints,43150
+rwv_top_eco,wire_length_um,5.05824e+06
