@@ -22,6 +22,14 @@ proved equivalent to release 1.0's at its ports. The open items and their
 current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
 
+Release 1.2 adds one core-side status register, ``REWRITE_COUNT`` at
+0x010E, which answered DECERR before. It is delivered as a functional ECO on
+release 1.1's final routed top (``doc/layout.rst``, Functional ECO of
+release 1.2): the partition, its views and GDS, and the top's ports, pins,
+outline, power grid and every cell's place stay as in 1.1. ``make views``
+now builds the top's views from the ECO'd top. Release 1.2 is not named yet;
+the README gives its state.
+
 
 Ports
 -----
@@ -269,8 +277,15 @@ A session runs as follows.
 To force a new search, write the track's bit in ``REACQ_LO`` or
 ``REACQ_HI``, which is allowed at any time. A ``LOSS_COUNT`` other than 0
 does the same after that many consecutive segments over the residual
-threshold. Every core-side read except ``STATUS`` and ``GATE_CLOSE`` opens
-the block's clock gates while it runs.
+threshold. Every core-side read except ``STATUS``, ``GATE_CLOSE`` and
+``REWRITE_COUNT`` opens the block's clock gates while it runs.
+
+From release 1.2, ``REWRITE_COUNT`` counts the records accepted on the
+grading stream with the rewrite bit, modulo 2^16, since the last
+``rst_core_n``. A read does not clear it, so firmware takes the difference
+of two reads modulo 2^16 and must read it at least once every 65,535
+flagged records. A read that a ring reset cut short can be repeated with no
+count lost.
 
 
 Scan
@@ -300,6 +315,9 @@ synchronizers. Both are held low in functional operation.
    * - 48
      - ``clk_ring``
      - The ring side of the register ring node: 442 flops.
+
+From release 1.2, chain 34 also holds the 17 flops of ``REWRITE_COUNT``
+(425 flops), placed after ``u_rec_merge.grade_data[11]``.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
@@ -379,8 +397,9 @@ Hand-off views
 
 ``make views`` builds the views of both levels from their final layouts into
 ``build/views/rwv_part`` and ``build/views/rwv_top``. The top's final layout
-is the one after its clock and load ECO. The partition's LEF, Liberty and
-SPEF are the ones the top was built with.
+is release 1.2's, after 1.1's clock and load ECO and the functional ECO of
+the rewrite count. The partition's LEF, Liberty and SPEF are the ones the
+top was built with.
 
 .. list-table:: Views of each level (``LEVEL`` is ``rwv_top`` or ``rwv_part``)
    :header-rows: 1

@@ -407,6 +407,57 @@ flat report finds. The figures of the runs are in ``runs/top-clock-eco.rst``
 (top-12 to top-18, the first form of the stage) and
 ``runs/top-clock-build.rst`` (top-19 on).
 
+Functional ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``REWRITE_COUNT`` to the frozen release 1.1 as a
+functional ECO on 1.1's final routed top, the database after its clock and
+load ECO (``make eco``, ``flow/eco/``). The RTL and bench changes stand as
+patches in ``eco/``, which make applies to copies in ``build/eco/src``. The
+stage never rebuilds the top:
+
+1. The patched RTL is synthesized with the base's script and settings
+   (``make eco-synth``).
+2. ``flow/eco/function_patch.py`` takes from that netlist the fan-in cones
+   of the new registers and of ``reg_master``'s read-data and response
+   registers, down to registers, macro pins and ports. Register names
+   match the database; gate and net names do not.
+3. ``flow/eco/function_eco.tcl`` copies the cones into the database, moves
+   the changed registers' data pins to them and removes the gates of the
+   old cones that nothing else reads. A cone reads each start signal from
+   the copy behind the start's own buffers that lies nearest to the changed
+   registers, and a new cell that reads a start net takes the place of the
+   removed cells that read it. The long read-data nets from the partitions
+   then keep their loads and nearly their routes. Placed anew, they ran past
+   the clock gates and made the partitions' branches up to 28 ps later by
+   coupling.
+4. The new flops are placed in a block beside ``u_rec_merge.grade_valid``
+   and get leaf buffers of their own, at most 8 flops each, on a branch net
+   of the ungated tree within 150 um whose arrival on the start's extraction
+   matches the input of that flop's own leaf. They join the nearest top
+   ``clk_core`` chain after its nearest flop, and the stage writes the new
+   chain lengths for the scan check.
+5. The new cells are placed with every start cell locked, the repair runs
+   on placement estimates for the new nets, and the touched nets are routed
+   again.
+6. ``flow/eco/eco_stage.sh`` then repairs setup, hold and the limits on
+   sign-off's extraction in both modes (``flow/eco/eco_repair.tcl``), with
+   every start cell dont_touch and locked and clock nets left alone. Signal
+   nets of the start may take buffers, since the new wires slow some start
+   paths by their coupling. Where the clock report fails after that, the
+   base's clock rounds run, and the repair after them.
+7. The result goes through the flow's final report and GDS as the layout
+   variant ``function``, which the ECO's sign-off configuration
+   (``signoff/rwv_top_eco.toml``), the project's checks and the hand-off
+   views read.
+
+The frozen check of that configuration keeps the start's ports, pins,
+outline, placement and clock tree. Its exceptions, written by
+``flow/eco/frozen_exceptions.py`` from the stage's lists, are the removed
+gates, the new leaf buffers and flops, and the tree cells that the clock
+rounds changed. ``runs/eco-rewrite-count.rst`` holds the runs that shaped
+the stage.
+
 Routing and views
 -----------------
 

@@ -516,6 +516,32 @@ before and after.
      - 0
      - 885,630 cells
 
+   * - eco-1 to eco-8 (functional ECO of release 1.2 on top-38)
+     - ECO stage, setup closed from eco-6, clock report PASS from eco-7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-9
+     - ECO stage, GDS, sign-off FAIL on names and a port buffer
+     - met S
+     - 
+     - met S
+     - 
+     - 
+     - 
+   * - eco-10
+     - ECO stage, GDS, sign-off PASS with the bench's new power-up,
+       own checks PASS but the clock margin
+     - 0.013 S
+     - 0.00
+     - 0.125 S
+     - 
+     - 0
+     - 890,310 cells
+
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
 and its ECO of 24 rounds in about 42. The top's sign-off, run by hand with
@@ -545,6 +571,7 @@ partition's cell area down to the 54% start, and top-31),
 to top-38, the partition's inputs buffered at their pins for its views, the
 partition's ECO and the top's placement density). ``release-1.1.rst`` also
 holds part-21 and top-39, ``make signoff`` and the release runs of release
-1.1. The partition's RTL moved between runs (a channel's own advance
+1.1. ``eco-rewrite-count.rst`` holds eco-1 to eco-10, the functional ECO
+of release 1.2 on release 1.1's final routed top. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

@@ -4,7 +4,8 @@ Partition: proofs on the three surviving mutants
 The partition's mutant draw of release 1.0 leaves three mutants alive (the
 README, Known weaknesses). Our reading of the RTL said that none of them can
 be seen at the ports of ``rwv_top``. We have now proved that with
-SymbiYosys, in five proofs. Each mutant gets a miter of ``rwv_part`` against
+SymbiYosys, in five proofs, and release 1.2 adds a query of the top's
+netlists and three proofs on its patched RTL. Each mutant gets a miter of ``rwv_part`` against
 a copy of it that carries the mutant, and where a mutant does change a port
 of the partition, the unit of the top that reads that port gets a miter of
 its own. ``make formal`` runs the five and ``make formal-case`` runs each of
@@ -150,7 +151,7 @@ which that partition's acknowledge is high.
 
 In ``rwv_top``, a partition's ``idle`` goes only to ``gate_ctl`` and its
 ``reg_rdata`` only to its lane of ``part_rdata``, which only ``reg_master``
-reads. We took this from the RTL of ``rwv_top`` and did not prove it.
+reads. A query of the top's synthesized netlist shows this (below).
 Everything else in the top sees the same values from both, so by induction
 over the cycles the top's ports agree.
 
@@ -216,11 +217,151 @@ s, and the same netlist against the unmutated RTL was found not equivalent.
 That check uses the sign-off command's working files and is not part of
 ``make formal``.
 
+The links in the top, and release 1.2
+-------------------------------------
+
+The proofs of ``gate_ctl`` and ``reg_master`` cover the top only if a
+partition's ``idle`` reaches nothing but ``gate_ctl`` and its
+``reg_rdata`` nothing but ``reg_master``. We first took that from the RTL
+of ``rwv_top``. A query of the top's synthesized netlist now shows it.
+yosys reads the kit's Liberty with the cells' functions, so that a flop or
+latch is told from a gate, and the history SRAMs, the clock gate cells and
+the partition stay black boxes. From each bit of each pin the query
+follows the net through gates only, and every cell that reads the cone is
+an end. Each of the 68 pin bits (``idle`` and 16 bits of ``reg_rdata`` of
+four partitions) must end on at least one register, and only on
+registers of its own unit, with no top port in the cone. A missing or
+unconnected pin, a bit tied to a constant or shared with another bit, or
+an end that is not a register fails it. Each ``idle`` reaches 18
+registers of ``gate_ctl`` (``hold``, ``quiet`` and the 16 bits of
+``gate_close_index``), and bit k of each ``reg_rdata`` reaches only
+``core_rdata[k]`` of ``reg_master``. The query runs on release 1.1's
+netlist (``connectivity``) and on that of release 1.2's patched RTL
+(``connectivity_eco``). Run by hand on 1.1's final routed netlist of the
+top (after its clock and load ECO, with scan and clock tree cells), it
+gave PASS as well, in 28 s.
+
+Release 1.2 changes ``reg_master``, so its proof runs again on the
+patched RTL (``reg_master_eco``). The miter connects the inputs that both
+copies share by name, and its ``rewrite_count`` input is unread on
+release 1.1's ``reg_master``, so one miter serves both. The statement is
+the same, and both copies read the same count. ``rewrite_count`` proves
+the new counter in the patched ``rec_merge`` against the register's
+definition. It starts from any state, with no reset forced, so a count of
+0xFFFF is one edge away. That covers the wrap, which a bench run would
+need 65,535 flagged records to reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 14 10 12
+
+   * - Proof
+     - Statement
+     - Engine
+     - Time
+     - Result
+   * - ``connectivity``
+     - In release 1.1's synthesized top, each partition's ``idle`` reaches
+       only registers of ``gate_ctl`` and each bit of its ``reg_rdata``
+       only registers of ``reg_master``, through gates.
+     - yosys query
+     - 15 s
+     - PASS
+   * - ``connectivity_eco``
+     - The same in the top synthesized from release 1.2's patched RTL.
+     - yosys query
+     - 15 s
+     - PASS
+   * - ``reg_master_eco``
+     - The statement of ``reg_master`` on the patched ``reg_master``,
+       with the count as one more shared input.
+     - abc pdr
+     - 2 s
+     - PASS
+   * - ``rewrite_count``
+     - From any state, ``rst_core_n`` low gives a count of 0, and so does
+       the edge after it. Otherwise the count goes up by one, modulo
+       2^16, after each edge at which ``grade_valid``, ``grade_ready`` and
+       ``grade_data`` bit 58 are high, and holds after every other edge.
+       From 0xFFFF it goes to 0.
+     - abc pdr
+     - 1 s
+     - PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Proof
+     - Variant
+     - Counterexample
+   * - ``connectivity``
+     - A netlist copy in which ``u_part2``'s ``idle`` also drives the data
+       input of ``u_rec_merge.turn[0]`` and bit 9 of ``u_part1``'s
+       ``reg_rdata`` that of ``u_ring_node.cfg_thr_e[0]``
+       (``rwv_top.partition_pins_elsewhere.py``)
+     - FAIL in 14 s, with exactly these two pin bits named and the
+       register that each reaches. The same copy of the ECO's netlist
+       fails the same way (``connectivity_eco_case``).
+   * - ``reg_master_eco``
+     - An answer that does not wait for the acknowledge
+       (``reg_master.data_without_ack.sed``, as for release 1.1)
+     - FAIL in 2 s. ``core_rdata`` differs at step 5, as on release 1.1.
+   * - ``rewrite_count``
+     - A count that stops at 0xFFFF
+       (``rec_merge.count_saturates.sed``)
+     - FAIL in 1 s. The count is 0xFFFF and a flagged record is accepted
+       at step 0, and at step 1 the count is still 0xFFFF.
+
+The figures are from ``make -j2 -k formal formal-case`` on the working
+tree of 2026-12-26 (commit ff254f2 with the ECO's patch). The first five
+proofs and cases gave the same results as above, in 278, 328, 336, 0 and
+2 s and 198, 41, 29, 1 and 1 s.
+
+REWRITE_COUNT read path
+-----------------------
+
+The bench reaches counts of about 628, so bits 10 to 15 of a REWRITE_COUNT
+answer are never seen at 1 in simulation. The proof ``reg_master_count``
+covers them on the patched ``reg_master`` of release 1.2, from any state of
+its registers and with every input free. It takes a decode of 0x010E to be
+an edge at which ``rst_n`` is high, ``core_req`` is high, ``core_addr`` is
+0x010E and no answer from a partition or the correlator completes (not
+``waiting`` together with the acknowledge of the unit in ``target_corr``
+and ``target_index``). After a read decode, the next cycle has ``core_ack``
+high, ``core_resp`` OKAY and ``core_rdata`` equal to ``rewrite_count`` as
+it stood in the decode cycle, on all 16 bits. After a write decode it has
+``core_ack`` high, SLVERR and ``core_rdata`` 0. In both cases ``open_req``
+keeps its value, so the decode never raises it. The proof ran on abc pdr
+with z3 for the counterexample. Its wrong variant
+(``reg_master.count_bit12_dropped.sed``) clears bit 12 of the answer, and
+the run fails at step 1 after a read at step 0 with a count of 0x1000,
+answered as 0. The result lines of ``make formal-run-reg_master_count
+formal-run-reg_master_count_case`` were::
+
+    reg_master_count: PASS in 1 s (abc pdr)
+    reg_master_count_case: FAIL in 1 s (abc pdr)
+
+The proof does not cover the counter itself, which ``rewrite_count``
+proves, nor the wiring of the count from ``rec_merge`` to ``reg_master``
+and of the answer through ``ring_node`` and across to clk_ring, nor the
+netlist. It leaves out an edge at which a pending answer completes, because
+that answer then wins. The ring node raises ``core_req`` only while no
+access is outstanding, which we read in its RTL but did not prove. It also
+leaves out a cycle after the decode in which ``rst_n`` is low, since the
+reset clears the answer at once.
+
 What is not covered
 -------------------
 
-* The wiring of ``rwv_top`` between the partitions, ``gate_ctl`` and
-  ``reg_master``, read from the RTL as above.
+* The query shows where the pins go, not what the logic does with them.
+  It names a register's unit by the prefix of its instance name in the
+  netlist (``u_gate_ctl.``, ``u_reg_master.``). A register that lost its
+  prefix would fail the query, never pass it.
+* ``rewrite_count`` covers ``rec_merge`` alone and ``reg_master_count``
+  ``reg_master`` alone. That the counter's grading signals are the top's
+  ports and that its count reaches ``reg_master`` rest on the RTL and the
+  bench.
 * The clock gate cell, taken to give the same gated clock for the same
   enable, clock and test enable.
 * The contents of the two log memories at power-up, taken to be the same.
