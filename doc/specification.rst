@@ -817,10 +817,12 @@ has answered. A count cleared by that read would lose every record counted
 up to it, while a free-running count only needs the read repeated.
 
 The ECO adds 17 flops, two 16-bit incrementers, the decode and one more
-input to each read-data bit, about 250 cells after synthesis. The new flops
-are ungated, which lowers the gated share by less than 0.1 of a point. The clock
-report of the routed top counts it. They take two clock leaf buffers of their own on an ungated branch
-net that has fanout to spare, because 17 more sinks on an existing leaf
-would break the kit's fanout limit of 8, and they join the nearest top
-``clk_core`` scan chain. The
-integration notes describe the ECO stage.
+input to each read-data bit, 253 cells in the synthesized cones. The new
+flops are ungated, which lowers the gated share by less than 0.1 of a point
+(20,574 of 21,524 flops, 95.6%, by the clock report of the ECO'd top). They
+take three clock leaf buffers of their own, at most 8 flops each, on an
+ungated branch net that has fanout to spare, because 17 more sinks on an
+existing leaf would break the kit's fanout limit of 8, and they join the
+nearest top ``clk_core`` scan chain, chain 34, which then holds 425 flops.
+The layout notes describe the ECO stage (``doc/layout.rst``, Functional ECO
+of release 1.2).
