@@ -318,6 +318,32 @@ tree of 2026-12-26 (commit ff254f2 with the ECO's patch). The first five
 proofs and cases gave the same results as above, in 278, 328, 336, 0 and
 2 s and 198, 41, 29, 1 and 1 s.
 
+``make synth-top eco-synth THREADS=4`` and then ``make -k formal
+formal-case THREADS=4`` ran again on commit 58b9f4a, with an empty build
+folder, as the last check before release 1.2. Every proof passed and every
+case failed, as required::
+
+    part_line58: PASS in 284 s (smtbmc --unroll z3 -- --noincr)
+    part_line563: PASS in 332 s (smtbmc --unroll z3 -- --noincr)
+    part_line212: PASS in 343 s (smtbmc --unroll z3 -- --noincr)
+    gate_ctl: PASS in 1 s (abc pdr)
+    reg_master: PASS in 1 s (abc pdr)
+    connectivity: PASS in 15 s (query of build/top/synth.v, 68 pin bits reach only registers of their own unit)
+    connectivity_eco: PASS in 15 s (query of build/eco/synth/synth.v, 68 pin bits reach only registers of their own unit)
+    reg_master_eco: PASS in 1 s (abc pdr)
+    rewrite_count: PASS in 1 s (abc pdr)
+    reg_master_count: PASS in 1 s (abc pdr)
+    part_line58_case: FAIL in 218 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line563_case: FAIL in 51 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line212_case: FAIL in 29 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    gate_ctl_case: FAIL in 1 s (abc pdr)
+    reg_master_case: FAIL in 2 s (abc pdr)
+    connectivity_case: FAIL in 16 s (query of build/top/synth.v, 2 findings over 68 pin bits)
+    connectivity_eco_case: FAIL in 17 s (query of build/eco/synth/synth.v, 2 findings over 68 pin bits)
+    reg_master_eco_case: FAIL in 1 s (abc pdr)
+    rewrite_count_case: FAIL in 2 s (abc pdr)
+    reg_master_count_case: FAIL in 1 s (abc pdr)
+
 REWRITE_COUNT read path
 -----------------------
 
