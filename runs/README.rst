@@ -541,6 +541,33 @@ before and after.
      - 
      - 0
      - 890,310 cells
+   * - part-22 (``make signoff``, 58b9f4a, release 1.2)
+     - GDS, sign-off PASS, release run PASS; routed DEF release 1.1's
+       byte for byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-40 (``make signoff``, 58b9f4a, release 1.2)
+     - ECO of two sweeps (11 rounds), GDS, sign-off PASS, release run
+       PASS; routed DEF release 1.1's byte for byte
+     - 0.058 S
+     - 0.00
+     - 0.116 S
+     - 14,630 (1.4%)
+     - 0
+     - 885,630 cells
+   * - eco-11 (``make signoff``, 58b9f4a, release 1.2)
+     - ECO stage on top-40, GDS, sign-off PASS, own checks PASS but the
+       clock margin, release run PASS
+     - 0.013 S
+     - 0.00
+     - 0.125 S
+     - 
+     - 0
+     - 890,310 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -572,6 +599,8 @@ to top-38, the partition's inputs buffered at their pins for its views, the
 partition's ECO and the top's placement density). ``release-1.1.rst`` also
 holds part-21 and top-39, ``make signoff`` and the release runs of release
 1.1. ``eco-rewrite-count.rst`` holds eco-1 to eco-10, the functional ECO
-of release 1.2 on release 1.1's final routed top. The partition's RTL moved between runs (a channel's own advance
+of release 1.2 on release 1.1's final routed top, and ``release-1.2.rst``
+holds part-22, top-40 and eco-11, ``make signoff`` and the release runs of
+release 1.2. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.
