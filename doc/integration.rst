@@ -12,23 +12,21 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.1, commit 65ca6c8. Unless another run is named, the
-figures below that come from the routed layouts are from ``make signoff`` on
-that commit (runs part-21 and top-39), which gave SIGNOFF PASS at both levels
-and was followed by the sign-off command's release runs, also SIGNOFF PASS.
-Its layouts are identical to those of part-20 and top-38. Release 1.1
-changes no port, register or cycle of the block: the partition's RTL is
-proved equivalent to release 1.0's at its ports. The open items and their
+This is release 1.2, commit 58b9f4a. It adds one core-side status
+register, ``REWRITE_COUNT`` at 0x010E, which answered DECERR before, and is
+delivered as a functional ECO on release 1.1's final routed top
+(``doc/layout.rst``, Functional ECO of release 1.2): the partition, its
+views and GDS, and the top's ports, pins, outline, power grid and every
+cell's place stay as in 1.1. ``make views`` builds the top's views from the
+ECO'd top. Unless another run is named, the figures below that come from
+the routed layouts are from ``make signoff`` on that commit (runs part-22
+and eco-11, the ECO'd top, whose start top-40 is release 1.1's top byte for
+byte), which gave SIGNOFF PASS for the partition, 1.1's top and the ECO'd
+top and was followed by the sign-off command's release runs, also SIGNOFF
+PASS (``runs/release-1.2.rst``). Apart from that register, release 1.2
+changes no port, register or cycle of the block. The open items and their
 current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
-
-Release 1.2 adds one core-side status register, ``REWRITE_COUNT`` at
-0x010E, which answered DECERR before. It is delivered as a functional ECO on
-release 1.1's final routed top (``doc/layout.rst``, Functional ECO of
-release 1.2): the partition, its views and GDS, and the top's ports, pins,
-outline, power grid and every cell's place stay as in 1.1. ``make views``
-now builds the top's views from the ECO'd top. Release 1.2 is not named yet;
-the README gives its state.
 
 
 Ports
@@ -129,12 +127,12 @@ SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 4.76 ns. The trees of the read channel and the write formatter must reach
 their launching flops within the same window. The block keeps its own skew
 within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On top-39
-every sink lies inside the window, but no region keeps 30 ps from both of
+in the views give the latency and skew of each regional clock. On the
+ECO'd top (eco-11) every sink lies inside the window, but no region keeps 30 ps from both of
 its ends (see Open items).
 
 .. list-table:: Insertion delay and skew of the routed top, flat through both
-   levels, slow corner, 5% OCV (project's clock report, top-39)
+   levels, slow corner, 5% OCV (project's clock report, eco-11)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -143,20 +141,20 @@ its ends (see Open items).
      - Latest sink
      - Skew in the region
    * - G0 / G1 / G2 / G3 (partitions)
-     - 4.446 / 4.430 / 4.443 / 4.433 ns
-     - 4.995 / 4.977 / 4.992 / 4.981 ns
+     - 4.435 / 4.412 / 4.411 / 4.430 ns
+     - 4.983 / 4.958 / 4.956 / 4.977 ns
      - 0.155 ns
    * - GH (history banks and correlator)
-     - 4.408 ns
-     - 4.995 ns
+     - 4.406 ns
+     - 4.993 ns
      - 0.281 ns
    * - ungated
-     - 4.410 ns
+     - 4.409 ns
      - 4.986 ns
-     - 0.296 ns
+     - 0.298 ns
    * - ``clk_ring``
-     - 4.421 ns
-     - 4.928 ns
+     - 4.415 ns
+     - 4.921 ns
      - 0.097 ns
 
 Across the whole ``clk_core`` domain the skew is 0.447 ns, with credit for
@@ -321,8 +319,8 @@ From release 1.2, chain 34 also holds the 17 flops of ``REWRITE_COUNT``
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-21 and top-39
-shifts through every chain.
+project's scan shift simulation on the routed netlists of part-22 and the
+ECO'd top (eco-11) shifts through every chain.
 
 
 Memories
@@ -386,7 +384,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.023% in the partition and 0.088% at the top (part-21 and top-39), 0.110%
+0.023% in the partition and 0.087% at the top (part-22 and eco-11), 0.110%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -461,9 +459,11 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-21 and top-39 the partition's view agrees
-within 2.1 ps at every port, and the top's within 5.6 ps at every input and
-11.7 ps at every output (``scan_out[8]``). Every input of the partition
+than 30 ps. On the layouts of part-22 and the ECO'd top (eco-11) the
+partition's view agrees within 2.1 ps at every port, and the top's within
+11.0 ps at every input (``grade_ready``, whose new logic the ECO added) and
+11.7 ps at every output (``scan_out[8]``); on 1.1's top-39 the inputs were
+within 5.6 ps. Every input of the partition
 drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
 A Liberty view lumps a pin's capacitance at the pin, and when the
 partition's inputs carried up to 0.22 pF of wire (release 1.1's first
@@ -492,13 +492,14 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off (``make signoff`` on 65ca6c8, release 1.1, and the
-sign-off command's release runs on its layouts), and every project check
+Both levels sign off (``make signoff`` on 58b9f4a, release 1.2, for the
+partition, release 1.1's top and the ECO'd top, and the sign-off command's
+release runs on its layouts), and every project check on the ECO'd top
 passes but one. Left open, with no effect at the ports:
 
 * No clock region keeps 30 ps from both ends of the 4.4 to 5.0 ns window
   (``make check-clock-margin``, in ``signoff/pending``); the regions reach
-  from 4.408 to 4.995 ns. A change of the top's clock trees or of the
+  from 4.406 to 4.993 ns on the ECO'd top. A change of the top's clock trees or of the
   partition's views can therefore move a region out of the window, and
   the top's clock ECO has to run again after any such change.
 * Global routing of the top leaves 14,630 tracks over the adjusted

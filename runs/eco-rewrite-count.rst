@@ -185,19 +185,19 @@ and never had the fault.
 What the ECO took
 -----------------
 
-.. list-table:: Start against the ECO'd top (eco-9)
+.. list-table:: Start against the ECO'd top (eco-10; eco-11 of the release run gave the same figures)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.1 (top-38)
-     - Release 1.2 (eco-9)
+     - Release 1.2 (eco-10)
    * - Cells added, removed, resized, moved
      - 
-     - 457, 168, 4, 0
+     - 503, 168, 5, 0
    * - Nets routed again
      - 
-     - 1,458
+     - 1,521
    * - Placed cells, cell area
      - 55,833, 885,630 um2
      - 56,172, 890,310 um2
@@ -218,16 +218,18 @@ What the ECO took
      - 425 flops (chain 34)
    * - Minutes of layout work
      - 27, synthesized netlist to final GDS (top-39)
-     - 8.4, synthesis of the patch to final GDS
+     - 8.4, synthesis of the patch to final GDS (11 in eco-11)
 
 What failed or went unchecked
 -----------------------------
 
-* Release 1.2 is not named. ``make signoff`` from a clean checkout, which
-  rebuilds 1.1, applies the ECO and signs off all three configurations, and
-  the release runs have not been run; every figure above comes from the
-  working build, whose routed DEFs of the partition and 1.1's top are
-  release 1.1's byte for byte.
+* The figures above come from the working build, whose routed DEFs of the
+  partition and 1.1's top are release 1.1's byte for byte. ``make
+  signoff`` from a clean checkout of 58b9f4a, release 1.2, gave the same
+  figures in eco-11 (``runs/release-1.2.rst``), and the stage printed the
+  same steps; eco-10's final DEF was not kept, so the two layouts were
+  compared by their figures and the frozen exception list, not byte for
+  byte.
 * The clock margin of 30 ps inside the window stays missed on the ECO'd
   top, as on 1.1 (``make check-clock-margin``, listed in
   ``signoff/pending``).
@@ -242,6 +244,10 @@ What failed or went unchecked
   every file taken from ``build/eco/src`` it gave 39,449 cells, and with the
   unchanged files from ``rtl/`` 39,368 (eco-10). ``make eco`` always uses
   the same paths, so it repeats.
+* The three leaf buffers are ``sg13g2_buf_2``, and sign-off's clocks check
+  reads the new flops' clock slew at 126 ps at the typical corner
+  (``u_rec_merge.flagged_total[6]``), under the limit of 150 ps but twice
+  the 61 ps of 1.1's worst clock pin. A larger leaf cell was not tried.
 * The bench reaches counts up to 628, so bits 10 to 15 of the count are
   covered only by the proofs ``rewrite_count`` and ``reg_master_count``.
 * The reasons given above for eco-1 to eco-8 were read in those runs' logs
