@@ -1,5 +1,5 @@
 // Core-side register access for the ring node.
-// A request is decoded in its first cycle. Writes, unmapped addresses, STATUS and GATE_CLOSE are answered
+// A request is decoded in its first cycle. Writes, unmapped addresses, STATUS, GATE_CLOSE and REWRITE_COUNT are answered
 // at once. Every other read opens the clock gates, waits until they have been open at two edges, and is
 // then sent to one partition or to the correlator, whose answer is returned.
 module reg_master (
@@ -20,6 +20,7 @@ module reg_master (
   input  logic        outstanding,
   input  logic        search_busy,
   input  logic [15:0] gate_close_index,
+  input  logic [15:0] rewrite_count,
 
   output logic [3:0]  part_req,
   output logic [11:0] part_addr,
@@ -37,6 +38,7 @@ module reg_master (
   // address decode
   logic        status_hit;
   logic        gate_close_hit;
+  logic        rewrite_count_hit;
   logic        corr_state_hit;
   logic        log_pointer_hit;
   logic        log_drop_hit;
@@ -63,6 +65,7 @@ module reg_master (
 
   assign status_hit = core_addr == 16'h0100;
   assign gate_close_hit = core_addr == 16'h0105;
+  assign rewrite_count_hit = core_addr == 16'h010E;
   assign corr_state_hit = (core_addr >= 16'h0101) & (core_addr <= 16'h0104);
   assign log_pointer_hit = (core_addr >= 16'h0106) & (core_addr <= 16'h0109);
   assign log_drop_hit = (core_addr >= 16'h010A) & (core_addr <= 16'h010D);
@@ -73,7 +76,7 @@ module reg_master (
 
   assign part_hit = log_pointer_hit | log_drop_hit | coef_hit | log_hit;
   assign corr_hit = corr_state_hit | offset_hit;
-  assign register_hit = status_hit | gate_close_hit | part_hit | corr_hit;
+  assign register_hit = status_hit | gate_close_hit | rewrite_count_hit | part_hit | corr_hit;
 
   // partition and unit address
   always_comb begin
@@ -131,6 +134,10 @@ module reg_master (
         end else if (gate_close_hit) begin
           core_ack <= 1'b1;
           core_rdata <= gate_close_index;
+          core_resp <= RESP_OKAY;
+        end else if (rewrite_count_hit) begin
+          core_ack <= 1'b1;
+          core_rdata <= rewrite_count;
           core_resp <= RESP_OKAY;
         end else if (~register_hit) begin
           core_ack <= 1'b1;

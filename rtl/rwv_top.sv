@@ -84,6 +84,7 @@ module rwv_top
   logic [15:0]        gate_close_index;
   logic [3:0]         part_idle;
   logic               merge_idle;
+  logic [15:0]        rewrite_count;
 
   // write side
   logic [31:0]        bit_q;
@@ -205,6 +206,7 @@ module rwv_top
     .outstanding      (outstanding),
     .search_busy      (search_busy),
     .gate_close_index (gate_close_index),
+    .rewrite_count    (rewrite_count),
     .part_req         (part_req),
     .part_addr        (part_addr),
     .part_rdata       (part_rdata),
@@ -709,7 +711,8 @@ module rwv_top
     .grade_data  (grade_data),
     .grade_valid (grade_valid),
     .grade_ready (grade_ready),
-    .idle        (merge_idle)
+    .idle        (merge_idle),
+    .rewrite_count (rewrite_count)
   );
 
 endmodule

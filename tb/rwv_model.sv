@@ -141,6 +141,9 @@ module rwv_model;
   int records_made;
   longint count_made;
 
+  // records with the rewrite bit accepted on the grading stream since the clk_core reset
+  int rewrite_count;
+
   function automatic int clamp_delay(int value);
     if (value < DELAY_MIN) return DELAY_MIN;
     if (value > DELAY_MAX) return DELAY_MAX;
@@ -278,6 +281,7 @@ module rwv_model;
         for (int m = 0; m < 4; m++) update_b[s][t][m] = 0;
       end
     end
+    rewrite_count = 0;
     search_phase = SEARCH_IDLE;
     search_track = 0;
     search_last = TRACKS - 1;
@@ -319,8 +323,9 @@ module rwv_model;
   endtask
 
   // bench reports a record accepted on the grading stream
-  task automatic record_accepted(int part);
+  task automatic record_accepted(int part, bit rewrite);
     if (log_unsent[part] > 0) log_unsent[part]--;
+    if (rewrite) rewrite_count = (rewrite_count + 1) & 16'hFFFF;
   endtask
 
   task automatic push_history();

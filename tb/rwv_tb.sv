@@ -46,6 +46,7 @@ module rwv_tb;
   localparam int GATE_CLOSE = 16'h0105;
   localparam int LOG_WPTR = 16'h0106;
   localparam int LOG_DROP = 16'h010A;
+  localparam int REWRITE_COUNT = 16'h010E;
   localparam int OFFSET = 16'h0120;
   localparam int COEF = 16'h0200;
   localparam int LOG = 16'h1000;
@@ -192,6 +193,10 @@ module rwv_tb;
   int write_left;
   bit core_reset_request;
 
+  // grade_ready and wr_gate are also high at these single edges
+  longint ready_edge;
+  longint gate_edge;
+
   // The formatter repeats what the tape already holds while the gate is low, so bits
   // that were never written still match the readback.
   bit echo_tape;
@@ -285,9 +290,9 @@ module rwv_tb;
     write_valid = write_mode == 1 || (write_mode == 2 && tb.stimulus_chance(write_percent));
     if (rest_in_decision && (model.search_phase == model.SEARCH_DECIDE || model.search_phase == model.SEARCH_APPLY))
       write_valid = 1'b0;
-    gate_now = write_left > 0;
+    gate_now = write_left > 0 || core_edge == gate_edge;
     if (write_valid && write_left > 0) write_left--;
-    ready = ready_mode == 1 || (ready_mode == 2 && tb.stimulus_chance(ready_percent));
+    ready = ready_mode == 1 || (ready_mode == 2 && tb.stimulus_chance(ready_percent)) || core_edge == ready_edge;
     value = tb.next_random(stimulus_state);
     bits = value[47:16];
     for (int t = 0; t < TRACKS; t++) begin
@@ -643,7 +648,7 @@ module rwv_tb;
         merged = model.expect_merged[part][found];
         model.take_expected(part, found);
       end
-      model.record_accepted(part);
+      model.record_accepted(part, data[58]);
 
       // Field rules that hold whatever the model says. The rewrite bit of a merged record
       // combines those of its parts, so only its count bound is judged here.
@@ -781,6 +786,7 @@ module rwv_tb;
     function automatic int core_decode(int address);
       int offset;
       if (address >= STATUS && address <= LOG_DROP + 3) return 0;
+      if (address == REWRITE_COUNT) return 0;
       if (address >= OFFSET && address < OFFSET + TRACKS) return 0;
       if (address >= COEF && address < COEF + 16'h0400) begin
         offset = address & 16'h00FF;
@@ -796,6 +802,7 @@ module rwv_tb;
       int part;
       int channel;
       int entry;
+      if (address == REWRITE_COUNT) return model.rewrite_count & 16'hFFFF;
       if (address == ACQ_LO) return int'(model.acquired[15:0]);
       if (address == ACQ_HI) return int'(model.acquired[31:16]);
       if (address == FAIL_LO) return int'(model.failed[15:0]);
@@ -821,7 +828,8 @@ module rwv_tb;
     task automatic read_raw(input int address, output int response, output int data, output bit answered);
       int latency;
       bit gated;
-      gated = address >= 16'h0100 && address != STATUS && address != GATE_CLOSE && core_decode(address) != 2;
+      gated = address >= 16'h0100 && address != STATUS && address != GATE_CLOSE && address != REWRITE_COUNT &&
+              core_decode(address) != 2;
       if (gated) gated_read_busy = 1'b1;
       ring_access(KIND_READ, address, 0, response, data, answered, latency);
       if (gated) begin
@@ -837,7 +845,8 @@ module rwv_tb;
       bit answered;
       int latency;
       bit gated;
-      gated = address >= 16'h0100 && address != STATUS && address != GATE_CLOSE && expect_response == 0;
+      gated = address >= 16'h0100 && address != STATUS && address != GATE_CLOSE && address != REWRITE_COUNT &&
+              expect_response == 0;
       if (gated) gated_read_busy = 1'b1;
       ring_access(KIND_READ, address, 0, response, data, answered, latency);
       if (gated) begin
@@ -930,6 +939,37 @@ module rwv_tb;
       else note($sformatf("GATE_CLOSE (%s) %0d, expected %0d to %0d (low 16 bits)", what, data,
                           gate_close_low & 16'hFFFF, gate_close_high & 16'hFFFF));
     endtask
+
+    // The count only rises, so a read in traffic must return one of the values that the model
+    // held between the request and the response, modulo 2^16.
+    function automatic bit count_between(int value, int low, int high);
+      return ((value - low) & 16'hFFFF) <= ((high - low) & 16'hFFFF);
+    endfunction
+
+    task automatic read_rewrite_count(output int response, output int data, output bit answered, output int low,
+                                      output int high);
+      low = model.rewrite_count;
+      read_raw(REWRITE_COUNT, response, data, answered);
+      high = model.rewrite_count;
+    endtask
+
+    task automatic check_rewrite_count(string what);
+      int response;
+      int data;
+      bit answered;
+      int low;
+      int high;
+      read_rewrite_count(response, data, answered, low, high);
+      if (!answered || response != 0) fail($sformatf("REWRITE_COUNT read (%s) answered %0d", what, response));
+      else if (!count_between(data, low, high))
+        fail($sformatf("REWRITE_COUNT (%s) read %0d, the model counted %0d to %0d", what, data, low, high));
+    endtask
+
+    // The first clk_core edge after now. Its inputs may already be driven, but those of the
+    // edges after it are not.
+    function automatic longint next_core_edge();
+      return clk_core ? core_edge + 1 : core_edge;
+    endfunction
 
     task automatic freeze();
       read_mode = 0;
@@ -1102,8 +1142,10 @@ module rwv_tb;
           fail($sformatf("partition %0d: %0d expected records never arrived, first %s", p,
                          model.expect_record[p].size(), record_text(model.expect_record[p][0])));
       end
+      check_rewrite_count("at the end of the run");
       $display("records %0d, samples in records %0d, saturated energies %0d, merged in a channel %0d, edges %0d",
                accepted_total, accepted_count_sum, saturated_records, model.merges, core_edge);
+      $display("records flagged for rewrite %0d", model.rewrite_count);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
@@ -1118,8 +1160,8 @@ module rwv_tb;
     ring_cycle = 0;
     errors = 0;
     finishing = 1'b0;
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     rd_sample = '0;
     rd_valid = 1'b0;
     wr_bit = '0;
@@ -1129,11 +1171,13 @@ module rwv_tb;
     ring_in_data = '0;
     ring_in_valid = 1'b0;
     ring_in_first = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
-    core_reset_request = 1'b1;
-    ring_reset_request = 1'b1;
+    core_reset_request = 1'b0;
+    ring_reset_request = 1'b0;
+    ready_edge = -1;
+    gate_edge = -1;
     read_mode = 0;
     read_percent = 100;
     write_mode = 0;
@@ -1205,6 +1249,17 @@ module rwv_tb;
     tb.tape_defaults(163, 26);
     cycle_limit = 200000;
     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+
+    // Both resets fall once in the first half period of clk_core, with scan_mode high so that they
+    // pass straight through the synchronizers. An RTL flop clears only on a falling edge of its
+    // reset, and a random start state can hold a synchronizer's output low from time 0.
+    #(period_ns / 8.0 * 1ns);
+    core_reset_request = 1'b1;
+    ring_reset_request = 1'b1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(period_ns / 8.0 * 1ns);
+    scan_mode = 1'b0;
 
     tb.power_up(test_name == "reset_both");
     case (test_name)
