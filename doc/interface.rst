@@ -203,6 +203,12 @@ each delay d of the step, the sum S(d) gains x(t) times the bit value of
 index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0 for a bit
 that is not in range. x(t) is the track's raw sample.
 
+A step *tests* its delays when, for each of its L samples and each of its
+delays up to hi, that bit of index M(k - 5) - d is in range. A search is
+*tested* when each of its steps tested its delays. A search that runs ahead
+of the write, or across bits that were never written, is therefore not
+tested, and it never acquires a delay.
+
 The sums are scanned in ascending delay with this rule, starting from
 B = 0, R = 0 and no best delay: a sum v at delay d with v > B makes d the
 new best, and the old B moves to R if the old best delay is more than 2 away
@@ -210,13 +216,17 @@ from d (and if it is larger than R). Otherwise, if d is more than 2 away from
 the best delay and v > R, R = v. The scan runs over every step of the search,
 so B and R are over the whole window.
 
-The decision falls on the sample with index J(dec) = J(last) + L + 128. The
-track is *acquired* with d(t) = best delay if B > 0, B >= 16 x ``FLOOR`` and
-B - R >= 16 x ``MARGIN``. Otherwise the search is repeated from J(dec) up to
-``RETRY`` more times, after which the track's fail bit is set and the next
-track is taken. The new state is taken at edge k + 2, where edge k captures
-sample J(dec), so the window update of edge k + 5 is the first to see it
-(see Known-bit windows). A search that starts is finished even when the
+The decision falls on the sample with index J(dec) = J(last) + L + 128,
+captured at edge k. A tested search *acquires* the track with d(t) = best
+delay if B > 0, B >= 16 x ``FLOOR`` and B - R >= 16 x ``MARGIN``. Otherwise
+the search is repeated from J(dec) up to ``RETRY`` more times, after which
+the track's fail bit is set and the next track is taken. A search that is
+not tested neither acquires the track nor counts as one of those repeats.
+It is repeated from J(dec) if the queue is outstanding as it stood after
+edge k + 1, and otherwise it ends with the track unacquired and its fail
+bit unchanged, and the next search takes the next track. The new state is
+taken at edge k + 2, so the window update of edge k + 5 is the first to see
+it (see Known-bit windows). A search that starts is finished even when the
 queue stops being outstanding.
 
 An acquired track stays acquired until one of these clears it: a write of
@@ -233,8 +243,9 @@ a qualifier. w[3] is the centre, w[0] the newest. The windows of tracks -1
 and 32 hold zeros. At every edge E at which v(E - 4) = 1 each window shifts
 (w[j] takes w[j-1]) and w[0] takes
 
-* the value of bit i = M(E - 4) - d(t) + 3, and
-* the qualifier q = acquired(t) and (i in range),
+* the value of bit i = M(E - 4) - d(t) + 3,
+* the qualifier q = acquired(t) and (i in range), and
+* the entry state a = acquired(t),
 
 where acquired(t) and d(t) are as they stood after edge E - 3 and the range
 queue as it stood after edge E - 2. The known value of an entry is +1 for a qualified 1, -1 for a
@@ -282,8 +293,12 @@ the count n, the residual energy E = sum of e^2, the cross-track energy
 X = sum of sat63(y_x)^2 (y_x clamped to -63 to +63), and the excesses
 E - ``THR_E`` x n and X - ``THR_X`` x n. A segment also remembers whether
 any of its samples was *unverified*: captured with ``rd_valid`` high while
-the track was enabled and not acquired and the queue was outstanding, all as
-they stood after edge k - 1.
+the track was enabled, the queue was outstanding, and either the track was
+not acquired or its centre entry w[3] has the entry state a = 0, all as they
+stood after edge k - 1. The samples after an acquisition therefore stay
+unverified until a centre entry taken after it arrives, whatever the
+pattern of ``wr_valid``, and every sample whose centre bit was written is
+qualified or unverified.
 
 A segment *closes* at its close edge C, and holds the samples captured at
 edges up to C after the previous close:

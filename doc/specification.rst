@@ -309,6 +309,19 @@ correlator scans the 32 sums into the best and runner-up and moves on by 32
 delays. The scan rule, the decision with its floor and margin, the retries
 and the fail bit are in the interface specification, section Acquisition.
 
+A step can run before the write has reached its delays, for example when a
+search starts with the first bits of a write and the window lies above the
+128 samples before the first step. Its sums then hold nothing, or only the
+few bits that are in range, and the best of the other steps' noise would
+win. The correlator therefore marks a search as untested when any sample of
+any step finds one of the step's delays (up to the window's top) on a bit
+outside every range, and decides only on a tested search. An untested search
+is repeated from its decision sample without counting against ``RETRY``
+while the queue is outstanding, and otherwise ends without a decision. The
+mark is an OR over the 32 range masks that the accumulators already use,
+with the lags above the window's top masked off, so it costs one flop and
+the registers that carry that mask beside the range masks.
+
 A sum has at most 128 x 15 = 1,920 samples of magnitude 128 at most. It
 stays within 245,760 and fits 19 bits signed.
 
@@ -363,10 +376,18 @@ would allow. The channel sets the rewrite flag when the segment is
 unverified or when either excess is above 0.
 
 A segment remembers whether any of its samples was unverified (track
-enabled, not acquired, write outstanding). That covers the segment in which
-a track is acquired. Its samples before the acquisition were not checked,
-and its record is flagged for rewrite even though it also holds qualified
-samples.
+enabled and write outstanding, and the track not acquired or the sample's
+centre entry taken into its window before the acquisition). That covers the
+segment in which a track is acquired. Its samples before the acquisition
+were not checked, and its record is flagged for rewrite even though it also
+holds qualified samples. A window qualifies its centre only three advances
+after the acquisition, and more edges later when ``wr_valid`` has gaps, so
+the samples in between are unverified as well. A flush or another close in
+that span then flags their own segment, and no sample whose centre bit was
+written is left neither graded nor flagged. ``rd_port`` keeps, for each
+track, the acquired state delayed as the banks delay it for the qualifiers
+and shifted on the same window advances, four entries deep, so that it
+knows the entry state of each centre entry.
 
 Records go from the channel to ``rec_log``, which writes them into the log
 SRAM and sends them on from there in the order written. The log is the
