@@ -89,13 +89,6 @@ TOP_ECO := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/eco
 TOP_FINAL := $(TOP_ECO_RESULTS)/6_final.gds
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
-# Release 1.2's top is release 1.1's after the functional ECO of flow/eco/eco.mk. Its checks and
-# hand-off views are those of the product.
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_RESULTS := $(TOP)/results/ihp-sg13g2/rwv_top/function
-ECO_FINAL := $(ECO_RESULTS)/6_final.gds
 .PHONY: grt-part grt-top route-part route-top
 grt-part: $(PART_PLACED)
 	$(call run_flow,flow/rwv_part,$(PART)) $(call keep_synthesis,$(abspath $(PART_FLOW_RESULTS))) grt
@@ -274,7 +267,7 @@ pictures:
 	  IMAGE=doc/rwv_part.png WIDTH=320 openroad -exit -no_splash flow/scripts/picture.tcl > $(PART)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_LEFS) $(LOG_SRAM_LEF)" DEF=$(PART_RESULTS)/6_final.def IMAGE=doc/rwv_part_layout.png \
 	  WIDTH=1000 openroad -gui -exit -no_splash -no_settings flow/scripts/part_pictures.tcl > $(PART)/part_pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(ECO_RESULTS)/6_final.def MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  OVERVIEW=doc/rwv_top.png PLACEMENT=doc/rwv_top_placement.png CLOCKS=doc/rwv_top_clocks.png CONGESTION=doc/rwv_top_congestion.png \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) flow/scripts/top_pictures.tcl > $(TOP)/picture.log 2>&1
 
@@ -299,21 +292,18 @@ early-top: $(TOP_PLACED)
 clean:
 	rm -rf $(PART) $(TOP)
 
-# Sign-off: both levels of release 1.1 built anew to GDS and the functional ECO of release 1.2 on the
-# top, the sign-off command on the partition, on 1.1's top and on the ECO'd top, one whole run at a
-# time, then the project's own checks, the hand-off views and their check on the ECO'd top. Every step
-# runs even when one before it fails, so that the pending list sees every miss; the target fails if any
-# step did. It takes hours, outside CI.
+# Sign-off: both levels built anew to GDS, the sign-off command on the partition and then on the top, one
+# whole run at a time, then the project's own checks, the hand-off views and their check. Every step runs
+# even when one before it fails, so that the pending list sees every miss; the target fails if any step
+# did. It takes hours, outside CI.
 .PHONY: signoff
 signoff:
-	rm -rf $(PART) $(TOP) $(ECO)
+	rm -rf $(PART) $(TOP)
 	status=0; \
 	$(MAKE) --no-print-directory route-part || status=1; \
 	signoff run signoff/rwv_part.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory route-top || status=1; \
 	signoff run signoff/rwv_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco eco-sources || status=1; \
-	signoff run signoff/rwv_top_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -329,9 +319,6 @@ include flow/checks/checks.mk
 
 # Hand-off views of both levels
 include flow/views/views.mk
-
-# Release 1.2: the functional ECO on the routed top
-include flow/eco/eco.mk
 
 # Proofs outside CI: the partition's RTL against release 1.0's, and the properties that its surviving
 # mutants rest on

@@ -1,19 +1,16 @@
 # Proofs on the partition's three surviving mutants and on the top's units that read the ports they
 # touch, outside all and ci, with the query of the top's netlist that finds those units, and the
-# proofs of release 1.2's changes on the patched RTL. make formal fails unless every proof ends PASS,
-# and make formal-case runs each proof on a wrong variant and fails unless every one ends FAIL.
-# FORMAL_RTL may name another RTL folder, such as that of an earlier release, FORMAL_ECO_RTL another
-# patched one, and FORMAL_NETLIST and FORMAL_ECO_NETLIST other netlists of the top.
+# proofs of the rewrite count. make formal fails unless every proof ends PASS, and make formal-case
+# runs each proof on a wrong variant and fails unless every one ends FAIL. FORMAL_RTL may name another
+# RTL folder, such as that of an earlier release, and FORMAL_NETLIST another netlist of the top.
 FORMAL := $(BUILD)/formal
 FORMAL_RTL ?= rtl
-FORMAL_ECO_RTL ?= $(ECO_SOURCES)/rtl
 FORMAL_NETLIST ?= $(TOP)/synth.v
-FORMAL_ECO_NETLIST ?= $(ECO)/synth/synth.v
 FORMAL_TIMEOUT ?= 1200
 FORMAL_PART_FILES := rwv_pkg sram_1p256x64 lms_chan rec_log rwv_part
 
-FORMAL_PROOFS := part_line58 part_line563 part_line212 gate_ctl reg_master connectivity connectivity_eco \
-                 reg_master_eco rewrite_count reg_master_count
+FORMAL_PROOFS := part_line58 part_line563 part_line212 gate_ctl reg_master connectivity rewrite_count \
+                 reg_master_count
 FORMAL_CASES := $(addsuffix _case,$(FORMAL_PROOFS))
 
 # Each run names its proof, the sed script that makes its variant, and for a partition miter the
@@ -49,41 +46,22 @@ reg_master_VARIANT :=
 reg_master_case_PROOF := reg_master
 reg_master_case_VARIANT := tests/cases/reg_master.data_without_ack.sed
 
-# Release 1.2's proofs read the patched RTL
-reg_master_eco_PROOF := reg_master
-reg_master_eco_RTL := $(FORMAL_ECO_RTL)
-reg_master_eco_VARIANT :=
-reg_master_eco_case_PROOF := reg_master
-reg_master_eco_case_RTL := $(FORMAL_ECO_RTL)
-reg_master_eco_case_VARIANT := tests/cases/reg_master.data_without_ack.sed
-
 rewrite_count_PROOF := rewrite_count
-rewrite_count_RTL := $(FORMAL_ECO_RTL)
 rewrite_count_VARIANT :=
 rewrite_count_case_PROOF := rewrite_count
-rewrite_count_case_RTL := $(FORMAL_ECO_RTL)
 rewrite_count_case_VARIANT := tests/cases/rec_merge.count_saturates.sed
 
 reg_master_count_PROOF := reg_master_count
-reg_master_count_RTL := $(FORMAL_ECO_RTL)
 reg_master_count_VARIANT :=
 reg_master_count_case_PROOF := reg_master_count
-reg_master_count_case_RTL := $(FORMAL_ECO_RTL)
 reg_master_count_case_VARIANT := tests/cases/reg_master.count_bit12_dropped.sed
 
-$(addprefix formal-run-,reg_master_eco reg_master_eco_case rewrite_count rewrite_count_case \
-  reg_master_count reg_master_count_case): $(ECO_SOURCES)/rtl/applied
-
 # The netlist query names the netlist and, for a case, the script that makes a wrong copy of it
-FORMAL_QUERIES := connectivity connectivity_eco connectivity_case connectivity_eco_case
+FORMAL_QUERIES := connectivity connectivity_case
 connectivity_NETLIST := $(FORMAL_NETLIST)
 connectivity_VARIANT :=
 connectivity_case_NETLIST := $(FORMAL_NETLIST)
 connectivity_case_VARIANT := tests/cases/rwv_top.partition_pins_elsewhere.py
-connectivity_eco_NETLIST := $(FORMAL_ECO_NETLIST)
-connectivity_eco_VARIANT :=
-connectivity_eco_case_NETLIST := $(FORMAL_ECO_NETLIST)
-connectivity_eco_case_VARIANT := $(connectivity_case_VARIANT)
 
 # Each run's RTL folder
 formal_rtl = $(or $($(1)_RTL),$(FORMAL_RTL))
@@ -166,7 +144,7 @@ $(addprefix formal-run-,$(FORMAL_QUERIES)): formal-run-%:
 	@rm -rf $(FORMAL)/$*
 	@mkdir -p $(FORMAL)/$*/inputs
 	@set -e; \
-	if [ ! -f $($*_NETLIST) ]; then echo "$($*_NETLIST) is missing: make synth-top or eco-synth first"; exit 1; fi; \
+	if [ ! -f $($*_NETLIST) ]; then echo "$($*_NETLIST) is missing: make synth-top first"; exit 1; fi; \
 	if [ -n "$($*_VARIANT)" ]; then \
 	  python3 $($*_VARIANT) $($*_NETLIST) $(FORMAL)/$*/inputs/synth.v > $(FORMAL)/$*/inputs/variant.log; \
 	else \

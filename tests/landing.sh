@@ -26,10 +26,6 @@ step bench signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mu
 # The partition's locked limits, design and bench
 step bench-part signoff run signoff/rwv_part.toml --only lock,design,bench --out build/landing/signoff-part
 
-# Release 1.2's functional ECO: its locked limits, design and bench on the patched copies of the RTL and bench
-step bench-eco bash -c "make eco-sources > build/landing/eco-sources.log 2>&1 && \
-  signoff run signoff/rwv_top_eco.toml --only lock,design,bench --out build/landing/signoff-eco"
-
 # Partition through placement with its stop-checks, equivalence and early sign-off,
 # the top through placement, and the floorplan and scan checks of both
 step layout make ci THREADS=8

@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 3600
 # Sign-off runs of both levels, whose final netlists, parasitics and reports the checks read. Runs of
 # an older layout are refused (CHECK_CURRENT), unless other netlists are given with CHECK_CURRENT=true.
 PART_SIGNOFF ?= $(BUILD)/signoff/rwv_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top_eco
+TOP_SIGNOFF ?= $(BUILD)/signoff/rwv_top
 signoff_spef = $(firstword $(wildcard $(1)/parasitics/$(2)*.spef))
 CHECK_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
@@ -21,11 +21,11 @@ CHECK_SDC_shift ?= constraints/rwv_top.shift.sdc
 
 # The flow's routed results
 CHECK_PART_ROUTED ?= $(PART_RESULTS)/6_final.v
-CHECK_TOP_ROUTED ?= $(ECO_RESULTS)/6_final.v
+CHECK_TOP_ROUTED ?= $(TOP_ECO_RESULTS)/6_final.v
 CHECK_PART_GDS ?= $(PART_RESULTS)/6_final.gds
-CHECK_TOP_GDS ?= $(ECO_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 CHECK_PART_CHAINS ?= $(PART)/reports/ihp-sg13g2/rwv_part/base/scan_chains.txt
-CHECK_TOP_CHAINS ?= $(ECO)/layout/scan_chains.txt
+CHECK_TOP_CHAINS ?= $(TOP)/reports/ihp-sg13g2/rwv_top/base/scan_chains.txt
 
 # Kit models, read where they lie
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -84,10 +84,10 @@ check-ir-split:
 	python3 flow/checks/ir_split.py --part $(PART_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json \
 	  --report $(CHECKS)/ir_split.txt
 
-# Four-state run of the RTL from power-up: release 1.2's, with the ECO's patch applied
-FOUR_STATE_SOURCES = $(ECO_RTL) flow/checks/four_state_tb.sv
+# Four-state run of the RTL from power-up
+FOUR_STATE_SOURCES = $(TOP_RTL) flow/checks/four_state_tb.sv
 FOUR_STATE_MODELS = $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(MEMORY_MODELS)
-check-four-state: $(ECO_SOURCES)/rtl/applied
+check-four-state:
 	mkdir -p $(CHECKS)
 	-$(call four_state_sim,four_state_tb,$(FOUR_STATE_SOURCES),$(FOUR_STATE_MODELS)) > $(CHECKS)/four_state.log 2>&1
 	python3 flow/checks/sim_report.py --title "Four-state run of the RTL from power-up" --log $(CHECKS)/four_state.log \

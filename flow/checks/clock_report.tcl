@@ -246,12 +246,15 @@ proc spread {entries} {
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
-  # Delays count from the clock edge, so the ports' own arrival (their driver) is part of them
+  # Arrivals count from the clock edge and carry the modelled driver of the clock port, which the
+  # window leaves out: it counts from the port. The skew needs no such step, since the port is shared.
+  set from_port {}
   foreach port {clk_core clk_ring} {
     set pin [get_ports $port]
-    say [format "%s port arrival late %.3f ns, early %.3f ns" $port [get_property $pin arrival_max_rise] \
-      [get_property $pin arrival_min_rise]]
+    dict set from_port $port [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    say [format "%s port arrival late %.3f ns, early %.3f ns" $port {*}[dict get $from_port $port]]
   }
+  say "insertion delay from the clock port, skew from the clock edge"
   say [format "%-9s %6s %5s %9s %9s %9s %7s" region sinks srams "early min" "late max" "skew" "credit"]
   set domain {clk_core {} clk_ring {}}
   foreach region {G0 G1 G2 G3 GH ungated clk_ring} {
@@ -267,13 +270,16 @@ if {$mode eq "func" && $corner eq "slow"} {
     dict lappend domain [expr {$region eq "clk_ring" ? "clk_ring" : "clk_core"}] {*}$entries
     lassign [spread $entries] late early shared at
     set skew [expr {[lindex $late 0] - [lindex $early 0] - $shared}]
+    lassign [dict get $from_port [expr {$region eq "clk_ring" ? "clk_ring" : "clk_core"}]] port_late port_early
+    set insertion_early [expr {[lindex $early 0] - $port_early}]
+    set insertion_late [expr {[lindex $late 0] - $port_late}]
     say [format "%-9s %6d %5d %9.3f %9.3f %9.3f %7.3f" $region [llength $entries] $memories \
-      [lindex $early 0] [lindex $late 0] $skew $shared]
-    if {[lindex $early 0] < [lindex $window 0]} {
-      fault "$region: early insertion delay [format %.3f [lindex $early 0]] ns at [lindex $early 1], under [lindex $window 0] ns"
+      $insertion_early $insertion_late $skew $shared]
+    if {$insertion_early < [lindex $window 0]} {
+      fault "$region: early insertion delay [format %.3f $insertion_early] ns from the port at [lindex $early 1], under [lindex $window 0] ns"
     }
-    if {[lindex $late 0] > [lindex $window 1]} {
-      fault "$region: late insertion delay [format %.3f [lindex $late 0]] ns at [lindex $late 1], over [lindex $window 1] ns"
+    if {$insertion_late > [lindex $window 1]} {
+      fault "$region: late insertion delay [format %.3f $insertion_late] ns from the port at [lindex $late 1], over [lindex $window 1] ns"
     }
   }
 

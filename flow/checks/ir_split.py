@@ -26,8 +26,7 @@ for level, (path, limit) in limits.items():
     except (OSError, ValueError) as error:
         faults.append(f"{level}: no readable report at {path} ({error})")
         continue
-    # The ECO'd top's configuration has a name of its own and the same design top
-    if level not in (report.get("name"), report.get("top")):
+    if report.get("name") != level:
         faults.append(f"{level}: {path} is the report of {report.get('name')!r}")
         continue
 

@@ -44,23 +44,23 @@ $(PART_VIEWS)/rwv_part.%.sdc: constraints/rwv_part.%.sdc
 
 # Top: its parasitics extracted as sign-off does, and its timing model at each corner in a session of its
 # own, with the partition's view of that corner and the history SRAM's Liberty
-$(TOP_VIEWS)/rwv_top.gds: $(ECO_FINAL)
+$(TOP_VIEWS)/rwv_top.gds: $(TOP_FINAL)
 	mkdir -p $(@D)
 	cp $< $@
-$(TOP_VIEWS)/rwv_top.v $(TOP_VIEWS)/rwv_top.pg.v $(TOP_VIEWS)/rwv_top.lef &: $(ECO_FINAL) flow/views/layout_views.tcl
+$(TOP_VIEWS)/rwv_top.v $(TOP_VIEWS)/rwv_top.pg.v $(TOP_VIEWS)/rwv_top.lef &: $(TOP_FINAL) flow/views/layout_views.tcl
 	mkdir -p $(@D) $(VIEW_LOGS)
-	DATABASE=$(ECO_RESULTS)/6_final.odb NETLIST=$(TOP_VIEWS)/rwv_top.v POWER_NETLIST=$(TOP_VIEWS)/rwv_top.pg.v \
+	DATABASE=$(TOP_ECO_RESULTS)/6_final.odb NETLIST=$(TOP_VIEWS)/rwv_top.v POWER_NETLIST=$(TOP_VIEWS)/rwv_top.pg.v \
 	  LEF=$(TOP_VIEWS)/rwv_top.lef $(run_on_layout) flow/views/layout_views.tcl > $(VIEW_LOGS)/rwv_top.layout.log 2>&1
-$(VIEW_CORNERS:%=$(TOP_VIEWS)/rwv_top_%.spef) &: $(ECO_FINAL) $(PART_ABSTRACT)/rwv_part.lef flow/scripts/extract.tcl
+$(VIEW_CORNERS:%=$(TOP_VIEWS)/rwv_top_%.spef) &: $(TOP_FINAL) $(PART_ABSTRACT)/rwv_part.lef flow/scripts/extract.tcl
 	mkdir -p $(@D) $(VIEW_LOGS)
-	LEFS="$(TOP_LEFS)" DEF=$(ECO_RESULTS)/6_final.def CORNERS="$(VIEW_CORNERS)" PREFIX=$(TOP_VIEWS)/rwv_top \
+	LEFS="$(TOP_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def CORNERS="$(VIEW_CORNERS)" PREFIX=$(TOP_VIEWS)/rwv_top \
 	  openroad -exit -no_splash -threads $(THREADS) flow/scripts/extract.tcl > $(VIEW_LOGS)/rwv_top.extract.log 2>&1
-$(TOP_VIEWS)/rwv_top_%.lib: $(ECO_FINAL) $(TOP_VIEWS)/rwv_top_%.spef $(PART_VIEWS)/rwv_part_%.lib constraints/rwv_top.func.sdc \
+$(TOP_VIEWS)/rwv_top_%.lib: $(TOP_FINAL) $(TOP_VIEWS)/rwv_top_%.spef $(PART_VIEWS)/rwv_part_%.lib constraints/rwv_top.func.sdc \
                             flow/views/timing_model.tcl
 	mkdir -p $(VIEW_LOGS)
 	CELL_LIBERTY=$(CELL_LIBERTY_$*) \
 	  LIBERTY="$(MEMORY_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_$(MEMORY_CORNER_$*).lib $(PART_VIEWS)/rwv_part_$*.lib" \
-	  DATABASE=$(ECO_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_top.func.sdc SPEF=$(TOP_VIEWS)/rwv_top_$*.spef \
+	  DATABASE=$(TOP_ECO_RESULTS)/6_final.odb CONSTRAINTS=constraints/rwv_top.func.sdc SPEF=$(TOP_VIEWS)/rwv_top_$*.spef \
 	  OUTPUT=$@ $(run_on_layout) -threads $(THREADS) flow/views/timing_model.tcl > $(VIEW_LOGS)/rwv_top_$*.log 2>&1
 $(TOP_VIEWS)/rwv_top.%.sdc: constraints/rwv_top.%.sdc
 	mkdir -p $(@D)
@@ -74,7 +74,7 @@ view-clock-reports:
 	for run in $(CHECK_RUNS); do \
 	  report=$(CHECKS)/clocks/$$run.txt; \
 	  if [ ! -s $$report ]; then echo "views: $$report is missing, run make check-clocks"; exit 1; fi; \
-	  if [ ! $$report -nt $(ECO_FINAL) ]; then echo "views: $$report is older than $(ECO_FINAL)"; exit 1; fi; \
+	  if [ ! $$report -nt $(TOP_FINAL) ]; then echo "views: $$report is older than $(TOP_FINAL)"; exit 1; fi; \
 	  cp $$report $(TOP_VIEWS)/clocks/$$run.txt; \
 	done
 
