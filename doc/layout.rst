@@ -277,7 +277,12 @@ mean arrival of the built tree.
 
 The tree builder keeps skew low between registers that share a path, but the
 specification's window holds every flop and SRAM clock pin to one insertion
-delay: 4.63 to 4.76 ns nominal at the slow corner, through the hierarchy.
+delay: 4.63 to 4.76 ns nominal at the slow corner, from the clock port
+through the hierarchy. The constraints give each clock port a driving cell
+(``sg13g2_buf_4``) for its input slew, and every arrival from the clock edge
+carries that cell's delay, about 22 ps at the slow corner. The clock report
+and the clock ECO's dump therefore take the port's own arrival off each
+sink's, early from early and late from late.
 ``flow/scripts/clock_balance.tcl`` therefore measures the latest sink under
 every branch and puts delay cells in front of the branches that lag, as high
 up the tree as the delay is shared, each cell measured once it is in. A
@@ -410,11 +415,14 @@ flat report finds. The figures of the runs are in ``runs/top-clock-eco.rst``
 Functional ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``REWRITE_COUNT`` to the frozen release 1.1 as a
+Release 1.2 added ``REWRITE_COUNT`` to the frozen release 1.1 as a
 functional ECO on 1.1's final routed top, the database after its clock and
-load ECO (``make eco``, ``flow/eco/``). The RTL and bench changes stand as
-patches in ``eco/``, which make applies to copies in ``build/eco/src``. The
-stage never rebuilds the top:
+load ECO (``make eco``, ``flow/eco/``). From release 1.3 on the register is
+part of the RTL and the top is built from it, so make no longer includes
+this stage. Its scripts, the patches in ``eco/`` and its sign-off
+configuration (``signoff/rwv_top_eco.toml``) stay in the tree and run in a
+checkout of commit 58b9f4a, where make applies the patches to copies in
+``build/eco/src``. The stage never rebuilt the top:
 
 1. The patched RTL is synthesized with the base's script and settings
    (``make eco-synth``).

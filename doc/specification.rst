@@ -806,16 +806,14 @@ GH.
      - 95.8% (flop counts of the synthesized netlists)
 
 
-Release 1.2: rewrite count
---------------------------
+Rewrite count
+-------------
 
 Firmware needs the number of segments flagged for rewrite without draining
-the grading stream. Release 1.2 adds one core-side status register,
-``REWRITE_COUNT`` at 0x010E, whose behaviour at the ports is given in the
-interface specification, section Registers. Release 1.1 is frozen, so the
-register is delivered as a functional ECO on 1.1's final routed top. The
-partition, its views and GDS, the top's ports, pins, outline and power grid,
-and the place of every cell of 1.1 stay as they are.
+the grading stream. ``REWRITE_COUNT`` at 0x010E is a core-side status
+register, whose behaviour at the ports is given in the interface
+specification, section Registers. It came in release 1.2 as a functional ECO
+on release 1.1's routed top, and from release 1.3 on it is part of the RTL.
 
 The counter stands beside ``rec_merge``, on the ungated ``clk_core`` branch,
 and is reset by ``rst_core_n`` through its synchronizer. ``grade_ready``
@@ -826,24 +824,12 @@ at the next edge. The count given out is the total plus that registered
 record, which is the number accepted up to the last edge. ``reg_master``
 decodes 0x010E in the decode cycle, as it does STATUS and GATE_CLOSE, and
 loads the count into its read-data register, so a read returns the count as
-it stood after the previous edge and never opens the gates. Only the
-read-data and response registers of ``reg_master`` take new logic: the
-acknowledge and the access state machine compute the same functions as in
-1.1, because 0x010E answered at once with DECERR there and now answers at
-once with OKAY (SLVERR for a write).
+it stood after the previous edge and never opens the gates.
 
 We chose a free-running count over a clear-on-read one. A ``rst_ring_n`` in
 the middle of a core-side read drops the ring frame after the clk_core side
 has answered. A count cleared by that read would lose every record counted
 up to it, while a free-running count only needs the read repeated.
 
-The ECO adds 17 flops, two 16-bit incrementers, the decode and one more
-input to each read-data bit, 253 cells in the synthesized cones. The new
-flops are ungated, which lowers the gated share by less than 0.1 of a point
-(20,574 of 21,524 flops, 95.6%, by the clock report of the ECO'd top). They
-take three clock leaf buffers of their own, at most 8 flops each, on an
-ungated branch net that has fanout to spare, because 17 more sinks on an
-existing leaf would break the kit's fanout limit of 8, and they join the
-nearest top ``clk_core`` scan chain, chain 34, which then holds 425 flops.
-The layout notes describe the ECO stage (``doc/layout.rst``, Functional ECO
-of release 1.2).
+The register adds 17 ungated flops, which lower the gated share by less
+than 0.1 of a point.
