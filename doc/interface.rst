@@ -168,10 +168,11 @@ first and a last index. The queue is updated at edge e + 1 from the bit
 captured at edge e:
 
 * A written bit whose predecessor was not written opens a range at its
-  index. If four ranges are already held, no range is opened and the newest
-  range is extended instead, so the bits between the two writes also count
-  as written. They were not written, so the read head shows old data there
-  and the segments are graded as bad, which is the safe outcome.
+  index. If four ranges are held after edge e, no range is opened and the
+  newest range is extended instead, even when the oldest retires at edge
+  e + 1, so the bits between the two writes also count as written. They
+  were not written, so the read head shows old data there and the segments
+  are graded as bad, which is the safe outcome.
 * A written bit extends the open range to its index.
 * A range is *retired* at edge e + 1 when M(e) - last >= 4,097, so that no
   track can still read it, oldest first and one per edge.
@@ -183,10 +184,12 @@ included. The queue is *outstanding* when it holds at least one range or
 Acquisition
 -----------
 
-The correlator searches one enabled, unacquired track at a time, and only
-starts a search while the queue is outstanding. Tracks are taken in
-ascending order after the last one searched, with wrap-around, and the
-first search after a reset takes the lowest enabled track.
+The correlator searches one enabled, unacquired track at a time. A search
+starts at the first edge at which, as they stood after the edge before, no
+search runs (``STATUS`` bit 2), the queue is outstanding and an enabled
+track is unacquired. Tracks are taken in ascending order after the last one
+searched, with wrap-around, and the first search after a reset takes the
+lowest enabled track.
 
 A search of track t covers the delays from ``WIN_LO`` to ``WIN_HI``, both
 clamped to 96 to 4,000 (and ``WIN_HI`` raised to ``WIN_LO`` if below it).
@@ -226,8 +229,16 @@ It is repeated from J(dec) if the queue is outstanding as it stood after
 edge k + 1, and otherwise it ends with the track unacquired and its fail
 bit unchanged, and the next search takes the next track. The new state is
 taken at edge k + 2, so the window update of edge k + 5 is the first to see
-it (see Known-bit windows). A search that starts is finished even when the
-queue stops being outstanding.
+it (see Known-bit windows). At that edge the search ends, or its repeat
+starts and takes its first step at J(0) = J(dec) + 128. A search that
+starts is finished even when the queue stops being outstanding.
+
+A search and each repeat take ``WIN_LO``, ``WIN_HI`` and ``ACQ_LEN`` as they
+stood after the edge before they start. The decision takes ``FLOOR`` and
+``MARGIN`` as they stood after edge k, and ``RETRY`` as it stood after edge
+k + 1. A search runs to its decision even when its track is disabled
+meanwhile, and a failed one is repeated as for an enabled track, but the
+track is acquired only if it is enabled after edge k + 1.
 
 An acquired track stays acquired until one of these clears it: a write of
 its bit in ``REACQ``; ``LOSS_COUNT`` consecutive acquired records of it over
@@ -291,14 +302,15 @@ Segments and records
 Each track accumulates a segment of these sums over its qualified samples:
 the count n, the residual energy E = sum of e^2, the cross-track energy
 X = sum of sat63(y_x)^2 (y_x clamped to -63 to +63), and the excesses
-E - ``THR_E`` x n and X - ``THR_X`` x n. A segment also remembers whether
-any of its samples was *unverified*: captured with ``rd_valid`` high while
-the track was enabled, the queue was outstanding, and either the track was
-not acquired or its centre entry w[3] has the entry state a = 0, all as they
-stood after edge k - 1. The samples after an acquisition therefore stay
-unverified until a centre entry taken after it arrives, whatever the
-pattern of ``wr_valid``, and every sample whose centre bit was written is
-qualified or unverified.
+E - ``THR_E`` x n and X - ``THR_X`` x n, in which the sample captured at
+edge k counts ``THR_E`` and ``THR_X`` as they stood after edge k + 4. A
+segment also remembers whether any of its samples was *unverified*:
+captured with ``rd_valid`` high while the track was enabled, the queue was
+outstanding, and either the track was not acquired or its centre entry w[3]
+has the entry state a = 0, all as they stood after edge k - 1. The samples
+after an acquisition therefore stay unverified until a centre entry taken
+after it arrives, whatever the pattern of ``wr_valid``, and every sample
+whose centre bit was written is qualified or unverified.
 
 A segment *closes* at its close edge C, and holds the samples captured at
 edges up to C after the previous close:
@@ -350,8 +362,11 @@ reset except the segment sums, so coefficients carry over.
 Every segment with n > 0 whose track was acquired after edge C - 1 changes
 the track's consecutive-miss count, whether its record is merged or not. A
 segment without a residual excess resets the count and one with an excess
-raises it by one. When the count reaches ``LOSS_COUNT`` (not 0) it is reset
-and the track's acquired state is cleared at edge C + 8.
+raises it by one. The count stops at 15 and also runs while ``LOSS_COUNT``
+is 0. An excess after which the count would be ``LOSS_COUNT`` or more, with
+``LOSS_COUNT`` as it stood after edge C + 6 and not 0, resets the count
+instead, and the track's acquired state is cleared at edge C + 8.
+``REACQ`` and disabling leave the count unchanged.
 
 Records are first written to the partition's log, then sent on from the log
 to the grading stream in the order they were written. The record of a
@@ -387,10 +402,11 @@ The five regional gates (G0 to G3 to the partitions, GH to the history
 memory, banks and correlator) open together. The gate request is
 ``wr_gate`` as registered at the port, so the gated clocks pulse from the
 second edge after ``wr_gate`` rises. They also open for every core-side
-register read except STATUS, GATE_CLOSE and REWRITE_COUNT, and stay open while any of these holds: the
-queue is outstanding, a search is running, a partition holds a record in its
-pipeline or log, or the merger holds a record. When none has held at two
-consecutive edges the gates close. ``GATE_CLOSE`` holds the sample index J
+register read except STATUS, GATE_CLOSE and REWRITE_COUNT. A read that
+answers DECERR does not open them. They stay open while any of these holds:
+the queue is outstanding, a search is running, a partition holds a record
+in its pipeline or log, or the merger holds a record. When none has held at
+two consecutive edges the gates close. ``GATE_CLOSE`` holds the sample index J
 (the count of samples captured) as it stood at the edge at which the gates
 closed. Gating has no other visible effect.
 
@@ -424,16 +440,22 @@ Words of a frame may be separated by cycles with ``ring_in_valid`` low.
      - Register address.
    * - 2
      - 15:0
-     - Write data; read data in a response; 0 otherwise.
+     - Write data in a write request, ignored in a read request. In a
+       response that this node makes, the read data of an OKAY read and 0
+       otherwise.
 
 The node forwards every frame that is not a request for it, one clk_ring
 cycle later, with the hop count of a request lowered by one and responses
 unchanged. It consumes a request with hop count 0 and answers it with a
 response frame (hop 0, kind 2, the same tag and address). Kind 3 frames are
-dropped. A frame cut short by a new first word is dropped. Firmware keeps one
-request in flight on the ring. A frame that arrives while the node is
-answering, or a request that arrives while another is pending, is dropped
-and sets ``RING_STATUS`` bit 0.
+dropped. A frame cut short by a new first word ends there. A request for
+this node is then dropped, and of a forwarded frame the words already
+forwarded stay sent. Firmware keeps one request in flight on the ring. A
+frame is dropped as an overrun, and sets ``RING_STATUS`` bit 0, when its
+first word arrives in the cycle before the first word of a response of this
+node leaves, or together with that response's first or second word. A
+request for this node that arrives while another is pending is dropped in
+the same way.
 
 The response codes are those of the AXI write and read responses (BRESP
 and RRESP) in the AMBA AXI Protocol Specification, section "Read and write
@@ -580,7 +602,8 @@ a write to them answers SLVERR.
        since the last ``rst_core_n``, modulo 2^16 (from release 1.2).
    * - 0x0120 + t
      - OFFSET
-     - d(t) of track t (12 bits), 0 while never acquired.
+     - d(t) of track t's last acquisition (12 bits), also while a search of
+       it runs, and 0 while never acquired.
    * - 0x0200 + 0x100 p + 0x10 i + j
      - COEF
      - Coefficient of channel i of partition p, sign-extended to 16 bits:
@@ -631,6 +654,10 @@ Requests that meet
 * Snapshots against traffic: a snapshot lands between two edges, and every
   unit uses the new values from the next edge on. The window clamp is
   applied on the clk_core side, so a torn value cannot be seen there.
+* Clear against acquisition of one track: a clear (``REACQ``, loss or
+  disabling) that acts at edge k + 2 of a decision that would acquire the
+  track wins. The track stays unacquired, the search ends with its fail bit
+  clear, and ``OFFSET`` keeps the old delay.
 * A reset in each cycle of a handshake: the holding register and the shadow
   have no reset, only the request and acknowledge flags do, so a reset on
   either side never lands a partial snapshot. A side that waits for a partner
@@ -647,7 +674,10 @@ covers the two synchronizer stages and one handshake on both sides.
   ``REWRITE_COUNT``. A record on the
   grading stream is withdrawn. The clk_ring configuration is kept and a new
   snapshot is taken. A ring read waiting for the clk_core side answers
-  SLVERR.
+  SLVERR. So can a core-side read whose last request word arrives up to the
+  second ``clk_ring`` edge after ``rst_core_n`` rises, because the clk_ring
+  side sees the release only after the second ``clk_ring`` edge that follows
+  the third ``clk_core`` edge after the rise.
 * ``rst_ring_n`` alone returns the configuration to its reset values and
   drops any frame in progress. The clk_core side keeps running on its
   shadow until the snapshot that follows the ring side's release brings the

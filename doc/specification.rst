@@ -259,8 +259,11 @@ the interface specification, section LMS channel.
    * - k+3 (c3)
      - Coefficients updated with that sign. The sample captured at k+4 is
        the first to use them.
-   * - k+4, k+5
-     - Squares, excesses and segment sums.
+   * - k+4 (c4)
+     - Squares.
+   * - k+5 (c5)
+     - Segment sums and excesses, with ``THR_E`` and ``THR_X`` as they stood
+       after edge k+4.
 
 The LMS loop therefore closes three cycles after the port register, inside
 the 6-cycle limit. The delay is fixed in cycles, not in samples. With
