@@ -121,6 +121,8 @@ Clocks
      - 25 MHz
      - The register ring, asynchronous to ``clk_core``
 
+Both clocks run without a stop in the functional mode.
+
 Inside the block, the insertion delay from each clock port to every flop and
 SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
 125 C) with 5% OCV, so the nominal insertion delay lies between 4.63 and
@@ -225,9 +227,17 @@ Grading stream
 A record is offered with ``grade_valid`` and held until ``grade_ready``
 accepts it. The stream carries one record every 32 samples on average and
 short bursts at the end of a write. Each partition queues up to 256 unsent
-records in its log and makes one record every 128 samples, so
-``grade_ready`` may stay low for up to 256 x 128 = 32,768 samples before
-records are dropped. A dropped record is counted in ``LOG_DROP``.
+records in its log, and a record that finds the log full is dropped and
+counted in ``LOG_DROP``. ``grade_ready`` may therefore stay low, from an
+empty log, until a partition has made 256 records. Inside one long write a
+partition makes at most one record every 128 samples, which gives 32,768
+samples. Each write end adds one record for each acquired track of the
+partition, as does each clear of an acquired track for that track, and each
+flush adds one for each track whose open segment holds unverified samples.
+The bound is therefore 1,024 samples shorter for each write end with all
+eight tracks acquired and 128 samples shorter for each flushed track. With
+writes of 1,000 bit times, gaps of about 100 and every track acquired, it is
+about 17,000 samples.
 
 Near the end of a write a channel can close a second segment while its
 previous record still waits for the log. The two are then sent as one merged
@@ -275,8 +285,9 @@ A session runs as follows.
 To force a new search, write the track's bit in ``REACQ_LO`` or
 ``REACQ_HI``, which is allowed at any time. A ``LOSS_COUNT`` other than 0
 does the same after that many consecutive segments over the residual
-threshold. Every core-side read except ``STATUS``, ``GATE_CLOSE`` and
-``REWRITE_COUNT`` opens the block's clock gates while it runs.
+threshold. Every core-side read of a register except ``STATUS``,
+``GATE_CLOSE`` and ``REWRITE_COUNT`` opens the block's clock gates while it
+runs.
 
 From release 1.2, ``REWRITE_COUNT`` counts the records accepted on the
 grading stream with the rewrite bit, modulo 2^16, since the last
