@@ -254,9 +254,8 @@ a qualifier. w[3] is the centre, w[0] the newest. The windows of tracks -1
 and 32 hold zeros. At every edge E at which v(E - 4) = 1 each window shifts
 (w[j] takes w[j-1]) and w[0] takes
 
-* the value of bit i = M(E - 4) - d(t) + 3,
-* the qualifier q = acquired(t) and (i in range), and
-* the entry state a = acquired(t),
+* the value of bit i = M(E - 4) - d(t) + 3, and
+* the qualifier q = acquired(t) and (i in range),
 
 where acquired(t) and d(t) are as they stood after edge E - 3 and the range
 queue as it stood after edge E - 2. The known value of an entry is +1 for a qualified 1, -1 for a
@@ -306,11 +305,14 @@ E - ``THR_E`` x n and X - ``THR_X`` x n, in which the sample captured at
 edge k counts ``THR_E`` and ``THR_X`` as they stood after edge k + 4. A
 segment also remembers whether any of its samples was *unverified*:
 captured with ``rd_valid`` high while the track was enabled, the queue was
-outstanding, and either the track was not acquired or its centre entry w[3]
-has the entry state a = 0, all as they stood after edge k - 1. The samples
-after an acquisition therefore stay unverified until a centre entry taken
-after it arrives, whatever the pattern of ``wr_valid``, and every sample
-whose centre bit was written is qualified or unverified.
+outstanding, and the track was not acquired or was *settling*, all as they
+stood after edge k - 1. A track settles from the edge A at which it is
+acquired. Let A' be the latest edge at which any track was acquired. The
+track has settled once four window updates have been made at edges from
+A' + 3 on, so a later acquisition of another track starts the count again.
+By then its centre entry w[3] entered at an edge from A + 3 on, with the
+track acquired, so every sample whose centre bit was written is qualified
+or unverified, whatever the pattern of ``wr_valid``.
 
 A segment *closes* at its close edge C, and holds the samples captured at
 edges up to C after the previous close:

@@ -379,18 +379,21 @@ would allow. The channel sets the rewrite flag when the segment is
 unverified or when either excess is above 0.
 
 A segment remembers whether any of its samples was unverified (track
-enabled and write outstanding, and the track not acquired or the sample's
-centre entry taken into its window before the acquisition). That covers the
+enabled and write outstanding, and the track not acquired or still settling
+after its acquisition). That covers the
 segment in which a track is acquired. Its samples before the acquisition
 were not checked, and its record is flagged for rewrite even though it also
 holds qualified samples. A window qualifies its centre only three advances
 after the acquisition, and more edges later when ``wr_valid`` has gaps, so
 the samples in between are unverified as well. A flush or another close in
 that span then flags their own segment, and no sample whose centre bit was
-written is left neither graded nor flagged. ``rd_port`` keeps, for each
-track, the acquired state delayed as the banks delay it for the qualifiers
-and shifted on the same window advances, four entries deep, so that it
-knows the entry state of each centre entry.
+written is left neither graded nor flagged. ``rd_port`` keeps one settling
+flag for each track and a count of window updates shared by all of them.
+The correlator acquires one track at a time, at least a search apart, so a
+second track can acquire during the count only when ``wr_valid`` stops for
+that long, and it then merely restarts the count for both. Flags for each
+track's own count would cost four flops a track, which the top's
+utilization at the start does not leave room for.
 
 Records go from the channel to ``rec_log``, which writes them into the log
 SRAM and sends them on from there in the order written. The log is the
