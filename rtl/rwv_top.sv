@@ -268,6 +268,7 @@ module rwv_top
     .outstanding   (outstanding),
     .retire_q      (retire_q),
     .corr_track    (corr_track),
+    .window_update (valid_late[3]),
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .smp_index     (smp_index),
