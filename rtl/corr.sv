@@ -3,10 +3,12 @@
 // One enabled, unacquired track at a time is correlated against 32 consecutive delays per step, over
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
 // after each step the 32 sums are scanned for the best and the runner-up, and the window moves on by
-// 32 delays. At the decision sample the track is acquired, the search is repeated or the fail bit is
-// set. The correlator keeps each track's fail bit and acquired state, while the delays live in the
-// banks. A new delay goes out on the narrow delay bus as soon as the last scan accepts it, so the
-// bank's buffer fills before acquisition, and delays come back over the banks' read chains.
+// 32 delays. At the decision sample a tested search acquires the track, is repeated or sets the fail
+// bit. A search in which some sample found a candidate delay's bit out of range is untested, and is
+// repeated without counting while the queue is outstanding or else ends. The correlator keeps each
+// track's fail bit and acquired state, while the delays live in the banks. A new delay goes out on the
+// narrow delay bus as soon as the last scan accepts it, so the bank's buffer fills before acquisition,
+// and delays come back over the banks' read chains.
 module corr
   import rwv_pkg::*;
 (
@@ -134,6 +136,7 @@ module corr
   logic [15:0]               next_index;
   logic                      final_step;
   logic                      decide_ok;
+  logic                      untested;
   logic [31:0]               fail;
 
   logic [11:0]               win_lo;
@@ -148,6 +151,8 @@ module corr
   logic [15:0]               step_length;
   logic                      last_step;
   logic [8:0]                start_block;
+  logic                      retry_tested;
+  logic                      retry_untested;
   logic                      begin_retry;
   logic                      accept;
   logic [31:0]               clear;
@@ -197,6 +202,11 @@ module corr
   logic [31:0]               lag_word;
   logic [31:0]               lag_mask;
   logic [31:0]               lag_bit;
+  logic [11:0]               candidate_span;
+  logic [4:0]                candidate_top;
+  logic [4:0]                candidate_top_late;
+  logic [31:0]               candidate_level;
+  logic                      lag_missing;
   logic                      accumulate;
   logic                      accumulate_next;
   logic signed [SUM_W-1:0]   sample_plus;
@@ -238,7 +248,9 @@ module corr
   assign accept = (best_sum != 18'd0) &
                   ({2'd0, best_sum} >= {cfg_floor, 4'd0}) &
                   ({2'd0, best_sum - runner_sum} >= {cfg_margin, 4'd0});
-  assign begin_retry = (phase == SEARCH_APPLY) & ~decide_ok & (attempt < cfg_retry);
+  assign retry_tested = ~untested & ~decide_ok & (attempt < cfg_retry);
+  assign retry_untested = untested & outstanding;
+  assign begin_retry = (phase == SEARCH_APPLY) & (retry_tested | retry_untested);
   assign clear = reacq | lost | ~track_enabled;
 
   always_comb begin
@@ -305,7 +317,7 @@ module corr
           if (sample_event) begin
             if (final_step) begin
               phase <= SEARCH_APPLY;
-              decide_ok <= accept;
+              decide_ok <= accept & ~untested;
             end else begin
               phase <= SEARCH_STEP;
               next_index <= next_index + step_length;
@@ -314,9 +326,10 @@ module corr
         end
         SEARCH_APPLY: begin
           // A repeat starts as a new search would at J(dec), so its first step begins at J(dec) + 128.
+          // An untested search is repeated without counting an attempt.
           if (begin_retry) begin
             phase <= SEARCH_WAIT;
-            attempt <= attempt + 4'd1;
+            attempt <= attempt + {3'd0, ~untested};
             next_index <= next_index + 16'd128;
             step_delay <= win_lo;
             search_hi <= win_hi;
@@ -324,7 +337,7 @@ module corr
             final_step <= 1'b0;
           end else begin
             phase <= SEARCH_IDLE;
-            if (!decide_ok) begin
+            if (!decide_ok && !untested) begin
               fail[track] <= 1'b1;
             end
           end
@@ -385,6 +398,9 @@ module corr
   assign first_offset = {2'd0, step_delay} + 14'd3 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
   assign last_offset = {2'd0, step_delay} + 14'd2 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
 
+  // highest candidate lag of the step, since the last step's lags above search_hi are not candidates
+  assign candidate_span = search_hi - step_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_delayed <= '0;
@@ -392,6 +408,7 @@ module corr
       last_gap <= '0;
       range_live <= '0;
       window_pos <= '0;
+      candidate_top <= '0;
     end else begin
       index_delayed <= {index_delayed[1:0], bit_index[6:0]};
       for (int s = 0; s < 4; s++) begin
@@ -400,6 +417,7 @@ module corr
       end
       range_live <= range_valid;
       window_pos <= index_delayed[2] - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
+      candidate_top <= (|candidate_span[11:5]) ? 5'd31 : candidate_span[4:0];
     end
   end
 
@@ -432,12 +450,14 @@ module corr
     if (!rst_n) begin
       lag_mask <= '0;
       lag_bit <= '0;
+      candidate_top_late <= '0;
       for (int m = 0; m < 32; m++) begin
         sums[m] <= '0;
       end
     end else begin
       lag_mask <= lag_in_range;
       lag_bit <= lag_word;
+      candidate_top_late <= candidate_top;
       for (int m = 0; m < 32; m++) begin
         if (scan_active && scan_count == 5'(m)) begin
           sums[m] <= '0;
@@ -445,6 +465,20 @@ module corr
           sums[m] <= sums[m] + (lag_bit[m] ? sample_plus : sample_minus);
         end
       end
+    end
+  end
+
+  // A candidate lag whose bit is out of range leaves the search untested
+  assign candidate_level = 32'(at_least(candidate_top_late));
+  assign lag_missing = |(candidate_level & ~lag_mask);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      untested <= 1'b0;
+    end else if ((phase == SEARCH_IDLE && start) || begin_retry) begin
+      untested <= 1'b0;
+    end else if (accumulate && lag_missing) begin
+      untested <= 1'b1;
     end
   end
 
@@ -510,7 +544,7 @@ module corr
   // Track delays. An accepted delay is sent when the last scan ends, more than 90 cycles before the
   // acquisition, so that the bank's buffer and range pointer are ready by then. OFFSET keeps showing
   // the old delay, held in saved_delay, until the acquisition.
-  assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept;
+  assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept & ~untested;
   assign late_load = (phase == SEARCH_APPLY) & decide_ok & ~pending & ~clear[track];
   assign restore = (phase == SEARCH_APPLY) & pending & (~decide_ok | clear[track]);
   assign delay_update = early_load | late_load | restore;
