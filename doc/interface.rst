@@ -186,8 +186,8 @@ Acquisition
 
 The correlator searches one enabled, unacquired track at a time. A search
 starts at the first edge at which, as they stood after the edge before, no
-search runs (``STATUS`` bit 2), the queue is outstanding and an enabled
-track is unacquired. Tracks are taken in ascending order after the last one
+search runs (``STATUS`` bit 2), no track settles (see Segments and
+records), the queue is outstanding and an enabled track is unacquired. Tracks are taken in ascending order after the last one
 searched, with wrap-around, and the first search after a reset takes the
 lowest enabled track.
 
@@ -307,12 +307,11 @@ segment also remembers whether any of its samples was *unverified*:
 captured with ``rd_valid`` high while the track was enabled, the queue was
 outstanding, and the track was not acquired or was *settling*, all as they
 stood after edge k - 1. A track settles from the edge A at which it is
-acquired. Let A' be the latest edge at which any track was acquired. The
-track has settled once four window updates have been made at edges from
-A' + 3 on, so a later acquisition of another track starts the count again.
-By then its centre entry w[3] entered at an edge from A + 3 on, with the
-track acquired, so every sample whose centre bit was written is qualified
-or unverified, whatever the pattern of ``wr_valid``.
+acquired until four window updates have been made at edges from A + 3 on
+(see Acquisition, which starts no search meanwhile). By then its centre
+entry w[3] entered at an edge from A + 3 on, with the track acquired, so
+every sample whose centre bit was written is qualified or unverified,
+whatever the pattern of ``wr_valid``.
 
 A segment *closes* at its close edge C, and holds the samples captured at
 edges up to C after the previous close:

@@ -387,13 +387,13 @@ holds qualified samples. A window qualifies its centre only three advances
 after the acquisition, and more edges later when ``wr_valid`` has gaps, so
 the samples in between are unverified as well. A flush or another close in
 that span then flags their own segment, and no sample whose centre bit was
-written is left neither graded nor flagged. ``rd_port`` keeps one settling
-flag for each track and a count of window updates shared by all of them.
-The correlator acquires one track at a time, at least a search apart, so a
-second track can acquire during the count only when ``wr_valid`` stops for
-that long, and it then merely restarts the count for both. Flags for each
-track's own count would cost four flops a track, which the top's
-utilization at the start does not leave room for.
+written is left neither graded nor flagged. The correlator counts the
+window updates after an acquisition on the ungated clock and starts no
+search until the count ends, so one track settles at a time and it is the
+correlator's track, which ``rd_port`` decodes. A count for each track would
+cost at least four flops a track, 128 scan flops, which the top's
+utilization at the start does not leave room for. The next search starts at
+most four window updates later.
 
 Records go from the channel to ``rec_log``, which writes them into the log
 SRAM and sends them on from there in the order written. The log is the

@@ -54,6 +54,7 @@ module corr
   output logic [2:0]         load_range,
   output logic               load_inside,
   output logic               search_busy,
+  output logic               settling,
 
   input  logic               corr_req,
   input  logic [5:0]         corr_addr,
@@ -156,6 +157,8 @@ module corr
   logic                      begin_retry;
   logic                      accept;
   logic [31:0]               clear;
+  logic                      acquiring;
+  logic [2:0]                settle_step;
 
   logic signed [SUM_W-1:0]   sums [32];
   logic                      scan_active;
@@ -237,7 +240,7 @@ module corr
   assign from_mask = 32'hFFFF_FFFF << search_from;
   assign upper = candidates & from_mask;
   assign pick = (|upper) ? lowest_set(upper) : lowest_set(candidates);
-  assign start = (phase == SEARCH_IDLE) & outstanding & (|candidates);
+  assign start = (phase == SEARCH_IDLE) & outstanding & (|candidates) & ~settling;
 
   // J(0) is the first multiple of 128 at or after J(start) + 128, where J(start) counts the samples
   // captured up to and including the start edge
@@ -646,6 +649,24 @@ module corr
       acquired <= '0;
     end else begin
       acquired <= (acquired | ({32{(phase == SEARCH_APPLY) & decide_ok}} & (32'd1 << track))) & ~clear;
+    end
+  end
+
+  // Settling of the track just acquired, which holds off the next search so that track stays the one
+  // in corr_track. Steps 1 and 2 pass the two edges after the acquisition, and 3 to 6 count four
+  // window updates, after which the track's windows have a qualified centre.
+  assign acquiring = (phase == SEARCH_APPLY) & decide_ok & ~clear[track];
+  assign settling = settle_step != 3'd0;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_step <= '0;
+    end else if (acquiring) begin
+      settle_step <= 3'd1;
+    end else if (settle_step == 3'd1 || settle_step == 3'd2) begin
+      settle_step <= settle_step + 3'd1;
+    end else if (settling && valid_late[3]) begin
+      settle_step <= (settle_step == 3'd6) ? 3'd0 : settle_step + 3'd1;
     end
   end
 

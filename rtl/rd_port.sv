@@ -1,8 +1,6 @@
 // Read channel port registers along the south edge, the sample index and the track state sent
-// with each sample. A newly acquired track stays unverified while it settles: its windows qualify
-// their centre only from the entry taken three edges after the acquisition on, so the track settles
-// after four window updates from then. One count serves every track, since the correlator acquires one
-// track at a time, and an acquisition during the count starts it again.
+// with each sample. A track that settles after its acquisition stays unverified, and it is the
+// correlator's track, since no search starts while it settles.
 module rd_port
   import rwv_pkg::*;
 (
@@ -17,7 +15,7 @@ module rd_port
   input  logic              outstanding,
   input  logic              retire_q,
   input  logic [4:0]        corr_track,
-  input  logic              window_update,
+  input  logic              settling,
 
   output logic [255:0]      smp_data,
   output logic              smp_valid,
@@ -32,9 +30,6 @@ module rd_port
   logic [15:0] index_next;
   logic [2:0][9:0] part_pos;
   logic [4:0] corr_select;
-  logic [31:0] acquisition;
-  logic [31:0] settling;
-  logic [2:0] settle_step;
 
   // smp_index is J of the sample in the port registers, whether or not one was captured
   assign index_next = smp_index + {15'd0, smp_valid};
@@ -63,33 +58,10 @@ module rd_port
       part_pos[1] <= index_next[9:0] - 10'd64;
       part_pos[2] <= index_next[9:0] - 10'd96;
       trk_acq <= acquired;
-      trk_unver <= track_enabled & (~acquired | ~trk_acq | settling) & {32{outstanding}};
+      trk_unver <= track_enabled & (~acquired | ({32{settling}} & (32'd1 << corr_track))) & {32{outstanding}};
       flush <= retire_q;
       corr_select <= corr_track;
       corr_sample <= smp_data[8 * corr_select +: 8];
-    end
-  end
-
-  // settling after an acquisition
-  // settle_step 1 skips the update at the second edge after the acquisition, and 2 to 5 count four.
-  assign acquisition = acquired & ~trk_acq;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settling <= '0;
-      settle_step <= '0;
-    end else if (|acquisition) begin
-      settling <= settling | acquisition;
-      settle_step <= 3'd1;
-    end else if (settle_step == 3'd1) begin
-      settle_step <= 3'd2;
-    end else if (settle_step != 3'd0 && window_update) begin
-      if (settle_step == 3'd5) begin
-        settling <= '0;
-        settle_step <= 3'd0;
-      end else begin
-        settle_step <= settle_step + 3'd1;
-      end
     end
   end
 

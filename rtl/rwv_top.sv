@@ -127,6 +127,7 @@ module rwv_top
   logic [2:0]         load_range;
   logic               load_inside;
   logic               search_busy;
+  logic               settling;
   logic [31:0]        track_kb_bit;
   logic [31:0]        track_kb_qual;
 
@@ -268,7 +269,7 @@ module rwv_top
     .outstanding   (outstanding),
     .retire_q      (retire_q),
     .corr_track    (corr_track),
-    .window_update (valid_late[3]),
+    .settling      (settling),
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .smp_index     (smp_index),
@@ -318,6 +319,7 @@ module rwv_top
     .load_range    (load_range),
     .load_inside   (load_inside),
     .search_busy   (search_busy),
+    .settling      (settling),
     .corr_req      (corr_req),
     .corr_addr     (corr_addr),
     .corr_rdata    (corr_rdata),
