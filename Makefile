@@ -153,7 +153,7 @@ REPAIR_PASSES ?= 3
 ECO_SWEEPS ?= 2
 TOP_LEFS = $(PLATFORM_LEFS) $(HISTORY_SRAM_LEF) $(PART_ABSTRACT)/rwv_part.lef
 ECO_INPUTS := $(wildcard flow/rwv_top/clock_*) flow/rwv_top/electrical_decide.tcl flow/rwv_top/eco_repair.tcl \
-              flow/scripts/extract.tcl flow/scripts/clock_balance.tcl flow/checks/clock_report.tcl \
+              flow/scripts/extract.tcl flow/scripts/clock_balance.tcl flow/checks/clock_report.tcl flow/checks/port_wire.tcl \
               flow/checks/load_levels.tcl constraints/rwv_top.func.sdc constraints/rwv_top.shift.sdc
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(ECO_INPUTS)
 	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP)/logs/ihp-sg13g2/rwv_top/eco $(TOP)/reports/ihp-sg13g2/rwv_top/eco

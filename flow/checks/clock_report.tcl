@@ -2,7 +2,8 @@
 # of each regional clock and the gated share (func at the slow corner), the timing of the gate enables, and
 # the slew at every pin of the tree wherever the constraints limit it.
 if {[catch {
-source [file join [file dirname [info script]] load_levels.tcl]
+set checks_folder [file dirname [info script]]
+source [file join $checks_folder load_levels.tcl]
 
 # Limits of the specification
 set window {4.4 5.0}
@@ -245,13 +246,69 @@ proc spread {entries} {
   list $late $early $shared $at
 }
 
-if {$mode eq "func" && $corner eq "slow"} {
-  # Arrivals count from the clock edge and carry the modelled driver of the clock port, which the
-  # window leaves out: it counts from the port. The skew needs no such step, since the port is shared.
-  set from_port {}
+# The clock ports' own arrival: the delay of the driving cell that the constraints give each clock port
+# for its input slew. This session carries it at the loads of the port's net and not at the port, so a
+# child session times the same layout with the port as an ideal source, and the difference at each load
+# is the port's own arrival. The window counts from the port, with the port's net inside the block.
+proc port_arrivals {} {
+  set sdc [file rootname $::env(REPORT)].ports.sdc
+  set input [open $::env(SDC)]
+  set output [open $sdc w]
+  foreach line [split [read $input] \n] {
+    if {![regexp {^\s*set_driving_cell .*(clk_core|clk_ring)} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  set child [file rootname $::env(REPORT)].ports.txt
+  set parent_sdc $::env(SDC)
+  set parent_report $::env(REPORT)
+  set ::env(SDC) $sdc
+  set ::env(REPORT) $child
+  set failed [catch {exec [info nameofexecutable] -exit -no_splash \
+    [file join $::checks_folder port_wire.tcl] >& [file rootname $child].log}]
+  set ::env(SDC) $parent_sdc
+  set ::env(REPORT) $parent_report
+  if {$failed || ![file isfile $child]} {
+    give_up "the session that times the clock ports as ideal sources failed ([file rootname $child].log)"
+  }
+  set file [open $child]
+  set lines [split [read $file] \n]
+  close $file
+  if {[lindex [lsearch -all -inline -not $lines {}] end] ne "PASS"} {
+    give_up "the session that times the clock ports as ideal sources did not pass ($child)"
+  }
+  set arrivals {}
   foreach port {clk_core clk_ring} {
-    set pin [get_ports $port]
-    dict set from_port $port [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set late {}
+    set early {}
+    foreach line $lines {
+      if {[lindex $line 0] ne $port} {
+        continue
+      }
+      lassign $line - name ideal_late ideal_early
+      set pin [get_pins -quiet [list $name]]
+      if {![llength $pin]} {
+        give_up "$name of the ideal-source session is no pin of this layout"
+      }
+      lappend late [expr {[get_property $pin arrival_max_rise] - $ideal_late}]
+      lappend early [expr {[get_property $pin arrival_min_rise] - $ideal_early}]
+    }
+    if {![llength $late]} {
+      give_up "the ideal-source session gives no load of $port"
+    }
+    # The least late and the most early figure, so that neither end of the window gains by the choice
+    dict set arrivals $port [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$early]]
+  }
+  return $arrivals
+}
+
+if {$mode eq "func" && $corner eq "slow"} {
+  # Sinks' arrivals count from the clock edge and carry the port's own arrival, which the window leaves
+  # out. The skew needs no such step, since the port is common to every sink.
+  set from_port [port_arrivals]
+  foreach port {clk_core clk_ring} {
     say [format "%s port arrival late %.3f ns, early %.3f ns" $port {*}[dict get $from_port $port]]
   }
   say "insertion delay from the clock port, skew from the clock edge"

@@ -13,7 +13,9 @@ as min_clock_tree_path and max_clock_tree_path against the slew at the pin.
 
 With the flat clock report of the same layout (clock_report.tcl, which times the partitions' own
 netlists and wires), each partition's flops are taken where that report finds them; the view alone
-read them up to 75 ps early.
+read them up to 75 ps early. The window counts from the clock port, so the port's own arrival, which
+that report gives (the delay of the driving cell in the constraints), is taken off every arrival of the
+dump. Without the report the arrivals stay counted from the clock edge.
 
 A cell that the round before changed or put in is not changed or taken out again, so that a branch
 that one size puts just late and the other just early is mended below it, not flipped back and forth
@@ -122,6 +124,27 @@ def main():
             by_instance[node.driver].children.append(node)
         elif node.driver not in roots:
             sys.exit("clock_decide: %s hangs on %s, which is no tree cell" % (node.pin, node.driver))
+
+    # Arrivals from the clock port
+    if flat:
+        ports = {}
+        for line in open(flat):
+            m = re.match(r"(clk_core|clk_ring) port arrival late (-?[\d.]+) ns, early (-?[\d.]+) ns", line)
+            if m:
+                ports[m.group(1)] = float(m.group(2)) / DERATE
+        if set(ports) != set(roots):
+            sys.exit("clock_decide: %s gives the port arrival of %s, not of both clocks" % (flat, sorted(ports)))
+
+        def from_port(node, offset):
+            node.arrival -= offset
+            if node.output is not None:
+                node.output -= offset
+            for child in node.children:
+                from_port(child, offset)
+
+        for clock in roots:
+            for node in roots[clock]:
+                from_port(node, ports[clock])
 
     # Measured delays of the delay cells, by kind
     delay = dict(DEFAULT_DELAY)

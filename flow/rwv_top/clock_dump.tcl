@@ -2,9 +2,6 @@
 # every load of every tree net, with the arrival of the rising edge (late, slow corner, derates in),
 # the cell and where it stands. Reads DATABASE, SPEF, CONSTRAINTS, PART_LIBERTY_SLOW, OUTPUT and
 # WHATIF.
-#
-# Arrivals are written from the clock port. The constraints give each clock port a driving cell, whose
-# delay is in every arrival from the edge, and the specification's window counts from the port.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -23,7 +20,6 @@ set dbu [$block getDbUnitsPerMicron]
 set file [open $::env(OUTPUT) w]
 puts $file [join {driver load pin cell arrival output_arrival slew x y} \t]
 foreach root {clk_core clk_ring} {
-  set port_arrival [get_property [get_ports $root] arrival_max_rise]
   set nets [list [list $root [[$block findBTerm $root] getNet]]]
   while {[llength $nets]} {
     set nets [lassign $nets item]
@@ -38,12 +34,12 @@ foreach root {clk_core clk_ring} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       if {$output ne ""} {
-        set out_arrival [expr {[get_property [get_pins [clock_pin_name $output]] arrival_max_rise] - $port_arrival}]
+        set out_arrival [get_property [get_pins [clock_pin_name $output]] arrival_max_rise]
         lappend nets [list [$inst getName] [$output getNet]]
       } else {
         set out_arrival ""
       }
-      set arrival [expr {$arrival eq "" ? "NaN" : $arrival - $port_arrival}]
+      if {$arrival eq ""} { set arrival NaN }
       puts $file [join [list $driver [$inst getName] $pin [[$inst getMaster] getName] $arrival $out_arrival $slew $x $y] \t]
     }
   }
