@@ -86,15 +86,18 @@ module rwv_model;
   int decide_index;
   longint apply_edge;
   bit apply_acquire;
+  bit apply_tested;
+  bit search_tested;
   int sums [32];
   int best_sum;
   int runner_sum;
   int best_delay;
   bit has_best;
 
-  // known-bit windows, w[0] newest
+  // known-bit windows, w[0] newest, with the acquired state each entry was taken with
   bit window_bit [TRACKS][WINDOW];
   bit window_qual [TRACKS][WINDOW];
+  bit window_state [TRACKS][WINDOW];
 
   // LMS channels
   int coef_a [TRACKS][IN_TAPS];
@@ -132,6 +135,10 @@ module rwv_model;
   int merge_count;
   longint merge_edge;
   longint retire_edge;
+
+  // searches that ended untested, repeated or not
+  int untested_repeats;
+  int untested_ends;
 
   // expected grading records with their log entries, and whether they hold a merge
   logic [63:0] expect_record [PARTS][$];
@@ -265,6 +272,7 @@ module rwv_model;
       for (int j = 0; j < WINDOW; j++) begin
         window_bit[t][j] = 1'b0;
         window_qual[t][j] = 1'b0;
+        window_state[t][j] = 1'b0;
       end
       for (int j = 0; j < IN_TAPS; j++) coef_a[t][j] = 0;
       for (int m = 0; m < 4; m++) coef_b[t][m] = 0;
@@ -286,6 +294,8 @@ module rwv_model;
     search_track = 0;
     search_last = TRACKS - 1;
     search_attempt = 0;
+    search_tested = 1'b1;
+    apply_tested = 1'b1;
     apply_edge = -1;
     for (int p = 0; p < PARTS; p++) begin
       log_written[p] = 0;
@@ -395,7 +405,7 @@ module rwv_model;
           update_due[slot] = 1'b1;
         end
       end
-      if (enabled(t) && !acquired[t] && outstanding) seg_unverified[t] = 1'b1;
+      if (enabled(t) && outstanding && (!acquired[t] || !window_state[t][3])) seg_unverified[t] = 1'b1;
       if (((sample_count + 1) % 1024) == 32 * track_slot(t)) close_now[t] = 1'b1;
     end
   endtask
@@ -426,10 +436,12 @@ module rwv_model;
       for (int j = WINDOW - 1; j > 0; j--) begin
         window_bit[t][j] = window_bit[t][j-1];
         window_qual[t][j] = window_qual[t][j-1];
+        window_state[t][j] = window_state[t][j-1];
       end
       index = bit_hist[3] - delay_hist[2][t] + 3;
       window_bit[t][0] = history_bit(t, index);
       window_qual[t][0] = acquired_hist[2][t] && in_range(2, index);
+      window_state[t][0] = acquired_hist[2][t];
       if (centre_before && !window_qual[t][3]) close_now[t] = 1'b1;
     end
   endtask
@@ -588,6 +600,7 @@ module rwv_model;
     runner_sum = 0;
     best_delay = 0;
     has_best = 1'b0;
+    search_tested = 1'b1;
     for (int m = 0; m < 32; m++) sums[m] = 0;
     search_phase = SEARCH_STEP;
   endtask
@@ -623,6 +636,7 @@ module rwv_model;
             index = bit_hist[4] - (search_lo + 32 * search_step + m);
             value = 0;
             if (in_range(1, index)) value = history_bit(search_track, index) ? 1 : -1;
+            else if (search_lo + 32 * search_step + m <= search_hi) search_tested = 1'b0;
             sums[m] += x * value;
           end
           if (sample_count == step_start + search_length - 1) begin
@@ -640,7 +654,8 @@ module rwv_model;
       end
       SEARCH_DECIDE: begin
         if (sample_valid && sample_count == decide_index) begin
-          apply_acquire = has_best && best_sum > 0 && best_sum >= 16 * cfg_floor &&
+          apply_tested = search_tested;
+          apply_acquire = search_tested && has_best && best_sum > 0 && best_sum >= 16 * cfg_floor &&
                           (best_sum - runner_sum) >= 16 * cfg_margin;
           apply_edge = edge_count + 2;
           search_phase = SEARCH_APPLY;
@@ -652,6 +667,16 @@ module rwv_model;
             acquired[search_track] = 1'b1;
             delay[search_track] = best_delay;
             search_phase = SEARCH_IDLE;
+          end else if (!apply_tested) begin
+            // An untested search counts as no try. It is repeated while the queue is outstanding as
+            // after the previous edge, and otherwise ends, leaving the track unacquired and its fail bit.
+            if (outstanding) begin
+              untested_repeats++;
+              begin_attempt(decide_index);
+            end else begin
+              untested_ends++;
+              search_phase = SEARCH_IDLE;
+            end
           end else if (search_attempt < cfg_retry) begin
             search_attempt++;
             begin_attempt(decide_index);
@@ -718,6 +743,8 @@ module rwv_model;
     set_defaults();
     reset_core();
     records_made = 0;
+    untested_repeats = 0;
+    untested_ends = 0;
     merges = 0;
     merge_track = 0;
     merge_count = 0;
