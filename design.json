@@ -68,7 +68,9 @@
       "+test=acquire",
       "+test=edges",
       "+test=random +seed=3",
-      "+test=logfull"
+      "+test=logfull",
+      "+test=acquire_late",
+      "+test=flush_acquired"
     ]
   },
   "spec": "doc/specification.rst",

@@ -240,6 +240,19 @@ module rwv_tb;
   longint retire_edge;
   int retire_samples;
 
+  // Written bits by index, and the segments of one followed track as the bench closes them:
+  // the close edge and how many of the segment's samples read a written centre bit. A one-bit
+  // range at follow_flush_index closes the open segment where it retires.
+  bit [65535:0] written_mask;
+  int follow_track;
+  int follow_written;
+  int follow_flush_index;
+  longint follow_flush_edge;
+  longint follow_close_edge [$];
+  int follow_close_written [$];
+  int follow_verified;
+  int follow_unverified;
+
   // clock gate tracking
   longint last_busy_edge;
   bit close_pending;
@@ -314,6 +327,7 @@ module rwv_tb;
     wr_gate = gate_now;
     grade_ready = ready;
     if (core_active && write_valid) begin
+      written_mask[bits_after[0] & 16'hFFFF] = gate_now;
       if (gate_now) begin
         for (int t = 0; t < TRACKS; t++) tape[t][bits_after[0] & 16'hFFFF] = bits[t];
         if (!previous_bit_written) write_first.push_back(bits_after[0]);
@@ -336,6 +350,7 @@ module rwv_tb;
     // model and counters
     if (core_active) begin
       model.step(sample_valid, samples, write_valid, bits, gate_now);
+      if (follow_track >= 0) tb.follow_sample(sample_valid);
       for (int a = 7; a > 0; a--) bits_after[a] = bits_after[a-1];
       bits_after[0] = bits_after[1] + int'(write_valid);
       samples_now += int'(sample_valid);
@@ -678,6 +693,7 @@ module rwv_tb;
       stream_count[part]++;
       last_accept_edge = core_edge;
       if (window_on) window_samples += count;
+      if (track == follow_track) follow_record(data);
     endtask
 
     function automatic logic [15:0] frame_head(int hop, int kind, int response, int tag);
@@ -1146,6 +1162,7 @@ module rwv_tb;
       $display("records %0d, samples in records %0d, saturated energies %0d, merged in a channel %0d, edges %0d",
                accepted_total, accepted_count_sum, saturated_records, model.merges, core_edge);
       $display("records flagged for rewrite %0d", model.rewrite_count);
+      $display("untested searches repeated %0d, ended %0d", model.untested_repeats, model.untested_ends);
       finishing = 1'b1;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
@@ -1212,6 +1229,13 @@ module rwv_tb;
     last_accept_edge = 0;
     retire_edge = 0;
     retire_samples = 0;
+    written_mask = '0;
+    follow_track = -1;
+    follow_written = 0;
+    follow_flush_index = -1;
+    follow_flush_edge = -1;
+    follow_verified = 0;
+    follow_unverified = 0;
     window_on = 1'b0;
     window_samples = 0;
     window_edges = 0;
@@ -1272,6 +1296,8 @@ module rwv_tb;
       "reset_ring": tb.run_reset_ring();
       "reset_both": tb.run_reset_both();
       "acquire": tb.run_acquire();
+      "acquire_late": tb.run_acquire_late();
+      "flush_acquired": tb.run_flush_acquired();
       "logfull": tb.run_logfull();
       "edges": tb.run_edges();
       "random": tb.run_random();

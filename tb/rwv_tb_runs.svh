@@ -627,6 +627,258 @@
     endtask
 
     // ------------------------------------------------------------------
+    // acquire_late: searches that start with the first bits of a write and so run ahead of it,
+    // an untested search that decides with the queue empty, and untested repeats with RETRY 0
+
+    // a register field read over the ring, judged against the value that the rules give
+    task automatic expect_field(int address, int mask, int value, string what);
+      int response;
+      int data;
+      bit answered;
+      read_raw(address, response, data, answered);
+      if (!answered || response != 0) fail($sformatf("read of %s answered %0d", what, response));
+      else if ((data & mask) != value) fail($sformatf("%s read %0d, expected %0d", what, data & mask, value));
+      else note($sformatf("%s %0d", what, data & mask));
+    endtask
+
+    // Track 0 is unacquired and the queue is empty, so a write starts its search with its first bits.
+    // The first steps find their delays outside the write, the search is untested, and the repeat
+    // from its decision must find the head's delay.
+    task automatic late_search(int delay, string what);
+      int repeats;
+      repeats = model.untested_repeats;
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(420);
+      start_write(20000);
+      wait_acquired(32'h0000_0001, 12000);
+      note($sformatf("%s: acquired at %0d after %0d untested searches", what, model.delay[0],
+                     model.untested_repeats - repeats));
+      if (model.untested_repeats == repeats) fail($sformatf("the first search (%s) was tested", what));
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, delay, $sformatf("OFFSET 0 (%s)", what));
+      expect_field(ACQ_LO, 1, 1, $sformatf("ACQ_LO bit 0 (%s)", what));
+      expect_field(FAIL_LO, 1, 0, $sformatf("FAIL_LO bit 0 (%s)", what));
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+
+      // the write ends and its range retires
+      write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.outstanding) wait_core(16);
+      freeze();
+    endtask
+
+    task automatic run_acquire_late();
+      int ends;
+      int waited;
+      cycle_limit = 60000;
+      true_delay[0] = 1005;
+      main_tap[0] = 40;
+      noise_level[0] = 3;
+      configure(32'h0000_0001, 1000, 1191, 0, 0, 3, 1, 0);
+      ready_mode = 1;
+      late_search(1005, "window 1000 to 1191, steps of 128");
+
+      // the reset ACQ_LEN, a window of 2000 to 2100 and the head at 2030
+      true_delay[0] = 2030;
+      config_write(ACQ_LEN, 4);
+      config_write(WIN_LO, 2000);
+      config_write(WIN_HI, 2100);
+      config_write(REACQ_LO, 16'h0001);
+      late_search(2030, "window 2000 to 2100, steps of 512");
+
+      // A write of 8 bits starts the next search while rd_valid is low, and its range retires
+      // before the search takes a sample. The search is untested and decides with the queue
+      // empty, so it ends there, leaving track 0 unacquired and its fail bit clear.
+      config_write(RETRY, 0);
+      config_write(ACQ_LEN, 1);
+      config_write(WIN_LO, 2016);
+      config_write(WIN_HI, 2047);
+      config_write(REACQ_LO, 16'h0001);
+      ends = model.untested_ends;
+      write_mode = 1;
+      start_write(8);
+      wait_write_done();
+      wait_core(4);
+      if (!model.search_running()) fail("no search started with the write of 8 bits");
+      while (model.range_count > 0 || model.outstanding) wait_core(16);
+      wait_core(8);
+      read_mode = 1;
+      waited = 0;
+      while (model.search_running() && waited < 2000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (model.untested_ends != ends + 1) fail("the search did not end untested with the queue empty");
+      wait_core(20);
+      freeze();
+      expect_field(ACQ_LO, 1, 0, "ACQ_LO bit 0 (untested, queue empty)");
+      expect_field(FAIL_LO, 1, 0, "FAIL_LO bit 0 (untested, queue empty)");
+      expect_field(STATUS, 16'h0006, 0, "STATUS bits 2:1 (untested, queue empty)");
+      check_acquisition_registers();
+
+      // With RETRY 0 and a window of 2016 to 2047 the searches run ahead of the write until it
+      // is about 2,050 bits long. None of them counts as a try, so the track is still acquired.
+      late_search(2030, "window 2016 to 2047, RETRY 0");
+      check_coefficients(0);
+      check_logs(4);
+    endtask
+
+    // ------------------------------------------------------------------
+    // flush_acquired: a one-bit range retires a few edges after the acquisition that its write
+    // started, and every sample whose centre bit was written must be graded or flagged
+
+    // Per sample of the followed track, count the ones whose centre bit was written, and close
+    // the count where the segment closes: at its boundary or where the one-bit range retires.
+    task automatic follow_sample(bit sample_valid);
+      int centre;
+      bit close;
+      close = 1'b0;
+      if (sample_valid) begin
+        centre = bits_after[4] - true_delay[follow_track];
+        if (centre >= 0 && written_mask[centre & 16'hFFFF]) follow_written++;
+        if (((samples_now + 1) % 1024) == 32 * model.track_slot(follow_track)) close = 1'b1;
+      end
+      if (follow_flush_index >= 0 && bits_after[0] - follow_flush_index >= 4097) begin
+        close = 1'b1;
+        follow_flush_edge = core_edge;
+        follow_flush_index = -1;
+      end
+      if (close) begin
+        follow_close_edge.push_back(core_edge);
+        follow_close_written.push_back(follow_written);
+        follow_written = 0;
+      end
+    endtask
+
+    // A record of the followed track belongs to the last close that it can come from, since it
+    // is made six edges after its close. The closes before that one sent no record, which is
+    // right only if none of their samples read a written bit, and a verified record must count
+    // every sample that did.
+    task automatic follow_record(logic [63:0] data);
+      int found;
+      found = -1;
+      for (int n = 0; n < follow_close_edge.size(); n++) begin
+        if (follow_close_edge[n] + 6 < core_edge) found = n;
+      end
+      if (found < 0) begin
+        fail($sformatf("record with no segment close before it: %s", record_text(data)));
+        return;
+      end
+      for (int n = 0; n < found; n++) begin
+        if (follow_close_written[0] > 0)
+          fail($sformatf("segment of track %0d closed at edge %0d with %0d samples of written bits sent no record",
+                         follow_track, follow_close_edge[0], follow_close_written[0]));
+        void'(follow_close_edge.pop_front());
+        void'(follow_close_written.pop_front());
+      end
+      if (data[56]) follow_unverified++;
+      else begin
+        follow_verified++;
+        if (int'(data[55:45]) != follow_close_written[0])
+          fail($sformatf("segment closed at edge %0d: %0d samples read a written bit, the verified record counts %0d: %s",
+                         follow_close_edge[0], follow_close_written[0], int'(data[55:45]), record_text(data)));
+      end
+      void'(follow_close_edge.pop_front());
+      void'(follow_close_written.pop_front());
+    endtask
+
+    task automatic follow_stop();
+      for (int n = 0; n < follow_close_edge.size(); n++) begin
+        if (follow_close_written[n] > 0)
+          fail($sformatf("segment of track %0d closed at edge %0d with %0d samples of written bits sent no record",
+                         follow_track, follow_close_edge[n], follow_close_written[n]));
+      end
+      follow_close_edge.delete();
+      follow_close_written.delete();
+      follow_track = -1;
+      follow_flush_index = -1;
+    endtask
+
+    // Track 16 is acquired and the queue is empty when REACQ clears it. A write of one bit, captured
+    // with the sample index at offset past a multiple of 128, starts the search, two bits are left
+    // out and a long write follows. The search decides on the sample captured 4,096 - offset edges
+    // after the one-bit write and acquires two edges later, and the one-bit range retires 4,097
+    // edges after it, so offset - 1 edges after the acquisition. Its flush closes the open segment,
+    // and the samples after it stay unverified until their centre entries were taken acquired.
+    task automatic flush_after_acquisition(int offset, inout int near);
+      longint gate_at;
+      longint acquired_edge;
+      int verified;
+      freeze();
+      config_write(REACQ_HI, 16'h0001);
+      if (model.acquired[16] || model.outstanding) fail("track 16 acquired or the queue outstanding before the write");
+      follow_track = 16;
+      follow_written = 0;
+      verified = follow_verified;
+      read_mode = 1;
+      write_mode = 1;
+      while ((samples_now % 128) != offset) wait_core(1);
+      gate_at = core_edge + 1;
+      gate_edge = gate_at;
+      follow_flush_index = bits_after[0];
+      follow_flush_edge = -1;
+      wait_core(3);
+      start_write(60000);
+
+      // the acquisition and the flush, in either order
+      acquired_edge = -1;
+      while ((follow_flush_edge < 0 || acquired_edge < 0) && core_edge < gate_at + 4300) begin
+        wait_core(1);
+        if (acquired_edge < 0 && model.acquired[16]) acquired_edge = core_edge;
+      end
+      gate_edge = -1;
+      if (follow_flush_edge < 0 || acquired_edge < 0) fail($sformatf("no flush or no acquisition (offset %0d)", offset));
+      else if (retire_edge != follow_flush_edge)
+        fail($sformatf("the one-bit range retired at edge %0d in the model, at %0d in the bench", retire_edge,
+                       follow_flush_edge));
+      else begin
+        note($sformatf("offset %0d: track 16 acquired at edge %0d, the one-bit range retired %0d edges later",
+                       offset, acquired_edge, follow_flush_edge - acquired_edge));
+        if (follow_flush_edge >= acquired_edge && follow_flush_edge <= acquired_edge + 5) near++;
+      end
+      if (model.delay[16] != 300) fail($sformatf("track 16 acquired at %0d", model.delay[16]));
+
+      // two more segments and their records
+      while (samples_now < retire_samples + 2048) wait_core(16);
+      wait_core(60);
+      follow_stop();
+      if (follow_verified == verified) fail($sformatf("no verified record of track 16 was judged (offset %0d)", offset));
+
+      // the long write ends and retires
+      write_left = 0;
+      while (model.range_count > 0 || model.outstanding) wait_core(16);
+    endtask
+
+    task automatic run_flush_acquired();
+      int near;
+      cycle_limit = 120000;
+      true_delay[16] = 300;
+      configure(32'h0001_0000, 96, 575, 0, 0, 3, 1, 0, 2000, 2000);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      wait_core(100);
+      align_samples(20, 90);
+      start_write(5000);
+      wait_acquired(32'h0001_0000, 6000);
+      while (model.range_count > 0 || model.outstanding) wait_core(16);
+      check_offsets(32'h0001_0000, 1'b1);
+      near = 0;
+      for (int offset = 1; offset <= 6; offset++) flush_after_acquisition(offset, near);
+      note($sformatf("%0d flushes 0 to 5 edges after the acquisition, %0d verified and %0d unverified records judged",
+                     near, follow_verified, follow_unverified));
+      if (near == 0) fail("no flush fell 0 to 5 edges after its acquisition");
+      freeze();
+      check_acquisition_registers();
+      check_offsets(32'h0001_0000, 1'b1);
+      check_coefficients(16);
+      check_logs(4);
+    endtask
+
+    // ------------------------------------------------------------------
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
     // the writes and the flush that closes it, and flushes of a whole partition
