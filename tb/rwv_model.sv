@@ -72,6 +72,12 @@ module rwv_model;
   longint clear_edge [TRACKS];
   int miss_count [TRACKS];
 
+  // Settling after an acquisition: the edge A + 3 from which window updates count, and
+  // how many of the four are still to come. Settling runs on when the track is cleared.
+  longint settle_from [TRACKS];
+  int settle_left [TRACKS];
+  bit settling_before;
+
   // correlator
   int search_phase;
   int search_track;
@@ -94,10 +100,14 @@ module rwv_model;
   int best_delay;
   bit has_best;
 
-  // known-bit windows, w[0] newest, with the acquired state each entry was taken with
+  // the last acquisition, which a clear landing after its edge still undoes
+  longint acquire_edge;
+  int acquire_track;
+  int acquire_old_delay;
+
+  // known-bit windows, w[0] newest
   bit window_bit [TRACKS][WINDOW];
   bit window_qual [TRACKS][WINDOW];
-  bit window_state [TRACKS][WINDOW];
 
   // LMS channels
   int coef_a [TRACKS][IN_TAPS];
@@ -198,6 +208,10 @@ module rwv_model;
     return search_phase != SEARCH_IDLE;
   endfunction
 
+  function automatic bit settling(int track);
+    return settle_left[track] > 0;
+  endfunction
+
   // nothing the gates wait for is left in the model
   function automatic bit busy();
     if (outstanding || search_running()) return 1'b1;
@@ -269,10 +283,11 @@ module rwv_model;
       record_write_edge[t] = 0;
       waiting_entry[t] = -1;
       miss_count[t] = 0;
+      settle_from[t] = 0;
+      settle_left[t] = 0;
       for (int j = 0; j < WINDOW; j++) begin
         window_bit[t][j] = 1'b0;
         window_qual[t][j] = 1'b0;
-        window_state[t][j] = 1'b0;
       end
       for (int j = 0; j < IN_TAPS; j++) coef_a[t][j] = 0;
       for (int m = 0; m < 4; m++) coef_b[t][m] = 0;
@@ -296,7 +311,12 @@ module rwv_model;
     search_attempt = 0;
     search_tested = 1'b1;
     apply_tested = 1'b1;
+    apply_acquire = 1'b0;
     apply_edge = -1;
+    acquire_edge = -1;
+    acquire_track = 0;
+    acquire_old_delay = 0;
+    settling_before = 1'b0;
     for (int p = 0; p < PARTS; p++) begin
       log_written[p] = 0;
       log_drop[p] = 0;
@@ -329,6 +349,14 @@ module rwv_model;
     cfg_margin = margin;
     cfg_retry = retry;
     cfg_loss_count = loss_count;
+
+    // A clear that lands after the acquiring edge acts at that edge and wins: the track was
+    // never acquired, so it keeps its old delay and does not settle.
+    if (acquire_edge == edge_count && acquired[acquire_track] &&
+        (!track_en[acquire_track] || reacq[acquire_track])) begin
+      delay[acquire_track] = acquire_old_delay;
+      settle_left[acquire_track] = 0;
+    end
     acquired = acquired & track_en & ~reacq;
   endtask
 
@@ -405,7 +433,7 @@ module rwv_model;
           update_due[slot] = 1'b1;
         end
       end
-      if (enabled(t) && outstanding && (!acquired[t] || !window_state[t][3])) seg_unverified[t] = 1'b1;
+      if (enabled(t) && outstanding && (!acquired[t] || settling(t))) seg_unverified[t] = 1'b1;
       if (((sample_count + 1) % 1024) == 32 * track_slot(t)) close_now[t] = 1'b1;
     end
   endtask
@@ -436,13 +464,12 @@ module rwv_model;
       for (int j = WINDOW - 1; j > 0; j--) begin
         window_bit[t][j] = window_bit[t][j-1];
         window_qual[t][j] = window_qual[t][j-1];
-        window_state[t][j] = window_state[t][j-1];
       end
       index = bit_hist[3] - delay_hist[2][t] + 3;
       window_bit[t][0] = history_bit(t, index);
       window_qual[t][0] = acquired_hist[2][t] && in_range(2, index);
-      window_state[t][0] = acquired_hist[2][t];
       if (centre_before && !window_qual[t][3]) close_now[t] = 1'b1;
+      if (settling(t) && edge_count >= settle_from[t]) settle_left[t]--;
     end
   endtask
 
@@ -525,11 +552,15 @@ module rwv_model;
         end
       end
       if (was_acquired) begin
-        if (residual_excess) miss_count[t]++;
-        else if (seg_count[t] > 0) miss_count[t] = 0;
-        if (cfg_loss_count != 0 && miss_count[t] >= cfg_loss_count) begin
+        // the count stops at 15, and runs on while LOSS_COUNT is 0
+        if (residual_excess) begin
+          if (miss_count[t] < 15) miss_count[t]++;
+          if (cfg_loss_count != 0 && miss_count[t] >= cfg_loss_count) begin
+            miss_count[t] = 0;
+            clear_edge[t] = edge_count + 8;
+          end
+        end else if (seg_count[t] > 0) begin
           miss_count[t] = 0;
-          clear_edge[t] = edge_count + 8;
         end
       end
     end
@@ -611,7 +642,7 @@ module rwv_model;
     acquired_before = acquired;
     case (search_phase)
       SEARCH_IDLE: begin
-        if (outstanding) begin
+        if (outstanding && !settling_before) begin
           for (int n = 1; n <= TRACKS; n++) begin
             int t;
             t = (search_last + n) % TRACKS;
@@ -655,17 +686,28 @@ module rwv_model;
       SEARCH_DECIDE: begin
         if (sample_valid && sample_count == decide_index) begin
           apply_tested = search_tested;
-          apply_acquire = search_tested && has_best && best_sum > 0 && best_sum >= 16 * cfg_floor &&
-                          (best_sum - runner_sum) >= 16 * cfg_margin;
           apply_edge = edge_count + 2;
           search_phase = SEARCH_APPLY;
         end
       end
       SEARCH_APPLY: begin
+        // FLOOR and MARGIN as after the decision edge k, RETRY and the enables as after k + 1
+        if (edge_count == apply_edge - 1) begin
+          apply_acquire = apply_tested && has_best && best_sum > 0 && best_sum >= 16 * cfg_floor &&
+                          (best_sum - runner_sum) >= 16 * cfg_margin;
+        end
         if (edge_count == apply_edge) begin
           if (apply_acquire) begin
-            acquired[search_track] = 1'b1;
-            delay[search_track] = best_delay;
+            // a clear at this edge, or a track disabled meanwhile, wins and ends the search
+            if (enabled(search_track) && clear_edge[search_track] != edge_count) begin
+              acquired[search_track] = 1'b1;
+              acquire_edge = edge_count;
+              acquire_track = search_track;
+              acquire_old_delay = delay[search_track];
+              delay[search_track] = best_delay;
+              settle_from[search_track] = edge_count + 3;
+              settle_left[search_track] = 4;
+            end
             search_phase = SEARCH_IDLE;
           end else if (!apply_tested) begin
             // An untested search counts as no try. It is repeated while the queue is outstanding as
@@ -708,6 +750,10 @@ module rwv_model;
     apply_updates();
 
     // windows, queue and closes
+    settling_before = 1'b0;
+    for (int t = 0; t < TRACKS; t++) begin
+      if (settling(t)) settling_before = 1'b1;
+    end
     if (valid_hist[3]) advance_windows();
     update_queue();
     if (write_valid) begin
