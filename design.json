@@ -68,9 +68,7 @@
       "+test=acquire",
       "+test=edges",
       "+test=random +seed=3",
-      "+test=logfull",
-      "+test=acquire_late",
-      "+test=flush_acquired"
+      "+test=logfull"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1296,8 +1296,6 @@ module rwv_tb;
       "reset_ring": tb.run_reset_ring();
       "reset_both": tb.run_reset_both();
       "acquire": tb.run_acquire();
-      "acquire_late": tb.run_acquire_late();
-      "flush_acquired": tb.run_flush_acquired();
       "logfull": tb.run_logfull();
       "edges": tb.run_edges();
       "random": tb.run_random();

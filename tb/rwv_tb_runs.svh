@@ -193,13 +193,15 @@
       int gaps [5];
       int expected;
       int first_write;
+      int untested;
+      int ended;
       tracks = '1;
       cycle_limit = 70000;
       for (int t = 0; t < TRACKS; t++) true_delay[t] = 170;
 
       // A cross-track limit of 544 per sample lies far above the crosstalk's energy, so only
       // residual excess flags a segment. Track 0 reads back with heavy noise, so every record
-      // of it is a miss, and with LOSS_COUNT at 0 the misses go on past 15 without a clear.
+      // of it is a miss, and with LOSS_COUNT at 0 the count of misses stops at 15 without a clear.
       // An ACQ_LEN of 0 steps as 1 does. Steps of 2 and 4 carry through every coefficient bit.
       noise_level[0] = 45;
       configure(tracks, 145, 176, 16, 16, 3, 0, 0, 400, 16'h0220, 16'h0021);
@@ -220,8 +222,9 @@
       rest_in_decision = 1'b0;
       wait_core(1200);
       while (track_records[0] < 17) wait_core(64);
-      if (model.miss_count[0] < 16)
-        fail($sformatf("track 0 has %0d consecutive misses, expected 16 or more", model.miss_count[0]));
+      if (model.miss_count[0] != 15 || !model.acquired[0])
+        fail($sformatf("track 0 has %0d consecutive misses and acquired %0d, expected 15 and acquired",
+                       model.miss_count[0], model.acquired[0]));
       write_left = 0;
       wait_core(220);
       wait_drained(2000);
@@ -272,16 +275,23 @@
       // Firmware clears every track while the ranges are still held. Each open segment is
       // then unverified, so every retirement closes it before the next boundary. The searches
       // see only bits that were never written, which count as 0 even though they match the
-      // readback at every delay, so each fails.
+      // readback at every delay. Such a search is untested, so it is repeated while the queue
+      // is outstanding and then ends with no track acquired and no fail bit set.
       if (model.range_count != 4) fail("the ranges retired before the searches after the writes");
+      untested = model.untested_repeats + model.untested_ends;
+      ended = model.untested_ends;
       config_write(REACQ_LO, 16'hFFFF);
       config_write(REACQ_HI, 16'hFFFF);
       check_acquisition_registers();
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.search_running()) wait_core(16);
-      if ((model.failed & tracks) == 0) fail("no search failed after the last write");
-      note($sformatf("after the writes acquired %h failed %h", model.acquired, model.failed));
+      note($sformatf("after the writes acquired %h failed %h, %0d untested searches", model.acquired, model.failed,
+                     model.untested_repeats + model.untested_ends - untested));
+      if (model.untested_repeats + model.untested_ends - untested < 2 || model.untested_ends != ended + 1)
+        fail("the searches after the last write were not repeated untested until the queue emptied");
+      if ((model.acquired & tracks) != 0 || (model.failed & tracks) != 0)
+        fail("a search after the last write acquired its track or set its fail bit");
       wait_core(100);
       freeze();
       check_status("after the searches");
@@ -543,7 +553,8 @@
 
     // ------------------------------------------------------------------
     // acquire: dead and periodic tracks, retries and fail bits, REACQ,
-    // re-acquisition after a tape slip through LOSS_COUNT, a 40-cycle rd_valid gap
+    // re-acquisition after a tape slip through LOSS_COUNT, a 40-cycle rd_valid gap,
+    // and searches that start with a write and run ahead of it
 
     task automatic run_acquire();
       bit [31:0] tracks;
@@ -624,11 +635,13 @@
       check_offsets(tracks, 1'b1);
       check_coefficients(1);
       check_logs(4);
+
+      acquire_late();
     endtask
 
-    // ------------------------------------------------------------------
-    // acquire_late: searches that start with the first bits of a write and so run ahead of it,
-    // an untested search that decides with the queue empty, and untested repeats with RETRY 0
+    // Late searches, at the end of acquire: searches that start with the first bits of a write
+    // and so run ahead of it, an untested search that decides with the queue empty, and untested
+    // repeats with RETRY 0
 
     // a register field read over the ring, judged against the value that the rules give
     task automatic expect_field(int address, int mask, int value, string what);
@@ -670,14 +683,27 @@
       freeze();
     endtask
 
-    task automatic run_acquire_late();
+    task automatic acquire_late();
       int ends;
       int waited;
-      cycle_limit = 60000;
+
+      // The write of the runs before ends and retires, and track 0 is cleared and alone. The
+      // samples run on for a while, so that the correlator is idle when the late searches start.
+      write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      wait_core(2000);
+      freeze();
+      check_status("before the late searches");
+      cycle_limit = core_edge + 45000;
+      rest_in_decision = 1'b0;
       true_delay[0] = 1005;
       main_tap[0] = 40;
       noise_level[0] = 3;
       configure(32'h0000_0001, 1000, 1191, 0, 0, 3, 1, 0);
+      config_write(REACQ_LO, 16'h0001);
+      if (model.acquired[0] || model.outstanding) fail("track 0 acquired or the queue outstanding before the late searches");
       ready_mode = 1;
       late_search(1005, "window 1000 to 1191, steps of 128");
 
@@ -726,9 +752,9 @@
       check_logs(4);
     endtask
 
-    // ------------------------------------------------------------------
-    // flush_acquired: a one-bit range retires a few edges after the acquisition that its write
-    // started, and every sample whose centre bit was written must be graded or flagged
+    // Flushes after an acquisition, at the end of edges: a one-bit range retires a few edges after
+    // the acquisition that its write started, and every sample whose centre bit was written must
+    // be graded or flagged
 
     // Per sample of the followed track, count the ones whose centre bit was written, and close
     // the count where the segment closes: at its boundary or where the one-bit range retires.
@@ -841,20 +867,30 @@
       end
       if (model.delay[16] != 300) fail($sformatf("track 16 acquired at %0d", model.delay[16]));
 
-      // two more segments and their records
+      // two more segments, and the streams stop until every record has been judged
       while (samples_now < retire_samples + 2048) wait_core(16);
-      wait_core(60);
+      freeze();
       follow_stop();
       if (follow_verified == verified) fail($sformatf("no verified record of track 16 was judged (offset %0d)", offset));
 
       // the long write ends and retires
       write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
       while (model.range_count > 0 || model.outstanding) wait_core(16);
     endtask
 
-    task automatic run_flush_acquired();
+    task automatic edges_acquired_flush();
       int near;
-      cycle_limit = 120000;
+
+      // the last write ends and retires, and track 16 alone is enabled, with its crosstalk
+      write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      freeze();
+      cycle_limit = core_edge + 90000;
+      no_crosstalk[16] = 1'b0;
       true_delay[16] = 300;
       configure(32'h0001_0000, 96, 575, 0, 0, 3, 1, 0, 2000, 2000);
       read_mode = 1;
@@ -881,13 +917,15 @@
     // ------------------------------------------------------------------
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
-    // the writes and the flush that closes it, and flushes of a whole partition
-    // that meet a boundary one to seven edges later, and a centre coefficient
-    // driven to both of its limits
+    // the writes and the flush that closes it, flushes of a whole partition
+    // that meet a boundary one to seven edges later, a centre coefficient
+    // driven to both of its limits, and flushes just after an acquisition
 
     task automatic run_edges();
       bit [31:0] tracks;
       longint retire_edge;
+      int waited;
+      int ended;
       tracks = 32'hE001_0003;
       cycle_limit = 30000;
       dead_track[29] = 1'b1;
@@ -913,24 +951,47 @@
       start_write(777);
       wait_write_done();
       wait_core(300);
-      start_write(1500);
-      wait_write_done();
+
+      // The last write runs until the earlier ranges have retired and a search of the dead
+      // track has made its only step inside it, so that the step is tested, in the search's
+      // first try. The samples then stop, so that search still waits for its decision while
+      // the write ends and its range retires.
+      start_write(30000);
+      waited = 0;
+      while (!(model.range_count == 1 && model.search_track == 29 && model.search_phase == model.SEARCH_DECIDE &&
+               model.search_attempt == 0 && model.search_tested) && waited < 10000) begin
+        wait_core(1);
+        waited++;
+      end
+      read_mode = 0;
+      write_left = 0;
+      note($sformatf("the last write ends after %0d bits, with the search of track 29 waiting for its decision",
+                     bits_after[0] - write_first[write_first.size() - 1]));
 
       // the last range retires and flushes the open segment of the unacquired track
       while (model.range_count > 0) wait_core(1);
       retire_edge = core_edge;
 
       // With no write outstanding, firmware shortens the step and narrows the window while
-      // the dead track's search is still in its first try. The repeat takes the new values,
-      // so it ends earlier than the old ones would let it.
-      read_mode = 2;
-      read_percent = 30;
+      // the dead track's search is still in its first try. That try fails, since the track
+      // reads 0, and its repeat takes the new values. The repeat reads only bits after the
+      // write, so it is untested and ends at its decision, earlier than the old values would
+      // let it, with the fail bit clear.
       config_write(ACQ_LEN, 1);
       config_write(WIN_LO, 150);
       config_write(WIN_HI, 160);
-      if (!model.search_running() || model.search_attempt != 0 || model.search_phase == model.SEARCH_APPLY)
-        fail("the search after the retirement was not in its first try when the configuration landed");
+      if (!model.search_running() || model.search_track != 29 || model.search_attempt != 0 ||
+          model.search_phase != model.SEARCH_DECIDE || !model.search_tested)
+        fail("the search after the retirement was not waiting for its first decision when the configuration landed");
+      read_mode = 2;
+      read_percent = 30;
+      while (model.search_running() && model.search_attempt == 0) wait_core(1);
+      if (!model.search_running() || model.search_length != 128 || model.search_lo != 150 || model.search_hi != 160)
+        fail("the repeat of the search of track 29 did not take the new window and step");
+      ended = model.untested_ends;
       while (model.search_running()) wait_core(1);
+      if (model.untested_ends != ended + 1 || model.failed[29])
+        fail("the repeat of the search of track 29 did not end untested with its fail bit clear");
       read_mode = 0;
       wait_core(40);
       wait_drained(2000);
@@ -957,6 +1018,7 @@
 
       edges_flushes();
       edges_limits();
+      edges_acquired_flush();
     endtask
 
     // A retirement flushes the eight channels of partition 0 at edge F, and the log takes one of
