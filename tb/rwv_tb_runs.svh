@@ -750,6 +750,51 @@
       late_search(2030, "window 2016 to 2047, RETRY 0");
       check_coefficients(0);
       check_logs(4);
+      settle_in_gap();
+    endtask
+
+    // Tracks 0 and 1 are searched with the write. The formatter stops while the first tested
+    // decision is applied, so no window update follows the acquisition and the track settles for
+    // as long as wr_valid stays low. Meanwhile no search of the other track may start, and the
+    // settling track's samples stay unverified, which its boundary record in the gap shows.
+    task automatic settle_in_gap();
+      int first;
+      int waited;
+      longint acquired_edge;
+      true_delay[1] = 2035;
+      noise_level[1] = 3;
+      config_write(RETRY, 3);
+      config_write(TRACK_EN_LO, 16'h0003);
+      config_write(REACQ_LO, 16'h0001);
+      read_mode = 1;
+      write_mode = 1;
+      start_write(20000);
+      waited = 0;
+      while (!(model.search_phase == model.SEARCH_APPLY && model.apply_tested) && waited < 12000) begin
+        wait_core(1);
+        waited++;
+      end
+      write_mode = 0;
+      first = model.search_track;
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      acquired_edge = model.acquire_edge;
+      if (!model.acquired[first] || !model.settling(first))
+        fail($sformatf("track %0d was not acquired and settling when the formatter stopped", first));
+      for (int n = 0; n < 12; n++) begin
+        wait_core(100);
+        check_status($sformatf("track %0d settling in a wr_valid gap", first));
+      end
+      if (model.search_running() || !model.settling(first) || model.acquired[1 - first])
+        fail($sformatf("a search started while track %0d settled", first));
+      note($sformatf("track %0d acquired at %0d and still settling %0d edges later", first, model.delay[first],
+                     model.edge_count - acquired_edge));
+      write_mode = 1;
+      wait_acquired(32'h0000_0003, 12000);
+      note($sformatf("track %0d acquired at %0d after the gap", 1 - first, model.delay[1 - first]));
+      freeze();
+      check_acquisition_registers();
+      check_offsets(32'h0000_0003, 1'b1);
+      check_logs(4);
     endtask
 
     // Flushes after an acquisition, at the end of edges: a one-bit range retires a few edges after
