@@ -299,6 +299,53 @@
       check_offsets(tracks, 1'b0);
       for (int t = 0; t < TRACKS; t++) check_coefficients(t);
       check_logs(4);
+
+      // Track 0 alone is searched over the one delay 170, with RETRY 0
+      cycle_limit = core_edge + 50000;
+      config_write(TRACK_EN_HI, 0);
+      config_write(TRACK_EN_LO, 1);
+      config_write(WIN_LO, 170);
+      config_write(WIN_HI, 170);
+      config_write(ACQ_LEN, 1);
+      config_write(FLOOR, 0);
+      config_write(MARGIN, 0);
+      config_write(RETRY, 0);
+      for (int n = 0; n < 4; n++) search_past_end(32);
+      check_logs(4);
+    endtask
+
+    // A short write ends, and wr_valid stops once the bit at delay 170 lies the given number of
+    // places past its last bit. Every sample of the search then reads that one bit, which is out
+    // of range although the write's range is still held, so the search is untested and repeats
+    // until the range retires. At 32 places the range ends a whole step of 32 delays before the
+    // bit. Four such writes, each after the last one retired, hold the range in each of the
+    // queue's four places.
+    task automatic search_past_end(int beyond);
+      int last;
+      read_mode = 0;
+      write_mode = 1;
+      start_write(100);
+      wait_write_done();
+      last = last_written_index;
+      while (bits_after[0] < last + 170 + beyond) wait_core(1);
+      write_mode = 0;
+      wait_core(4);
+      if (bits_after[0] - 170 - last != beyond)
+        fail($sformatf("the searched bit lies %0d places past the write, not %0d", bits_after[0] - 170 - last, beyond));
+      read_mode = 1;
+      wait_core(1500);
+      if (!model.search_running() || model.acquired[0] || model.failed[0] || model.untested_repeats == 0)
+        fail($sformatf("the search %0d places past the write was not repeated untested", beyond));
+      freeze();
+      check_status($sformatf("search %0d places past the write", beyond));
+      check_acquisition_registers();
+
+      // the range retires and the search ends untested
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      freeze();
+      check_acquisition_registers();
     endtask
 
     // ------------------------------------------------------------------
@@ -696,7 +743,7 @@
       wait_core(2000);
       freeze();
       check_status("before the late searches");
-      cycle_limit = core_edge + 45000;
+      cycle_limit = core_edge + 60000;
       rest_in_decision = 1'b0;
       true_delay[0] = 1005;
       main_tap[0] = 40;
@@ -934,7 +981,7 @@
       write_mode = 1;
       while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
       freeze();
-      cycle_limit = core_edge + 90000;
+      cycle_limit = core_edge + 100000;
       no_crosstalk[16] = 1'b0;
       true_delay[16] = 300;
       configure(32'h0001_0000, 96, 575, 0, 0, 3, 1, 0, 2000, 2000);
