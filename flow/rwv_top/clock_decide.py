@@ -92,7 +92,9 @@ class Node:
         self.early = self.late = None     # sinks below, nominal, as they stand
 
     def is_pad(self):
-        return self.name.startswith("clock_pad") and self.cell in PADS
+        # A pad that a round made larger than the pad kinds stays a pad, so that it can still come out
+        # once its branch runs late (run top-42: two such buf_8 held 16 sinks 40 ps past the window)
+        return self.name.startswith("clock_pad") and self.output is not None
 
     def delay(self):
         return self.output - self.arrival
