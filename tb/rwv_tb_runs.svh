@@ -312,6 +312,61 @@
       config_write(RETRY, 0);
       for (int n = 0; n < 4; n++) search_past_end(32);
       check_logs(4);
+
+      // Track 0 alone over the delays 170 to 179
+      cycle_limit = core_edge + 45000;
+      config_write(WIN_HI, 179);
+      for (int n = 0; n < 4; n++) search_into_gap();
+      check_logs(4);
+    endtask
+
+    // Three writes, and wr_valid stops once the delays 170 to 178 read the first nine bits of
+    // the newest one. Delay 179 then reads the last of the 27 bits between the middle and the
+    // newest write, which were never written, and delay 170 reads the bit 36 places past the
+    // end of the middle write, whose range is still held. That one candidate is out of range at
+    // every sample, so the search is untested and repeats until the ranges retire. A correlator
+    // that judged the end of the middle range only modulo 32 would take delay 179 as in range
+    // and decide the search. Each call opens three ranges, so four calls hold the middle write
+    // in each of the queue's four places.
+    task automatic search_into_gap();
+      int middle_last;
+      int newest_first;
+      int repeats;
+      read_mode = 0;
+      write_mode = 1;
+      start_write(8);
+      wait_write_done();
+      wait_core(40);
+      start_write(16);
+      wait_write_done();
+      middle_last = last_written_index;
+      while (bits_after[0] < middle_last + 28) wait_core(1);
+      start_write(16);
+      wait_write_done();
+      newest_first = write_first[$];
+      if (newest_first - middle_last != 28 || model.range_count != 3)
+        fail($sformatf("the newest write starts %0d places after the middle one with %0d ranges held, expected 28 and 3",
+                       newest_first - middle_last, model.range_count));
+      while (bits_after[0] < newest_first + 170 + 8) wait_core(1);
+      write_mode = 0;
+      wait_core(4);
+      if (bits_after[0] - 170 - 8 != newest_first)
+        fail($sformatf("delay 178 reads %0d places past the first bit of the newest write", bits_after[0] - 178 - newest_first));
+      repeats = model.untested_repeats;
+      read_mode = 1;
+      wait_core(1500);
+      if (!model.search_running() || model.acquired[0] || model.failed[0] || model.untested_repeats == repeats)
+        fail("the search into the gap between two writes was not repeated untested");
+      freeze();
+      check_status("search into the gap between two writes");
+      check_acquisition_registers();
+
+      // the ranges retire and the search ends untested
+      read_mode = 1;
+      write_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      freeze();
+      check_acquisition_registers();
     endtask
 
     // A short write ends, and wr_valid stops once the bit at delay 170 lies the given number of
