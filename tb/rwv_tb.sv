@@ -134,8 +134,11 @@ module rwv_tb;
   // ------------------------------------------------------------------
   // Clocks: clk_ring is asynchronous with an odd phase
 
+  // The half periods are set from period_ns by the main initial block at time 0. The first edge waits
+  // for them, so that no flop of a random start state is clocked at time 0.
   initial begin
     clk_core = 1'b0;
+    wait (core_low_ps > 0 && core_high_ps > 0);
     forever begin
       #(core_low_ps * 1ps);
       clk_core = 1'b1;
