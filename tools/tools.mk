@@ -43,8 +43,8 @@ POPPY ?= poppy
 four_state_sim = $(POPPY) sim -nospecify --top $(1) --seed 1 $(2) $(addprefix -v ,$(3))
 
 # The bench's runs (design.json) in four states from power-up, with the kit's models: each run must exit 0,
-# print BENCH PASS and print no ERROR line. The case runs the RTL with the reset guard taken off the
-# history banks' assertion, which fires on unknown values at time 0, and must fail.
+# print BENCH PASS and print no ERROR line. The case runs the RTL with the reset value taken off the
+# merger's output valid, which then stays high through a core reset, and must fail.
 BENCH_FOUR_STATE = $(BUILD)/bench-four-state
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_MODELS = $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(MEMORY_MODELS)
@@ -58,10 +58,10 @@ bench-four-state:
 bench-four-state-case:
 	rm -rf $(BENCH_FOUR_STATE)-case
 	mkdir -p $(BENCH_FOUR_STATE)-case/rtl
-	sed -f tests/cases/hist_bank.assertion_unguarded.sed rtl/hist_bank.sv > $(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv
-	! cmp -s rtl/hist_bank.sv $(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv
+	sed -f tests/cases/rec_merge.valid_without_reset.sed rtl/rec_merge.sv > $(BENCH_FOUR_STATE)-case/rtl/rec_merge.sv
+	! cmp -s rtl/rec_merge.sv $(BENCH_FOUR_STATE)-case/rtl/rec_merge.sv
 	$(call bench_four_state,--out $(BENCH_FOUR_STATE)-case --only "+test=reset_core",\
-	  $(patsubst rtl/hist_bank.sv,$(BENCH_FOUR_STATE)-case/rtl/hist_bank.sv,$(TOP_RTL))) > /dev/null || true
+	  $(patsubst rtl/rec_merge.sv,$(BENCH_FOUR_STATE)-case/rtl/rec_merge.sv,$(TOP_RTL))) > /dev/null || true
 	grep -q '^FAIL$$' $(BENCH_FOUR_STATE)-case/report.txt
-	grep -q 'ERROR lines, first: ERROR: .*hist_bank.sv' $(BENCH_FOUR_STATE)-case/report.txt
-	@echo "case assertion without its reset guard: the bench runs failed as they must"
+	grep -q 'ERROR lines, first: ERROR .*grade_valid' $(BENCH_FOUR_STATE)-case/report.txt
+	@echo "case merger's valid without its reset value: the bench runs failed as they must"
