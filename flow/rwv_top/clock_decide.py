@@ -215,9 +215,6 @@ def main():
         for node in roots[clock]:
             measure(node)
             mark(node, clock, "")
-    for node in by_instance.values():
-        if node.children:
-            node.load_arrival = statistics.mean(c.arrival for c in node.children)
 
     # What each tree buffer and delay cell gives in another size or length, timed on the same extraction
     # by clock_dump.tcl (WHATIF)
@@ -244,8 +241,6 @@ def main():
     MIDDLE = (WINDOW[0] + WINDOW[1]) / 2
     KEEP = 0.004               # a branch inside the window by this much is left as it stands
     ROOM = 0.012               # a change must leave this much on both sides, for what it misjudges
-    MOVE_REACH = 150.0         # um from a moved cell to its new driver
-    FANOUT = 8                 # the kit's fanout limit, which binds the clock tree too
     BUFFERS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
     LIGHT = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2",
              "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"}
@@ -283,42 +278,6 @@ def main():
                         found[chosen] = total
         return found
 
-    def under(node, top):
-        """whether node stands in the subtree of top"""
-        while node is not None:
-            if node is top:
-                return True
-            node = by_instance.get(node.driver)
-        return False
-
-    def moves_at(child, lowest, highest):
-        """A late tree cell hung on a far parent carries that wire's delay and slew, which no size of
-        its own cells takes out (run top-43: two leaves of a correlator branch 250 um from their
-        parent stayed 50 ps late). Such a cell can move to a nearer net of the same clock and gate,
-        with pads in front of it where that net is early. A pad left without a load goes."""
-        found = []
-        here = by_instance.get(child.driver)
-        if here is None or child.output is None or child.name in changed:
-            return found
-        if len(here.children) == 1 and not here.is_pad():
-            return found
-        for other in by_instance.values():
-            if other is here or not other.children or other.name in changed:
-                continue
-            if (other.clock, other.gate) != (child.clock, child.gate) or under(other, child):
-                continue
-            if abs(other.x - child.x) + abs(other.y - child.y) > MOVE_REACH:
-                continue
-            if len(other.children) + getattr(other, "taken", 0) >= FANOUT:
-                continue
-            base = other.load_arrival - child.arrival
-            if base > highest:
-                continue
-            for cells, total in [((), 0.0)] + list(insertions(child.cell, highest - base).items()):
-                if lowest <= base + total <= highest:
-                    found.append((base + total, ("move", child.pin, other.name, cells)))
-        return found
-
     def options_at(child, lowest, highest):
         """changes at child that keep its sinks between lowest and highest shift: (shift, decision)"""
         options = []
@@ -349,8 +308,6 @@ def main():
                     continue
                 if lowest <= change <= highest:
                     options.append((change, ("swap", child.name, other)))
-        if highest < 0:
-            options += moves_at(child, lowest, highest)
         if child.cell == "rwv_part":
             driver = by_instance.get(child.driver)
             if driver is not None and driver.name in whatif and driver.name not in changed:
@@ -380,7 +337,7 @@ def main():
     def center(node, extra):
         """each load of node whose sinks leave the window: the whole branch moved by one change if its
         spread fits the window, else its own loads, each on its own"""
-        for child in list(node.children):
+        for child in node.children:
             early, late = child.early + extra, child.late + extra
             child.extra = extra
             if early >= WINDOW[0] + KEEP and late <= WINDOW[1] - KEEP:
@@ -403,20 +360,12 @@ def main():
                 if options:
                     shift, action = min(options, key=lambda o: (abs(o[0] - want), len(o[1][2]) if o[1][0] == "insert" else 0))
                     if action[0] == "move":
-                        decisions.append("move\t%s\t%s" % (action[1], action[2]))
+                        decisions.append("\t".join(action))
                         leaf = by_instance[action[2]]
                         leaf.children.append(child)
                         leaf.taken = getattr(leaf, "taken", 0) + 1
                         here = by_instance[child.driver]
                         here.children = [c for c in here.children if c is not child]
-                        if not here.children:
-                            decisions.append("remove\t%s" % here.name)
-                            changed.add(here.name)
-                            gone.add(here.name)
-                        if action[3]:
-                            decisions.append("insert\t%s\t%s" % (action[1], "\t".join(action[3])))
-                            added[0] += len(action[3])
-                        changed.add(child.name)
                     elif action[0] == "insert":
                         decisions.append("insert\t%s\t%s" % (action[1], "\t".join(action[2])))
                         added[0] += len(action[2])
