@@ -16,6 +16,7 @@
       bit [31:0] seen;
       longint reads_end;
       int reads;
+      int gap_left;
       tracks = '1;
       cycle_limit = 40000;
       configure(tracks, 160, 191, 64, 32, 3, 1, 2);
@@ -32,8 +33,13 @@
       // Each track reads full-scale noise for up to 100 samples right after its acquisition,
       // ending before its next segment boundary, so its first record is a miss. With
       // LOSS_COUNT at 2 a single miss clears no track.
+      //
+      // A read channel gap of 5 cycles after track 8 is found moves the delay write of track 9 to the
+      // cycle where their bank works out the next read word of track 8. That word must still be read,
+      // as the write index runs on there.
       seen = '0;
       waited = 0;
+      gap_left = 0;
       while ((model.acquired & tracks) != tracks && waited < 20000) begin
         for (int t = 0; t < TRACKS; t++) begin
           if (model.acquired[t] && !seen[t]) begin
@@ -41,9 +47,12 @@
             burst_start[t] = samples_now + 8;
             burst_end[t] = samples_now + 1 + ((32 * model.track_slot(t) - samples_now - 1) & 1023);
             if (burst_end[t] > burst_start[t] + 100) burst_end[t] = burst_start[t] + 100;
+            if (t == 8) gap_left = 5;
           end
           garbage[t] = seen[t] && samples_now >= burst_start[t] && samples_now < burst_end[t];
         end
+        read_mode = gap_left > 0 ? 0 : 1;
+        if (gap_left > 0) gap_left--;
         wait_core(1);
         waited++;
       end
