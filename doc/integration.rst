@@ -12,20 +12,14 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.2, commit 58b9f4a. It adds one core-side status
-register, ``REWRITE_COUNT`` at 0x010E, which answered DECERR before, and is
-delivered as a functional ECO on release 1.1's final routed top
-(``doc/layout.rst``, Functional ECO of release 1.2): the partition, its
-views and GDS, and the top's ports, pins, outline, power grid and every
-cell's place stay as in 1.1. ``make views`` builds the top's views from the
-ECO'd top. Unless another run is named, the figures below that come from
-the routed layouts are from ``make signoff`` on that commit (runs part-22
-and eco-11, the ECO'd top, whose start top-40 is release 1.1's top byte for
-byte), which gave SIGNOFF PASS for the partition, 1.1's top and the ECO'd
-top and was followed by the sign-off command's release runs, also SIGNOFF
-PASS (``runs/release-1.2.rst``). Apart from that register, release 1.2
-changes no port, register or cycle of the block. The open items and their
-current figures are listed in ``signoff/pending`` and in the table of
+This is release 1.3, commit 2f78eff. It mends two faults of the
+acquisition (interface specification, Acquisition and Segments and records)
+and builds the top anew from its RTL, which now holds ``REWRITE_COUNT`` (it
+came in release 1.2 as a functional ECO). The partition is release 1.1's,
+byte for byte. Unless another run is named, the figures below that come
+from the routed layouts are from the sign-off runs recorded in
+``runs/release-1.3.rst`` (partition part-23, top top-45). The open items and
+their current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
 
 
@@ -124,17 +118,23 @@ Clocks
 Both clocks run without a stop in the functional mode.
 
 Inside the block, the insertion delay from each clock port to every flop and
-SRAM clock pin lies between 4.4 and 5.0 ns at the slow corner (1.08 V,
+SRAM clock pin must lie between 4.4 and 5.0 ns at the slow corner (1.08 V,
 125 C) with 5% OCV, so the nominal insertion delay lies between 4.63 and
-4.76 ns. The trees of the read channel and the write formatter must reach
-their launching flops within the same window. The block keeps its own skew
-within 0.6 ns on ``clk_core`` and 0.8 ns on ``clk_ring``. The clock reports
-in the views give the latency and skew of each regional clock. On the
-ECO'd top (eco-11) every sink lies inside the window, but no region keeps 30 ps from both of
-its ends (see Open items).
+4.76 ns. It counts from the port: the constraints give each clock port a
+driving cell (``sg13g2_buf_4``) for its input slew, and the project's clock
+report takes that cell's delay (the port's own arrival, 0.041 to 0.045 ns
+on ``clk_core``) off every sink. The trees of the read channel and the
+write formatter must reach their launching flops within the same window.
+The block keeps its own skew within 0.6 ns on ``clk_core`` and 0.8 ns on
+``clk_ring``. The clock reports in the views give the latency and skew of
+each regional clock. On the routed top of this release (top-45) the
+history region GH misses the window at its late end: 16 of its sinks reach
+5.053 ns, and exit criterion 1 is not met (see Open items). Every other
+sink lies inside it.
 
-.. list-table:: Insertion delay and skew of the routed top, flat through both
-   levels, slow corner, 5% OCV (project's clock report, eco-11)
+.. list-table:: Insertion delay from the clock port and skew of the routed
+   top, flat through both levels, slow corner, 5% OCV (project's clock
+   report, top-45)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -143,23 +143,23 @@ its ends (see Open items).
      - Latest sink
      - Skew in the region
    * - G0 / G1 / G2 / G3 (partitions)
-     - 4.435 / 4.412 / 4.411 / 4.430 ns
-     - 4.983 / 4.958 / 4.956 / 4.977 ns
+     - 4.424 / 4.405 / 4.416 / 4.431 ns
+     - 4.971 / 4.950 / 4.962 / 4.979 ns
      - 0.155 ns
    * - GH (history banks and correlator)
      - 4.406 ns
-     - 4.993 ns
-     - 0.281 ns
+     - 5.053 ns
+     - 0.323 ns
    * - ungated
-     - 4.409 ns
-     - 4.986 ns
-     - 0.298 ns
+     - 4.428 ns
+     - 4.994 ns
+     - 0.297 ns
    * - ``clk_ring``
-     - 4.415 ns
-     - 4.921 ns
-     - 0.097 ns
+     - 4.478 ns
+     - 4.976 ns
+     - 0.071 ns
 
-Across the whole ``clk_core`` domain the skew is 0.447 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.504 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -307,7 +307,7 @@ gate of the block, and ``scan_mode`` takes the resets around their
 synchronizers. Both are held low in functional operation.
 
 .. list-table:: Scan chains at the top ports (lengths from the placement of
-   part-8 and of the top of run top-18)
+   part-23 and top-45)
    :header-rows: 1
    :widths: 22 16 62
 
@@ -316,23 +316,19 @@ synchronizers. Both are held low in functional operation.
      - Flops
    * - 0 to 31
      - ``clk_core``
-     - The partitions' chains, partition p on chains 8p to 8p+7: 479 flops
-       each, 472 on the last chain of each partition.
+     - The partitions' chains, partition p on chains 8p to 8p+7: 469 flops
+       each, 465 on the last chain of each partition.
    * - 32 to 47
      - ``clk_core``
-     - The top's: 408 flops each, 395 on chain 47.
+     - The top's: 410 flops each, 396 on chain 47.
    * - 48
      - ``clk_ring``
      - The ring side of the register ring node: 442 flops.
 
-From release 1.2, chain 34 also holds the 17 flops of ``REWRITE_COUNT``
-(425 flops), placed after ``u_rec_merge.grade_data[11]``.
-
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
-most 500 flops. The longest takes 479 shift cycles, 19.2 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-22 and the
-ECO'd top (eco-11) shifts through every chain.
-
+most 500 flops. The longest takes 469 shift cycles, 18.8 us at 25 MHz. The
+project's scan shift simulation on the routed netlists of part-23 and
+top-45 shifts through every chain.
 
 Memories
 --------
@@ -395,7 +391,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.023% in the partition and 0.087% at the top (part-22 and eco-11), 0.110%
+0.022% in the partition and 0.044% at the top (part-23 and top-45), 0.066%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -406,9 +402,8 @@ Hand-off views
 
 ``make views`` builds the views of both levels from their final layouts into
 ``build/views/rwv_part`` and ``build/views/rwv_top``. The top's final layout
-is release 1.2's, after 1.1's clock and load ECO and the functional ECO of
-the rewrite count. The partition's LEF, Liberty and SPEF are the ones the
-top was built with.
+is the one after its clock and load ECO. The partition's LEF, Liberty and
+SPEF are the ones the top was built with.
 
 .. list-table:: Views of each level (``LEVEL`` is ``rwv_top`` or ``rwv_part``)
    :header-rows: 1
@@ -470,11 +465,9 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-22 and the ECO'd top (eco-11) the
-partition's view agrees within 2.1 ps at every port, and the top's within
-11.0 ps at every input (``grade_ready``, whose new logic the ECO added) and
-11.7 ps at every output (``scan_out[8]``); on 1.1's top-39 the inputs were
-within 5.6 ps. Every input of the partition
+than 30 ps. On the layouts of part-23 and top-45 the partition's view
+agrees within 2.1 ps at every port, and the top's within 4.3 ps at every
+input and 11.0 ps at every output (``scan_out[8]``). Every input of the partition
 drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
 A Liberty view lumps a pin's capacitance at the pin, and when the
 partition's inputs carried up to 0.22 pF of wire (release 1.1's first
@@ -503,23 +496,29 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off (``make signoff`` on 58b9f4a, release 1.2, for the
-partition, release 1.1's top and the ECO'd top, and the sign-off command's
-release runs on its layouts), and every project check on the ECO'd top
-passes but one. Left open, with no effect at the ports:
+Both levels sign off with the sign-off command (part-23 and top-45, with
+their release runs, ``runs/release-1.3.rst``). Two project checks on the
+top fail and are listed in ``signoff/pending``:
 
-* No clock region keeps 30 ps from both ends of the 4.4 to 5.0 ns window
-  (``make check-clock-margin``, in ``signoff/pending``); the regions reach
-  from 4.406 to 4.993 ns on the ECO'd top. A change of the top's clock trees or of the
-  partition's views can therefore move a region out of the window, and
-  the top's clock ECO has to run again after any such change.
-* Global routing of the top leaves 14,630 tracks over the adjusted
-  capacity, 1.4% of the die; detailed routing closes it with no violation.
+* Exit criterion 1 is not met. From the clock port, 16 sinks of the history
+  region (GH), flops of the correlator and of bank 5 near (2730, 1120) um,
+  reach 5.053 ns at the slow corner with OCV, 53 ps past the window; every
+  other sink lies inside it. A chip that budgets its interfaces to the
+  window must allow for those sinks, which hold no port register.
+* No clock region keeps 30 ps from both ends of the window (``make
+  check-clock-margin``). A change of the top's clock trees or of the
+  partition's views can therefore move a region further out, and the top's
+  clock ECO has to run again after any such change.
+
+Also open, with no effect at the ports:
+
+* Global routing of the top leaves 29,829 tracks over the adjusted
+  capacity; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
-  30 ps in four of seven regions; the ECO closes the rest.
+  30 ps in only some regions; the ECO closes the rest.
 * Density: sign-off's DRC notes at both levels that density was not
   checked. The block has filler cells but no metal or active fill of its
   own, so the chip's fill has to bring its area within the kit's density
   rules.
-* The release runs leave out the kit's extra DRC rules at this size;
-  ``make signoff``'s sign-off runs on the same layouts ran them and passed.
+* The release runs leave out the kit's extra DRC rules at this size; the
+  sign-off runs on the same layouts ran them and passed.

@@ -391,7 +391,8 @@ route-top``; the rules are in the ``Makefile``). Each round:
    (``flow/rwv_top/clock_apply.tcl``).
 
 No round changes or takes out a cell that the round before changed or put
-in, so a branch cannot flip between two states. In front of a clock pin the
+in, so a branch cannot flip between two states. A pad that the balancing or
+a round put in stays removable whatever size a later round gives it. In front of a clock pin the
 last cell is always a buffer, and no tree buffer behind more than two sinks
 becomes a single-drive one, whose edge at the typical corner broke the
 150 ps limit of the clock pins (run top-23). The rounds end when nothing is

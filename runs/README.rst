@@ -568,6 +568,61 @@ before and after.
      - 
      - 0
      - 890,310 cells
+   * - top-41 (2e9903f, the rewrite count in the RTL, without the two
+       mends)
+     - ECO of two sweeps (10 rounds), GDS; clock report from the port
+       PASS on its final layout; not signed off
+     - 0.025
+     - 0.00
+     - 0.107
+     - 22,429
+     - 0
+     - 
+   * - part-23 (release 1.3)
+     - GDS, sign-off PASS, release run PASS; routed DEF release 1.1's
+       byte for byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-42 (324eaea, release 1.3's RTL)
+     - routed clean; ECO stopped in its second sweep, GH to 5.034 ns from
+       the port after the first
+     - 
+     - 
+     - 
+     - 29,829
+     - 0
+     - 
+   * - top-43 (97ea409)
+     - ECO on top-42's base with pads removable, two sweeps, GDS; GH to
+       5.053 ns
+     - 0.058
+     - 0.00
+     - 0.110
+     - 
+     - 
+     - 
+   * - top-44 (f0e404f)
+     - ECO on top-42's base with moves of late branches, stopped at round
+       12 on a pad without a load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-45 (release 1.3)
+     - top-43's ECO again on the same base, GDS, sign-off PASS,
+       release run PASS; clock report FAIL (GH), margin FAIL
+     - 0.060 S
+     - 0.00
+     - 0.108 S
+     - 29,829
+     - 0
+     - 890,469 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -601,6 +656,7 @@ holds part-21 and top-39, ``make signoff`` and the release runs of release
 1.1. ``eco-rewrite-count.rst`` holds eco-1 to eco-10, the functional ECO
 of release 1.2 on release 1.1's final routed top, and ``release-1.2.rst``
 holds part-22, top-40 and eco-11, ``make signoff`` and the release runs of
-release 1.2. The partition's RTL moved between runs (a channel's own advance
+release 1.2. ``release-1.3.rst`` holds top-41 to top-45 and part-23, the
+sign-off and release runs of release 1.3. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

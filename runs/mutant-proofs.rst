@@ -377,6 +377,33 @@ access is outstanding, which we read in its RTL but did not prove. It also
 leaves out a cycle after the decode in which ``rst_n`` is low, since the
 reset clears the answer at once.
 
+Release 1.3
+-----------
+
+With the rewrite count in the RTL, ``make formal`` reads ``rtl/`` and the
+top's synthesized netlist for every proof, and the proofs and the query
+that release 1.2 ran on the patched copies are the same runs as the
+others. On the RTL of commit cde862d, whose RTL is that of release 1.3,
+``make formal`` and then ``make formal-case`` printed::
+
+    part_line58: PASS in 291 s (smtbmc --unroll z3 -- --noincr)
+    part_line563: PASS in 317 s (smtbmc --unroll z3 -- --noincr)
+    part_line212: PASS in 316 s (smtbmc --unroll z3 -- --noincr)
+    gate_ctl: PASS in 1 s (abc pdr)
+    reg_master: PASS in 1 s (abc pdr)
+    connectivity: PASS in 15 s (query of build/top/synth.v, 68 pin bits reach only registers of their own unit)
+    rewrite_count: PASS in 0 s (abc pdr)
+    reg_master_count: PASS in 1 s (abc pdr)
+
+    part_line58_case: FAIL in 192 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line563_case: FAIL in 46 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line212_case: FAIL in 28 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    gate_ctl_case: FAIL in 1 s (abc pdr)
+    reg_master_case: FAIL in 1 s (abc pdr)
+    connectivity_case: FAIL in 16 s (query of build/top/synth.v, 2 findings over 68 pin bits)
+    rewrite_count_case: FAIL in 1 s (abc pdr)
+    reg_master_count_case: FAIL in 1 s (abc pdr)
+
 What is not covered
 -------------------
 
