@@ -237,6 +237,7 @@ def main():
     inserted = os.environ.get("PREVIOUS_INSERTED", "")
     if inserted and os.path.exists(inserted):
         changed.update(line.strip() for line in open(inserted) if line.strip())
+    held = set(changed)
     added = [0]
     MIDDLE = (WINDOW[0] + WINDOW[1]) / 2
     KEEP = 0.004               # a branch inside the window by this much is left as it stands
@@ -376,7 +377,22 @@ def main():
                     set_extra(child, extra + shift)
                     continue
             if child.output is not None:
+                before = len(decisions)
                 center(child, extra)
+                # A late branch that nothing below could pull in loses its pad even where the estimate
+                # puts it early, since an early branch can be padded again in the next round. At the
+                # far end of a long wire a pad's removal gains less than its own delay, because its
+                # load then takes the wire's slow edge (run top-46: 0.21 ns foreseen, 0.06 ns measured).
+                # A branch with a cell that the round before changed waits for that to be measured.
+                if len(decisions) == before and late > WINDOW[1] and child.is_pad() and child.name not in changed \
+                        and not holds(child):
+                    decisions.append("remove\t%s" % child.name)
+                    changed.add(child.name)
+                    set_extra(child, extra - child.delay())
+
+    def holds(node):
+        """a cell at or below node that the round before changed or put in"""
+        return node.name in held or any(holds(c) for c in node.children if c.output is not None)
 
     def set_extra(node, extra):
         for child in node.children:
