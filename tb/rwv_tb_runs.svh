@@ -1074,8 +1074,9 @@
     // edges: DC offset on the edge tracks, partial segments against the mean
     // threshold, acquisition inside a write, an unacquired track at the end of
     // the writes and the flush that closes it, flushes of a whole partition
-    // that meet a boundary one to seven edges later, a centre coefficient
-    // driven to both of its limits, and flushes just after an acquisition
+    // that meet a boundary one to seven edges later, the centre coefficients
+    // of two partitions driven to both of their limits, and flushes just after
+    // an acquisition
 
     task automatic run_edges();
       bit [31:0] tracks;
@@ -1297,51 +1298,66 @@
 
     // Track 1 reads back a held level while tracks 0 to 2 write patterns of seven bits. Their seven
     // windows ask for a centre coefficient of about twice its range, so it saturates, and it is read
-    // back while it stands at the limit.
-    task automatic drive_to_limit(int level, int limit);
+    // back while it stands at the limit. Track 8, channel 0 of partition 1, does the same beside
+    // tracks 7 and 9, starting from 0, since edges enables it here for the first time. Its centre
+    // coefficient crosses 0 in both directions before it leaves for each limit, so a clamp that
+    // takes the sign of the wrong side throws it to the opposite limit or lets it wrap.
+    task automatic hold_at_limit(int track, int limit);
       int waited;
-      held_level[1] = level;
       for (int tries = 0; tries < 20; tries++) begin
         read_mode = 1;
         write_mode = 1;
         waited = 0;
-        while (model.coef_a[1][1] != limit && waited < 8000) begin
+        while (model.coef_a[track][1] != limit && waited < 8000) begin
           wait_core(1);
           waited++;
         end
         freeze();
-        if (model.coef_a[1][1] == limit) break;
+        if (model.coef_a[track][1] == limit) break;
       end
-      if (model.coef_a[1][1] != limit)
-        fail($sformatf("the centre coefficient of track 1 stands at %0d, not at %0d", model.coef_a[1][1], limit));
-      else note($sformatf("track 1 at the limit %0d", limit));
-      check_coefficients(1);
+      if (model.coef_a[track][1] != limit)
+        fail($sformatf("the centre coefficient of track %0d stands at %0d, not at %0d", track, model.coef_a[track][1],
+                       limit));
+      else note($sformatf("track %0d at the limit %0d", track, limit));
+      check_coefficients(track);
+    endtask
+
+    task automatic drive_to_limit(int level, int limit);
+      held_level[1] = level;
+      held_level[8] = level;
+      hold_at_limit(1, limit);
+      hold_at_limit(8, limit);
     endtask
 
     task automatic edges_limits();
       cycle_limit = core_edge + 60000;
-      configure(32'h0000_00FF, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0077);
+      configure(32'h0000_03FF, 160, 191, 64, 32, 3, 1, 0, 400, 400, 16'h0077);
       read_mode = 1;
       write_mode = 1;
       ready_mode = 1;
       align_samples(20, 90);
       start_write(40000);
-      wait_acquired(32'h0000_0007, 8000);
-      bit_pattern[0] = 16'h0068;
-      bit_pattern[1] = 16'h0056;
-      bit_pattern[2] = 16'h0067;
-      for (int t = 0; t < 3; t++) pattern_length[t] = 7;
-      held[1] = 1'b1;
+      wait_acquired(32'h0000_0387, 8000);
+      for (int first = 0; first <= 7; first += 7) begin
+        bit_pattern[first] = 16'h0068;
+        bit_pattern[first + 1] = 16'h0056;
+        bit_pattern[first + 2] = 16'h0067;
+        for (int t = first; t < first + 3; t++) pattern_length[t] = 7;
+        held[first + 1] = 1'b1;
+      end
       drive_to_limit(127, 8191);
       drive_to_limit(-127, -8192);
       drive_to_limit(127, 8191);
-      for (int t = 0; t < 3; t++) pattern_length[t] = 0;
+      for (int t = 0; t < 10; t++) pattern_length[t] = 0;
       held[1] = 1'b0;
+      held[8] = 1'b0;
       write_left = 0;
       wait_core(400);
       freeze();
       check_coefficients(0);
       check_coefficients(2);
+      check_coefficients(7);
+      check_coefficients(9);
       check_logs(4);
     endtask
 
