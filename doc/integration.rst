@@ -12,13 +12,13 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.3, commit 2f78eff. It mends two faults of the
+This is release 1.3, commit 3ad4f2d. It mends two faults of the
 acquisition (interface specification, Acquisition and Segments and records)
 and builds the top anew from its RTL, which now holds ``REWRITE_COUNT`` (it
 came in release 1.2 as a functional ECO). The partition is release 1.1's,
 byte for byte. Unless another run is named, the figures below that come
 from the routed layouts are from the sign-off runs recorded in
-``runs/release-1.3.rst`` (partition part-23, top top-45). The open items and
+``runs/release-1.3.rst`` (partition part-24, top top-47). The open items and
 their current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
 
@@ -127,14 +127,13 @@ on ``clk_core``) off every sink. The trees of the read channel and the
 write formatter must reach their launching flops within the same window.
 The block keeps its own skew within 0.6 ns on ``clk_core`` and 0.8 ns on
 ``clk_ring``. The clock reports in the views give the latency and skew of
-each regional clock. On the routed top of this release (top-45) the
-history region GH misses the window at its late end: 16 of its sinks reach
-5.053 ns, and exit criterion 1 is not met (see Open items). Every other
-sink lies inside it.
+each regional clock. On the routed top of this release (top-47) every
+region lies inside the window, GH and the ungated region with 6 ps to
+spare at the late end (see Open items).
 
 .. list-table:: Insertion delay from the clock port and skew of the routed
    top, flat through both levels, slow corner, 5% OCV (project's clock
-   report, top-45)
+   report, top-47)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -148,8 +147,8 @@ sink lies inside it.
      - 0.155 ns
    * - GH (history banks and correlator)
      - 4.406 ns
-     - 5.053 ns
-     - 0.323 ns
+     - 4.994 ns
+     - 0.264 ns
    * - ungated
      - 4.428 ns
      - 4.994 ns
@@ -159,7 +158,7 @@ sink lies inside it.
      - 4.976 ns
      - 0.071 ns
 
-Across the whole ``clk_core`` domain the skew is 0.504 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.445 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -307,7 +306,7 @@ gate of the block, and ``scan_mode`` takes the resets around their
 synchronizers. Both are held low in functional operation.
 
 .. list-table:: Scan chains at the top ports (lengths from the placement of
-   part-23 and top-45)
+   part-24 and top-47)
    :header-rows: 1
    :widths: 22 16 62
 
@@ -327,8 +326,8 @@ synchronizers. Both are held low in functional operation.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 469 shift cycles, 18.8 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-23 and
-top-45 shifts through every chain.
+project's scan shift simulation on the routed netlists of part-24 and
+top-47 shifts through every chain.
 
 Memories
 --------
@@ -391,7 +390,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.022% in the partition and 0.044% at the top (part-23 and top-45), 0.066%
+0.023% in the partition and 0.044% at the top (part-24 and top-47), 0.066%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -465,7 +464,7 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-23 and top-45 the partition's view
+than 30 ps. On the layouts of part-24 and top-47 the partition's view
 agrees within 2.1 ps at every port, and the top's within 4.3 ps at every
 input and 11.0 ps at every output (``scan_out[8]``). Every input of the partition
 drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
@@ -496,15 +495,10 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off with the sign-off command (part-23 and top-45, with
-their release runs, ``runs/release-1.3.rst``). Two project checks on the
-top fail and are listed in ``signoff/pending``:
+Both levels sign off with the sign-off command (part-24 and top-47, with
+their release runs, ``runs/release-1.3.rst``). One project check on the
+top fails and is listed in ``signoff/pending``:
 
-* Exit criterion 1 is not met. From the clock port, 16 sinks of the history
-  region (GH), flops of the correlator and of bank 5 near (2730, 1120) um,
-  reach 5.053 ns at the slow corner with OCV, 53 ps past the window; every
-  other sink lies inside it. A chip that budgets its interfaces to the
-  window must allow for those sinks, which hold no port register.
 * No clock region keeps 30 ps from both ends of the window (``make
   check-clock-margin``). A change of the top's clock trees or of the
   partition's views can therefore move a region further out, and the top's

@@ -381,7 +381,12 @@ route-top``; the rules are in the ``Makefile``). Each round:
    same extraction, since a change of size keeps every wire. Estimated in
    their place, such changes went the wrong way where a larger buffer loaded
    a weak one, and the rounds flipped a branch back and forth. A branch that
-   is too wide is left to its own loads. The partitions' flops are placed
+   is too wide is left to its own loads. A late branch for which no change
+   below it is found loses its pad even where the estimate puts it early,
+   and the next round pads it again if it does come out early. At the far
+   end of a long wire a pad's removal gains less than its own delay,
+   because its load then takes the wire's slow edge (run top-46: 0.21 ns
+   foreseen, 0.06 ns measured). The partitions' flops are placed
    where the flat report finds them;
 4. in every round, after the clock changes, the drivers of signal nets over
    95% of the slew or load limit are made one size larger

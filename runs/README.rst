@@ -578,7 +578,7 @@ before and after.
      - 22,429
      - 0
      - 
-   * - part-23 (release 1.3)
+   * - part-23 (release 1.3's first candidate)
      - GDS, sign-off PASS, release run PASS; routed DEF release 1.1's
        byte for byte
      - 0.085 S
@@ -614,7 +614,7 @@ before and after.
      - 
      - 
      - 
-   * - top-45 (release 1.3)
+   * - top-45 (release 1.3's first candidate)
      - top-43's ECO again on the same base, GDS, sign-off PASS,
        release run PASS; clock report FAIL (GH), margin FAIL
      - 0.060 S
@@ -623,6 +623,36 @@ before and after.
      - 29,829
      - 0
      - 890,469 cells
+   * - top-46 (top-45's final database)
+     - two clock changes by hand, each routed and timed by the clock
+       report without repair: GH's two far pads out, PASS (GH to
+       4.994 ns); the pads out and their leaves moved, FAIL (GH from
+       4.354 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-24 (``make signoff``, 3ad4f2d, release 1.3)
+     - GDS, sign-off PASS, release run PASS; routed DEF part-23's byte
+       for byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-47 (``make signoff``, 3ad4f2d, release 1.3)
+     - top-45's base byte for byte, ECO with the pad rule (11 rounds),
+       GDS, sign-off PASS, release run PASS; clock report PASS, margin
+       FAIL
+     - 0.060 S
+     - 0.00
+     - 0.108 S
+     - 29,829
+     - 0
+     - 890,422 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -656,7 +686,7 @@ holds part-21 and top-39, ``make signoff`` and the release runs of release
 1.1. ``eco-rewrite-count.rst`` holds eco-1 to eco-10, the functional ECO
 of release 1.2 on release 1.1's final routed top, and ``release-1.2.rst``
 holds part-22, top-40 and eco-11, ``make signoff`` and the release runs of
-release 1.2. ``release-1.3.rst`` holds top-41 to top-45 and part-23, the
-sign-off and release runs of release 1.3. The partition's RTL moved between runs (a channel's own advance
+release 1.2. ``release-1.3.rst`` holds top-41 to top-47, part-23 and part-24,
+``make signoff`` and the release runs of release 1.3. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

@@ -404,6 +404,10 @@ others. On the RTL of commit cde862d, whose RTL is that of release 1.3,
     rewrite_count_case: FAIL in 1 s (abc pdr)
     reg_master_count_case: FAIL in 1 s (abc pdr)
 
+The same two targets, run again in the clean clone of the release commit
+3ad4f2d after its ``make signoff``, gave the same verdicts
+(``runs/release-1.3.rst``).
+
 What is not covered
 -------------------
 
