@@ -204,13 +204,21 @@ J(start) is the index of the next sample after the search starts, and
 J(s+1) = J(s) + L + 128. For each of those samples, captured at edge k, and
 each delay d of the step, the sum S(d) gains x(t) times the bit value of
 index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0 for a bit
-that is not in range. x(t) is the track's raw sample.
+that is not in range, with the queue as it stood after edge k - 1. x(t) is
+the track's raw sample.
 
-A step *tests* its delays when, for each of its L samples and each of its
-delays up to hi, that bit of index M(k - 5) - d is in range. A search is
-*tested* when each of its steps tested its delays. A search that runs ahead
-of the write, or across bits that were never written, is therefore not
-tested, and it never acquires a delay.
+A sample of a step *misses* when, for one of the step's delays up to hi,
+the bit of index M(k - 5) - d is not in range. A step *tests* its delays
+when at most L / 2 of its L samples miss, so that every delay of a tested
+step read a bit in range in at least half of the step's samples. A search
+is *tested* when each of its steps tested its delays. A step that runs
+ahead of the write for more than half its samples sums nothing at most of
+its delays, so a search with such a step is not tested and never acquires
+a delay. The gaps between block writes leave a step tested as long as they
+are short against L. With ``wr_valid`` high at every edge, a gap of g bit
+times makes at most g + 31 samples miss, so with writes of 1,000 bit
+times, gaps of 100 and ``ACQ_LEN`` 4 (L = 512) at most 131 of a step's 512
+samples miss. Gaps in ``wr_valid`` let more samples read the same bits.
 
 The sums are scanned in ascending delay with this rule, starting from
 B = 0, R = 0 and no best delay: a sum v at delay d with v > B makes d the
@@ -224,10 +232,13 @@ captured at edge k. A tested search *acquires* the track with d(t) = best
 delay if B > 0, B >= 16 x ``FLOOR`` and B - R >= 16 x ``MARGIN``. Otherwise
 the search is repeated from J(dec) up to ``RETRY`` more times, after which
 the track's fail bit is set and the next track is taken. A search that is
-not tested neither acquires the track nor counts as one of those repeats.
-It is repeated from J(dec) if the queue is outstanding as it stood after
-edge k + 1, and otherwise it ends with the track unacquired and its fail
-bit unchanged, and the next search takes the next track. The new state is
+not tested does not acquire the track. It is repeated from J(dec) if a
+repeat is left and the queue is outstanding as it stood after edge k + 1,
+and each repeat counts against ``RETRY``, whatever ended the search before
+it. Otherwise the track is left unacquired with its fail bit clear, and the
+next search takes the next track. The last search of a turn therefore
+decides the fail bit. A track therefore gives up the correlator after at most ``RETRY`` + 1
+searches, even while writes keep the queue outstanding. The new state is
 taken at edge k + 2, so the window update of edge k + 5 is the first to see
 it (see Known-bit windows). At that edge the search ends, or its repeat
 starts and takes its first step at J(0) = J(dec) + 128. A search that
@@ -525,7 +536,7 @@ changes them only while no write is outstanding, except ``REACQ``.
    * - 0x000A
      - RETRY
      - 0x0003
-     - Repeats of a failed search (4 bits).
+     - Repeats of a failed or untested search (4 bits).
    * - 0x000B
      - LOSS_COUNT
      - 0x0000

@@ -316,14 +316,23 @@ A step can run before the write has reached its delays, for example when a
 search starts with the first bits of a write and the window lies above the
 128 samples before the first step. Its sums then hold nothing, or only the
 few bits that are in range, and the best of the other steps' noise would
-win. The correlator therefore marks a search as untested when any sample of
-any step finds one of the step's delays (up to the window's top) on a bit
-outside every range, and decides only on a tested search. An untested search
-is repeated from its decision sample without counting against ``RETRY``
-while the queue is outstanding, and otherwise ends without a decision. The
-mark is an OR over the 32 range masks that the accumulators already use,
-with the lags above the window's top masked off, so it costs one flop and
-the registers that carry that mask beside the range masks.
+win. The correlator therefore counts, in each step, the samples that find
+one of the step's delays (up to the window's top) on a bit outside every
+range, and marks the search as untested when that count passes half the
+step's samples. Only a tested search decides. A gap of g bit times between
+block writes costs a step up to g + 31 samples, 131 for writes of 1,000 bit
+times with gaps of 100, which a step of 512 samples (``ACQ_LEN`` 4) takes
+with room to spare. The count is 11 bits, cleared with
+the first sample of each step, and its input is the OR over the 32 range
+masks that the accumulators already use, with the lags above the window's
+top masked off.
+
+An untested search acquires nothing and counts against ``RETRY`` like a
+failed one. It is repeated while a repeat is left and the queue is
+outstanding, and otherwise ends with the fail bit clear, so that block
+writes that keep the queue outstanding never hold the correlator on one
+track. The next search then takes the next enabled, unacquired track, and
+the track that ended untested comes round again in its turn.
 
 A sum has at most 128 x 15 = 1,920 samples of magnitude 128 at most. It
 stays within 245,760 and fits 19 bits signed.
