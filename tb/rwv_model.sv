@@ -94,6 +94,13 @@ module rwv_model;
   bit apply_acquire;
   bit apply_tested;
   bit search_tested;
+
+  // Samples of the running step that missed, and the counts of the attempt's finished steps. A
+  // step with more than half of its samples missing leaves the attempt untested. The counts of
+  // the last decided attempt stay for the bench.
+  int step_missing;
+  int step_misses [$];
+  int decided_misses [$];
   int sums [32];
   int best_sum;
   int runner_sum;
@@ -146,7 +153,7 @@ module rwv_model;
   longint merge_edge;
   longint retire_edge;
 
-  // searches that ended untested, repeated or not
+  // untested searches that were repeated, and those that ended the track's turn
   int untested_repeats;
   int untested_ends;
 
@@ -311,6 +318,9 @@ module rwv_model;
     search_attempt = 0;
     search_tested = 1'b1;
     apply_tested = 1'b1;
+    step_missing = 0;
+    step_misses.delete();
+    decided_misses.delete();
     apply_acquire = 1'b0;
     apply_edge = -1;
     acquire_edge = -1;
@@ -632,6 +642,8 @@ module rwv_model;
     best_delay = 0;
     has_best = 1'b0;
     search_tested = 1'b1;
+    step_missing = 0;
+    step_misses.delete();
     for (int m = 0; m < 32; m++) sums[m] = 0;
     search_phase = SEARCH_STEP;
   endtask
@@ -660,17 +672,23 @@ module rwv_model;
       SEARCH_STEP: begin
         if (sample_valid && sample_count >= step_start && sample_count < step_start + search_length) begin
           int x;
+          bit missing;
           x = int'(signed'(samples[8*search_track +: 8]));
+          missing = 1'b0;
           for (int m = 0; m < 32; m++) begin
             int index;
             int value;
             index = bit_hist[4] - (search_lo + 32 * search_step + m);
             value = 0;
             if (in_range(1, index)) value = history_bit(search_track, index) ? 1 : -1;
-            else if (search_lo + 32 * search_step + m <= search_hi) search_tested = 1'b0;
+            else if (search_lo + 32 * search_step + m <= search_hi) missing = 1'b1;
             sums[m] += x * value;
           end
+          step_missing += int'(missing);
           if (sample_count == step_start + search_length - 1) begin
+            if (step_missing > search_length / 2) search_tested = 1'b0;
+            step_misses.push_back(step_missing);
+            step_missing = 0;
             scan_step();
             if (search_step == search_step_count - 1) begin
               decide_index = step_start + search_length + 128;
@@ -686,6 +704,7 @@ module rwv_model;
       SEARCH_DECIDE: begin
         if (sample_valid && sample_count == decide_index) begin
           apply_tested = search_tested;
+          decided_misses = step_misses;
           apply_edge = edge_count + 2;
           search_phase = SEARCH_APPLY;
         end
@@ -709,19 +728,16 @@ module rwv_model;
               settle_left[search_track] = 4;
             end
             search_phase = SEARCH_IDLE;
-          end else if (!apply_tested) begin
-            // An untested search counts as no try. It is repeated while the queue is outstanding as
-            // after the previous edge, and otherwise ends, leaving the track unacquired and its fail bit.
-            if (outstanding) begin
-              untested_repeats++;
-              begin_attempt(decide_index);
-            end else begin
-              untested_ends++;
-              search_phase = SEARCH_IDLE;
-            end
-          end else if (search_attempt < cfg_retry) begin
+          end else if (search_attempt < cfg_retry && (apply_tested || outstanding)) begin
+            // An untested search counts as a try, and is repeated only while the queue is
+            // outstanding as after the previous edge.
+            if (!apply_tested) untested_repeats++;
             search_attempt++;
             begin_attempt(decide_index);
+          end else if (!apply_tested) begin
+            // the turn ends with the track unacquired and its fail bit clear
+            untested_ends++;
+            search_phase = SEARCH_IDLE;
           end else begin
             failed[search_track] = 1'b1;
             search_phase = SEARCH_IDLE;

@@ -200,6 +200,14 @@ module rwv_tb;
   longint ready_edge;
   longint gate_edge;
 
+  // Block writes: wr_gate high for block_high bit times and low for block_low, repeating, counted
+  // from block_position. wr_gate is also low for the bits whose indices lie in one of the gaps.
+  int block_high;
+  int block_low;
+  int block_position;
+  int gap_first [$];
+  int gap_last [$];
+
   // The formatter repeats what the tape already holds while the gate is low, so bits
   // that were never written still match the readback.
   bit echo_tape;
@@ -306,8 +314,12 @@ module rwv_tb;
     write_valid = write_mode == 1 || (write_mode == 2 && tb.stimulus_chance(write_percent));
     if (rest_in_decision && (model.search_phase == model.SEARCH_DECIDE || model.search_phase == model.SEARCH_APPLY))
       write_valid = 1'b0;
-    gate_now = write_left > 0 || core_edge == gate_edge;
+    gate_now = write_left > 0 || core_edge == gate_edge || (block_high > 0 && block_position < block_high);
+    for (int g = 0; g < gap_first.size(); g++) begin
+      if (bits_after[0] >= gap_first[g] && bits_after[0] <= gap_last[g]) gate_now = 1'b0;
+    end
     if (write_valid && write_left > 0) write_left--;
+    if (write_valid && block_high > 0) block_position = (block_position + 1) % (block_high + block_low);
     ready = ready_mode == 1 || (ready_mode == 2 && tb.stimulus_chance(ready_percent)) || core_edge == ready_edge;
     value = tb.next_random(stimulus_state);
     bits = value[47:16];
@@ -1198,6 +1210,9 @@ module rwv_tb;
     ring_reset_request = 1'b0;
     ready_edge = -1;
     gate_edge = -1;
+    block_high = 0;
+    block_low = 0;
+    block_position = 0;
     read_mode = 0;
     read_percent = 100;
     write_mode = 0;

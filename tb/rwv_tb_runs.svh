@@ -204,6 +204,8 @@
       int first_write;
       int untested;
       int ended;
+      int searches;
+      int turns;
       tracks = '1;
       cycle_limit = 70000;
       for (int t = 0; t < TRACKS; t++) true_delay[t] = 170;
@@ -284,8 +286,10 @@
       // Firmware clears every track while the ranges are still held. Each open segment is
       // then unverified, so every retirement closes it before the next boundary. The searches
       // see only bits that were never written, which count as 0 even though they match the
-      // readback at every delay. Such a search is untested, so it is repeated while the queue
-      // is outstanding and then ends with no track acquired and no fail bit set.
+      // readback at every delay. Every sample of such a search misses, so it is untested and
+      // counts as a try. A track's turn ends after RETRY + 1 = 4 searches with neither bit set,
+      // and the next track is searched, until the queue empties and the search running then
+      // ends at its decision.
       if (model.range_count != 4) fail("the ranges retired before the searches after the writes");
       untested = model.untested_repeats + model.untested_ends;
       ended = model.untested_ends;
@@ -295,10 +299,13 @@
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.search_running()) wait_core(16);
-      note($sformatf("after the writes acquired %h failed %h, %0d untested searches", model.acquired, model.failed,
-                     model.untested_repeats + model.untested_ends - untested));
-      if (model.untested_repeats + model.untested_ends - untested < 2 || model.untested_ends != ended + 1)
-        fail("the searches after the last write were not repeated untested until the queue emptied");
+      searches = model.untested_repeats + model.untested_ends - untested;
+      turns = model.untested_ends - ended;
+      note($sformatf("after the writes acquired %h failed %h, %0d untested searches in %0d turns", model.acquired,
+                     model.failed, searches, turns));
+      if (turns < 2 || searches <= 4 * (turns - 1) || searches > 4 * turns)
+        fail($sformatf("%0d untested searches in %0d turns after the last write, expected turns of 4 searches and a last of 1 to 4",
+                       searches, turns));
       if ((model.acquired & tracks) != 0 || (model.failed & tracks) != 0)
         fail("a search after the last write acquired its track or set its fail bit");
       wait_core(100);
@@ -333,14 +340,16 @@
     // the newest one. Delay 179 then reads the last of the 27 bits between the middle and the
     // newest write, which were never written, and delay 170 reads the bit 36 places past the
     // end of the middle write, whose range is still held. That one candidate is out of range at
-    // every sample, so the search is untested and repeats until the ranges retire. A correlator
-    // that judged the end of the middle range only modulo 32 would take delay 179 as in range
-    // and decide the search. Each call opens three ranges, so four calls hold the middle write
-    // in each of the queue's four places.
+    // every sample, so every sample misses and each search is untested. With RETRY 0 it ends
+    // at its decision, and the next search takes track 0 again, until the ranges retire. A
+    // correlator that judged the end of the middle range only modulo 32 would take delay 179
+    // as in range and decide the search. Each call opens three ranges, so four calls hold the
+    // middle write in each of the queue's four places.
     task automatic search_into_gap();
       int middle_last;
       int newest_first;
       int repeats;
+      int ends;
       read_mode = 0;
       write_mode = 1;
       start_write(8);
@@ -362,15 +371,17 @@
       if (bits_after[0] - 170 - 8 != newest_first)
         fail($sformatf("delay 178 reads %0d places past the first bit of the newest write", bits_after[0] - 178 - newest_first));
       repeats = model.untested_repeats;
+      ends = model.untested_ends;
       read_mode = 1;
       wait_core(1500);
-      if (!model.search_running() || model.acquired[0] || model.failed[0] || model.untested_repeats == repeats)
-        fail("the search into the gap between two writes was not repeated untested");
+      if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
+        fail($sformatf("the searches into the gap between two writes: %0d ended and %0d repeated untested, expected 2 or more and none",
+                       model.untested_ends - ends, model.untested_repeats - repeats));
       freeze();
       check_status("search into the gap between two writes");
       check_acquisition_registers();
 
-      // the ranges retire and the search ends untested
+      // the ranges retire and the last search ends untested
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
@@ -380,12 +391,15 @@
 
     // A short write ends, and wr_valid stops once the bit at delay 170 lies the given number of
     // places past its last bit. Every sample of the search then reads that one bit, which is out
-    // of range although the write's range is still held, so the search is untested and repeats
+    // of range although the write's range is still held, so every sample misses and the search
+    // is untested. With RETRY 0 it ends at its decision and the next search takes track 0 again,
     // until the range retires. At 32 places the range ends a whole step of 32 delays before the
     // bit. Four such writes, each after the last one retired, hold the range in each of the
     // queue's four places.
     task automatic search_past_end(int beyond);
       int last;
+      int repeats;
+      int ends;
       read_mode = 0;
       write_mode = 1;
       start_write(100);
@@ -396,15 +410,18 @@
       wait_core(4);
       if (bits_after[0] - 170 - last != beyond)
         fail($sformatf("the searched bit lies %0d places past the write, not %0d", bits_after[0] - 170 - last, beyond));
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
       read_mode = 1;
       wait_core(1500);
-      if (!model.search_running() || model.acquired[0] || model.failed[0] || model.untested_repeats == 0)
-        fail($sformatf("the search %0d places past the write was not repeated untested", beyond));
+      if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
+        fail($sformatf("the searches %0d places past the write: %0d ended and %0d repeated untested, expected 2 or more and none",
+                       beyond, model.untested_ends - ends, model.untested_repeats - repeats));
       freeze();
       check_status($sformatf("search %0d places past the write", beyond));
       check_acquisition_registers();
 
-      // the range retires and the search ends untested
+      // the range retires and the last search ends untested
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
@@ -665,7 +682,8 @@
     // ------------------------------------------------------------------
     // acquire: dead and periodic tracks, retries and fail bits, REACQ,
     // re-acquisition after a tape slip through LOSS_COUNT, a 40-cycle rd_valid gap,
-    // and searches that start with a write and run ahead of it
+    // searches that start with a write and run ahead of it, and block writes after
+    // both resets again
 
     task automatic run_acquire();
       bit [31:0] tracks;
@@ -748,11 +766,12 @@
       check_logs(4);
 
       acquire_late();
+      acquire_blocks();
     endtask
 
     // Late searches, at the end of acquire: searches that start with the first bits of a write
     // and so run ahead of it, an untested search that decides with the queue empty, and untested
-    // repeats with RETRY 0
+    // searches that end the track's turn with RETRY 0
 
     // a register field read over the ring, judged against the value that the rules give
     task automatic expect_field(int address, int mask, int value, string what);
@@ -766,19 +785,30 @@
     endtask
 
     // Track 0 is unacquired and the queue is empty, so a write starts its search with its first bits.
-    // The first steps find their delays outside the write, the search is untested, and the repeat
-    // from its decision must find the head's delay.
-    task automatic late_search(int delay, string what);
+    // The first step finds its delays outside the write at every sample, so the search is untested
+    // and counts as a try. With a repeat left (turn_ends 0) exactly that one search is untested, and
+    // its repeat from the decision, reading bits that the write has reached, must find the head's
+    // delay. With RETRY 0 (turn_ends 1) each untested search ends the track's turn with its fail bit
+    // clear, and the next search takes track 0 again, as the only enabled track, until one is tested.
+    task automatic late_search(int delay, string what, bit turn_ends = 1'b0);
       int repeats;
+      int ends;
       repeats = model.untested_repeats;
+      ends = model.untested_ends;
       read_mode = 1;
       write_mode = 1;
       wait_core(420);
       start_write(20000);
       wait_acquired(32'h0000_0001, 12000);
-      note($sformatf("%s: acquired at %0d after %0d untested searches", what, model.delay[0],
-                     model.untested_repeats - repeats));
-      if (model.untested_repeats == repeats) fail($sformatf("the first search (%s) was tested", what));
+      note($sformatf("%s: acquired at %0d after %0d untested searches repeated and %0d ended", what, model.delay[0],
+                     model.untested_repeats - repeats, model.untested_ends - ends));
+      if (model.untested_repeats + model.untested_ends == repeats + ends)
+        fail($sformatf("the first search (%s) was tested", what));
+      else if (!turn_ends && (model.untested_repeats != repeats + 1 || model.untested_ends != ends))
+        fail($sformatf("%s: expected one untested search, repeated", what));
+      else if (turn_ends && (model.untested_repeats != repeats || model.untested_ends - ends < 2))
+        fail($sformatf("%s: expected two or more untested searches, each ending the turn", what));
+      if (model.failed[0]) fail($sformatf("%s: the fail bit of track 0 is set", what));
       freeze();
       expect_field(OFFSET, 16'h0FFF, delay, $sformatf("OFFSET 0 (%s)", what));
       expect_field(ACQ_LO, 1, 1, $sformatf("ACQ_LO bit 0 (%s)", what));
@@ -796,6 +826,7 @@
 
     task automatic acquire_late();
       int ends;
+      int repeats;
       int waited;
 
       // The write of the runs before ends and retires, and track 0 is cleared and alone. The
@@ -828,13 +859,14 @@
 
       // A write of 8 bits starts the next search while rd_valid is low, and its range retires
       // before the search takes a sample. The search is untested and decides with the queue
-      // empty, so it ends there, leaving track 0 unacquired and its fail bit clear.
-      config_write(RETRY, 0);
+      // empty, so it ends there although RETRY leaves three repeats, leaving track 0 unacquired
+      // and its fail bit clear.
       config_write(ACQ_LEN, 1);
       config_write(WIN_LO, 2016);
       config_write(WIN_HI, 2047);
       config_write(REACQ_LO, 16'h0001);
       ends = model.untested_ends;
+      repeats = model.untested_repeats;
       write_mode = 1;
       start_write(8);
       wait_write_done();
@@ -848,7 +880,8 @@
         wait_core(1);
         waited++;
       end
-      if (model.untested_ends != ends + 1) fail("the search did not end untested with the queue empty");
+      if (model.untested_ends != ends + 1 || model.untested_repeats != repeats)
+        fail("the search did not end untested with the queue empty");
       wait_core(20);
       freeze();
       expect_field(ACQ_LO, 1, 0, "ACQ_LO bit 0 (untested, queue empty)");
@@ -857,8 +890,10 @@
       check_acquisition_registers();
 
       // With RETRY 0 and a window of 2016 to 2047 the searches run ahead of the write until it
-      // is about 2,050 bits long. None of them counts as a try, so the track is still acquired.
-      late_search(2030, "window 2016 to 2047, RETRY 0");
+      // is about 2,050 bits long. Each ends the turn of track 0, which the next search takes
+      // again, so the track is still acquired once the write has reached the window.
+      config_write(RETRY, 0);
+      late_search(2030, "window 2016 to 2047, RETRY 0", 1'b1);
       check_coefficients(0);
       check_logs(4);
       settle_in_gap();
@@ -906,6 +941,361 @@
       check_acquisition_registers();
       check_offsets(32'h0000_0003, 1'b1);
       check_logs(4);
+    endtask
+
+    // Block writes, at the end of acquire and from both resets again: writes of 1,000 bit times
+    // with gaps of 100, which keep the queue outstanding and put a gap into every search, for one
+    // track and for four; steps with exactly L / 2 and L / 2 + 1 missing samples; and untested
+    // turns that end while the queue stays outstanding, with RETRY 1 and 0
+
+    task automatic acquire_blocks();
+      // the last write ends and retires, and the tape model returns to its start values
+      write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      freeze();
+      tape_defaults(163, 26);
+      rest_in_decision = 1'b0;
+      ready_percent = 100;
+
+      // Both resets, as at power-up, with both streams running at every edge from them on. The
+      // ring reset returns the configuration to its reset values.
+      cycle_limit = core_edge + 40000;
+      read_mode = 1;
+      write_mode = 1;
+      ring_defaults();
+      power_up(1'b0);
+      for (int a = 0; a <= RING_STATUS; a++) read_expect(a, 0, ring_read_value(a), $sformatf("ring register %h", a));
+      check_acquisition_registers();
+
+      blocks_one_track();
+      blocks_four_tracks();
+      blocks_half_missing(64);
+      blocks_half_missing(65);
+      blocks_turn_ends(9, 20, 1);
+      blocks_turn_ends(14, 17, 0);
+      freeze();
+      check_acquisition_registers();
+      check_logs(2);
+    endtask
+
+    // missing samples of each step of the last decided search
+    function automatic string misses_text();
+      string text;
+      text = "";
+      for (int n = 0; n < model.decided_misses.size(); n++)
+        text = {text, n == 0 ? "" : " ", $sformatf("%0d", model.decided_misses[n])};
+      return text;
+    endfunction
+
+    // the acquired and fail bits of one track, read over the ring
+    task automatic expect_track_bits(int track, bit acquired, bit failed, string what);
+      expect_field(ACQ_LO + track / 16, 1 << (track % 16), int'(acquired) << (track % 16),
+                   $sformatf("acquired bit of track %0d (%s)", track, what));
+      expect_field(FAIL_LO + track / 16, 1 << (track % 16), int'(failed) << (track % 16),
+                   $sformatf("fail bit of track %0d (%s)", track, what));
+    endtask
+
+    // The writes end, the last range retires and the last search ends, with both streams running,
+    // so that the configuration can change.
+    task automatic blocks_quiet();
+      block_high = 0;
+      write_left = 0;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
+      gap_first.delete();
+      gap_last.delete();
+      wait_core(40);
+    endtask
+
+    // Both streams run at every edge from the resets on. Track 0 alone is enabled, with the
+    // window 1,000 to 1,191 (six steps) and the reset values of ACQ_LEN (4), FLOOR, MARGIN and
+    // RETRY (3). From the first edge after the configuration has landed, wr_gate is high for
+    // 1,000 bit times and low for 100, repeating, so the queue stays outstanding and the 3,840
+    // samples from a search's first step to its decision always meet a gap.
+    //
+    // The first search starts with the write, so its step 0, at most 255 + 511 samples after the
+    // start, finds every delay from 1,000 up outside the write at all 512 samples. It is untested
+    // and counts as a try. The repeat takes its first step 128 samples after that decision, 3,968
+    // after the first search's own, where the write has passed every delay of the window and a gap
+    // costs a step at most 100 + 31 = 131 of its 512 samples, so it is tested and finds the head
+    // at 1,050.
+    // The decision of the repeat falls at most 255 + 2 x 3,840 + 128 = 8,063 samples after the start.
+    task automatic blocks_one_track();
+      longint start_samples;
+      int repeats;
+      int ends;
+      true_delay[0] = 1050;
+      main_tap[0] = 40;
+      noise_level[0] = 3;
+      if (read_mode != 1 || write_mode != 1) fail("the streams do not run from the resets on");
+      config_write(WIN_LO, 1000);
+      config_write(WIN_HI, 1191);
+      config_write(TRACK_EN_LO, 16'h0001);
+      block_high = 1000;
+      block_low = 100;
+      block_position = 0;
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+
+      // the first search and its decision
+      while (!model.search_running()) wait_core(1);
+      start_samples = samples_now;
+      while (model.search_phase != model.SEARCH_APPLY) wait_core(1);
+      note($sformatf("first search of track 0 decided with %s samples missing per step, tested %0d", misses_text(),
+                     model.apply_tested));
+      if (model.apply_tested || model.decided_misses.size() != 6 || model.decided_misses[0] != 512)
+        fail("the first search under block writes was not untested with all 512 samples of step 0 missing");
+
+      // its repeat
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      if (!model.search_running() || model.search_attempt != 1 || model.untested_repeats != repeats + 1)
+        fail("the untested first search was not repeated as the second try");
+      while (!model.acquired[0] && samples_now - start_samples <= 8100) wait_core(1);
+      note($sformatf("track 0 acquired at %0d, %0d samples after the first search started, steps missing %s",
+                     model.delay[0], samples_now - start_samples, misses_text()));
+      if (!model.acquired[0] || samples_now - start_samples > 8063 + 3)
+        fail($sformatf("track 0 not acquired %0d samples after the first search started, expected at most 8,066",
+                       samples_now - start_samples));
+      for (int n = 0; n < model.decided_misses.size(); n++) begin
+        if (model.decided_misses[n] > 131)
+          fail($sformatf("step %0d of the repeat missed %0d samples, more than the 131 of one gap", n,
+                         model.decided_misses[n]));
+      end
+      if (model.search_attempt != 1 || model.untested_ends != ends || model.failed[0])
+        fail("track 0 was not acquired by the second try of its first turn");
+
+      // the registers while the block writes go on
+      expect_field(ACQ_LO, 16'hFFFF, 1, "ACQ_LO under block writes");
+      expect_field(FAIL_LO, 16'hFFFF, 0, "FAIL_LO under block writes");
+      expect_field(OFFSET, 16'h0FFF, 1050, "OFFSET 0 under block writes");
+      expect_field(STATUS, 16'h0007, 3, "STATUS bits 2:0 under block writes");
+      check_status("track 0 acquired under block writes");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+      wait_core(3000);
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(0);
+    endtask
+
+    // Four tracks in four partitions, with track 0 disabled, under the same block writes. Their
+    // searches take them in ascending order after track 0, the last one searched. The first search
+    // starts with the write and is untested, as above. Each later one starts more than 8,000 bits
+    // into the writes, so it is tested and acquires its track in the turn's first try.
+    task automatic blocks_four_tracks();
+      bit [31:0] tracks;
+      int order [4];
+      int delays [4];
+      int repeats;
+      bit [31:0] expected;
+      order = '{6, 11, 21, 28};
+      delays = '{1010, 1100, 1150, 1185};
+      tracks = '0;
+      for (int n = 0; n < 4; n++) begin
+        tracks[order[n]] = 1'b1;
+        true_delay[order[n]] = delays[n];
+        main_tap[order[n]] = 40;
+        noise_level[order[n]] = 3;
+      end
+      cycle_limit = core_edge + 40000;
+      config_write(TRACK_EN_LO, tracks[15:0]);
+      config_write(TRACK_EN_HI, tracks[31:16]);
+      read_mode = 1;
+      write_mode = 1;
+      block_high = 1000;
+      block_low = 100;
+      block_position = 0;
+      repeats = model.untested_repeats;
+      expected = '0;
+      for (int n = 0; n < 4; n++) begin
+        int waited;
+        expected[order[n]] = 1'b1;
+        waited = 0;
+        while (model.acquired != expected && waited < 8400) begin
+          wait_core(1);
+          waited++;
+        end
+        if (model.acquired != expected)
+          fail($sformatf("acquired %h after track %0d, expected %h", model.acquired, order[n], expected));
+        if (model.search_attempt != (n == 0 ? 1 : 0))
+          fail($sformatf("track %0d acquired in try %0d", order[n], model.search_attempt));
+        note($sformatf("track %0d acquired at %0d in try %0d", order[n], model.delay[order[n]], model.search_attempt));
+        check_acquisition_registers();
+        check_offsets(32'h1 << order[n], 1'b1);
+      end
+      if (model.untested_repeats != repeats + 1 || model.failed != 0)
+        fail("the four tracks were not acquired after one untested search");
+      expect_field(STATUS, 16'h0007, 3, "STATUS bits 2:0 with four tracks acquired under block writes");
+      check_offsets(tracks, 1'b1);
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(21);
+    endtask
+
+    // Track 3 alone, over the single delay 120 in steps of 128 samples (ACQ_LEN 1), with RETRY 1.
+    // A write acquires it first. The streams then stop with the write held open, and REACQ starts
+    // a new search with the sample index J at J(f), so its one step takes the samples J(0) to
+    // J(0) + 127, with J(0) the first multiple of 128 at or above J(f) + 128. With both streams
+    // running at every edge from then on, sample J reads the bit M(f) + J - J(f) - 4 - 120, where
+    // M(f) is the bit index that the stopped stream has reached. wr_gate is low for the bits of the
+    // first missing - 32 samples and of the last 32, so exactly that many samples miss, the first
+    // and the last among them. At 64 (L / 2) the search is tested and acquires the track at its
+    // decision. At 65 it is untested, and its repeat, which reads written bits, acquires the track.
+    task automatic blocks_half_missing(int missing);
+      int step_first;
+      int first_bit;
+      int repeats;
+      bit tested;
+      string what;
+      what = $sformatf("%0d of 128 samples missing", missing);
+      tested = missing <= 64;
+      cycle_limit = core_edge + 16000;
+      true_delay[3] = 120;
+      main_tap[3] = 40;
+      noise_level[3] = 3;
+      config_write(TRACK_EN_HI, 0);
+      config_write(TRACK_EN_LO, 16'h0008);
+      config_write(WIN_LO, 120);
+      config_write(WIN_HI, 120);
+      config_write(ACQ_LEN, 1);
+      config_write(RETRY, 1);
+      read_mode = 1;
+      write_mode = 1;
+      start_write(100000);
+      wait_acquired(32'h0000_0008, 3000);
+      while (model.settling(3)) wait_core(1);
+      wait_core(200);
+      freeze();
+      config_write(REACQ_LO, 16'h0008);
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 3)
+        fail($sformatf("no search of track 3 started in the pause (%s)", what));
+      step_first = ((samples_now + 255) / 128) * 128;
+      first_bit = bits_after[0] + step_first - samples_now - 4 - 120;
+      gap_first.push_back(first_bit);
+      gap_last.push_back(first_bit + missing - 33);
+      gap_first.push_back(first_bit + 96);
+      gap_last.push_back(first_bit + 127);
+      repeats = model.untested_repeats;
+      read_mode = 1;
+      write_mode = 1;
+      while (model.search_phase != model.SEARCH_APPLY) wait_core(1);
+      note($sformatf("%s: the step missed %s, tested %0d", what, misses_text(), model.apply_tested));
+      if (model.decided_misses.size() != 1 || model.decided_misses[0] != missing || model.apply_tested != tested)
+        fail($sformatf("%s: the model counted %s missing samples, tested %0d", what, misses_text(), model.apply_tested));
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      freeze();
+      if (tested) begin
+        if (!model.acquired[3] || model.search_running())
+          fail($sformatf("%s: the tested search did not acquire track 3", what));
+        expect_field(STATUS, 16'h0006, 2, $sformatf("STATUS bits 2:1 (%s)", what));
+        expect_field(OFFSET + 3, 16'h0FFF, 120, $sformatf("OFFSET 3 (%s)", what));
+      end else begin
+        if (model.acquired[3] || !model.search_running() || model.search_attempt != 1 ||
+            model.untested_repeats != repeats + 1)
+          fail($sformatf("%s: the untested search was not repeated", what));
+        expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s)", what));
+      end
+      expect_track_bits(3, tested, 1'b0, what);
+      check_acquisition_registers();
+
+      // an untested search's repeat finds the head
+      read_mode = 1;
+      write_mode = 1;
+      if (!tested) begin
+        wait_acquired(32'h0000_0008, 1000);
+        freeze();
+        expect_track_bits(3, 1'b1, 1'b0, $sformatf("%s, after the repeat", what));
+        expect_field(OFFSET + 3, 16'h0FFF, 120, $sformatf("OFFSET 3 (%s, after the repeat)", what));
+      end
+      check_offsets(32'h0000_0008, 1'b1);
+      blocks_quiet();
+    endtask
+
+    // Two tracks, the window 96 to 127 in one step of 128 samples (ACQ_LEN 1), and writes of 50
+    // bit times every 1,400. Each range retires before the queue holds four, so every gap stays
+    // out of range, and no sample reads all 32 delays inside one write for more than 50 - 31 = 19
+    // samples, so every step misses at least 109 of its samples and every search is untested.
+    // The first track searched ends its turn after RETRY + 1 searches with neither of its bits
+    // set, while the queue stays outstanding, and the next search takes the other track. From the
+    // edge after that search starts, the write runs on without gaps, so that search reads written
+    // bits at all but its first few samples, is tested and acquires the second track before the
+    // first track comes round again.
+    task automatic blocks_turn_ends(int track_a, int track_b, int retry);
+      bit [31:0] tracks;
+      int first;
+      int second;
+      int repeats;
+      int ends;
+      string what;
+      what = $sformatf("RETRY %0d", retry);
+      cycle_limit = core_edge + 16000;
+      tracks = (32'h1 << track_a) | (32'h1 << track_b);
+      true_delay[track_a] = 100;
+      true_delay[track_b] = 110;
+      for (int t = 0; t < TRACKS; t++) begin
+        if (tracks[t]) begin
+          main_tap[t] = 40;
+          noise_level[t] = 3;
+        end
+      end
+      config_write(TRACK_EN_LO, tracks[15:0]);
+      config_write(TRACK_EN_HI, tracks[31:16]);
+      config_write(WIN_LO, 96);
+      config_write(WIN_HI, 127);
+      config_write(ACQ_LEN, 1);
+      config_write(RETRY, retry);
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      read_mode = 1;
+      write_mode = 1;
+      block_high = 50;
+      block_low = 1350;
+      block_position = 0;
+      while (!model.search_running()) wait_core(1);
+      first = model.search_track;
+      second = first == track_a ? track_b : track_a;
+      while (!(model.search_running() && model.search_track == second) && model.acquired == 0) wait_core(1);
+      block_high = 0;
+      start_write(100000);
+      note($sformatf("%s: the turn of track %0d ended after %0d untested searches, track %0d is searched", what, first,
+                     model.untested_repeats - repeats + model.untested_ends - ends, second));
+      if (model.acquired != 0 || model.failed != 0 || model.untested_repeats != repeats + retry ||
+          model.untested_ends != ends + 1)
+        fail($sformatf("%s: the turn of track %0d did not end after %0d untested searches with its bits clear", what,
+                       first, retry + 1));
+      freeze();
+      expect_track_bits(first, 1'b0, 1'b0, $sformatf("%s, the turn of track %0d ended", what, first));
+      expect_track_bits(second, 1'b0, 1'b0, $sformatf("%s, track %0d searched", what, second));
+      expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s, track %0d searched)", what, second));
+      check_acquisition_registers();
+
+      // the second track first, then the first in its next turn
+      read_mode = 1;
+      write_mode = 1;
+      wait_acquired(32'h1 << second, 1000);
+      freeze();
+      if (model.acquired[first] || model.search_attempt != 0 || model.untested_ends != ends + 1)
+        fail($sformatf("%s: track %0d was not acquired in its first try, ahead of track %0d", what, second, first));
+      expect_track_bits(second, 1'b1, 1'b0, $sformatf("%s, track %0d acquired", what, second));
+      expect_track_bits(first, 1'b0, 1'b0, $sformatf("%s, track %0d acquired", what, second));
+      read_mode = 1;
+      write_mode = 1;
+      wait_acquired(tracks, 2000);
+      freeze();
+      if (model.failed != 0 || model.untested_ends != ends + 1 || model.untested_repeats != repeats + retry)
+        fail($sformatf("%s: track %0d was not acquired in its next turn's first try", what, first));
+      expect_track_bits(first, 1'b1, 1'b0, $sformatf("%s, both acquired", what));
+      check_acquisition_registers();
+      check_offsets(tracks, 1'b1);
+      blocks_quiet();
     endtask
 
     // Flushes after an acquisition, at the end of edges: a one-bit range retires a few edges after
@@ -1132,8 +1522,9 @@
       // With no write outstanding, firmware shortens the step and narrows the window while
       // the dead track's search is still in its first try. That try fails, since the track
       // reads 0, and its repeat takes the new values. The repeat reads only bits after the
-      // write, so it is untested and ends at its decision, earlier than the old values would
-      // let it, with the fail bit clear.
+      // write, so it is untested. It is the last try that RETRY 1 leaves, and the queue is
+      // empty, so it ends at its decision, earlier than the old values would let it, with the
+      // fail bit clear where a tested last try would set it.
       config_write(ACQ_LEN, 1);
       config_write(WIN_LO, 150);
       config_write(WIN_HI, 160);
