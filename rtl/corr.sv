@@ -4,8 +4,9 @@
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
 // after each step the 32 sums are scanned for the best and the runner-up, and the window moves on by
 // 32 delays. At the decision sample a tested search acquires the track, is repeated or sets the fail
-// bit. A search in which some sample found a candidate delay's bit out of range is untested, and is
-// repeated without counting while the queue is outstanding or else ends. The correlator keeps each
+// bit. A search with a step in which more than half the samples found a candidate delay's bit out of
+// range is untested. It counts as an attempt, and is repeated while attempts are left and the queue
+// is outstanding, or else ends with the fail bit clear. The correlator keeps each
 // track's fail bit and acquired state, while the delays live in the banks. A new delay goes out on the
 // narrow delay bus as soon as the last scan accepts it, so the bank's buffer fills before acquisition,
 // and delays come back over the banks' read chains.
@@ -210,8 +211,12 @@ module corr
   logic [4:0]                candidate_top_late;
   logic [31:0]               candidate_level;
   logic                      lag_missing;
+  logic [10:0]               missing_count;
+  logic [10:0]               missing_next;
   logic                      accumulate;
   logic                      accumulate_next;
+  logic                      step_first;
+  logic                      step_first_next;
   logic signed [SUM_W-1:0]   sample_plus;
   logic signed [SUM_W-1:0]   sample_minus;
 
@@ -252,7 +257,7 @@ module corr
                   ({2'd0, best_sum} >= {cfg_floor, 4'd0}) &
                   ({2'd0, best_sum - runner_sum} >= {cfg_margin, 4'd0});
   assign retry_tested = ~untested & ~decide_ok & (attempt < cfg_retry);
-  assign retry_untested = untested & outstanding;
+  assign retry_untested = untested & outstanding & (attempt < cfg_retry);
   assign begin_retry = (phase == SEARCH_APPLY) & (retry_tested | retry_untested);
   assign clear = reacq | lost | ~track_enabled;
 
@@ -265,6 +270,8 @@ module corr
       default: accumulate_next = 1'b0;
     endcase
   end
+
+  assign step_first_next = accumulate_next & (phase != SEARCH_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,8 +287,10 @@ module corr
       decide_ok <= 1'b0;
       fail <= '0;
       accumulate <= 1'b0;
+      step_first <= 1'b0;
     end else begin
       accumulate <= accumulate_next;
+      step_first <= step_first_next;
       case (phase)
         SEARCH_IDLE: begin
           if (start) begin
@@ -328,11 +337,10 @@ module corr
           end
         end
         SEARCH_APPLY: begin
-          // A repeat starts as a new search would at J(dec), so its first step begins at J(dec) + 128.
-          // An untested search is repeated without counting an attempt.
+          // A repeat starts as a new search would at J(dec), so its first step begins at J(dec) + 128
           if (begin_retry) begin
             phase <= SEARCH_WAIT;
-            attempt <= attempt + {3'd0, ~untested};
+            attempt <= attempt + 4'd1;
             next_index <= next_index + 16'd128;
             step_delay <= win_lo;
             search_hi <= win_hi;
@@ -471,16 +479,25 @@ module corr
     end
   end
 
-  // A candidate lag whose bit is out of range leaves the search untested
+  // missing samples of the step, more than half of them leaving the search untested
   assign candidate_level = 32'(at_least(candidate_top_late));
   assign lag_missing = |(candidate_level & ~lag_mask);
+  assign missing_next = (step_first ? 11'd0 : missing_count) + {10'd0, lag_missing};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_count <= '0;
+    end else if (accumulate) begin
+      missing_count <= missing_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       untested <= 1'b0;
     end else if ((phase == SEARCH_IDLE && start) || begin_retry) begin
       untested <= 1'b0;
-    end else if (accumulate && lag_missing) begin
+    end else if (accumulate && missing_next > {1'b0, step_units, 6'd0}) begin
       untested <= 1'b1;
     end
   end
