@@ -101,6 +101,20 @@ foreach inst $banks {
   set gap_ux($p) [expr {$x - $halo}]
 }
 set channel_uy [expr {$lower_y - $halo}]
+
+# Every wire of a middle channel leaves it at one of its two ends, where the placer had packed the bank
+# registers of this and the next column. Soft blockages over the ends keep its logic out there and let
+# the repair buffers in: 120 um at the west end, which faces the packing logic, and 60 um at the east end.
+for {set p 0} {$p < 4} {incr p} {
+  set column_lx [expr {$gap_ux($p) + $halo}]
+  set column_ux [expr {$column_lx + $bank_width}]
+  foreach {lx ux} [list [expr {$column_lx - $halo}] [expr {$column_lx + 120.0}] [expr {$column_ux - 60.0}] \
+                     [expr {$column_ux + $halo}]] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $lx [expr {$lower_y + $bank_height}] $ux $upper_y] \
+      {expr {round($value * $dbu)}}]]
+    $blockage setSoft
+  }
+}
 if {$channel_uy - $channel_ly < 40.0} {
   error [format "the horizontal channel is only %.1f um high" [expr {$channel_uy - $channel_ly}]]
 }
