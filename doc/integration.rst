@@ -274,21 +274,20 @@ A session runs as follows.
 4. Read ``ACQ_LO``, ``ACQ_HI``, ``FAIL_LO`` and ``FAIL_HI`` to follow the
    acquisition, and ``OFFSET`` for each track's delay. A failed track is
    searched again when its turn comes. With ``wr_valid`` high at every
-   edge, a gap of g bit times makes at most g + 31 samples of a step miss,
+   edge, a gap of g bit times makes at most g + 31 samples of a run miss,
    so gaps of up to 64 x max(1, ``ACQ_LEN``) - 31 bit times (225 with the
-   reset values) between writes longer than a step leave a search tested
-   once the write has passed the window. A search that starts with a
-   write and whose ``WIN_LO`` lies above the 128 to 255 samples before its
-   first step runs ahead of the write, so it is untested and repeated. A
-   track whose searches all meet longer gaps ends each turn with neither
-   its acquired nor its fail bit set and is searched again in its turn.
-   Because a search's steps fall at the same places of a regular write
-   pattern in every search, such gaps can hold a track unacquired for as
-   long as the pattern lasts, so choose ``ACQ_LEN`` of at least
-   (g + 31) / 64 for gaps of up to g bit times. A larger ``ACQ_LEN`` also
-   keeps a step from lying inside the gap of a merged range, whose bits
-   count as in range although they were not written (see Write ranges in
-   the interface specification).
+   reset values) between writes longer than a run never make a step run
+   twice. A step that meets a longer gap, or that runs ahead of the write,
+   is run again 128 x max(1, ``ACQ_LEN``) + 128 samples later, up to three
+   more times. After four missed runs the search ends untested, and it is
+   repeated while a repeat is left and a write is outstanding.
+   A track whose searches all end untested ends each turn with neither its
+   acquired nor its fail bit set and is searched again in its turn. The
+   gap of a merged range counts as in range although its bits were not
+   written (see Write ranges in the interface specification), so a run
+   that lies mostly inside one sums old data and can acquire a wrong
+   delay. A larger ``ACQ_LEN`` and a ``FLOOR`` and ``MARGIN`` above 0 make
+   that less likely.
 5. Take the grading records from the stream and rewrite what they flag.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,

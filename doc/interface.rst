@@ -197,37 +197,51 @@ It runs in steps of 32 delays: step s tests the delays D(s) + m, m = 0 to 31,
 with D(s) = lo + 32 s, and the last step is the one that reaches hi; delays
 above hi are not candidates. Let J be the *sample index*, the number of
 samples captured (``rd_valid`` high) since the reset was released, so the
-sample captured at edge k has index J. Step s accumulates over the L samples
-with indices J(s) to J(s) + L - 1, where L = 128 x max(1, ``ACQ_LEN``).
-J(0) is the first multiple of 128 that is at least J(start) + 128, where
-J(start) is the index of the next sample after the search starts, and
-J(s+1) = J(s) + L + 128. For each of those samples, captured at edge k, and
-each delay d of the step, the sum S(d) gains x(t) times the bit value of
-index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0 for a bit
-that is not in range, with the queue as it stood after edge k - 1. x(t) is
-the track's raw sample.
+sample captured at edge k has index J. The search takes its samples in
+*runs* of L = 128 x max(1, ``ACQ_LEN``): run n accumulates over the samples
+with indices J(n) to J(n) + L - 1. J(0) is the first multiple of 128 that
+is at least J(start) + 128, where J(start) is the index of the next sample
+after the search starts, and J(n+1) = J(n) + L + 128. Run 0 takes step 0.
+For each sample of a run, captured at edge k, and each delay d of the run's
+step, the sum S(d) gains x(t) times the bit value of index M(k - 5) - d: +1
+for a written 1, -1 for a written 0, and 0 for a bit that is not in range,
+with the queue as it stood after edge k - 1. x(t) is the track's raw
+sample. Every run starts from sums of 0.
 
-A sample of a step *misses* when, for one of the step's delays up to hi,
-the bit of index M(k - 5) - d is not in range. A step *tests* its delays
-when at most L / 2 of its L samples miss, so that every delay of a tested
-step read a bit in range in at least half of the step's samples. A search
-is *tested* when each of its steps tested its delays. A step that runs
-ahead of the write for more than half its samples sums nothing at most of
-its delays, so a search with such a step is not tested and never acquires
-a delay. The gaps between block writes leave a step tested as long as they
-are short against L. With ``wr_valid`` high at every edge, a gap of g bit
-times makes at most g + 31 samples miss, so with writes of 1,000 bit
-times, gaps of 100 and ``ACQ_LEN`` 4 (L = 512) at most 131 of a step's 512
-samples miss. Gaps in ``wr_valid`` let more samples read the same bits.
+A sample of a run *misses* when, for one of the step's delays up to hi, the
+bit of index M(k - 5) - d is not in range, with the queue as it stood after
+edge k - 1. A run *tests* its step when at
+most L / 2 of its L samples miss, so that every delay of a tested step read
+a bit in range in at least half of the run's samples. After a run that
+tests its step, the sums are scanned (below) and the next run takes the
+next step. A run that does not test its step is not scanned, and the next
+run takes the same step again, up to four runs of one step. If the fourth
+run does not test the step either, the search is *untested* and that run
+is its last. Otherwise the search's last run is the run that tests the last
+step. A search that is not untested is *tested*.
 
-The sums are scanned in ascending delay with this rule, starting from
-B = 0, R = 0 and no best delay: a sum v at delay d with v > B makes d the
-new best, and the old B moves to R if the old best delay is more than 2 away
-from d (and if it is larger than R). Otherwise, if d is more than 2 away from
-the best delay and v > R, R = v. The scan runs over every step of the search,
-so B and R are over the whole window.
+A run that reads ahead of the write for more than half its samples sums
+nothing at most of its delays, so it is run again over the same delays
+L + 128 samples later, when the write has moved on by as many bits, and a
+step that the write has not reached after four runs leaves the search
+untested. A gap between block writes makes a run miss only while it lies in
+the bits that the run reads. With ``wr_valid`` high at every edge, a gap of
+g bit times makes at most g + 31 samples miss, so with writes of 1,000 bit
+times, gaps of 100 and ``ACQ_LEN`` 4 (L = 512) at most 131 of a run's 512
+samples miss, and a run that a gap made miss more than half its samples is
+followed by a run of the same step that reads bits L + 128 further on. Gaps
+in ``wr_valid`` let more samples read the same bits.
+
+The sums of a run that tests its step are scanned in ascending delay with
+this rule, starting from B = 0, R = 0 and no best delay: a sum v at delay d
+with v > B makes d the new best, and the old B moves to R if the old best
+delay is more than 2 away from d (and if it is larger than R). Otherwise, if
+d is more than 2 away from the best delay and v > R, R = v. The scan runs
+over the tested run of every step of the search, so B and R are over the
+whole window.
 
 The decision falls on the sample with index J(dec) = J(last) + L + 128,
+where J(last) is the first index of the search's last run,
 captured at edge k. A tested search *acquires* the track with d(t) = best
 delay if B > 0, B >= 16 x ``FLOOR`` and B - R >= 16 x ``MARGIN``. Otherwise
 the search is repeated from J(dec) up to ``RETRY`` more times, after which
@@ -237,11 +251,12 @@ repeat is left and the queue is outstanding as it stood after edge k + 1,
 and each repeat counts against ``RETRY``, whatever ended the search before
 it. Otherwise the track is left unacquired with its fail bit clear, and the
 next search takes the next track. The last search of a turn therefore
-decides the fail bit. A track therefore gives up the correlator after at most ``RETRY`` + 1
-searches, even while writes keep the queue outstanding. The new state is
+decides the fail bit, and a track gives up the correlator after at most
+``RETRY`` + 1 searches, even while writes keep the queue outstanding. The
+new state is
 taken at edge k + 2, so the window update of edge k + 5 is the first to see
 it (see Known-bit windows). At that edge the search ends, or its repeat
-starts and takes its first step at J(0) = J(dec) + 128. A search that
+starts and takes its first run at J(0) = J(dec) + 128. A search that
 starts is finished even when the queue stops being outstanding.
 
 A search and each repeat take ``WIN_LO``, ``WIN_HI`` and ``ACQ_LEN`` as they

@@ -316,16 +316,33 @@ A step can run before the write has reached its delays, for example when a
 search starts with the first bits of a write and the window lies above the
 128 samples before the first step. Its sums then hold nothing, or only the
 few bits that are in range, and the best of the other steps' noise would
-win. The correlator therefore counts, in each step, the samples that find
-one of the step's delays (up to the window's top) on a bit outside every
-range, and marks the search as untested when that count passes half the
-step's samples. Only a tested search decides. A gap of g bit times between
-block writes costs a step up to g + 31 samples, 131 for writes of 1,000 bit
-times with gaps of 100, which a step of 512 samples (``ACQ_LEN`` 4) takes
-with room to spare. The count is 11 bits, cleared with
-the first sample of each step, and its input is the OR over the 32 range
-masks that the accumulators already use, with the lags above the window's
-top masked off.
+win. The correlator therefore counts, in each run of a step, the samples
+that find one of the step's delays (up to the window's top) on a bit
+outside every range. A run whose count passes half its samples is not
+scanned, its sums are cleared by a scan that takes nothing from them, and
+the next run, L + 128 samples later, takes the same step again. A step that
+misses in four runs leaves the search untested and ends it at once, since
+it can no longer acquire, and only a tested search decides. The count is 11 bits, cleared with the first sample of each run,
+and its input is the OR over the 32 range masks that the accumulators
+already use, with the lags above the window's top masked off. The run's
+verdict is taken one edge after its last sample, when that sample's count
+has landed, and the scan starts then.
+
+A gap of g bit times between block writes costs a run up to g + 31 samples,
+131 for writes of 1,000 bit times with gaps of 100, which a run of 512
+samples (``ACQ_LEN`` 4) takes with room to spare. With ``ACQ_LEN`` 1 a gap
+of 200 bit times can make a run miss most of its samples, and the run of
+the same step that follows reads bits 256 further on. Two runs of a step in
+a row can both miss only if g + 31 is at least L + 128 or a multiple of the
+write period lies within g + 31 bit times of L + 128. With writes of 800 to 1,200 bit times and gaps
+of up to 200 that never happens, so a regular pattern cannot hold a step in
+its gaps, as it could when every step had a single run at a fixed place in
+each search.
+
+A search that meets no written bit therefore ends after four runs of its
+first such step. The longest search tests every step only at its fourth
+run, so it takes at most 4 x (steps) x (L + 128) samples from its first run
+to the decision, about 315,000 with the reset values.
 
 An untested search acquires nothing and counts against ``RETRY`` like a
 failed one. It is repeated while a repeat is left and the queue is
@@ -341,8 +358,9 @@ With the reset values (window 96 to 4,000, ``ACQ_LEN`` 4) a search covers
 3,905 delays in 123 steps of 512 samples, each followed by 128 samples. From
 its first step to the decision it takes 123 x 640 = 78,720 samples, and the
 first step begins 128 to 255 samples after the start. A search therefore takes
-about 79,000 samples, or about 0.66 ms with a sample in each cycle. A failed
-search that is repeated takes as long again.
+about 79,000 samples, or about 0.66 ms with a sample in each cycle, when
+every step tests in its first run. Each further run of a step adds 640
+samples. A failed search that is repeated takes as long again.
 
 A track keeps its acquisition until ``REACQ``, ``LOSS_COUNT`` consecutive
 residual excesses, disabling or a ``clk_core`` reset clears it. The channel
