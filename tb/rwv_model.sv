@@ -19,6 +19,9 @@ module rwv_model;
   localparam int SEARCH_DECIDE = 2;
   localparam int SEARCH_APPLY = 3;
 
+  // runs of one step at most
+  localparam int STEP_RUNS = 4;
+
   // shadow configuration
   bit cfg_valid;
   bit [31:0] cfg_track_en;
@@ -88,19 +91,23 @@ module rwv_model;
   int search_lo;
   int search_hi;
   int search_length;
-  int step_start;
+  int run_start;
+  int step_runs;
   int decide_index;
   longint apply_edge;
   bit apply_acquire;
   bit apply_tested;
   bit search_tested;
 
-  // Samples of the running step that missed, and the counts of the attempt's finished steps. A
-  // step with more than half of its samples missing leaves the attempt untested. The counts of
-  // the last decided attempt stay for the bench.
-  int step_missing;
-  int step_misses [$];
+  // Samples of the current run that missed, and the missing count and step of each finished run
+  // of the attempt. A run with more than half of its samples missing is run again over the same
+  // step, and a step that misses in all four runs leaves the attempt untested and ends it. The
+  // runs of the last decided attempt stay for the bench.
+  int run_missing;
+  int run_misses [$];
+  int run_steps [$];
   int decided_misses [$];
+  int decided_steps [$];
   int sums [32];
   int best_sum;
   int runner_sum;
@@ -318,9 +325,11 @@ module rwv_model;
     search_attempt = 0;
     search_tested = 1'b1;
     apply_tested = 1'b1;
-    step_missing = 0;
-    step_misses.delete();
+    run_missing = 0;
+    run_misses.delete();
+    run_steps.delete();
     decided_misses.delete();
+    decided_steps.delete();
     apply_acquire = 1'b0;
     apply_edge = -1;
     acquire_edge = -1;
@@ -636,14 +645,16 @@ module rwv_model;
     search_step_count = (search_hi - search_lo) / 32 + 1;
     search_length = 128 * (cfg_acq_len > 1 ? cfg_acq_len : 1);
     search_step = 0;
-    step_start = ((start_index + 128 + 127) / 128) * 128;
+    step_runs = 1;
+    run_start = ((start_index + 128 + 127) / 128) * 128;
     best_sum = 0;
     runner_sum = 0;
     best_delay = 0;
     has_best = 1'b0;
     search_tested = 1'b1;
-    step_missing = 0;
-    step_misses.delete();
+    run_missing = 0;
+    run_misses.delete();
+    run_steps.delete();
     for (int m = 0; m < 32; m++) sums[m] = 0;
     search_phase = SEARCH_STEP;
   endtask
@@ -670,7 +681,7 @@ module rwv_model;
         end
       end
       SEARCH_STEP: begin
-        if (sample_valid && sample_count >= step_start && sample_count < step_start + search_length) begin
+        if (sample_valid && sample_count >= run_start && sample_count < run_start + search_length) begin
           int x;
           bit missing;
           x = int'(signed'(samples[8*search_track +: 8]));
@@ -684,27 +695,39 @@ module rwv_model;
             else if (search_lo + 32 * search_step + m <= search_hi) missing = 1'b1;
             sums[m] += x * value;
           end
-          step_missing += int'(missing);
-          if (sample_count == step_start + search_length - 1) begin
-            if (step_missing > search_length / 2) search_tested = 1'b0;
-            step_misses.push_back(step_missing);
-            step_missing = 0;
-            scan_step();
-            if (search_step == search_step_count - 1) begin
-              decide_index = step_start + search_length + 128;
+          run_missing += int'(missing);
+          if (sample_count == run_start + search_length - 1) begin
+            bit tested;
+            tested = run_missing <= search_length / 2;
+            run_misses.push_back(run_missing);
+            run_steps.push_back(search_step);
+            run_missing = 0;
+
+            // Only a run that tests its step is scanned. The fourth run of a step that does not
+            // test it leaves the search untested and is its last.
+            if (tested) scan_step();
+            else if (step_runs == STEP_RUNS) search_tested = 1'b0;
+            if (!search_tested || (tested && search_step == search_step_count - 1)) begin
+              decide_index = run_start + search_length + 128;
               search_phase = SEARCH_DECIDE;
             end else begin
-              search_step++;
-              step_start = step_start + search_length + 128;
-              for (int m = 0; m < 32; m++) sums[m] = 0;
+              if (tested) begin
+                search_step++;
+                step_runs = 1;
+              end else begin
+                step_runs++;
+              end
+              run_start = run_start + search_length + 128;
             end
+            for (int m = 0; m < 32; m++) sums[m] = 0;
           end
         end
       end
       SEARCH_DECIDE: begin
         if (sample_valid && sample_count == decide_index) begin
           apply_tested = search_tested;
-          decided_misses = step_misses;
+          decided_misses = run_misses;
+          decided_steps = run_steps;
           apply_edge = edge_count + 2;
           search_phase = SEARCH_APPLY;
         end

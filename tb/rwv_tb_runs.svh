@@ -206,8 +206,9 @@
       int ended;
       int searches;
       int turns;
+      bit applying;
       tracks = '1;
-      cycle_limit = 70000;
+      cycle_limit = 80000;
       for (int t = 0; t < TRACKS; t++) true_delay[t] = 170;
 
       // A cross-track limit of 544 per sample lies far above the crosstalk's energy, so only
@@ -286,10 +287,12 @@
       // Firmware clears every track while the ranges are still held. Each open segment is
       // then unverified, so every retirement closes it before the next boundary. The searches
       // see only bits that were never written, which count as 0 even though they match the
-      // readback at every delay. Every sample of such a search misses, so it is untested and
-      // counts as a try. A track's turn ends after RETRY + 1 = 4 searches with neither bit set,
-      // and the next track is searched, until the queue empties and the search running then
-      // ends at its decision.
+      // readback at every delay. Every sample of such a search misses, so each of the four runs
+      // of its one step misses and the search is untested and counts as a try. A track's turn
+      // ends after RETRY + 1 = 4 searches with neither bit set, and the next track is searched,
+      // until the queue empties and the search running then ends at its decision. A search of
+      // four runs takes about 1,200 samples, so wr_valid is high at about half the edges, which
+      // holds the ranges for more than one turn.
       if (model.range_count != 4) fail("the ranges retired before the searches after the writes");
       untested = model.untested_repeats + model.untested_ends;
       ended = model.untested_ends;
@@ -297,8 +300,15 @@
       config_write(REACQ_HI, 16'hFFFF);
       check_acquisition_registers();
       read_mode = 1;
-      write_mode = 1;
-      while (model.range_count > 0 || model.search_running()) wait_core(16);
+      write_mode = 2;
+      write_percent = 50;
+      applying = 1'b0;
+      while (model.range_count > 0 || model.search_running()) begin
+        wait_core(1);
+        if (model.search_phase == model.SEARCH_APPLY && !applying)
+          expect_four_missed_runs(128, "a search after the writes");
+        applying = model.search_phase == model.SEARCH_APPLY;
+      end
       searches = model.untested_repeats + model.untested_ends - untested;
       turns = model.untested_ends - ended;
       note($sformatf("after the writes acquired %h failed %h, %0d untested searches in %0d turns", model.acquired,
@@ -311,6 +321,7 @@
       wait_core(100);
       freeze();
       check_status("after the searches");
+      check_gate_close("after the searches");
       check_acquisition_registers();
       check_offsets(tracks, 1'b0);
       for (int t = 0; t < TRACKS; t++) check_coefficients(t);
@@ -340,8 +351,9 @@
     // the newest one. Delay 179 then reads the last of the 27 bits between the middle and the
     // newest write, which were never written, and delay 170 reads the bit 36 places past the
     // end of the middle write, whose range is still held. That one candidate is out of range at
-    // every sample, so every sample misses and each search is untested. With RETRY 0 it ends
-    // at its decision, and the next search takes track 0 again, until the ranges retire. A
+    // every sample, so every sample misses, the one step misses in all four runs and each search
+    // is untested. With RETRY 0 it ends at its decision, about 1,300 samples after its start, and
+    // the next search takes track 0 again, until the ranges retire. A
     // correlator that judged the end of the middle range only modulo 32 would take delay 179
     // as in range and decide the search. Each call opens three ranges, so four calls hold the
     // middle write in each of the queue's four places.
@@ -373,27 +385,30 @@
       repeats = model.untested_repeats;
       ends = model.untested_ends;
       read_mode = 1;
-      wait_core(1500);
+      wait_core(2600);
       if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
         fail($sformatf("the searches into the gap between two writes: %0d ended and %0d repeated untested, expected 2 or more and none",
                        model.untested_ends - ends, model.untested_repeats - repeats));
+      expect_four_missed_runs(128, "search into the gap between two writes");
       freeze();
       check_status("search into the gap between two writes");
       check_acquisition_registers();
 
-      // the ranges retire and the last search ends untested
+      // the ranges retire and the last search ends untested, which closes the gates
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
       freeze();
+      check_gate_close("after the search into the gap between two writes");
       check_acquisition_registers();
     endtask
 
     // A short write ends, and wr_valid stops once the bit at delay 170 lies the given number of
     // places past its last bit. Every sample of the search then reads that one bit, which is out
-    // of range although the write's range is still held, so every sample misses and the search
-    // is untested. With RETRY 0 it ends at its decision and the next search takes track 0 again,
-    // until the range retires. At 32 places the range ends a whole step of 32 delays before the
+    // of range although the write's range is still held, so every sample misses, the one step
+    // misses in all four runs and the search is untested. With RETRY 0 it ends at its decision
+    // and the next search takes track 0 again, until the range retires. At 32 places the range
+    // ends a whole step of 32 delays before the
     // bit. Four such writes, each after the last one retired, hold the range in each of the
     // queue's four places.
     task automatic search_past_end(int beyond);
@@ -413,20 +428,33 @@
       repeats = model.untested_repeats;
       ends = model.untested_ends;
       read_mode = 1;
-      wait_core(1500);
+      wait_core(2600);
       if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
         fail($sformatf("the searches %0d places past the write: %0d ended and %0d repeated untested, expected 2 or more and none",
                        beyond, model.untested_ends - ends, model.untested_repeats - repeats));
+      expect_four_missed_runs(128, $sformatf("search %0d places past the write", beyond));
       freeze();
       check_status($sformatf("search %0d places past the write", beyond));
       check_acquisition_registers();
 
-      // the range retires and the last search ends untested
+      // the range retires and the last search ends untested, which closes the gates
       read_mode = 1;
       write_mode = 1;
       while (model.range_count > 0 || model.outstanding || model.search_running()) wait_core(16);
       freeze();
+      check_gate_close($sformatf("after the search %0d places past the write", beyond));
       check_acquisition_registers();
+    endtask
+
+    // The last decided search had one step, which missed every sample of all four runs.
+    task automatic expect_four_missed_runs(int samples, string what);
+      bit bad;
+      bad = model.apply_tested || model.decided_misses.size() != 4;
+      for (int n = 0; n < model.decided_misses.size(); n++) begin
+        if (model.decided_misses[n] != samples || model.decided_steps[n] != 0) bad = 1'b1;
+      end
+      if (bad) fail($sformatf("%s: the last search decided with runs %s, tested %0d, expected four runs of step 0 missing %0d",
+                              what, misses_text(), model.apply_tested, samples));
     endtask
 
     // ------------------------------------------------------------------
@@ -770,8 +798,9 @@
     endtask
 
     // Late searches, at the end of acquire: searches that start with the first bits of a write
-    // and so run ahead of it, an untested search that decides with the queue empty, and untested
-    // searches that end the track's turn with RETRY 0
+    // and so run ahead of it, tested in the fourth run of a step or untested and repeated, an
+    // untested search that decides with the queue empty, and an untested search that ends the
+    // track's turn with RETRY 0
 
     // a register field read over the ring, judged against the value that the rules give
     task automatic expect_field(int address, int mask, int value, string what);
@@ -784,30 +813,70 @@
       else note($sformatf("%s %0d", what, data & mask));
     endtask
 
-    // Track 0 is unacquired and the queue is empty, so a write starts its search with its first bits.
-    // The first step finds its delays outside the write at every sample, so the search is untested
-    // and counts as a try. With a repeat left (turn_ends 0) exactly that one search is untested, and
-    // its repeat from the decision, reading bits that the write has reached, must find the head's
-    // delay. With RETRY 0 (turn_ends 1) each untested search ends the track's turn with its fail bit
-    // clear, and the next search takes track 0 again, as the only enabled track, until one is tested.
-    task automatic late_search(int delay, string what, bit turn_ends = 1'b0);
+    // Track 0 is unacquired and the queue is empty, so a write starts its search with its first bits,
+    // and the runs of step 0 read ahead of the write. Each is run again L + 128 samples later, so
+    // step 0 takes all four of its runs. Where the fourth run tests the step (first_tested 1), the
+    // search runs every later step once and acquires the head's delay in its first try. Otherwise
+    // (first_tested 0) the fourth run misses more than half its samples too, so it ends the search
+    // untested, and the search counts as a try. With a repeat left (turn_ends 0) the repeat from the
+    // decision, reading bits that the write has reached, must find the head's delay. With RETRY 0
+    // (turn_ends 1) the untested search ends the track's turn with its fail bit clear, and the next
+    // search takes track 0 again, as the only enabled track, and is tested. The samples are aligned
+    // to low to high modulo 128 at the write's start, which places the fourth run of step 0.
+    task automatic late_search(int delay, string what, int low, int high, bit first_tested, bit turn_ends = 1'b0);
       int repeats;
       int ends;
+      int waited;
+      int length;
+      bit bad;
       repeats = model.untested_repeats;
       ends = model.untested_ends;
       read_mode = 1;
       write_mode = 1;
       wait_core(420);
+      align_samples(low, high);
       start_write(20000);
+
+      // the first search's decision
+      waited = 0;
+      while (model.search_phase != model.SEARCH_APPLY && waited < 12000) begin
+        wait_core(1);
+        waited++;
+      end
+      length = model.search_length;
+      note($sformatf("%s: the first search decided with runs %s, tested %0d", what, misses_text(), model.apply_tested));
+      bad = model.apply_tested != first_tested || step_run_count(0) != 4 ||
+            (!first_tested && model.decided_misses.size() != 4);
+      for (int n = 0; n < model.decided_steps.size(); n++) begin
+        if (model.decided_steps[n] == 0 && n < 3 && model.decided_misses[n] <= length / 2) bad = 1'b1;
+        if (model.decided_steps[n] == 0 && n == 3 && (model.decided_misses[n] <= length / 2) != first_tested) bad = 1'b1;
+        if (model.decided_steps[n] > 0 && step_run_count(model.decided_steps[n]) != 1) bad = 1'b1;
+      end
+      if (bad)
+        fail($sformatf("%s: the first search was expected to run step 0 four times, tested %0d, and then %s",
+                       what, first_tested, first_tested ? "every other step once" : "to end"));
+      if (!first_tested) begin
+        while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+        freeze();
+        expect_field(ACQ_LO, 1, 0, $sformatf("ACQ_LO bit 0 (%s, untested)", what));
+        expect_field(FAIL_LO, 1, 0, $sformatf("FAIL_LO bit 0 (%s, untested)", what));
+        expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s, untested)", what));
+        check_acquisition_registers();
+        read_mode = 1;
+        write_mode = 1;
+      end
+
       wait_acquired(32'h0000_0001, 12000);
-      note($sformatf("%s: acquired at %0d after %0d untested searches repeated and %0d ended", what, model.delay[0],
-                     model.untested_repeats - repeats, model.untested_ends - ends));
-      if (model.untested_repeats + model.untested_ends == repeats + ends)
-        fail($sformatf("the first search (%s) was tested", what));
-      else if (!turn_ends && (model.untested_repeats != repeats + 1 || model.untested_ends != ends))
-        fail($sformatf("%s: expected one untested search, repeated", what));
-      else if (turn_ends && (model.untested_repeats != repeats || model.untested_ends - ends < 2))
-        fail($sformatf("%s: expected two or more untested searches, each ending the turn", what));
+      note($sformatf("%s: acquired at %0d in try %0d after %0d untested searches repeated and %0d ended", what,
+                     model.delay[0], model.search_attempt, model.untested_repeats - repeats, model.untested_ends - ends));
+      if (first_tested && (model.untested_repeats != repeats || model.untested_ends != ends || model.search_attempt != 0))
+        fail($sformatf("%s: expected the first search to acquire, with no untested search", what));
+      else if (!first_tested && !turn_ends &&
+               (model.untested_repeats != repeats + 1 || model.untested_ends != ends || model.search_attempt != 1))
+        fail($sformatf("%s: expected one untested search, repeated, and the repeat to acquire", what));
+      else if (!first_tested && turn_ends &&
+               (model.untested_repeats != repeats || model.untested_ends != ends + 1 || model.search_attempt != 0))
+        fail($sformatf("%s: expected one untested search ending the turn, and the next search to acquire", what));
       if (model.failed[0]) fail($sformatf("%s: the fail bit of track 0 is set", what));
       freeze();
       expect_field(OFFSET, 16'h0FFF, delay, $sformatf("OFFSET 0 (%s)", what));
@@ -847,7 +916,7 @@
       config_write(REACQ_LO, 16'h0001);
       if (model.acquired[0] || model.outstanding) fail("track 0 acquired or the queue outstanding before the late searches");
       ready_mode = 1;
-      late_search(1005, "window 1000 to 1191, steps of 128");
+      late_search(1005, "window 1000 to 1191, runs of 128", 85, 93, 1'b0);
 
       // the reset ACQ_LEN, a window of 2000 to 2100 and the head at 2030
       true_delay[0] = 2030;
@@ -855,12 +924,12 @@
       config_write(WIN_LO, 2000);
       config_write(WIN_HI, 2100);
       config_write(REACQ_LO, 16'h0001);
-      late_search(2030, "window 2000 to 2100, steps of 512");
+      late_search(2030, "window 2000 to 2100, runs of 512", 20, 90, 1'b1);
 
       // A write of 8 bits starts the next search while rd_valid is low, and its range retires
-      // before the search takes a sample. The search is untested and decides with the queue
-      // empty, so it ends there although RETRY leaves three repeats, leaving track 0 unacquired
-      // and its fail bit clear.
+      // before the search takes a sample. Its one step misses in all four runs, so the search is
+      // untested and decides with the queue empty. It ends there although RETRY leaves three
+      // repeats, leaving track 0 unacquired and its fail bit clear.
       config_write(ACQ_LEN, 1);
       config_write(WIN_LO, 2016);
       config_write(WIN_HI, 2047);
@@ -882,6 +951,7 @@
       end
       if (model.untested_ends != ends + 1 || model.untested_repeats != repeats)
         fail("the search did not end untested with the queue empty");
+      expect_four_missed_runs(128, "search after the write of 8 bits");
       wait_core(20);
       freeze();
       expect_field(ACQ_LO, 1, 0, "ACQ_LO bit 0 (untested, queue empty)");
@@ -889,11 +959,12 @@
       expect_field(STATUS, 16'h0006, 0, "STATUS bits 2:1 (untested, queue empty)");
       check_acquisition_registers();
 
-      // With RETRY 0 and a window of 2016 to 2047 the searches run ahead of the write until it
-      // is about 2,050 bits long. Each ends the turn of track 0, which the next search takes
-      // again, so the track is still acquired once the write has reached the window.
+      // With RETRY 0 and a window of 2016 to 2047 a search runs ahead of the write until it is
+      // about 2,050 bits long. The first search's four runs end at most 1,150 samples after the
+      // write's start, so it is untested and ends the turn of track 0. The next search takes
+      // track 0 again, and its later runs of the one step read bits that the write has reached.
       config_write(RETRY, 0);
-      late_search(2030, "window 2016 to 2047, RETRY 0", 1'b1);
+      late_search(2030, "window 2016 to 2047, RETRY 0", 20, 90, 1'b0, 1'b1);
       check_coefficients(0);
       check_logs(4);
       settle_in_gap();
@@ -945,8 +1016,10 @@
 
     // Block writes, at the end of acquire and from both resets again: writes of 1,000 bit times
     // with gaps of 100, which keep the queue outstanding and put a gap into every search, for one
-    // track and for four; steps with exactly L / 2 and L / 2 + 1 missing samples; and untested
-    // turns that end while the queue stays outstanding, with RETRY 1 and 0
+    // track and for four; writes of 1,144 bit times with gaps of 200, which make some run of every
+    // search miss, and a long gap, which makes a step miss in all four runs; runs with exactly
+    // L / 2 and L / 2 + 1 missing samples; and untested turns that end while the queue stays
+    // outstanding, with RETRY 1 and 0
 
     task automatic acquire_blocks();
       // the last write ends and retires, and the tape model returns to its start values
@@ -972,6 +1045,8 @@
 
       blocks_one_track();
       blocks_four_tracks();
+      blocks_review();
+      blocks_long_gap();
       blocks_half_missing(64);
       blocks_half_missing(65);
       blocks_turn_ends(9, 20, 1);
@@ -981,13 +1056,31 @@
       check_logs(2);
     endtask
 
-    // missing samples of each step of the last decided search
+    // the step and missing samples of each run of the last decided search
     function automatic string misses_text();
       string text;
       text = "";
       for (int n = 0; n < model.decided_misses.size(); n++)
-        text = {text, n == 0 ? "" : " ", $sformatf("%0d", model.decided_misses[n])};
+        text = {text, n == 0 ? "" : " ", $sformatf("%0d:%0d", model.decided_steps[n], model.decided_misses[n])};
       return text;
+    endfunction
+
+    // runs that the last decided search took of one step
+    function automatic int step_run_count(int step);
+      int count;
+      count = 0;
+      for (int n = 0; n < model.decided_steps.size(); n++) count += int'(model.decided_steps[n] == step);
+      return count;
+    endfunction
+
+    // the most runs that the last decided search took of one step
+    function automatic int most_step_runs();
+      int most;
+      most = 0;
+      for (int n = 0; n < model.decided_steps.size(); n++) begin
+        if (step_run_count(model.decided_steps[n]) > most) most = step_run_count(model.decided_steps[n]);
+      end
+      return most;
     endfunction
 
     // the acquired and fail bits of one track, read over the ring
@@ -1015,20 +1108,21 @@
     // Both streams run at every edge from the resets on. Track 0 alone is enabled, with the
     // window 1,000 to 1,191 (six steps) and the reset values of ACQ_LEN (4), FLOOR, MARGIN and
     // RETRY (3). From the first edge after the configuration has landed, wr_gate is high for
-    // 1,000 bit times and low for 100, repeating, so the queue stays outstanding and the 3,840
-    // samples from a search's first step to its decision always meet a gap.
+    // 1,000 bit times and low for 100, repeating, so the queue stays outstanding and the samples
+    // from a search's first run to its decision always meet a gap.
     //
-    // The first search starts with the write, so its step 0, at most 255 + 511 samples after the
-    // start, finds every delay from 1,000 up outside the write at all 512 samples. It is untested
-    // and counts as a try. The repeat takes its first step 128 samples after that decision, 3,968
-    // after the first search's own, where the write has passed every delay of the window and a gap
-    // costs a step at most 100 + 31 = 131 of its 512 samples, so it is tested and finds the head
-    // at 1,050.
-    // The decision of the repeat falls at most 255 + 2 x 3,840 + 128 = 8,063 samples after the start.
+    // The first search starts with the write, so the first run of step 0, 128 to 255 samples
+    // after the start, finds every delay from 1,000 up outside the write at all 512 samples. Step 0
+    // is run again 640 samples later. With the samples aligned to 60 to 76 modulo 128 at the start,
+    // that run begins 820 to 836 samples after the write's first bit and misses fewer than 256
+    // samples, so it tests the step. A gap then costs a run at most 100 + 31 = 131 of its 512
+    // samples, so every later step tests in one run, and the search finds the head at 1,050 in its
+    // first try. Its decision falls at most 255 + 7 x 640 = 4,735 samples after the start.
     task automatic blocks_one_track();
       longint start_samples;
       int repeats;
       int ends;
+      bit bad;
       true_delay[0] = 1050;
       main_tap[0] = 40;
       noise_level[0] = 3;
@@ -1036,6 +1130,7 @@
       config_write(WIN_LO, 1000);
       config_write(WIN_HI, 1191);
       config_write(TRACK_EN_LO, 16'h0001);
+      align_samples(60, 76);
       block_high = 1000;
       block_low = 100;
       block_position = 0;
@@ -1046,28 +1141,26 @@
       while (!model.search_running()) wait_core(1);
       start_samples = samples_now;
       while (model.search_phase != model.SEARCH_APPLY) wait_core(1);
-      note($sformatf("first search of track 0 decided with %s samples missing per step, tested %0d", misses_text(),
+      note($sformatf("first search of track 0 decided with runs (step:missing) %s, tested %0d", misses_text(),
                      model.apply_tested));
-      if (model.apply_tested || model.decided_misses.size() != 6 || model.decided_misses[0] != 512)
-        fail("the first search under block writes was not untested with all 512 samples of step 0 missing");
-
-      // its repeat
-      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
-      if (!model.search_running() || model.search_attempt != 1 || model.untested_repeats != repeats + 1)
-        fail("the untested first search was not repeated as the second try");
-      while (!model.acquired[0] && samples_now - start_samples <= 8100) wait_core(1);
-      note($sformatf("track 0 acquired at %0d, %0d samples after the first search started, steps missing %s",
-                     model.delay[0], samples_now - start_samples, misses_text()));
-      if (!model.acquired[0] || samples_now - start_samples > 8063 + 3)
-        fail($sformatf("track 0 not acquired %0d samples after the first search started, expected at most 8,066",
-                       samples_now - start_samples));
-      for (int n = 0; n < model.decided_misses.size(); n++) begin
-        if (model.decided_misses[n] > 131)
-          fail($sformatf("step %0d of the repeat missed %0d samples, more than the 131 of one gap", n,
-                         model.decided_misses[n]));
+      bad = !model.apply_tested || model.decided_misses.size() != 7 || model.decided_misses[0] != 512 ||
+            step_run_count(0) != 2 || model.decided_misses[1] > 256;
+      for (int n = 2; n < model.decided_misses.size(); n++) begin
+        if (model.decided_misses[n] > 131 || model.decided_steps[n] != n - 1)
+          bad = 1'b1;
       end
-      if (model.search_attempt != 1 || model.untested_ends != ends || model.failed[0])
-        fail("track 0 was not acquired by the second try of its first turn");
+      if (bad)
+        fail($sformatf("the first search under block writes took the runs %s, expected step 0 twice (512, then 256 or fewer) and every other step once (131 or fewer)",
+                       misses_text()));
+      while (!model.acquired[0] && samples_now - start_samples <= 4800) wait_core(1);
+      note($sformatf("track 0 acquired at %0d, %0d samples after the first search started", model.delay[0],
+                     samples_now - start_samples));
+      if (!model.acquired[0] || samples_now - start_samples > 4735 + 3)
+        fail($sformatf("track 0 not acquired %0d samples after the first search started, expected at most 4,738",
+                       samples_now - start_samples));
+      if (model.search_attempt != 0 || model.untested_ends != ends || model.untested_repeats != repeats ||
+          model.failed[0])
+        fail("track 0 was not acquired by the first try of its first turn");
 
       // the registers while the block writes go on
       expect_field(ACQ_LO, 16'hFFFF, 1, "ACQ_LO under block writes");
@@ -1086,8 +1179,10 @@
 
     // Four tracks in four partitions, with track 0 disabled, under the same block writes. Their
     // searches take them in ascending order after track 0, the last one searched. The first search
-    // starts with the write and is untested, as above. Each later one starts more than 8,000 bits
-    // into the writes, so it is tested and acquires its track in the turn's first try.
+    // starts with the write, so its step 0 reads ahead of the write in its first run and takes two
+    // or three runs, since the third begins at least 1,408 samples after the write's first bit.
+    // Each later search starts more than 4,000 bits into the writes. Every search is tested and
+    // acquires its track in the turn's first try.
     task automatic blocks_four_tracks();
       bit [31:0] tracks;
       int order [4];
@@ -1123,14 +1218,17 @@
         end
         if (model.acquired != expected)
           fail($sformatf("acquired %h after track %0d, expected %h", model.acquired, order[n], expected));
-        if (model.search_attempt != (n == 0 ? 1 : 0))
+        if (model.search_attempt != 0)
           fail($sformatf("track %0d acquired in try %0d", order[n], model.search_attempt));
+        if (n == 0 && (model.decided_misses[0] != 512 || step_run_count(0) < 2 || step_run_count(0) > 3))
+          fail($sformatf("the first search of track %0d took the runs %s, expected step 0 to miss all 512 samples of its first run and to take two or three runs",
+                         order[n], misses_text()));
         note($sformatf("track %0d acquired at %0d in try %0d", order[n], model.delay[order[n]], model.search_attempt));
         check_acquisition_registers();
         check_offsets(32'h1 << order[n], 1'b1);
       end
-      if (model.untested_repeats != repeats + 1 || model.failed != 0)
-        fail("the four tracks were not acquired after one untested search");
+      if (model.untested_repeats != repeats || model.failed != 0)
+        fail("the four tracks were not acquired without an untested search");
       expect_field(STATUS, 16'h0007, 3, "STATUS bits 2:0 with four tracks acquired under block writes");
       check_offsets(tracks, 1'b1);
       blocks_quiet();
@@ -1139,23 +1237,26 @@
       check_coefficients(21);
     endtask
 
-    // Track 3 alone, over the single delay 120 in steps of 128 samples (ACQ_LEN 1), with RETRY 1.
+    // Track 3 alone, over the single delay 120 in runs of 128 samples (ACQ_LEN 1), with RETRY 1.
     // A write acquires it first. The streams then stop with the write held open, and REACQ starts
-    // a new search with the sample index J at J(f), so its one step takes the samples J(0) to
+    // a new search with the sample index J at J(f), so its first run takes the samples J(0) to
     // J(0) + 127, with J(0) the first multiple of 128 at or above J(f) + 128. With both streams
     // running at every edge from then on, sample J reads the bit M(f) + J - J(f) - 4 - 120, where
     // M(f) is the bit index that the stopped stream has reached. wr_gate is low for the bits of the
     // first missing - 32 samples and of the last 32, so exactly that many samples miss, the first
-    // and the last among them. At 64 (L / 2) the search is tested and acquires the track at its
-    // decision. At 65 it is untested, and its repeat, which reads written bits, acquires the track.
+    // and the last among them. At 64 (L / 2) the run tests the step, and the search acquires the
+    // track at its decision, J(0) + 256. At 65 the run does not test the step, and the next run, from
+    // J(0) + 256, takes the same step again over written bits. It tests the step, so the search is
+    // tested and acquires the track at J(0) + 512, in its first try.
     task automatic blocks_half_missing(int missing);
       int step_first;
       int first_bit;
       int repeats;
-      bit tested;
+      bit twice;
+      bit bad;
       string what;
       what = $sformatf("%0d of 128 samples missing", missing);
-      tested = missing <= 64;
+      twice = missing > 64;
       cycle_limit = core_edge + 16000;
       true_delay[3] = 120;
       main_tap[3] = 40;
@@ -1186,43 +1287,186 @@
       repeats = model.untested_repeats;
       read_mode = 1;
       write_mode = 1;
+
+      // the first run misses more than half its samples, and its step is run again
+      if (twice) begin
+        while (model.run_misses.size() == 0) wait_core(1);
+        note($sformatf("%s: the first run missed %0d samples, run %0d of step %0d from sample %0d", what,
+                       model.run_misses[0], model.step_runs, model.search_step, model.run_start));
+        if (model.run_misses[0] != missing || model.search_phase != model.SEARCH_STEP || model.search_step != 0 ||
+            model.step_runs != 2 || model.run_start != step_first + 256)
+          fail($sformatf("%s: the first run missed %0d samples and was not followed by a second run of step 0 from sample %0d",
+                         what, model.run_misses[0], step_first + 256));
+        freeze();
+        expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s, second run)", what));
+        expect_track_bits(3, 1'b0, 1'b0, $sformatf("%s, second run", what));
+        check_acquisition_registers();
+        read_mode = 1;
+        write_mode = 1;
+      end
+
+      // the decision
       while (model.search_phase != model.SEARCH_APPLY) wait_core(1);
-      note($sformatf("%s: the step missed %s, tested %0d", what, misses_text(), model.apply_tested));
-      if (model.decided_misses.size() != 1 || model.decided_misses[0] != missing || model.apply_tested != tested)
-        fail($sformatf("%s: the model counted %s missing samples, tested %0d", what, misses_text(), model.apply_tested));
+      note($sformatf("%s: the search decided at sample %0d with runs (step:missing) %s, tested %0d", what,
+                     model.decide_index, misses_text(), model.apply_tested));
+      bad = !model.apply_tested || model.decided_misses.size() != (twice ? 2 : 1) || model.decided_misses[0] != missing ||
+            model.decide_index != step_first + (twice ? 512 : 256);
+      if (twice && (model.decided_misses[1] != 0 || model.decided_steps[1] != 0)) bad = 1'b1;
+      if (bad)
+        fail($sformatf("%s: the model decided at sample %0d with runs %s, tested %0d", what, model.decide_index,
+                       misses_text(), model.apply_tested));
       while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
       freeze();
-      if (tested) begin
-        if (!model.acquired[3] || model.search_running())
-          fail($sformatf("%s: the tested search did not acquire track 3", what));
-        expect_field(STATUS, 16'h0006, 2, $sformatf("STATUS bits 2:1 (%s)", what));
-        expect_field(OFFSET + 3, 16'h0FFF, 120, $sformatf("OFFSET 3 (%s)", what));
-      end else begin
-        if (model.acquired[3] || !model.search_running() || model.search_attempt != 1 ||
-            model.untested_repeats != repeats + 1)
-          fail($sformatf("%s: the untested search was not repeated", what));
-        expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s)", what));
-      end
-      expect_track_bits(3, tested, 1'b0, what);
+      if (!model.acquired[3] || model.search_running() || model.search_attempt != 0 || model.untested_repeats != repeats)
+        fail($sformatf("%s: the tested search did not acquire track 3 in its first try", what));
+      expect_field(STATUS, 16'h0006, 2, $sformatf("STATUS bits 2:1 (%s)", what));
+      expect_field(OFFSET + 3, 16'h0FFF, 120, $sformatf("OFFSET 3 (%s)", what));
+      expect_track_bits(3, 1'b1, 1'b0, what);
       check_acquisition_registers();
-
-      // an untested search's repeat finds the head
-      read_mode = 1;
-      write_mode = 1;
-      if (!tested) begin
-        wait_acquired(32'h0000_0008, 1000);
-        freeze();
-        expect_track_bits(3, 1'b1, 1'b0, $sformatf("%s, after the repeat", what));
-        expect_field(OFFSET + 3, 16'h0FFF, 120, $sformatf("OFFSET 3 (%s, after the repeat)", what));
-      end
       check_offsets(32'h0000_0008, 1'b1);
       blocks_quiet();
+    endtask
+
+    // The review's case: track 13 alone, the window 1,000 to 1,191 (six steps), runs of 128
+    // samples every 256 (ACQ_LEN 1), and writes of 1,144 bit times with gaps of 200, repeating.
+    // Each range retires before the fourth write after it opens, so no gap is merged. A search
+    // spans more than one write period, so some run of every search reads a gap for more than
+    // half its samples. The run of the same step that follows reads bits 256 further on, where
+    // the gap leaves at most 38 samples missing, so every step tests in one or two runs. Track 13
+    // is enabled once the writes have run for 6,000 bit times, and cleared twice more, each search
+    // starting a third of the write period later than the one before. The streams stop while each
+    // of these writes lands, because the model takes a snapshot some edges after the design does,
+    // and a search must start at the same sample in both. Each search must acquire the head's
+    // delay in its first try.
+    task automatic blocks_review();
+      int repeats;
+      int ends;
+      int waited;
+      cycle_limit = core_edge + 40000;
+      true_delay[13] = 1120;
+      main_tap[13] = 40;
+      noise_level[13] = 3;
+      config_write(TRACK_EN_HI, 0);
+      config_write(TRACK_EN_LO, 0);
+      config_write(WIN_LO, 1000);
+      config_write(WIN_HI, 1191);
+      config_write(ACQ_LEN, 1);
+      config_write(RETRY, 3);
+      read_mode = 1;
+      write_mode = 1;
+      block_high = 1144;
+      block_low = 200;
+      block_position = 0;
+      wait_core(6000);
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      for (int n = 0; n < 3; n++) begin
+        string what;
+        what = $sformatf("writes of 1,144 and gaps of 200, search %0d", n);
+        while (block_position != 448 * n) wait_core(1);
+        freeze();
+        if (n == 0) config_write(TRACK_EN_LO, 16'h2000);
+        else config_write(REACQ_LO, 16'h2000);
+        read_mode = 1;
+        write_mode = 1;
+        waited = 0;
+        while (model.search_phase != model.SEARCH_APPLY && waited < 3000) begin
+          wait_core(1);
+          waited++;
+        end
+        note($sformatf("%s: decided with runs (step:missing) %s, tested %0d", what, misses_text(), model.apply_tested));
+        if (!model.apply_tested || model.search_attempt != 0 || most_step_runs() != 2)
+          fail($sformatf("%s: expected a tested first try with a step run twice and none more", what));
+        while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+        if (!model.acquired[13] || model.delay[13] != 1120)
+          fail($sformatf("%s: track 13 was not acquired at 1,120", what));
+        freeze();
+        expect_field(ACQ_LO, 16'hFFFF, 16'h2000, $sformatf("ACQ_LO (%s)", what));
+        expect_field(FAIL_LO, 16'hFFFF, 0, $sformatf("FAIL_LO (%s)", what));
+        expect_field(OFFSET + 13, 16'h0FFF, 1120, $sformatf("OFFSET 13 (%s)", what));
+        expect_field(STATUS, 16'h0007, 3, $sformatf("STATUS bits 2:0 (%s)", what));
+        check_acquisition_registers();
+        check_offsets(32'h0000_2000, 1'b1);
+        read_mode = 1;
+        write_mode = 1;
+        while (model.settling(13)) wait_core(1);
+      end
+      if (model.untested_repeats != repeats || model.untested_ends != ends || model.failed != 0)
+        fail("an untested search or a fail bit under writes of 1,144 and gaps of 200");
+      freeze();
+      check_coefficients(13);
+      read_mode = 1;
+      write_mode = 1;
+    endtask
+
+    // A long gap under the same writes. The streams stop, REACQ clears track 13, and wr_gate stays
+    // low for 1,400 bit times from 50 bits after the search's start. The first run that reads into
+    // the gap for more than half its samples is run three more times, each 256 bits further on and
+    // still inside the gap, so its step misses in all four runs. The fourth ends the search untested,
+    // and the search counts as a try. Its repeat starts 128 samples after the decision, at least
+    // 1,050 bits into the gap, so the end of the gap costs a step of the repeat fewer than four
+    // runs, and the repeat acquires the head's delay in the second try.
+    task automatic blocks_long_gap();
+      int repeats;
+      int ends;
+      int waited;
+      int four;
+      bit bad;
+      cycle_limit = core_edge + 20000;
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      freeze();
+      gap_first.push_back(bits_after[0] + 50);
+      gap_last.push_back(bits_after[0] + 1449);
+      config_write(REACQ_LO, 16'h2000);
+      read_mode = 1;
+      write_mode = 1;
+      waited = 0;
+      while (model.search_phase != model.SEARCH_APPLY && waited < 6000) begin
+        wait_core(1);
+        waited++;
+      end
+      note($sformatf("long gap: the first search decided with runs (step:missing) %s, tested %0d", misses_text(),
+                     model.apply_tested));
+      four = model.decided_steps.size() - 4;
+      bad = model.apply_tested || four < 0;
+      for (int n = four; n >= 0 && n < four + 4; n++) begin
+        if (model.decided_misses[n] <= 64 || model.decided_steps[n] != model.decided_steps[four]) bad = 1'b1;
+      end
+      if (bad) fail("long gap: the first search did not end untested after a step missed in four runs");
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      if (!model.search_running() || model.search_attempt != 1 || model.untested_repeats != repeats + 1)
+        fail("long gap: the untested search was not repeated as the second try");
+      freeze();
+      expect_field(ACQ_LO, 16'hFFFF, 0, "ACQ_LO (long gap, untested)");
+      expect_field(FAIL_LO, 16'hFFFF, 0, "FAIL_LO (long gap, untested)");
+      expect_field(STATUS, 16'h0007, 7, "STATUS bits 2:0 (long gap, untested)");
+      check_acquisition_registers();
+      read_mode = 1;
+      write_mode = 1;
+      wait_acquired(32'h0000_2000, 4000);
+      note($sformatf("long gap: track 13 acquired at %0d in try %0d, the repeat's runs %s", model.delay[13],
+                     model.search_attempt, misses_text()));
+      if (model.search_attempt != 1 || model.untested_repeats != repeats + 1 || model.untested_ends != ends ||
+          model.failed != 0)
+        fail("long gap: track 13 was not acquired by the repeat of the untested search");
+      freeze();
+      expect_field(ACQ_LO, 16'hFFFF, 16'h2000, "ACQ_LO (long gap, repeat)");
+      expect_field(FAIL_LO, 16'hFFFF, 0, "FAIL_LO (long gap, repeat)");
+      expect_field(OFFSET + 13, 16'h0FFF, 1120, "OFFSET 13 (long gap, repeat)");
+      expect_field(STATUS, 16'h0007, 3, "STATUS bits 2:0 (long gap, repeat)");
+      check_acquisition_registers();
+      check_offsets(32'h0000_2000, 1'b1);
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
     endtask
 
     // Two tracks, the window 96 to 127 in one step of 128 samples (ACQ_LEN 1), and writes of 50
     // bit times every 1,400. Each range retires before the queue holds four, so every gap stays
     // out of range, and no sample reads all 32 delays inside one write for more than 50 - 31 = 19
-    // samples, so every step misses at least 109 of its samples and every search is untested.
+    // samples, so every run misses at least 109 of its samples, the one step misses in all four
+    // runs and every search is untested.
     // The first track searched ends its turn after RETRY + 1 searches with neither of its bits
     // set, while the queue stays outstanding, and the next search takes the other track. From the
     // edge after that search starts, the write runs on without gaps, so that search reads written
@@ -1645,7 +1889,7 @@
       freeze();
       config_write(REACQ_LO, 16'h0080);
       wait_core(2);
-      if (!model.search_running() || model.search_track != 7 || model.step_start + 256 != decision)
+      if (!model.search_running() || model.search_track != 7 || model.run_start + 256 != decision)
         fail($sformatf("the search of track 7 does not decide at sample %0d", decision));
       config_write(REACQ_LO, 16'h007F);
       edge_before = model.retire_edge;
