@@ -2,14 +2,15 @@
 //
 // One enabled, unacquired track at a time is correlated against 32 consecutive delays per step, over
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
-// after each step the 32 sums are scanned for the best and the runner-up, and the window moves on by
-// 32 delays. At the decision sample a tested search acquires the track, is repeated or sets the fail
-// bit. A search with a step in which more than half the samples found a candidate delay's bit out of
-// range is untested. It counts as an attempt, and is repeated while attempts are left and the queue
-// is outstanding, or else ends with the fail bit clear. The correlator keeps each
-// track's fail bit and acquired state, while the delays live in the banks. A new delay goes out on the
-// narrow delay bus as soon as the last scan accepts it, so the bank's buffer fills before acquisition,
-// and delays come back over the banks' read chains.
+// after each run of a step the 32 sums are scanned for the best and the runner-up, and the window moves
+// on by 32 delays. A run in which more than half the samples found a candidate delay's bit out of range
+// adds nothing to the scan, and the next run takes the same step again, up to four runs. A step that
+// misses in all four leaves the search untested and ends it. At the decision sample a tested search
+// acquires the track, is repeated or sets the fail bit. An untested search counts as an attempt, and is
+// repeated while attempts are left and the queue is outstanding, or else ends with the fail bit clear.
+// The correlator keeps each track's fail bit and acquired state, while the delays live in the banks. A
+// new delay goes out on the narrow delay bus as soon as the last scan accepts it, so the bank's buffer
+// fills before acquisition, and delays come back over the banks' read chains.
 module corr
   import rwv_pkg::*;
 (
@@ -137,6 +138,10 @@ module corr
   logic [3:0]                step_units;
   logic [15:0]               next_index;
   logic                      final_step;
+  logic [1:0]                step_runs;
+  logic                      run_done;
+  logic                      run_missed;
+  logic                      step_done;
   logic                      decide_ok;
   logic                      untested;
   logic [31:0]               fail;
@@ -259,6 +264,10 @@ module corr
   assign retry_tested = ~untested & ~decide_ok & (attempt < cfg_retry);
   assign retry_untested = untested & outstanding & (attempt < cfg_retry);
   assign begin_retry = (phase == SEARCH_APPLY) & (retry_tested | retry_untested);
+
+  // A run is judged one edge after it ends, once its last sample's miss has landed. A missed run is
+  // taken again over the same step, except the fourth, which ends the search untested.
+  assign step_done = run_done & (~run_missed | (step_runs == 2'd3));
   assign clear = reacq | lost | ~track_enabled;
 
   always_comb begin
@@ -284,6 +293,8 @@ module corr
       step_units <= '0;
       next_index <= '0;
       final_step <= 1'b0;
+      step_runs <= '0;
+      run_done <= 1'b0;
       decide_ok <= 1'b0;
       fail <= '0;
       accumulate <= 1'b0;
@@ -291,6 +302,7 @@ module corr
     end else begin
       accumulate <= accumulate_next;
       step_first <= step_first_next;
+      run_done <= (phase == SEARCH_STEP) & sample_event;
       case (phase)
         SEARCH_IDLE: begin
           if (start) begin
@@ -303,6 +315,7 @@ module corr
             search_hi <= win_hi;
             step_units <= (cfg_acq_len == 4'd0) ? 4'd1 : cfg_acq_len;
             final_step <= 1'b0;
+            step_runs <= '0;
           end
         end
         SEARCH_INIT: begin
@@ -319,13 +332,18 @@ module corr
           if (sample_event) begin
             phase <= SEARCH_GAP;
             next_index <= next_index + 16'd128;
-            final_step <= last_step;
-            if (!last_step) begin
-              step_delay <= step_delay + 12'd32;
-            end
           end
         end
         SEARCH_GAP: begin
+          if (step_done) begin
+            final_step <= last_step | run_missed;
+            step_runs <= '0;
+            if (!last_step) begin
+              step_delay <= step_delay + 12'd32;
+            end
+          end else if (run_done) begin
+            step_runs <= step_runs + 2'd1;
+          end
           if (sample_event) begin
             if (final_step) begin
               phase <= SEARCH_APPLY;
@@ -346,6 +364,7 @@ module corr
             search_hi <= win_hi;
             step_units <= (cfg_acq_len == 4'd0) ? 4'd1 : cfg_acq_len;
             final_step <= 1'b0;
+            step_runs <= '0;
           end else begin
             phase <= SEARCH_IDLE;
             if (!decide_ok && !untested) begin
@@ -392,7 +411,7 @@ module corr
           runner_sum <= scan_sum[17:0];
         end
       end
-      if (phase == SEARCH_STEP && sample_event) begin
+      if (run_done) begin
         scan_active <= 1'b1;
         scan_count <= '0;
         scan_delay <= step_delay;
@@ -469,8 +488,9 @@ module corr
       lag_mask <= lag_in_range;
       lag_bit <= lag_word;
       candidate_top_late <= candidate_top;
+      // A missed run's sums are cleared at once, so that its scan takes nothing from them
       for (int m = 0; m < 32; m++) begin
-        if (scan_active && scan_count == 5'(m)) begin
+        if ((scan_active && scan_count == 5'(m)) || (run_done && run_missed)) begin
           sums[m] <= '0;
         end else if (accumulate && lag_mask[m]) begin
           sums[m] <= sums[m] + (lag_bit[m] ? sample_plus : sample_minus);
@@ -479,7 +499,7 @@ module corr
     end
   end
 
-  // missing samples of the step, more than half of them leaving the search untested
+  // a run with more than half its samples missing is a missed run
   assign candidate_level = 32'(at_least(candidate_top_late));
   assign lag_missing = |(candidate_level & ~lag_mask);
   assign missing_next = (step_first ? 11'd0 : missing_count) + {10'd0, lag_missing};
@@ -494,10 +514,20 @@ module corr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_missed <= 1'b0;
+    end else if (run_done) begin
+      run_missed <= 1'b0;
+    end else if (accumulate && missing_next > {1'b0, step_units, 6'd0}) begin
+      run_missed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       untested <= 1'b0;
     end else if ((phase == SEARCH_IDLE && start) || begin_retry) begin
       untested <= 1'b0;
-    end else if (accumulate && missing_next > {1'b0, step_units, 6'd0}) begin
+    end else if (step_done && run_missed) begin
       untested <= 1'b1;
     end
   end
@@ -507,8 +537,7 @@ module corr
   // the top one and word_count tracks how many words below it the buffer holds. These words end
   // 34 or more bits behind M(s-3) and start less than 4,096 bits back, as in the track reads.
   assign fetch_target = 7'((bit_index - step_delay + 12'd31 + {7'd0, track[1:0], 3'd0}) >> 5);
-  assign fetch_resync = (phase == SEARCH_IDLE) | (phase == SEARCH_STEP && sample_event && !last_step) |
-                        begin_retry;
+  assign fetch_resync = (phase == SEARCH_IDLE) | (step_done && !last_step) | begin_retry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
