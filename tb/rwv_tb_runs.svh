@@ -710,8 +710,9 @@
     // ------------------------------------------------------------------
     // acquire: dead and periodic tracks, retries and fail bits, REACQ,
     // re-acquisition after a tape slip through LOSS_COUNT, a 40-cycle rd_valid gap,
-    // searches that start with a write and run ahead of it, and block writes after
-    // both resets again
+    // searches that start with a write and run ahead of it, block writes after
+    // both resets again, and re-acquisitions of one track beside its acquired
+    // neighbours in the history memory
 
     task automatic run_acquire();
       bit [31:0] tracks;
@@ -795,6 +796,7 @@
 
       acquire_late();
       acquire_blocks();
+      acquire_beside_neighbours();
     endtask
 
     // Late searches, at the end of acquire: searches that start with the first bits of a write
@@ -1540,6 +1542,62 @@
       check_acquisition_registers();
       check_offsets(tracks, 1'b1);
       blocks_quiet();
+    endtask
+
+    // Re-acquisitions beside acquired neighbours, at the end of acquire. Tracks 8 to 11 share a bank
+    // of the history memory, whose port B serves each of them in a fixed slot of every 32 bit times,
+    // and the correlator writes a new delay to one of them over the bus that the four share. The
+    // four are acquired under one long write. Track 10 is then cleared with REACQ and found again
+    // 32 times, at a tape delay that alternates between 184 and 178, while tracks 8, 9 and 11 stay
+    // acquired and stream qualified bits. Both streams stop while each REACQ lands, as in the other
+    // clears, and restart at an edge that moves the write of the new delay one edge later against
+    // the slots in each round, so that the 32 rounds meet every slot. The records and coefficients
+    // of the four tracks are judged against the model.
+    task automatic acquire_beside_neighbours();
+      bit [31:0] tracks;
+      tracks = 32'h0000_0F00;
+      cycle_limit = core_edge + 60000;
+      tape_defaults(163, 26);
+      true_delay[8] = 170;
+      true_delay[9] = 175;
+      true_delay[10] = 181;
+      true_delay[11] = 186;
+      configure(tracks, 160, 191, 64, 32, 3, 1, 0);
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      wait_core(100);
+      align_samples(20, 90);
+      start_write(40000);
+      wait_acquired(tracks, 8000);
+      check_offsets(tracks, 1'b1);
+
+      for (int round = 0; round < 32; round++) begin
+        read_mode = 0;
+        write_mode = 0;
+        wait_core(8);
+        true_delay[10] = (round % 2 == 0) ? 184 : 178;
+        config_write(REACQ_LO, 16'h0400);
+        while ((core_edge - samples_now) % 32 != round) wait_core(1);
+        read_mode = 1;
+        write_mode = 1;
+        wait_acquired(tracks, 2000);
+        if (model.delay[10] != true_delay[10])
+          fail($sformatf("track 10 found again at %0d, the tape delay is %0d (round %0d)", model.delay[10],
+                         true_delay[10], round));
+      end
+      note($sformatf("track 10 found again 32 times beside its acquired neighbours, acquired %h failed %h",
+                     model.acquired, model.failed));
+
+      // two more segments of every track, then the write ends and retires
+      wait_core(2100);
+      freeze();
+      check_acquisition_registers();
+      check_offsets(tracks, 1'b1);
+      for (int t = 8; t < 12; t++) check_coefficients(t);
+      check_logs(2);
+      blocks_quiet();
+      freeze();
     endtask
 
     // Flushes after an acquisition, at the end of edges: a one-bit range retires a few edges after
