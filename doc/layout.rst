@@ -184,6 +184,16 @@ channel carries every partition's records, register bus, lost and idle bits
 and scan chains to the west end, about 380 wires at the west, which need
 about 100 um on Metal3 and Metal5.
 
+Soft blockages keep the placer's logic out of the three 30 um channels
+between the partitions and out of both ends of each bank column's middle
+channel, the first 120 um at the west end and the last 60 um at the east
+end, while repair buffers may still go there. Every wire of a middle
+channel leaves it at one of its ends, and the placer had packed bank
+registers into them, some from the next column. Without the blockages at
+the ends, the netlist of release 1.4 put 231 cells into the west end of
+column 2's channel, and detailed routing stalled there at 1,580 violations
+(``runs/release-1.4.rst``).
+
 The partition is wider than planned because the top is twice its estimate:
 at 857 um the die would come out at about 2:1. The pins that face the top,
 about 205 of them, sit two to a track on Metal2 and Metal4 in the strip of
@@ -482,9 +492,9 @@ are the plain fill cells only, since the decap cells break the kit's rule
 M1.b.
 
 The top routes on the partition's views. Its global routing leaves about
-2 to 3% of the die over what the detailed router is reckoned to fill, in the
+1% of the die over what the detailed router is reckoned to fill, in the
 middle channels of the bank columns and beside columns 0 to 2, and the
-detailed router closes it with no violation left. Three things were added
+detailed router closes it with no violation left (release 1.4, top-53). Three things were added
 once the first routed top had been through sign-off:
 
 * An antenna diode beside every input pin of the partitions, before global
