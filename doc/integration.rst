@@ -12,13 +12,12 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.3, commit 3ad4f2d. It mends two faults of the
-acquisition (interface specification, Acquisition and Segments and records)
-and builds the top anew from its RTL, which now holds ``REWRITE_COUNT`` (it
-came in release 1.2 as a functional ECO). The partition is release 1.1's,
-byte for byte. Unless another run is named, the figures below that come
-from the routed layouts are from the sign-off runs recorded in
-``runs/release-1.3.rst`` (partition part-24, top top-47). The open items and
+This is release 1.4, commit 63773d5. It mends the acquisition under block
+writes (interface specification, Acquisition) and builds the top anew from
+its RTL. The partition is release 1.1's, byte for byte. Unless another run
+is named, the figures below that come from the routed layouts are from the
+sign-off runs recorded in ``runs/release-1.4.rst`` (partition part-25, top
+top-54). The open items and
 their current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
 
@@ -127,13 +126,13 @@ on ``clk_core``) off every sink. The trees of the read channel and the
 write formatter must reach their launching flops within the same window.
 The block keeps its own skew within 0.6 ns on ``clk_core`` and 0.8 ns on
 ``clk_ring``. The clock reports in the views give the latency and skew of
-each regional clock. On the routed top of this release (top-47) every
-region lies inside the window, GH and the ungated region with 6 ps to
-spare at the late end (see Open items).
+each regional clock. On the routed top of this release (top-54) every
+region lies inside the window, G0 with 2 ps to spare at the late end and
+GH and ``clk_ring`` with 5 ps at the early end (see Open items).
 
 .. list-table:: Insertion delay from the clock port and skew of the routed
    top, flat through both levels, slow corner, 5% OCV (project's clock
-   report, top-47)
+   report, top-54)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -142,23 +141,23 @@ spare at the late end (see Open items).
      - Latest sink
      - Skew in the region
    * - G0 / G1 / G2 / G3 (partitions)
-     - 4.424 / 4.405 / 4.416 / 4.431 ns
-     - 4.971 / 4.950 / 4.962 / 4.979 ns
+     - 4.448 / 4.423 / 4.422 / 4.434 ns
+     - 4.998 / 4.969 / 4.969 / 4.982 ns
      - 0.155 ns
    * - GH (history banks and correlator)
-     - 4.406 ns
-     - 4.994 ns
-     - 0.264 ns
+     - 4.405 ns
+     - 4.995 ns
+     - 0.284 ns
    * - ungated
-     - 4.428 ns
-     - 4.994 ns
-     - 0.297 ns
+     - 4.411 ns
+     - 4.972 ns
+     - 0.248 ns
    * - ``clk_ring``
-     - 4.478 ns
-     - 4.976 ns
-     - 0.071 ns
+     - 4.405 ns
+     - 4.971 ns
+     - 0.176 ns
 
-Across the whole ``clk_core`` domain the skew is 0.445 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.450 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -273,7 +272,11 @@ A session runs as follows.
    acquired its records are flagged for rewrite.
 4. Read ``ACQ_LO``, ``ACQ_HI``, ``FAIL_LO`` and ``FAIL_HI`` to follow the
    acquisition, and ``OFFSET`` for each track's delay. A failed track is
-   searched again when its turn comes. With ``wr_valid`` high at every
+   searched again when its turn comes. Change ``FLOOR`` and ``MARGIN`` only
+   while ``STATUS`` bit 2 is clear as well: lowered between a search's last
+   run and its decision, they let the decision take the late path, whose
+   first known bits are wrong (see the README's known weaknesses). With
+   ``wr_valid`` high at every
    edge, a gap of g bit times makes at most g + 31 samples of a run miss,
    so gaps of up to 64 x max(1, ``ACQ_LEN``) - 31 bit times (225 with the
    reset values) between writes longer than a run never make a step run
@@ -320,7 +323,7 @@ gate of the block, and ``scan_mode`` takes the resets around their
 synchronizers. Both are held low in functional operation.
 
 .. list-table:: Scan chains at the top ports (lengths from the placement of
-   part-24 and top-47)
+   part-25 and top-54)
    :header-rows: 1
    :widths: 22 16 62
 
@@ -333,15 +336,15 @@ synchronizers. Both are held low in functional operation.
        each, 465 on the last chain of each partition.
    * - 32 to 47
      - ``clk_core``
-     - The top's: 410 flops each, 396 on chain 47.
+     - The top's: 411 flops each, 397 on chain 47.
    * - 48
      - ``clk_ring``
      - The ring side of the register ring node: 442 flops.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 469 shift cycles, 18.8 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-24 and
-top-47 shifts through every chain.
+project's scan shift simulation on the routed netlists of part-25 and
+top-54 shifts through every chain.
 
 Memories
 --------
@@ -404,7 +407,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.023% in the partition and 0.044% at the top (part-24 and top-47), 0.066%
+0.022% in the partition and 0.056% at the top (part-25 and top-54), 0.079%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -478,9 +481,9 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-24 and top-47 the partition's view
-agrees within 2.1 ps at every port, and the top's within 4.3 ps at every
-input and 11.0 ps at every output (``scan_out[8]``). Every input of the partition
+than 30 ps. On the layouts of part-25 and top-54 the partition's view
+agrees within 2.1 ps at every port, and the top's within 5.1 ps at every
+input and 10.5 ps at every output (``scan_out[16]``). Every input of the partition
 drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
 A Liberty view lumps a pin's capacitance at the pin, and when the
 partition's inputs carried up to 0.22 pF of wire (release 1.1's first
@@ -509,8 +512,8 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off with the sign-off command (part-24 and top-47, with
-their release runs, ``runs/release-1.3.rst``). One project check on the
+Both levels sign off with the sign-off command (part-25 and top-54, with
+their release runs, ``runs/release-1.4.rst``). One project check on the
 top fails and is listed in ``signoff/pending``:
 
 * No clock region keeps 30 ps from both ends of the window (``make
@@ -520,7 +523,7 @@ top fails and is listed in ``signoff/pending``:
 
 Also open, with no effect at the ports:
 
-* Global routing of the top leaves 29,829 tracks over the adjusted
+* Global routing of the top leaves 12,562 tracks over the adjusted
   capacity; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
   30 ps in only some regions; the ECO closes the rest.

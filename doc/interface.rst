@@ -210,15 +210,15 @@ sample. Every run starts from sums of 0.
 
 A sample of a run *misses* when, for one of the step's delays up to hi, the
 bit of index M(k - 5) - d is not in range, with the queue as it stood after
-edge k - 1. A run *tests* its step when at
-most L / 2 of its L samples miss, so that every delay of a tested step read
-a bit in range in at least half of the run's samples. After a run that
-tests its step, the sums are scanned (below) and the next run takes the
-next step. A run that does not test its step is not scanned, and the next
-run takes the same step again, up to four runs of one step. If the fourth
-run does not test the step either, the search is *untested* and that run
-is its last. Otherwise the search's last run is the run that tests the last
-step. A search that is not untested is *tested*.
+edge k - 1. A run *tests* its step when at most L / 2 of its L samples miss,
+so that every delay of a tested step read a bit in range in at least half of
+the run's samples. After a run that tests its step, the sums are scanned
+(below) and the next run takes the next step. A run that does not test its
+step is not scanned, and the next run takes the same step again, up to four
+runs of one step. If the fourth run does not test the step either, the
+search is *untested* and that run is its last. Otherwise the search's last
+run is the run that tests the last step. A search that is not untested is
+*tested*.
 
 A run that reads ahead of the write for more than half its samples sums
 nothing at most of its delays, so it is run again over the same delays
@@ -241,23 +241,22 @@ over the tested run of every step of the search, so B and R are over the
 whole window.
 
 The decision falls on the sample with index J(dec) = J(last) + L + 128,
-where J(last) is the first index of the search's last run,
-captured at edge k. A tested search *acquires* the track with d(t) = best
-delay if B > 0, B >= 16 x ``FLOOR`` and B - R >= 16 x ``MARGIN``. Otherwise
-the search is repeated from J(dec) up to ``RETRY`` more times, after which
-the track's fail bit is set and the next track is taken. A search that is
-not tested does not acquire the track. It is repeated from J(dec) if a
-repeat is left and the queue is outstanding as it stood after edge k + 1,
-and each repeat counts against ``RETRY``, whatever ended the search before
-it. Otherwise the track is left unacquired with its fail bit clear, and the
-next search takes the next track. The last search of a turn therefore
-decides the fail bit, and a track gives up the correlator after at most
-``RETRY`` + 1 searches, even while writes keep the queue outstanding. The
-new state is
-taken at edge k + 2, so the window update of edge k + 5 is the first to see
-it (see Known-bit windows). At that edge the search ends, or its repeat
-starts and takes its first run at J(0) = J(dec) + 128. A search that
-starts is finished even when the queue stops being outstanding.
+captured at edge k, where J(last) is the first index of the search's last
+run. A tested search *acquires* the track with d(t) = best delay if B > 0,
+B >= 16 x ``FLOOR`` and B - R >= 16 x ``MARGIN``. Otherwise the search is
+repeated from J(dec) up to ``RETRY`` more times, after which the track's
+fail bit is set and the next track is taken. A search that is not tested
+does not acquire the track. It is repeated from J(dec) if a repeat is left
+and the queue is outstanding as it stood after edge k + 1, and each repeat
+counts against ``RETRY``, whatever ended the search before it. Otherwise the
+track is left unacquired with its fail bit clear, and the next search takes
+the next track. The last search of a turn therefore decides the fail bit,
+and a track gives up the correlator after at most ``RETRY`` + 1 searches,
+even while writes keep the queue outstanding. The new state is taken at edge
+k + 2, so the window update of edge k + 5 is the first to see it (see
+Known-bit windows). At that edge the search ends, or its repeat starts and
+takes its first run at J(0) = J(dec) + 128. A search that starts is finished
+even when the queue stops being outstanding.
 
 A search and each repeat take ``WIN_LO``, ``WIN_HI`` and ``ACQ_LEN`` as they
 stood after the edge before they start. The decision takes ``FLOOR`` and

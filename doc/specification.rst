@@ -317,27 +317,27 @@ search starts with the first bits of a write and the window lies above the
 128 samples before the first step. Its sums then hold nothing, or only the
 few bits that are in range, and the best of the other steps' noise would
 win. The correlator therefore counts, in each run of a step, the samples
-that find one of the step's delays (up to the window's top) on a bit
-outside every range. A run whose count passes half its samples is not
-scanned, its sums are cleared by a scan that takes nothing from them, and
-the next run, L + 128 samples later, takes the same step again. A step that
-misses in four runs leaves the search untested and ends it at once, since
-it can no longer acquire, and only a tested search decides. The count is 11 bits, cleared with the first sample of each run,
-and its input is the OR over the 32 range masks that the accumulators
-already use, with the lags above the window's top masked off. The run's
-verdict is taken one edge after its last sample, when that sample's count
-has landed, and the scan starts then.
+that find one of the step's delays (up to the window's top) on a bit outside
+every range. A run whose count passes half its samples has its sums
+cleared at once, so that the scan that follows takes nothing from them, and
+the next run, L + 128 samples later, takes the same step again. A step that misses in four
+runs leaves the search untested and ends it at once, since it can no longer
+acquire, and only a tested search decides. The count is 11 bits, cleared
+with the first sample of each run, and its input is the OR over the 32 range
+masks that the accumulators already use, with the lags above the window's
+top masked off. The run's verdict is taken one edge after its last sample,
+when that sample's count has landed, and the scan starts then.
 
 A gap of g bit times between block writes costs a run up to g + 31 samples,
 131 for writes of 1,000 bit times with gaps of 100, which a run of 512
 samples (``ACQ_LEN`` 4) takes with room to spare. With ``ACQ_LEN`` 1 a gap
-of 200 bit times can make a run miss most of its samples, and the run of
-the same step that follows reads bits 256 further on. Two runs of a step in
-a row can both miss only if g + 31 is at least L + 128 or a multiple of the
-write period lies within g + 31 bit times of L + 128. With writes of 800 to 1,200 bit times and gaps
-of up to 200 that never happens, so a regular pattern cannot hold a step in
-its gaps, as it could when every step had a single run at a fixed place in
-each search.
+of 200 bit times can make a run miss most of its samples, and the run of the
+same step that follows reads bits 256 further on. Two runs of a step in a
+row can both miss only if g + 31 is at least L + 128 or a multiple of the
+write period lies within g + 31 bit times of L + 128. With writes of 800 to
+1,200 bit times and gaps of up to 200 that never happens, so a regular
+pattern cannot hold a step in its gaps, as it could when every step had a
+single run at a fixed place in each search.
 
 A search that meets no written bit therefore ends after four runs of its
 first such step. The longest search tests every step only at its fourth

@@ -653,6 +653,77 @@ before and after.
      - 29,829
      - 0
      - 890,422 cells
+   * - top-48 (46c5d4a, half-step rule)
+     - global route stopped on a cut under bank 3; with the congestion
+       let through, detailed route stalled at the west end of column 2's
+       middle channel
+     - 
+     - 
+     - 
+     - 22,916 (2.8%)
+     - 1,580
+     - 
+   * - top-49 (top-48 with a region per bank column)
+     - placement stopped (GPL-0301, the rest of the top had no room
+       outside the regions)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-50 (bdaf35b, soft blockages at the channel ends)
+     - GDS, ECO 11 rounds, clock report PASS
+     - 0.47
+     - 0.00
+     - 
+     - 21,290 (2.4%)
+     - 0
+     - 
+   * - top-51 (run rule, scan compare gated)
+     - stopped at the floorplan check, 52.4% in the fixed die
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,578 cells synthesized
+   * - top-52 (run rule, missed run not scanned)
+     - stopped at the floorplan check, 52.02%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 39,774 cells synthesized
+   * - top-53 (4b186b1)
+     - GDS, ECO 5 rounds, clock report PASS; sign-off of the recorded
+       checks PASS, ``runs/signoff.csv`` recorded
+     - 0.043 S
+     - 0.00
+     - 0.084 S
+     - 12,562 (1.0%)
+     - 0
+     - 881,929 cells
+   * - part-25 (``make signoff``, 63773d5, release 1.4)
+     - GDS, sign-off PASS, release run PASS; routed DEF part-23's byte
+       for byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-54 (``make signoff``, 63773d5, release 1.4)
+     - synthesis and placement top-53's byte for byte, the same ECO
+       rounds (5) and sign-off figures, GDS, sign-off PASS, release run
+       PASS; clock report PASS, margin FAIL
+     - 0.043 S
+     - 0.00
+     - 0.084 S
+     - 12,562 (1.0%)
+     - 0
+     - 881,929 cells
 
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
@@ -687,6 +758,8 @@ holds part-21 and top-39, ``make signoff`` and the release runs of release
 of release 1.2 on release 1.1's final routed top, and ``release-1.2.rst``
 holds part-22, top-40 and eco-11, ``make signoff`` and the release runs of
 release 1.2. ``release-1.3.rst`` holds top-41 to top-47, part-23 and part-24,
-``make signoff`` and the release runs of release 1.3. The partition's RTL moved between runs (a channel's own advance
+``make signoff`` and the release runs of release 1.3. ``release-1.4.rst`` holds top-48
+to top-54 and part-25, ``make signoff`` and the release runs of release
+1.4. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

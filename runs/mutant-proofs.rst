@@ -425,3 +425,39 @@ What is not covered
   A mutant is compared with the design it came from, from the same state.
 * Scan shift. The partition's scan ports have no function in the RTL, and
   they are free inputs of the miters like the others.
+
+Release 1.4
+-----------
+
+Release 1.4 changes only the correlator, so the proofs and the query run
+as in release 1.3, on the new top's synthesized netlist. In a clean clone
+of 63773d5, after its ``make signoff``, ``make formal`` and then ``make
+formal-case`` printed::
+
+    part_line58: PASS in 200 s (smtbmc --unroll z3 -- --noincr)
+    part_line563: PASS in 232 s (smtbmc --unroll z3 -- --noincr)
+    part_line212: PASS in 209 s (smtbmc --unroll z3 -- --noincr)
+    gate_ctl: PASS in 0 s (abc pdr)
+    reg_master: PASS in 1 s (abc pdr)
+    connectivity: PASS in 11 s (query of build/top/synth.v, 68 pin bits reach only registers of their own unit)
+    rewrite_count: PASS in 0 s (abc pdr)
+    reg_master_count: PASS in 1 s (abc pdr)
+
+    part_line58_case: FAIL in 123 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line563_case: FAIL in 27 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line212_case: FAIL in 17 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    gate_ctl_case: FAIL in 1 s (abc pdr)
+    reg_master_case: FAIL in 1 s (abc pdr)
+    connectivity_case: FAIL in 10 s (query of build/top/synth.v, 2 findings over 68 pin bits)
+    rewrite_count_case: FAIL in 1 s (abc pdr)
+    reg_master_count_case: FAIL in 1 s (abc pdr)
+
+The top's draw on release 1.4 catches 30 of 30 and 20 of 20. Its control
+draw had left mutant 90 alive on the RTL of commit 4b186b1 (``u_bank2``
+checking the neighbour of the track whose delay is on the bus):
+``test=workload``, which caught it in release 1.3, no longer does once the
+acquisition follows the run rule. ``test=acquire`` now finds track 10
+again 32 times beside its acquired neighbours, one edge later against the
+read slots in each round, and fails with the mutant on (``BENCH FAIL (2
+errors)``, records of track 11).
+
