@@ -272,11 +272,7 @@ A session runs as follows.
    acquired its records are flagged for rewrite.
 4. Read ``ACQ_LO``, ``ACQ_HI``, ``FAIL_LO`` and ``FAIL_HI`` to follow the
    acquisition, and ``OFFSET`` for each track's delay. A failed track is
-   searched again when its turn comes. Change ``FLOOR`` and ``MARGIN`` only
-   while ``STATUS`` bit 2 is clear as well: lowered between a search's last
-   run and its decision, they let the decision take the late path, whose
-   first known bits are wrong (see the README's known weaknesses). With
-   ``wr_valid`` high at every
+   searched again when its turn comes. With ``wr_valid`` high at every
    edge, a gap of g bit times makes at most g + 31 samples of a run miss,
    so gaps of up to 64 x max(1, ``ACQ_LEN``) - 31 bit times (225 with the
    reset values) between writes longer than a run never make a step run
@@ -285,12 +281,12 @@ A session runs as follows.
    more times. After four missed runs the search ends untested, and it is
    repeated while a repeat is left and a write is outstanding.
    A track whose searches all end untested ends each turn with neither its
-   acquired nor its fail bit set and is searched again in its turn. The
-   gap of a merged range counts as in range although its bits were not
-   written (see Write ranges in the interface specification), so a run
-   that lies mostly inside one sums old data and can acquire a wrong
-   delay. A larger ``ACQ_LEN`` and a ``FLOOR`` and ``MARGIN`` above 0 make
-   that less likely.
+   acquired nor its fail bit set and is searched again in its turn. A
+   write that starts while four ranges are held is merged into the newest
+   one, and the search keeps the gap before it apart (interface
+   specification, Write ranges). With writes shorter than about 700 bit
+   times, two such gaps can be joined, and searches then end untested until
+   longer writes come.
 5. Take the grading records from the stream and rewrite what they flag.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,

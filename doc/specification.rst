@@ -307,10 +307,12 @@ search only while a write range is outstanding. ``rd_port`` hands it the
 searched track's raw sample, and port B of the track's bank, in the
 correlator's slot, gives it the written bits. One step tests 32 consecutive
 delays at once with 32 accumulators, each adding the sample with the sign of
-its written bit, or nothing where the bit lies in no range. Between steps the
-correlator scans the 32 sums into the best and runner-up and moves on by 32
-delays. The scan rule, the decision with its floor and margin, the retries
-and the fail bit are in the interface specification, section Acquisition.
+its written bit, or nothing where the bit lies in no range or the sample
+reads a merged gap (interface specification, Write ranges). Between steps
+the correlator scans the 32 sums into the best and runner-up and moves on by
+32 delays. The scan rule, the decision with its floor and margin, the
+retries and the fail bit are in the interface specification, section
+Acquisition.
 
 A step can run before the write has reached its delays, for example when a
 search starts with the first bits of a write and the window lies above the
@@ -318,26 +320,52 @@ search starts with the first bits of a write and the window lies above the
 few bits that are in range, and the best of the other steps' noise would
 win. The correlator therefore counts, in each run of a step, the samples
 that find one of the step's delays (up to the window's top) on a bit outside
-every range. A run whose count passes half its samples has its sums
-cleared at once, so that the scan that follows takes nothing from them, and
-the next run, L + 128 samples later, takes the same step again. A step that misses in four
-runs leaves the search untested and ends it at once, since it can no longer
-acquire, and only a tested search decides. The count is 11 bits, cleared
-with the first sample of each run, and its input is the OR over the 32 range
-masks that the accumulators already use, with the lags above the window's
-top masked off. The run's verdict is taken one edge after its last sample,
-when that sample's count has landed, and the scan starts then.
+every range or inside a merged gap. A run whose count passes half its
+samples has its sums cleared at once, so that the scan that follows takes
+nothing from them, and the next run, L + 128 samples later, takes the same
+step again. A step that misses in four runs leaves the search untested and
+ends it at once, since it can no longer acquire, and only a tested search
+decides. The count is 11 bits, cleared with the first sample of each run,
+and its input is the OR over the 32 range masks that the accumulators
+already use, with the lags above the window's top masked off. The run's
+verdict is taken one edge after its last sample, when that sample's count
+has landed, and the scan starts then.
+
+The range masks come from the queue in ``wr_port``, which keeps each range
+as the delays at which a track meets its first and last bit. A merge
+extends the newest range over the gap before the merging write, which is
+right for grading, since the old data there make the segment's residual
+large and flag it for rewrite, but the search must not take those bits as
+written. ``wr_port`` therefore keeps the gaps of merges apart, as a first
+and a last delay each, in two places. A place is free once its last delay
+reaches 4,095, beyond every lag, and with both held the newer gap is
+extended over the next one. The correlator compares both gaps with the
+step's candidate lags and drops a sample that reads either of them from
+every sum and counts it as missing, one comparison a gap instead of 32 lag
+masks. Two places cover writes of about 700 bit times and more with gaps of
+up to 200. With shorter writes a merge can come while both places hold
+gaps that a search still reads, and the joined gap takes in the written
+bits between them, so searches can end untested while such writes go on.
+They never take an unwritten bit as written.
+
+Enter delays stop at 4,095, which is beyond every delay and lag, and leave
+delays at 8,191, which the retirement needs. The correlator registers each
+range's two mask bounds clamped to the 32 lags of a step (-1 to 31 and 0 to
+32, six bits each) rather than as 14-bit differences. The two gaps cost 52
+flops, and the narrower enter delays and mask bounds save 68.
 
 A gap of g bit times between block writes costs a run up to g + 31 samples,
 131 for writes of 1,000 bit times with gaps of 100, which a run of 512
-samples (``ACQ_LEN`` 4) takes with room to spare. With ``ACQ_LEN`` 1 a gap
-of 200 bit times can make a run miss most of its samples, and the run of the
-same step that follows reads bits 256 further on. Two runs of a step in a
-row can both miss only if g + 31 is at least L + 128 or a multiple of the
-write period lies within g + 31 bit times of L + 128. With writes of 800 to
-1,200 bit times and gaps of up to 200 that never happens, so a regular
-pattern cannot hold a step in its gaps, as it could when every step had a
-single run at a fixed place in each search.
+samples (``ACQ_LEN`` 4) takes with room to spare. A merged gap costs a run
+the same. With writes of 1,000 bit times and gaps of 100, every fourth or
+fifth write is merged. With ``ACQ_LEN`` 1 a gap of 200 bit times can make a
+run miss most of its samples, and the run of the same step that follows
+reads bits 256 further on. Two runs of a step in a row can both miss only if
+g + 31 is at least L + 128 or a multiple of the write period lies within g +
+31 bit times of L + 128. With writes of 800 to 1,200 bit times and gaps of
+up to 200 that never happens, so a regular pattern cannot hold a step in its
+gaps, as it could when every step had a single run at a fixed place in each
+search.
 
 A search that meets no written bit therefore ends after four runs of its
 first such step. The longest search tests every step only at its fourth
@@ -361,6 +389,18 @@ first step begins 128 to 255 samples after the start. A search therefore takes
 about 79,000 samples, or about 0.66 ms with a sample in each cycle, when
 every step tests in its first run. Each further run of a step adds 640
 samples. A failed search that is repeated takes as long again.
+
+The best delay of a tested search goes to the track's bank as soon as the
+last scan ends, whether or not it passes ``FLOOR`` and ``MARGIN``. On that
+load the bank empties the track's two-word buffer and points the track's
+qualifier at the range that the delay meets, and the buffer fills again
+within two of the track's read slots and their landing, 66 edges. The
+decision falls at least 95 edges after the last scan, so the buffer is full
+when the track turns acquired, whichever ``FLOOR`` and ``MARGIN`` the
+decision takes. A decision that does not acquire writes the track's old
+delay back, and ``OFFSET`` shows the old delay until then. The track is not
+acquired meanwhile, so none of its known bits is qualified from the delay on
+trial.
 
 A track keeps its acquisition until ``REACQ``, ``LOSS_COUNT`` consecutive
 residual excesses, disabling or a ``clk_core`` reset clears it. The channel
