@@ -55,6 +55,15 @@ module rwv_model;
   int range2_first [RANGES];
   int range2_last [RANGES];
   int range2_count;
+
+  // merged gaps for the search, now and after the previous edge, with the newer one marked
+  int gap_first [2];
+  int gap_last [2];
+  bit gap_held [2];
+  int gap_newest;
+  int gap1_first [2];
+  int gap1_last [2];
+  bit gap1_held [2];
   bit pending_valid;
   bit pending_written;
   bit previous_written;
@@ -204,6 +213,14 @@ module rwv_model;
     return 1'b0;
   endfunction
 
+  // in a merged gap, after edge k - 1
+  function automatic bit in_merged_gap(int index);
+    for (int g = 0; g < 2; g++) begin
+      if (gap1_held[g] && index >= gap1_first[g] && index <= gap1_last[g]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit history_bit(int track, int index);
     return history[track][index & (HISTORY - 1)];
   endfunction
@@ -273,6 +290,15 @@ module rwv_model;
     range_count = 0;
     range1_count = 0;
     range2_count = 0;
+    gap_newest = 0;
+    for (int g = 0; g < 2; g++) begin
+      gap_first[g] = 0;
+      gap_last[g] = 0;
+      gap_held[g] = 1'b0;
+      gap1_first[g] = 0;
+      gap1_last[g] = 0;
+      gap1_held[g] = 1'b0;
+    end
     for (int r = 0; r < RANGES; r++) begin
       range_first[r] = 0;
       range_last[r] = 0;
@@ -394,6 +420,11 @@ module rwv_model;
     valid_hist[0] = last_valid;
     range2_count = range1_count;
     range1_count = range_count;
+    for (int g = 0; g < 2; g++) begin
+      gap1_first[g] = gap_first[g];
+      gap1_last[g] = gap_last[g];
+      gap1_held[g] = gap_held[g];
+    end
     for (int r = 0; r < RANGES; r++) begin
       range2_first[r] = range1_first[r];
       range2_last[r] = range1_last[r];
@@ -492,6 +523,24 @@ module rwv_model;
     end
   endtask
 
+  // A merged gap is free once its last index is 4,093 behind M three edges back. A new gap takes the
+  // first free place, and with none free the newer gap is extended over it.
+  task automatic merge_gap(int first, int last);
+    for (int g = 0; g < 2; g++) begin
+      if (gap_held[g] && bit_hist[2] - gap_last[g] >= 4093) gap_held[g] = 1'b0;
+    end
+    if (!gap_held[0] || !gap_held[1]) begin
+      int g;
+      g = gap_held[0] ? 1 : 0;
+      gap_first[g] = first;
+      gap_last[g] = last;
+      gap_held[g] = 1'b1;
+      gap_newest = g;
+    end else begin
+      gap_last[gap_newest] = last;
+    end
+  endtask
+
   // queue update from the bit captured at the previous edge
   task automatic update_queue();
     bit retire;
@@ -505,6 +554,7 @@ module rwv_model;
           range_last[range_count] = bit_count - 1;
           range_count++;
         end else begin
+          if (!previous_written) merge_gap(range_last[range_count - 1] + 1, bit_count - 2);
           range_last[range_count - 1] = bit_count - 1;
         end
       end
@@ -686,6 +736,14 @@ module rwv_model;
           bit missing;
           x = int'(signed'(samples[8*search_track +: 8]));
           missing = 1'b0;
+
+          // a sample that reads a merged gap at a candidate delay misses and adds to no sum
+          for (int m = 0; m < 32; m++) begin
+            if (search_lo + 32 * search_step + m <= search_hi &&
+                in_merged_gap(bit_hist[4] - (search_lo + 32 * search_step + m)))
+              missing = 1'b1;
+          end
+          if (missing) x = 0;
           for (int m = 0; m < 32; m++) begin
             int index;
             int value;

@@ -711,8 +711,9 @@
     // acquire: dead and periodic tracks, retries and fail bits, REACQ,
     // re-acquisition after a tape slip through LOSS_COUNT, a 40-cycle rd_valid gap,
     // searches that start with a write and run ahead of it, block writes after
-    // both resets again, and re-acquisitions of one track beside its acquired
-    // neighbours in the history memory
+    // both resets again, re-acquisitions of one track beside its acquired
+    // neighbours in the history memory, searches over the gap of a merged range,
+    // and a decision that takes a FLOOR lowered after the search's last run
 
     task automatic run_acquire();
       bit [31:0] tracks;
@@ -797,6 +798,9 @@
       acquire_late();
       acquire_blocks();
       acquire_beside_neighbours();
+      acquire_merged_gap();
+      acquire_floor_lowered();
+      acquire_joined_gap();
     endtask
 
     // Late searches, at the end of acquire: searches that start with the first bits of a write
@@ -1120,6 +1124,13 @@
     // samples, so it tests the step. A gap then costs a run at most 100 + 31 = 131 of its 512
     // samples, so every later step tests in one run, and the search finds the head at 1,050 in its
     // first try. Its decision falls at most 255 + 7 x 640 = 4,735 samples after the start.
+    //
+    // Both indices count from the resets, so with the write's first bit at W = r modulo 128, step 5
+    // takes the samples W - r + 4,096 to W - r + 4,607, and sample j reads the bits j - 1,195 to
+    // j - 1,164. Its samples from W + 4,364 to W + 4,494 read the gap of bits W + 3,200 to W + 3,299,
+    // so exactly 131 of them miss. The fifth write, from W + 4,400, is merged into the fourth range
+    // because four ranges are held, but its merged gap (W + 4,300 to W + 4,399) lies beyond every
+    // bit that step 5 reads.
     task automatic blocks_one_track();
       longint start_samples;
       int repeats;
@@ -1128,7 +1139,8 @@
       true_delay[0] = 1050;
       main_tap[0] = 40;
       noise_level[0] = 3;
-      if (read_mode != 1 || write_mode != 1) fail("the streams do not run from the resets on");
+      if (read_mode != 1 || write_mode != 1 || samples_now != bits_after[0])
+        fail("the streams do not run from the resets on");
       config_write(WIN_LO, 1000);
       config_write(WIN_HI, 1191);
       config_write(TRACK_EN_LO, 16'h0001);
@@ -1148,11 +1160,11 @@
       bad = !model.apply_tested || model.decided_misses.size() != 7 || model.decided_misses[0] != 512 ||
             step_run_count(0) != 2 || model.decided_misses[1] > 256;
       for (int n = 2; n < model.decided_misses.size(); n++) begin
-        if (model.decided_misses[n] > 131 || model.decided_steps[n] != n - 1)
-          bad = 1'b1;
+        if (model.decided_misses[n] > 131 || model.decided_steps[n] != n - 1) bad = 1'b1;
+        if (n == 6 && model.decided_misses[n] != 131) bad = 1'b1;
       end
       if (bad)
-        fail($sformatf("the first search under block writes took the runs %s, expected step 0 twice (512, then 256 or fewer) and every other step once (131 or fewer)",
+        fail($sformatf("the first search under block writes took the runs %s, expected step 0 twice (512, then 256 or fewer), steps 1 to 4 once (131 or fewer) and step 5 once (131)",
                        misses_text()));
       while (!model.acquired[0] && samples_now - start_samples <= 4800) wait_core(1);
       note($sformatf("track 0 acquired at %0d, %0d samples after the first search started", model.delay[0],
@@ -1598,6 +1610,280 @@
       check_logs(2);
       blocks_quiet();
       freeze();
+    endtask
+
+    // Merged gaps and a lowered FLOOR, at the end of acquire: a write merged over a gap while four
+    // ranges are held, so that a step's run reads only the merged gap, once from both resets into
+    // the first place of the two and once joined to the newer of two held gaps, and a search whose
+    // decision takes a FLOOR lowered after its last run
+
+    // Track 0 alone, the window 96 to 543 (14 steps) in runs of 128 samples (ACQ_LEN 1), FLOOR and
+    // MARGIN 0, RETRY 3 and the head at 537, in step 13. Both streams run at every edge from both
+    // resets, so sample j reads bit j - 541. wr_gate is high for bits 548 to 1,068, 1,089 to 1,888,
+    // 1,909 to 2,708 and 2,729 to 3,528, and from 3,729 on. Four ranges are held when bit 3,729 is
+    // written, so that write is merged into the range from 2,729. The 200 bits between count as in
+    // range and form a merged gap, which the search keeps apart. The search starts with bit 548, so
+    // J(0) = 768 and run n takes the 128 samples from 768 + 256n. Runs 0 to 12 take steps 0 to 12
+    // once each, since a gap of 20 costs a run at most 51 samples (runs 2, 5 and 9 meet the three
+    // gaps and miss 4, 27 and 51), and run 12 reads the written bits 3,325 to 3,483 of the merged
+    // range. The merge is seen from sample 3,731 on, before run 13, whose samples read bits 3,549
+    // to 3,707, all in the merged gap, so it misses all 128 samples. Run 14 takes step 13 again
+    // over the new write, and the decision at sample 4,608 acquires the head's delay in the first
+    // try. A correlator that took the merged gap as written would test step 13 in run 13, where
+    // samples and bits both hold old data, and with FLOOR and MARGIN at 0 acquire the delay of the
+    // noise's peak.
+    task automatic acquire_merged_gap();
+      int steps [15];
+      int misses [15];
+      int repeats;
+      int ends;
+      int waited;
+      bit bad;
+      steps = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 13};
+      misses = '{0, 0, 4, 0, 0, 27, 0, 0, 0, 51, 0, 0, 0, 128, 0};
+      tape_defaults(163, 26);
+      true_delay[0] = 537;
+      main_tap[0] = 40;
+      noise_level[0] = 2;
+      gap_first = '{0, 1069, 1889, 2709, 3529};
+      gap_last = '{547, 1088, 1908, 2728, 3728};
+      cycle_limit = core_edge + 20000;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      ring_defaults();
+      power_up(1'b0);
+      config_write(WIN_HI, 543);
+      config_write(ACQ_LEN, 1);
+      config_write(TRACK_EN_LO, 16'h0001);
+      if (bits_after[0] > 540 || samples_now != bits_after[0] || model.outstanding)
+        fail($sformatf("merged gap: the configuration landed at bit %0d and sample %0d, expected the same index below 540",
+                       bits_after[0], samples_now));
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      start_write(100000);
+
+      // the search and its decision
+      waited = 0;
+      while (model.search_phase != model.SEARCH_APPLY && waited < 6000) begin
+        wait_core(1);
+        waited++;
+      end
+      note($sformatf("merged gap: the search decided at sample %0d with runs (step:missing) %s, tested %0d",
+                     model.decide_index, misses_text(), model.apply_tested));
+      bad = !model.apply_tested || model.decide_index != 4608 || model.decided_steps.size() != 15;
+      for (int n = 0; n < model.decided_steps.size() && n < 15; n++) begin
+        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n]) bad = 1'b1;
+      end
+      if (bad)
+        fail($sformatf("merged gap: expected steps 0 to 12 once (4, 27 and 51 missing in runs 2, 5 and 9, none else), step 13 twice (128, 0) and the decision at 4,608, the model took %s",
+                       misses_text()));
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      if (!model.acquired[0] || model.delay[0] != 537 || model.search_attempt != 0 ||
+          model.untested_repeats != repeats || model.untested_ends != ends)
+        fail("merged gap: track 0 was not acquired at 537 in the first try");
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, 537, "OFFSET 0 (merged gap)");
+      expect_track_bits(0, 1'b1, 1'b0, "merged gap");
+      expect_field(STATUS, 16'h0007, 3, "STATUS bits 2:0 (merged gap)");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+
+      // two segments of records from the acquired track, then the write ends and retires
+      read_mode = 1;
+      write_mode = 1;
+      while (samples_now < 6200) wait_core(1);
+      if (track_last_record[0][57] !== 1'b1 || track_last_edge[0] < model.acquire_edge)
+        fail("merged gap: no record of track 0 as acquired");
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(0);
+      check_logs(2);
+    endtask
+
+    // Track 0 alone from both resets, the window 97 to 128 (one step) in runs of 128 samples,
+    // MARGIN 0, RETRY 0 and FLOOR at its largest, with the head at 108 and wr_valid high at every
+    // edge. The search starts with the write, and its one run tests the step, but no sum reaches
+    // 16 x FLOOR. The samples stop 49 samples after the run and the write ends, so the decision at
+    // J(0) + 256 waits while the range retires. FLOOR is then written 0, a write starts, and the
+    // samples start again 408 bit times into it. The decision takes the new FLOOR and acquires the
+    // head's delay, and the known bits of track 0 from then on must be those of that delay, which
+    // the model's records and coefficients judge. A bank that learnt the delay only at the
+    // decision would stream wrong known bits for its first words.
+    task automatic acquire_floor_lowered();
+      int first;
+      int waited;
+      int repeats;
+      tape_defaults(163, 26);
+      true_delay[0] = 108;
+      main_tap[0] = 40;
+      noise_level[0] = 2;
+      cycle_limit = core_edge + 20000;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      ring_defaults();
+      power_up(1'b0);
+      config_write(WIN_LO, 97);
+      config_write(WIN_HI, 128);
+      config_write(ACQ_LEN, 1);
+      config_write(FLOOR, 16'hFFFF);
+      config_write(RETRY, 0);
+      config_write(TRACK_EN_LO, 16'h0001);
+      repeats = model.untested_repeats;
+      align_samples(20, 90);
+      start_write(100000);
+
+      // the one run, and the samples stop before the decision
+      waited = 0;
+      while (model.search_phase != model.SEARCH_DECIDE && waited < 2000) begin
+        wait_core(1);
+        waited++;
+      end
+      first = model.run_start;
+      if (model.search_phase != model.SEARCH_DECIDE || model.run_misses.size() != 1 || model.run_misses[0] > 64 ||
+          model.best_sum <= 0 || model.best_sum >= 16 * 16'hFFFF)
+        fail($sformatf("FLOOR lowered: the one run from sample %0d did not test the step below the floor", first));
+      note($sformatf("FLOOR lowered: the run from sample %0d missed %0d samples, best %0d at %0d", first,
+                     model.run_misses[0], model.best_sum, model.best_delay));
+      while (samples_now < first + 177) wait_core(1);
+      read_mode = 0;
+      write_left = 0;
+      while (model.range_count > 0 || model.outstanding) wait_core(16);
+      wait_core(8);
+      expect_field(STATUS, 16'h0006, 4, "STATUS bits 2:1 (FLOOR lowered, range retired)");
+      config_write(FLOOR, 0);
+      if (model.search_phase != model.SEARCH_DECIDE || model.acquired[0])
+        fail("FLOOR lowered: the search did not wait for its decision");
+
+      // a new write, and the samples again 408 bit times into it
+      start_write(100000);
+      while (!previous_bit_written) wait_core(1);
+      while (bits_after[0] < write_first[$] + 408) wait_core(1);
+      read_mode = 1;
+      wait_acquired(32'h0000_0001, 400);
+      if (model.decide_index != first + 256 || model.delay[0] != 108 || model.search_attempt != 0 ||
+          model.untested_repeats != repeats)
+        fail($sformatf("FLOOR lowered: expected track 0 acquired at 108 by the decision at sample %0d", first + 256));
+      note($sformatf("FLOOR lowered: track 0 acquired at %0d at sample %0d", model.delay[0], model.decide_index));
+
+      // records and coefficients of the acquired track
+      wait_core(2200);
+      if (track_last_record[0][57] !== 1'b1 || track_last_edge[0] < model.acquire_edge)
+        fail("FLOOR lowered: no record of track 0 as acquired");
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, 108, "OFFSET 0 (FLOOR lowered)");
+      expect_track_bits(0, 1'b1, 1'b0, "FLOOR lowered");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+      check_coefficients(0);
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_logs(2);
+    endtask
+
+    // Track 0 again after the case before, without a reset, the window 504 to 599 (three steps) in
+    // runs of 512 samples every 640 (ACQ_LEN 4), RETRY 3 and the head at 550, in step 1. Both
+    // streams run at every edge, so sample j reads bit j + o - 554, o being the bit index less the
+    // sample index. One-bit writes at bits s, s + 2 and s + 4 and a write from s + 6 on leave four
+    // ranges held, so the write's return after 20 bits at s + 200 is merged, and that gap takes the
+    // first place. About 1,000 bit times after s, REACQ starts the search, and with
+    // G = J(0) + o + 40, wr_gate is low at G - 6, G - 4 and G - 2 and for 584 bit times from G. Each
+    // return is merged again. The first of these gaps takes the second place, and the later ones
+    // extend it, since the first place is still held, so it ends as bits G - 6 to G + 583. Step 0
+    // reads bits G - 579 to G - 37 of the write. The last merge is seen from sample G - o + 586 on,
+    // before step 1's first run starts at G - o + 600 and reads bits G + 29 to G + 571, all in the
+    // joined gap, so the run misses all 512 samples. The next run of step 1 and the run of step 2
+    // read the write after the gap. A correlator that lost the last gap would test step 1 over old
+    // data and acquire a noise peak.
+    task automatic acquire_joined_gap();
+      int offset;
+      int first;
+      int gap;
+      int steps [4];
+      int misses [4];
+      int waited;
+      bit bad;
+      steps = '{0, 1, 1, 2};
+      misses = '{0, 512, 0, 0};
+      cycle_limit = core_edge + 20000;
+      true_delay[0] = 550;
+      config_write(WIN_LO, 504);
+      config_write(WIN_HI, 599);
+      config_write(ACQ_LEN, 4);
+      config_write(RETRY, 3);
+      if (model.range_count != 0 || model.outstanding || model.search_running())
+        fail("joined gap: the queue is not empty before the writes");
+
+      // four ranges and a merged gap in the first place
+      read_mode = 1;
+      write_mode = 1;
+      first = bits_after[0];
+      gap_first = '{first + 1, first + 3, first + 5, first + 200};
+      gap_last = '{first + 1, first + 3, first + 5, first + 219};
+      start_write(100000);
+      wait_core(1000);
+      freeze();
+      if (model.range_count != 4 || !model.gap_held[0] || model.gap_held[1] || model.gap_first[0] != first + 200 ||
+          model.gap_last[0] != first + 219)
+        fail($sformatf("joined gap: %0d ranges held and the first place not alone holding bits %0d to %0d",
+                       model.range_count, first + 200, first + 219));
+
+      // the search and the gaps that are joined in the second place
+      config_write(REACQ_LO, 16'h0001);
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(2);
+      if (!model.search_running() || model.search_track != 0)
+        fail("joined gap: REACQ started no search of track 0");
+      offset = bits_after[0] - samples_now;
+      gap = model.run_start + offset + 40;
+      for (int n = 6; n >= 2; n -= 2) begin
+        gap_first.push_back(gap - n);
+        gap_last.push_back(gap - n);
+      end
+      gap_first.push_back(gap);
+      gap_last.push_back(gap + 583);
+
+      // the decision
+      waited = 0;
+      while (model.search_phase != model.SEARCH_APPLY && waited < 4000) begin
+        wait_core(1);
+        waited++;
+      end
+      note($sformatf("joined gap: the search decided with runs (step:missing) %s, tested %0d", misses_text(),
+                     model.apply_tested));
+      if (!model.gap_held[0] || !model.gap_held[1] || model.gap_first[1] != gap - 6 || model.gap_last[1] != gap + 583)
+        fail($sformatf("joined gap: the second place does not hold bits %0d to %0d", gap - 6, gap + 583));
+      bad = !model.apply_tested || model.decided_steps.size() != 4 || model.decide_index != gap - offset + 2520;
+      for (int n = 0; n < model.decided_steps.size() && n < 4; n++) begin
+        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n]) bad = 1'b1;
+      end
+      if (bad)
+        fail($sformatf("joined gap: expected the runs 0:0 1:512 1:0 2:0 and the decision at sample %0d, the model decided at %0d",
+                       gap - offset + 2520, model.decide_index));
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      if (!model.acquired[0] || model.delay[0] != 550 || model.search_attempt != 0)
+        fail("joined gap: track 0 was not acquired at 550 in the first try");
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, 550, "OFFSET 0 (joined gap)");
+      expect_track_bits(0, 1'b1, 1'b0, "joined gap");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+
+      // records of the acquired track, then the write ends and retires
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(2200);
+      if (track_last_record[0][57] !== 1'b1 || track_last_edge[0] < model.acquire_edge)
+        fail("joined gap: no record of track 0 as acquired");
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(0);
+      check_logs(2);
     endtask
 
     // Flushes after an acquisition, at the end of edges: a one-bit range retires a few edges after
