@@ -3,14 +3,15 @@
 // One enabled, unacquired track at a time is correlated against 32 consecutive delays per step, over
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
 // after each run of a step the 32 sums are scanned for the best and the runner-up, and the window moves
-// on by 32 delays. A run in which more than half the samples found a candidate delay's bit out of range
-// adds nothing to the scan, and the next run takes the same step again, up to four runs. A step that
-// misses in all four leaves the search untested and ends it. At the decision sample a tested search
-// acquires the track, is repeated or sets the fail bit. An untested search counts as an attempt, and is
-// repeated while attempts are left and the queue is outstanding, or else ends with the fail bit clear.
-// The correlator keeps each track's fail bit and acquired state, while the delays live in the banks. A
-// new delay goes out on the narrow delay bus as soon as the last scan accepts it, so the bank's buffer
-// fills before acquisition, and delays come back over the banks' read chains.
+// on by 32 delays. A run in which more than half the samples found a candidate delay's bit out of range,
+// or read a merged gap, adds nothing to the scan, and the next run takes the same step again, up to four
+// runs. A step that misses in all four leaves the search untested and ends it. At the decision sample a
+// tested search acquires the track, is repeated or sets the fail bit. An untested search counts as an
+// attempt, and is repeated while attempts are left and the queue is outstanding, or else ends with the
+// fail bit clear. The correlator keeps each track's fail bit and acquired state, while the delays live
+// in the banks. The best delay goes out on the narrow delay bus as soon as the last scan ends, accepted
+// or not, so the bank's buffer fills before any acquisition, and delays come back over the banks' read
+// chains.
 module corr
   import rwv_pkg::*;
 (
@@ -31,8 +32,10 @@ module corr
   input  logic [11:0]        bit_index,
   input  logic [3:2]         valid_late,
   input  logic               outstanding,
-  input  logic [3:0][12:0]   enter_delay,
+  input  logic [3:0][11:0]   enter_delay,
   input  logic [3:0][12:0]   leave_delay,
+  input  logic [1:0][11:0]   gap_enter,
+  input  logic [1:0][11:0]   gap_leave,
   input  logic [3:0]         range_valid,
   input  logic [2:0]         range_head,
 
@@ -114,17 +117,18 @@ module corr
     return level;
   endfunction
 
-  // lags m with first_gap >= m and m >= last_gap
-  function automatic logic [31:0] lags_between(logic signed [13:0] first_gap, logic signed [13:0] last_gap);
+  // lags m with first_gap >= m and m >= last_gap, from the gaps clamped to -1 to 31 and 0 to 32
+  function automatic logic [31:0] lags_between(logic first_none, logic [4:0] first_top, logic last_none,
+                                               logic [4:0] last_bottom);
     logic [32:0] first_at_least;
     logic [32:0] last_at_least;
     logic [31:0] upto;
     logic [31:0] from;
-    first_at_least = at_least(first_gap[4:0]);
-    last_at_least = at_least(last_gap[4:0]);
+    first_at_least = at_least(first_top);
+    last_at_least = at_least(last_bottom);
     for (int m = 0; m < 32; m++) begin
-      upto[m] = ~first_gap[13] & ((|first_gap[12:5]) | first_at_least[m]);
-      from[m] = last_gap[13] | (~(|last_gap[12:5]) & ~last_at_least[m+1]);
+      upto[m] = ~first_none & first_at_least[m];
+      from[m] = ~last_none & ~last_at_least[m+1];
     end
     return upto & from;
   endfunction
@@ -181,7 +185,6 @@ module corr
   logic                      pending;
   logic [11:0]               saved_delay;
   logic                      early_load;
-  logic                      late_load;
   logic                      restore;
   logic                      delay_update;
 
@@ -203,6 +206,10 @@ module corr
   logic [13:0]               last_offset;
   logic [3:0][13:0]          first_gap;
   logic [3:0][13:0]          last_gap;
+  logic [3:0]                first_none;
+  logic [3:0][4:0]           first_top;
+  logic [3:0]                last_none;
+  logic [3:0][4:0]           last_bottom;
   logic [3:0]                range_live;
   logic [6:0]                window_pos;
   logic [6:0]                rotate;
@@ -212,7 +219,12 @@ module corr
   logic [31:0]               lag_mask;
   logic [31:0]               lag_bit;
   logic [11:0]               candidate_span;
+  logic [4:0]                top_next;
   logic [4:0]                candidate_top;
+  logic [13:0]               last_top;
+  logic [1:0]                merged_touch_next;
+  logic [1:0]                merged_touch;
+  logic                      merged_read;
   logic [4:0]                candidate_top_late;
   logic [31:0]               candidate_level;
   logic                      lag_missing;
@@ -428,33 +440,53 @@ module corr
   assign first_offset = {2'd0, step_delay} + 14'd3 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
   assign last_offset = {2'd0, step_delay} + 14'd2 + {13'd0, valid_late[2]} + {13'd0, valid_late[3]};
 
+  for (genvar s = 0; s < 4; s++) begin : g_gap
+    assign first_gap[s] = {2'b0, enter_delay[s]} - first_offset;
+    assign last_gap[s] = {1'b0, leave_delay[s]} - last_offset;
+  end
+
   // highest candidate lag of the step, since the last step's lags above search_hi are not candidates
   assign candidate_span = search_hi - step_delay;
+  assign top_next = (|candidate_span[11:5]) ? 5'd31 : candidate_span[4:0];
+
+  // A sample that reads a merged gap at any candidate lag misses, and adds to no sum
+  assign last_top = last_offset + {9'd0, top_next};
+
+  for (genvar g = 0; g < 2; g++) begin : g_merged
+    assign merged_touch_next[g] = ({2'd0, gap_enter[g]} >= first_offset) & ({2'd0, gap_leave[g]} <= last_top);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_delayed <= '0;
-      first_gap <= '0;
-      last_gap <= '0;
+      first_none <= '0;
+      first_top <= '0;
+      last_none <= '0;
+      last_bottom <= '0;
       range_live <= '0;
       window_pos <= '0;
       candidate_top <= '0;
+      merged_touch <= '0;
     end else begin
       index_delayed <= {index_delayed[1:0], bit_index[6:0]};
       for (int s = 0; s < 4; s++) begin
-        first_gap[s] <= {1'b0, enter_delay[s]} - first_offset;
-        last_gap[s] <= {1'b0, leave_delay[s]} - last_offset;
+        first_none[s] <= first_gap[s][13];
+        first_top[s] <= (|first_gap[s][12:5]) ? 5'd31 : first_gap[s][4:0];
+        last_none[s] <= ~last_gap[s][13] & (|last_gap[s][12:5]);
+        last_bottom[s] <= last_gap[s][13] ? 5'd0 : last_gap[s][4:0];
       end
       range_live <= range_valid;
       window_pos <= index_delayed[2] - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
-      candidate_top <= (|candidate_span[11:5]) ? 5'd31 : candidate_span[4:0];
+      candidate_top <= top_next;
+      merged_touch <= merged_touch_next;
     end
   end
 
   always_comb begin
     lag_in_range = '0;
     for (int s = 0; s < 4; s++) begin
-      lag_in_range = lag_in_range | ({32{range_live[s]}} & lags_between(first_gap[s], last_gap[s]));
+      lag_in_range = lag_in_range | ({32{range_live[s]}} & lags_between(first_none[s], first_top[s], last_none[s],
+                                                                         last_bottom[s]));
     end
   end
 
@@ -480,6 +512,7 @@ module corr
     if (!rst_n) begin
       lag_mask <= '0;
       lag_bit <= '0;
+      merged_read <= 1'b0;
       candidate_top_late <= '0;
       for (int m = 0; m < 32; m++) begin
         sums[m] <= '0;
@@ -487,12 +520,13 @@ module corr
     end else begin
       lag_mask <= lag_in_range;
       lag_bit <= lag_word;
+      merged_read <= |merged_touch;
       candidate_top_late <= candidate_top;
       // A missed run's sums are cleared at once, so that its scan takes nothing from them
       for (int m = 0; m < 32; m++) begin
         if ((scan_active && scan_count == 5'(m)) || (run_done && run_missed)) begin
           sums[m] <= '0;
-        end else if (accumulate && lag_mask[m]) begin
+        end else if (accumulate && lag_mask[m] && !merged_read) begin
           sums[m] <= sums[m] + (lag_bit[m] ? sample_plus : sample_minus);
         end
       end
@@ -501,7 +535,7 @@ module corr
 
   // a run with more than half its samples missing is a missed run
   assign candidate_level = 32'(at_least(candidate_top_late));
-  assign lag_missing = |(candidate_level & ~lag_mask);
+  assign lag_missing = (|(candidate_level & ~lag_mask)) | merged_read;
   assign missing_next = (step_first ? 11'd0 : missing_count) + {10'd0, lag_missing};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -590,13 +624,13 @@ module corr
     end
   end
 
-  // Track delays. An accepted delay is sent when the last scan ends, more than 90 cycles before the
-  // acquisition, so that the bank's buffer and range pointer are ready by then. OFFSET keeps showing
-  // the old delay, held in saved_delay, until the acquisition.
-  assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & accept & ~untested;
-  assign late_load = (phase == SEARCH_APPLY) & decide_ok & ~pending & ~clear[track];
+  // Track delays. The best delay of a tested search is sent when the last scan ends, 95 cycles or more
+  // before the acquisition, whether or not it passes FLOOR and MARGIN, so that the bank's buffer and
+  // range pointer are ready for either decision. A decision that does not acquire writes the old delay
+  // back. OFFSET keeps showing the old delay, held in saved_delay, until then.
+  assign early_load = scan_done & final_step & (phase == SEARCH_GAP) & ~untested;
   assign restore = (phase == SEARCH_APPLY) & pending & (~decide_ok | clear[track]);
-  assign delay_update = early_load | late_load | restore;
+  assign delay_update = early_load | restore;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -632,7 +666,7 @@ module corr
       delay_value <= '0;
     end else begin
       delay_valid <= delay_update;
-      delay_load <= early_load | late_load;
+      delay_load <= early_load;
       delay_read <= read_start;
       if (delay_update) begin
         delay_track <= track;
@@ -681,7 +715,7 @@ module corr
 
   for (genvar s = 0; s < 4; s++) begin : g_probe
     assign range_passed[s] = range_valid[s] & (load_probe <= leave_delay[s]);
-    assign range_covering[s] = range_valid[s] & (load_probe > leave_delay[s]) & (load_probe <= enter_delay[s]);
+    assign range_covering[s] = range_valid[s] & (load_probe > leave_delay[s]) & (load_probe <= {1'b0, enter_delay[s]});
   end
 
   assign load_range = range_head + 3'(range_passed[0]) + 3'(range_passed[1]) + 3'(range_passed[2])

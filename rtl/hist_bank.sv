@@ -20,7 +20,7 @@ module hist_bank
   input  logic [11:0]       bit_index,
   input  logic [5:0]        index_late,
 
-  input  logic [3:0][12:0]  enter_delay,
+  input  logic [3:0][11:0]  enter_delay,
   input  logic [3:0][12:0]  leave_delay,
   input  logic [2:0]        range_tail,
   input  logic              merge_q,
@@ -252,7 +252,7 @@ module hist_bank
     assign value = buffer[j][select[5]][select[4:0]];
 
     // next range boundary
-    assign boundary = covered ? leave_delay[range_pointer[1:0]] : enter_delay[range_pointer[1:0]];
+    assign boundary = covered ? leave_delay[range_pointer[1:0]] : {1'b0, enter_delay[range_pointer[1:0]]};
     assign boundary_hit = {1'b0, delay[j]} == boundary;
     assign at_tail = range_pointer == range_tail;
 

@@ -93,8 +93,10 @@ module rwv_top
   logic [3:2]         valid_late;
   logic [11:0]        bit_index;
   logic [5:0]         index_late;
-  logic [3:0][12:0]   enter_delay;
+  logic [3:0][11:0]   enter_delay;
   logic [3:0][12:0]   leave_delay;
+  logic [1:0][11:0]   gap_enter;
+  logic [1:0][11:0]   gap_leave;
   logic [3:0]         range_valid;
   logic [2:0]         range_head;
   logic [2:0]         range_tail;
@@ -251,6 +253,8 @@ module rwv_top
     .index_late  (index_late),
     .enter_delay (enter_delay),
     .leave_delay (leave_delay),
+    .gap_enter   (gap_enter),
+    .gap_leave   (gap_leave),
     .range_valid (range_valid),
     .range_head  (range_head),
     .range_tail  (range_tail),
@@ -299,6 +303,8 @@ module rwv_top
     .outstanding   (outstanding),
     .enter_delay   (enter_delay),
     .leave_delay   (leave_delay),
+    .gap_enter     (gap_enter),
+    .gap_leave     (gap_leave),
     .range_valid   (range_valid),
     .range_head    (range_head),
     .smp_valid     (smp_valid),

@@ -4,7 +4,9 @@
 // bit in them its index. The queue keeps each range as the two delays at which a stream track
 // meets its first and last bit at the next window update, so the banks and the correlator compare
 // a track's delay with them and never handle an index. After edge X, enter_delay is M(X-2) less the
-// range's first index plus 3 and leave_delay is M(X-2) less its last index plus 2, saturating.
+// range's first index plus 3 and leave_delay is M(X-2) less its last index plus 2. Enter delays stop at
+// 4,095, beyond every delay and lag, and leave delays at 8,191, beyond the retirement. The gaps that
+// merges put into a range are kept apart in the same form for the correlator, two at most.
 module wr_port
   import rwv_pkg::*;
 (
@@ -22,8 +24,10 @@ module wr_port
   output logic [11:0]       bit_index,
   output logic [5:0]        index_late,
 
-  output logic [3:0][12:0]  enter_delay,
+  output logic [3:0][11:0]  enter_delay,
   output logic [3:0][12:0]  leave_delay,
+  output logic [1:0][11:0]  gap_enter,
+  output logic [1:0][11:0]  gap_leave,
   output logic [3:0]        range_valid,
   output logic [2:0]        range_head,
   output logic [2:0]        range_tail,
@@ -32,7 +36,8 @@ module wr_port
   output logic              outstanding
 );
 
-  localparam logic [12:0] DELAY_TOP = '1;
+  localparam logic [12:0] LEAVE_TOP = '1;
+  localparam logic [11:0] ENTER_TOP = '1;
 
   logic [3:1]  valid_hist;
   logic [2:0]  range_count;
@@ -44,6 +49,11 @@ module wr_port
   logic        merge_range;
   logic        retire_range;
   logic [13:0] retire_age;
+  logic [12:0] gap_start;
+  logic [1:0]  gap_free;
+  logic [1:0]  gap_open;
+  logic [1:0]  gap_extend;
+  logic        gap_newest;
 
   // port registers and bit index
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,6 +109,50 @@ module wr_port
     end
   end
 
+  // Merged gaps. A merge records the bits from the newest range's last up to the merging bit. A gap is
+  // free once it lies beyond every lag (its leave delay at 4,095), and with both gaps held the newer one
+  // is extended over the new gap, so the written bits between them count as a gap too.
+  assign gap_start = leave_delay[range_newest] + {12'd0, valid_hist[1]};
+
+  for (genvar g = 0; g < 2; g++) begin : g_free
+    assign gap_free[g] = gap_leave[g] == ENTER_TOP;
+  end
+
+  assign gap_open[0] = merge_range & gap_free[0];
+  assign gap_open[1] = merge_range & ~gap_free[0] & gap_free[1];
+  assign gap_extend[0] = merge_range & ~(|gap_free) & ~gap_newest;
+  assign gap_extend[1] = merge_range & ~(|gap_free) & gap_newest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_newest <= 1'b0;
+    end else if (gap_open[1]) begin
+      gap_newest <= 1'b1;
+    end else if (gap_open[0]) begin
+      gap_newest <= 1'b0;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_gap
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gap_enter[g] <= ENTER_TOP;
+        gap_leave[g] <= ENTER_TOP;
+      end else begin
+        if (gap_open[g]) begin
+          gap_enter[g] <= gap_start[12] ? ENTER_TOP : gap_start[11:0];
+        end else if (gap_enter[g] != ENTER_TOP) begin
+          gap_enter[g] <= gap_enter[g] + {11'd0, valid_hist[1]};
+        end
+        if (gap_open[g] | gap_extend[g]) begin
+          gap_leave[g] <= 12'd3;
+        end else if (!gap_free[g]) begin
+          gap_leave[g] <= gap_leave[g] + {11'd0, valid_hist[1]};
+        end
+      end
+    end
+  end
+
   // range delays
   for (genvar s = 0; s < 4; s++) begin : g_range
     logic opened;
@@ -110,17 +164,17 @@ module wr_port
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        enter_delay[s] <= DELAY_TOP;
-        leave_delay[s] <= DELAY_TOP;
+        enter_delay[s] <= ENTER_TOP;
+        leave_delay[s] <= LEAVE_TOP;
       end else begin
         if (opened) begin
-          enter_delay[s] <= 13'd3;
-        end else if (enter_delay[s] != DELAY_TOP) begin
-          enter_delay[s] <= enter_delay[s] + {12'd0, valid_hist[1]};
+          enter_delay[s] <= 12'd3;
+        end else if (enter_delay[s] != ENTER_TOP) begin
+          enter_delay[s] <= enter_delay[s] + {11'd0, valid_hist[1]};
         end
         if (opened | extended) begin
           leave_delay[s] <= 13'd2;
-        end else if (leave_delay[s] != DELAY_TOP) begin
+        end else if (leave_delay[s] != LEAVE_TOP) begin
           leave_delay[s] <= leave_delay[s] + {12'd0, valid_hist[1]};
         end
       end
