@@ -30,12 +30,12 @@ module corr
   input  logic [31:0]        lost,
 
   input  logic [11:0]        bit_index,
-  input  logic [3:2]         valid_late,
+  input  logic [3:1]         valid_late,
   input  logic               outstanding,
   input  logic [3:0][11:0]   enter_delay,
   input  logic [3:0][12:0]   leave_delay,
-  input  logic [1:0][11:0]   gap_enter,
-  input  logic [1:0][11:0]   gap_leave,
+  input  logic [GAP_PLACES-1:0][11:0] gap_enter,
+  input  logic [GAP_PLACES-1:0][11:0] gap_leave,
   input  logic [3:0]         range_valid,
   input  logic [2:0]         range_head,
 
@@ -201,7 +201,6 @@ module corr
   logic                      read_done;
   logic [31:0]               read_data;
 
-  logic [2:0][6:0]           index_delayed;
   logic [13:0]               first_offset;
   logic [13:0]               last_offset;
   logic [3:0][13:0]          first_gap;
@@ -211,6 +210,7 @@ module corr
   logic [3:0]                last_none;
   logic [3:0][4:0]           last_bottom;
   logic [3:0]                range_live;
+  logic [6:0]                index_three_back;
   logic [6:0]                window_pos;
   logic [6:0]                rotate;
   logic [7:0][127:0]         rotated;
@@ -222,8 +222,8 @@ module corr
   logic [4:0]                top_next;
   logic [4:0]                candidate_top;
   logic [13:0]               last_top;
-  logic [1:0]                merged_touch_next;
-  logic [1:0]                merged_touch;
+  logic [GAP_PLACES-1:0]     merged_touch_next;
+  logic [GAP_PLACES-1:0]     merged_touch;
   logic                      merged_read;
   logic [4:0]                candidate_top_late;
   logic [31:0]               candidate_level;
@@ -445,6 +445,9 @@ module corr
     assign last_gap[s] = {1'b0, leave_delay[s]} - last_offset;
   end
 
+  // M three edges back, from the valid bits that the write index has counted since
+  assign index_three_back = bit_index[6:0] - 7'(valid_late[1]) - 7'(valid_late[2]) - 7'(valid_late[3]);
+
   // highest candidate lag of the step, since the last step's lags above search_hi are not candidates
   assign candidate_span = search_hi - step_delay;
   assign top_next = (|candidate_span[11:5]) ? 5'd31 : candidate_span[4:0];
@@ -452,13 +455,12 @@ module corr
   // A sample that reads a merged gap at any candidate lag misses, and adds to no sum
   assign last_top = last_offset + {9'd0, top_next};
 
-  for (genvar g = 0; g < 2; g++) begin : g_merged
+  for (genvar g = 0; g < GAP_PLACES; g++) begin : g_merged
     assign merged_touch_next[g] = ({2'd0, gap_enter[g]} >= first_offset) & ({2'd0, gap_leave[g]} <= last_top);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_delayed <= '0;
       first_none <= '0;
       first_top <= '0;
       last_none <= '0;
@@ -468,7 +470,6 @@ module corr
       candidate_top <= '0;
       merged_touch <= '0;
     end else begin
-      index_delayed <= {index_delayed[1:0], bit_index[6:0]};
       for (int s = 0; s < 4; s++) begin
         first_none[s] <= first_gap[s][13];
         first_top[s] <= (|first_gap[s][12:5]) ? 5'd31 : first_gap[s][4:0];
@@ -476,7 +477,7 @@ module corr
         last_bottom[s] <= last_gap[s][13] ? 5'd0 : last_gap[s][4:0];
       end
       range_live <= range_valid;
-      window_pos <= index_delayed[2] - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
+      window_pos <= index_three_back - step_delay[6:0] + {2'd0, track[1:0], 3'd0};
       candidate_top <= top_next;
       merged_touch <= merged_touch_next;
     end

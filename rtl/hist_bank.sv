@@ -137,7 +137,7 @@ module hist_bank
   // edges after a read captured at edge s, and the next 32 edges stay covered that word and the word
   // after it. So the read asks for the word holding that index plus 32, and the other half of the
   // buffer already holds the word before it. M(s-1) is only known from valid_q in the slot cycle, so
-  // both candidates are kept. A delay on the bus reaches its register one edge later, so a word worked
+  // that cycle picks the word or the one above it. A delay on the bus reaches its register one edge later, so a word worked
   // out meanwhile from the old delay is not read.
   //
   // The word read ends at index M(s-1) - d + 66 or earlier, 30 bits or more behind M(s-1) at d = 96.
@@ -152,14 +152,10 @@ module hist_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_mid <= '0;
-      word_up <= '0;
-      word_down <= '0;
       word_carry <= 1'b0;
       delay_known <= 1'b0;
     end else begin
       word_mid <= fetch_sum[11:5];
-      word_up <= fetch_sum[11:5] + 7'd1;
-      word_down <= fetch_sum[11:5] - 7'd1;
       word_carry <= &fetch_sum[4:0];
       delay_known <= (next_delay != 12'd0) & ~next_written;
     end
@@ -169,6 +165,8 @@ module hist_bank
   // fetches the word below the target if the target is already there.
   assign track_slot = (slot[2:0] == 3'd0) & delay_known;
   assign slot_track = slot[4:3];
+  assign word_up = word_mid + 7'd1;
+  assign word_down = word_mid - 7'd1;
   assign fetch_up = valid_q & word_carry;
   assign fetch_top = fetch_up ? word_up : word_mid;
   assign fetch_below = (fetch_state[slot_track] == FETCH_ONE) & (fetch_top[0] == top_parity[slot_track]);

@@ -90,13 +90,13 @@ module rwv_top
   logic [31:0]        bit_q;
   logic               valid_q;
   logic               gate_q;
-  logic [3:2]         valid_late;
+  logic [3:1]         valid_late;
   logic [11:0]        bit_index;
   logic [5:0]         index_late;
   logic [3:0][11:0]   enter_delay;
   logic [3:0][12:0]   leave_delay;
-  logic [1:0][11:0]   gap_enter;
-  logic [1:0][11:0]   gap_leave;
+  logic [GAP_PLACES-1:0][11:0] gap_enter;
+  logic [GAP_PLACES-1:0][11:0] gap_leave;
   logic [3:0]         range_valid;
   logic [2:0]         range_head;
   logic [2:0]         range_tail;

@@ -20,14 +20,14 @@ module wr_port
   output logic [31:0]       bit_q,
   output logic              valid_q,
   output logic              gate_q,
-  output logic [3:2]        valid_late,
+  output logic [3:1]        valid_late,
   output logic [11:0]       bit_index,
   output logic [5:0]        index_late,
 
   output logic [3:0][11:0]  enter_delay,
   output logic [3:0][12:0]  leave_delay,
-  output logic [1:0][11:0]  gap_enter,
-  output logic [1:0][11:0]  gap_leave,
+  output logic [GAP_PLACES-1:0][11:0] gap_enter,
+  output logic [GAP_PLACES-1:0][11:0] gap_leave,
   output logic [3:0]        range_valid,
   output logic [2:0]        range_head,
   output logic [2:0]        range_tail,
@@ -50,10 +50,10 @@ module wr_port
   logic        retire_range;
   logic [13:0] retire_age;
   logic [12:0] gap_start;
-  logic [1:0]  gap_free;
-  logic [1:0]  gap_open;
-  logic [1:0]  gap_extend;
-  logic        gap_newest;
+  logic [GAP_PLACES-1:0] gap_free;
+  logic [GAP_PLACES-1:0] gap_open;
+  logic [GAP_PLACES-1:0] gap_extend;
+  logic [1:0]  gap_newest;
 
   // port registers and bit index
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,31 +109,42 @@ module wr_port
     end
   end
 
-  // Merged gaps. A merge records the bits from the newest range's last up to the merging bit. A gap is
-  // free once it lies beyond every lag (its leave delay at 4,095), and with both gaps held the newer one
-  // is extended over the new gap, so the written bits between them count as a gap too.
+  // Merged gaps. A merge records the bits from the newest range's last up to the merging bit, in the
+  // first free place. A place is free once its gap lies beyond every lag (leave delay at 4,095). With
+  // none free the newest gap is extended over the new one, so the written bits between them count as
+  // a gap too.
   assign gap_start = leave_delay[range_newest] + {12'd0, valid_hist[1]};
 
-  for (genvar g = 0; g < 2; g++) begin : g_free
-    assign gap_free[g] = gap_leave[g] == ENTER_TOP;
-  end
-
-  assign gap_open[0] = merge_range & gap_free[0];
-  assign gap_open[1] = merge_range & ~gap_free[0] & gap_free[1];
-  assign gap_extend[0] = merge_range & ~(|gap_free) & ~gap_newest;
-  assign gap_extend[1] = merge_range & ~(|gap_free) & gap_newest;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gap_newest <= 1'b0;
-    end else if (gap_open[1]) begin
-      gap_newest <= 1'b1;
-    end else if (gap_open[0]) begin
-      gap_newest <= 1'b0;
+  always_comb begin
+    gap_open = '0;
+    for (int g = 0; g < GAP_PLACES; g++) begin
+      gap_free[g] = gap_leave[g] == ENTER_TOP;
+      gap_extend[g] = merge_range & (gap_newest == 2'(g));
+    end
+    for (int g = GAP_PLACES - 1; g >= 0; g--) begin
+      if (gap_free[g]) begin
+        gap_open = '0;
+        gap_open[g] = merge_range;
+      end
+    end
+    if (|gap_free) begin
+      gap_extend = '0;
     end
   end
 
-  for (genvar g = 0; g < 2; g++) begin : g_gap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_newest <= '0;
+    end else begin
+      for (int g = 0; g < GAP_PLACES; g++) begin
+        if (gap_open[g]) begin
+          gap_newest <= 2'(g);
+        end
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GAP_PLACES; g++) begin : g_gap
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         gap_enter[g] <= ENTER_TOP;
@@ -181,7 +192,7 @@ module wr_port
     end
   end
 
-  assign valid_late = valid_hist[3:2];
+  assign valid_late = valid_hist;
   assign outstanding = (range_count != 3'd0) | gate_q;
 
 endmodule

@@ -57,13 +57,13 @@ module rwv_model;
   int range2_count;
 
   // merged gaps for the search, now and after the previous edge, with the newer one marked
-  int gap_first [2];
-  int gap_last [2];
-  bit gap_held [2];
+  int gap_first [GAP_PLACES];
+  int gap_last [GAP_PLACES];
+  bit gap_held [GAP_PLACES];
   int gap_newest;
-  int gap1_first [2];
-  int gap1_last [2];
-  bit gap1_held [2];
+  int gap1_first [GAP_PLACES];
+  int gap1_last [GAP_PLACES];
+  bit gap1_held [GAP_PLACES];
   bit pending_valid;
   bit pending_written;
   bit previous_written;
@@ -215,7 +215,7 @@ module rwv_model;
 
   // in a merged gap, after edge k - 1
   function automatic bit in_merged_gap(int index);
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GAP_PLACES; g++) begin
       if (gap1_held[g] && index >= gap1_first[g] && index <= gap1_last[g]) return 1'b1;
     end
     return 1'b0;
@@ -291,7 +291,7 @@ module rwv_model;
     range1_count = 0;
     range2_count = 0;
     gap_newest = 0;
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GAP_PLACES; g++) begin
       gap_first[g] = 0;
       gap_last[g] = 0;
       gap_held[g] = 1'b0;
@@ -420,7 +420,7 @@ module rwv_model;
     valid_hist[0] = last_valid;
     range2_count = range1_count;
     range1_count = range_count;
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GAP_PLACES; g++) begin
       gap1_first[g] = gap_first[g];
       gap1_last[g] = gap_last[g];
       gap1_held[g] = gap_held[g];
@@ -524,18 +524,19 @@ module rwv_model;
   endtask
 
   // A merged gap is free once its last index is 4,093 behind M three edges back. A new gap takes the
-  // first free place, and with none free the newer gap is extended over it.
+  // first free place, and with none free the newest gap is extended over it.
   task automatic merge_gap(int first, int last);
-    for (int g = 0; g < 2; g++) begin
+    int place;
+    place = -1;
+    for (int g = GAP_PLACES - 1; g >= 0; g--) begin
       if (gap_held[g] && bit_hist[2] - gap_last[g] >= 4093) gap_held[g] = 1'b0;
+      if (!gap_held[g]) place = g;
     end
-    if (!gap_held[0] || !gap_held[1]) begin
-      int g;
-      g = gap_held[0] ? 1 : 0;
-      gap_first[g] = first;
-      gap_last[g] = last;
-      gap_held[g] = 1'b1;
-      gap_newest = g;
+    if (place >= 0) begin
+      gap_first[place] = first;
+      gap_last[place] = last;
+      gap_held[place] = 1'b1;
+      gap_newest = place;
     end else begin
       gap_last[gap_newest] = last;
     end

@@ -1791,8 +1791,9 @@
     // ranges held, so the write's return after 20 bits at s + 200 is merged, and that gap takes the
     // first place. About 1,000 bit times after s, REACQ starts the search, and with
     // G = J(0) + o + 40, wr_gate is low at G - 6, G - 4 and G - 2 and for 584 bit times from G. Each
-    // return is merged again. The first of these gaps takes the second place, and the later ones
-    // extend it, since the first place is still held, so it ends as bits G - 6 to G + 583. Step 0
+    // return is merged again. These gaps take the free places in turn, and once none is free the
+    // later ones extend the newest, since the first place is still held. With three places the third
+    // ends as bits G - 4 to G + 583 (with two, the second as G - 6 to G + 583). Step 0
     // reads bits G - 579 to G - 37 of the write. The last merge is seen from sample G - o + 586 on,
     // before step 1's first run starts at G - o + 600 and reads bits G + 29 to G + 571, all in the
     // joined gap, so the run misses all 512 samples. The next run of step 1 and the run of step 2
@@ -1802,6 +1803,8 @@
       int offset;
       int first;
       int gap;
+      int joined;
+      bit held;
       int steps [4];
       int misses [4];
       int waited;
@@ -1831,7 +1834,7 @@
         fail($sformatf("joined gap: %0d ranges held and the first place not alone holding bits %0d to %0d",
                        model.range_count, first + 200, first + 219));
 
-      // the search and the gaps that are joined in the second place
+      // the search and the gaps that are joined in the last place
       config_write(REACQ_LO, 16'h0001);
       read_mode = 1;
       write_mode = 1;
@@ -1855,8 +1858,11 @@
       end
       note($sformatf("joined gap: the search decided with runs (step:missing) %s, tested %0d", misses_text(),
                      model.apply_tested));
-      if (!model.gap_held[0] || !model.gap_held[1] || model.gap_first[1] != gap - 6 || model.gap_last[1] != gap + 583)
-        fail($sformatf("joined gap: the second place does not hold bits %0d to %0d", gap - 6, gap + 583));
+      joined = gap - 6 + 2 * (rwv_pkg::GAP_PLACES - 2);
+      held = 1'b1;
+      for (int g = 0; g < rwv_pkg::GAP_PLACES; g++) held &= model.gap_held[g];
+      if (!held || model.gap_first[rwv_pkg::GAP_PLACES - 1] != joined || model.gap_last[rwv_pkg::GAP_PLACES - 1] != gap + 583)
+        fail($sformatf("joined gap: the last place does not hold bits %0d to %0d", joined, gap + 583));
       bad = !model.apply_tested || model.decided_steps.size() != 4 || model.decide_index != gap - offset + 2520;
       for (int n = 0; n < model.decided_steps.size() && n < 4; n++) begin
         if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n]) bad = 1'b1;
