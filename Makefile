@@ -36,16 +36,15 @@ synth-part: $(PART)/synth.v
 synth-top: $(TOP)/synth.v
 
 # The partition's outline is fixed and nearly full, so it is synthesized with the longest search on cell
-# sizes, for the smallest netlist that meets its clock (1.9% less area). At the longest search the top's
-# netlist did not route clean (run top-31). The top takes the next search and the best of four draws,
-# which keeps it under 52% at the start with the merged gaps of release 1.5 (runs/release-1.5.rst).
+# sizes, for the smallest netlist that meets its clock (1.9% less area). The top keeps the default search:
+# at the longest one its netlist did not route clean (run top-31).
 $(PART)/synth.v: $(PART_RTL) constraints/rwv_part.func.sdc tools/synth.tcl designs/rwv_part.json
 	mkdir -p $(PART)
 	$(call synthesize,rwv_part,$(PART),constraints/rwv_part.func.sdc,$(PART_RTL),-keep lms_chan -effort max)
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/rwv_top.func.sdc tools/synth.tcl design.json
 	mkdir -p $(TOP)
-	$(call synthesize,rwv_top,$(TOP),constraints/rwv_top.func.sdc,$(TOP_RTL),-blackbox rwv_part -effort high -tries 4)
+	$(call synthesize,rwv_top,$(TOP),constraints/rwv_top.func.sdc,$(TOP_RTL),-blackbox rwv_part)
 
 # Utilization that both levels' synthesized areas give in their fixed outlines
 AREA_LEFS = $(PLATFORM_LEFS) $(LOG_SRAM_LEF) $(HISTORY_SRAM_LEF)
