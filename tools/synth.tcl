@@ -5,7 +5,6 @@ set out ""
 set sdc ""
 set threads 8
 set effort medium
-set tries 1
 set blackboxes {}
 set block_libs {}
 set kept {}
@@ -18,7 +17,6 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -sdc { set sdc [lindex $argv [incr i]] }
     -threads { set threads [lindex $argv [incr i]] }
     -effort { set effort [lindex $argv [incr i]] }
-    -tries { set tries [lindex $argv [incr i]] }
     -blackbox { lappend blackboxes [lindex $argv [incr i]] }
     -lib { lappend block_libs [lindex $argv [incr i]] }
     -keep { lappend kept [lindex $argv [incr i]] }
@@ -72,8 +70,8 @@ foreach module $kept {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-# The stages guide the equivalence check. With several tries the build that the estimate rates best stands.
-synthesize -effort $effort -tries $tries -stages $out/stages
+# The stages guide the equivalence check
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
