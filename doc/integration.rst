@@ -284,9 +284,9 @@ A session runs as follows.
    acquired nor its fail bit set and is searched again in its turn. A
    write that starts while four ranges are held is merged into the newest
    one, and the search keeps the gap before it apart (interface
-   specification, Write ranges). With writes shorter than about 700 bit
-   times, two such gaps can be joined, and searches then end untested until
-   longer writes come.
+   specification, Write ranges). When a write and the gap after it take
+   less than about 690 bit times together, such gaps can be joined, and
+   searches then end untested until longer writes come.
 5. Take the grading records from the stream and rewrite what they flag.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,

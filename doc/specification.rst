@@ -327,7 +327,8 @@ step again. A step that misses in four runs leaves the search untested and
 ends it at once, since it can no longer acquire, and only a tested search
 decides. The count is 11 bits, cleared with the first sample of each run,
 and its input is the OR over the 32 range masks that the accumulators
-already use, with the lags above the window's top masked off. The run's
+already use, with the lags above the window's top masked off, and the
+merged-gap check below. The run's
 verdict is taken one edge after its last sample, when that sample's count
 has landed, and the scan starts then.
 
@@ -337,22 +338,31 @@ extends the newest range over the gap before the merging write, which is
 right for grading, since the old data there make the segment's residual
 large and flag it for rewrite, but the search must not take those bits as
 written. ``wr_port`` therefore keeps the gaps of merges apart, as a first
-and a last delay each, in two places. A place is free once its last delay
-reaches 4,095, beyond every lag, and with both held the newer gap is
-extended over the next one. The correlator compares both gaps with the
-step's candidate lags and drops a sample that reads either of them from
-every sum and counts it as missing, one comparison a gap instead of 32 lag
-masks. Two places cover writes of about 700 bit times and more with gaps of
-up to 200. With shorter writes a merge can come while both places hold
+and a last delay each, in three places. A place is free once its last
+delay reaches 4,095, beyond every lag, and with all three held the newest
+gap is extended over the next one. The correlator compares each gap with
+the step's candidate lags and drops a sample that reads one of them from
+every sum and counts it as missing, two comparisons a gap instead of 32 lag
+masks. A merge needs four ranges held, and a place frees about 4,096 bit
+times after its gap, so with a write period (write and gap) of P bit times
+some 4,096 / P - 3 gaps are held at once. Three places therefore hold every
+gap of periods of 690 bit times and more, which covers the writes of 800 to
+1,200 bit times with gaps of up to 200 that the integration notes take as
+ordinary. With a shorter period a merge can come while all places hold
 gaps that a search still reads, and the joined gap takes in the written
 bits between them, so searches can end untested while such writes go on.
 They never take an unwritten bit as written.
 
-Enter delays stop at 4,095, which is beyond every delay and lag, and leave
-delays at 8,191, which the retirement needs. The correlator registers each
-range's two mask bounds clamped to the 32 lags of a step (-1 to 31 and 0 to
-32, six bits each) rather than as 14-bit differences. The two gaps cost 52
-flops, and the narrower enter delays and mask bounds save 68.
+The three gaps cost 78 flops, which the top's utilization at the start did
+not leave room for, so release 1.5 takes flops out elsewhere with the same
+function. Enter delays stop at 4,095, which is beyond every delay and lag,
+and leave delays at 8,191, which the retirement needs. The correlator
+registers each range's two mask bounds clamped to the 32 lags of a step
+(-1 to 31 and 0 to 32, six bits each) rather than as 14-bit differences,
+and works out M three edges back from the write index and the last three
+valid bits rather than keeping a delay line. Each bank works out the words
+above and below its registered read word in the slot cycle. Together that
+is 201 flops fewer.
 
 A gap of g bit times between block writes costs a run up to g + 31 samples,
 131 for writes of 1,000 bit times with gaps of 100, which a run of 512
