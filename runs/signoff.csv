@@ -15,19 +15,19 @@ rwv_part,timed_endpoints,22672
 rwv_part,wire_length_um,1.57355e+06
 rwv_top,bench_cycles,36826
 rwv_top,bench_samples_per_cycle,32
-rwv_top,cell_area_um2,881929
+rwv_top,cell_area_um2,895508
 rwv_top,core_area_um2,6.54487e+06
 rwv_top,die_area_um2,6.6697e+06
 rwv_top,excepted_endpoints,864
 rwv_top,exceptions,14
-rwv_top,hold_slack_ns,0.084411
+rwv_top,hold_slack_ns,0.121026
 rwv_top,max_delays_ns,8
 rwv_top,period_ns,8.333
-rwv_top,power_mw,158.601
-rwv_top,setup_slack_ns,0.042967
-rwv_top,synth_cells,39661
-rwv_top,timed_endpoints,43330
-rwv_top,wire_length_um,4.88979e+06
+rwv_top,power_mw,160.214
+rwv_top,setup_slack_ns,0.032102
+rwv_top,synth_cells,39866
+rwv_top,timed_endpoints,42592
+rwv_top,wire_length_um,5.06123e+06
 rwv_top_eco,bench_cycles,36812
 rwv_top_eco,bench_samples_per_cycle,32
 rwv_top_eco,cell_area_um2,890310
