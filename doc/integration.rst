@@ -12,12 +12,13 @@ The ports and registers are specified in the interface specification, and
 the design in the specification. These notes give what the chip and its
 firmware must do around the block, and what the hand-off views hold.
 
-This is release 1.4, commit 63773d5. It mends the acquisition under block
-writes (interface specification, Acquisition) and builds the top anew from
-its RTL. The partition is release 1.1's, byte for byte. Unless another run
-is named, the figures below that come from the routed layouts are from the
-sign-off runs recorded in ``runs/release-1.4.rst`` (partition part-25, top
-top-54). The open items and
+This is release 1.5, commit 888a454. It keeps merged gaps out of the
+acquisition's search and loads a searched track's delay into its bank at
+the last scan (interface specification, Write ranges and Acquisition), and
+builds the top anew from its RTL. The partition is release 1.1's, byte for
+byte. Unless another run is named, the figures below that come from the
+routed layouts are from the sign-off runs recorded in
+``runs/release-1.5.rst`` (partition part-27, top top-58). The open items and
 their current figures are listed in ``signoff/pending`` and in the table of
 targets in ``README.rst``.
 
@@ -126,13 +127,13 @@ on ``clk_core``) off every sink. The trees of the read channel and the
 write formatter must reach their launching flops within the same window.
 The block keeps its own skew within 0.6 ns on ``clk_core`` and 0.8 ns on
 ``clk_ring``. The clock reports in the views give the latency and skew of
-each regional clock. On the routed top of this release (top-54) every
-region lies inside the window, G0 with 2 ps to spare at the late end and
-GH and ``clk_ring`` with 5 ps at the early end (see Open items).
+each regional clock. On the routed top of this release (top-58) every
+region lies inside the window, the ungated region with 3 ps to spare at
+the early end and GH with 6 ps at the late end (see Open items).
 
 .. list-table:: Insertion delay from the clock port and skew of the routed
    top, flat through both levels, slow corner, 5% OCV (project's clock
-   report, top-54)
+   report, top-58)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -141,23 +142,23 @@ GH and ``clk_ring`` with 5 ps at the early end (see Open items).
      - Latest sink
      - Skew in the region
    * - G0 / G1 / G2 / G3 (partitions)
-     - 4.448 / 4.423 / 4.422 / 4.434 ns
-     - 4.998 / 4.969 / 4.969 / 4.982 ns
+     - 4.417 / 4.432 / 4.416 / 4.412 ns
+     - 4.964 / 4.980 / 4.962 / 4.957 ns
      - 0.155 ns
    * - GH (history banks and correlator)
-     - 4.405 ns
-     - 4.995 ns
-     - 0.284 ns
+     - 4.408 ns
+     - 4.994 ns
+     - 0.291 ns
    * - ungated
-     - 4.411 ns
-     - 4.972 ns
-     - 0.248 ns
+     - 4.403 ns
+     - 4.990 ns
+     - 0.303 ns
    * - ``clk_ring``
-     - 4.405 ns
-     - 4.971 ns
-     - 0.176 ns
+     - 4.423 ns
+     - 4.981 ns
+     - 0.146 ns
 
-Across the whole ``clk_core`` domain the skew is 0.450 ns, with credit for
+Across the whole ``clk_core`` domain the skew is 0.453 ns, with credit for
 the trunk that every sink shares.
 
 Every crossing between the two clocks passes a two-flop synchronizer or a
@@ -319,7 +320,7 @@ gate of the block, and ``scan_mode`` takes the resets around their
 synchronizers. Both are held low in functional operation.
 
 .. list-table:: Scan chains at the top ports (lengths from the placement of
-   part-25 and top-54)
+   part-27 and top-58)
    :header-rows: 1
    :widths: 22 16 62
 
@@ -332,15 +333,15 @@ synchronizers. Both are held low in functional operation.
        each, 465 on the last chain of each partition.
    * - 32 to 47
      - ``clk_core``
-     - The top's: 411 flops each, 397 on chain 47.
+     - The top's: 403 flops each, 394 on chain 47.
    * - 48
      - ``clk_ring``
      - The ring side of the register ring node: 442 flops.
 
 There are 49 chains, 48 on ``clk_core`` and one on ``clk_ring``, each of at
 most 500 flops. The longest takes 469 shift cycles, 18.8 us at 25 MHz. The
-project's scan shift simulation on the routed netlists of part-25 and
-top-54 shifts through every chain.
+project's scan shift simulation on the routed netlists of part-27 and
+top-58 shifts through every chain.
 
 Memories
 --------
@@ -403,7 +404,7 @@ where a line is wider than 5 um and they run side by side for over 50 um).
 The static IR drop limit of 3% per rail counts from the block's TopMetal2
 pins inward, and the specification shares it out as 2.0% inside the
 partition and 1.0% at the top. The project's split of sign-off's drop reads
-0.022% in the partition and 0.056% at the top (part-25 and top-54), 0.079%
+0.022% in the partition and 0.072% at the top (part-27 and top-58), 0.094%
 in all, which leaves about 2.9% of the block's 3% unused. Any drop of the
 chip's grid ahead of the block's pins comes on top of the block's share and
 is the chip's own budget.
@@ -477,9 +478,9 @@ missing or older than the top's final layout.
 
 ``make check-views`` compares each level's slow view with its routed layout
 at every port that has a port delay, and fails where they differ by more
-than 30 ps. On the layouts of part-25 and top-54 the partition's view
-agrees within 2.1 ps at every port, and the top's within 5.1 ps at every
-input and 10.5 ps at every output (``scan_out[16]``). Every input of the partition
+than 30 ps. On the layouts of part-27 and top-58 the partition's view
+agrees within 2.1 ps at every port, and the top's within 5.6 ps at every
+input and 12.5 ps at every output (``scan_out[25]``). Every input of the partition
 drives one buffer beside its pin, so that its pins carry at most 0.03 pF.
 A Liberty view lumps a pin's capacitance at the pin, and when the
 partition's inputs carried up to 0.22 pF of wire (release 1.1's first
@@ -508,8 +509,8 @@ Known weaknesses
 Open items
 ----------
 
-Both levels sign off with the sign-off command (part-25 and top-54, with
-their release runs, ``runs/release-1.4.rst``). One project check on the
+Both levels sign off with the sign-off command (part-27 and top-58, with
+their release runs, ``runs/release-1.5.rst``). One project check on the
 top fails and is listed in ``signoff/pending``:
 
 * No clock region keeps 30 ps from both ends of the window (``make
@@ -517,9 +518,20 @@ top fails and is listed in ``signoff/pending``:
   partition's views can therefore move a region further out, and the top's
   clock ECO has to run again after any such change.
 
+Also open, in the acquisition:
+
+* The search keeps at most three merged gaps apart. Writes whose period (a
+  write and its gap) is under about 690 bit times can join gaps, and
+  searches then end untested while such writes go on (see Firmware).
+* A random bench copy that wrote ``ACQ_LEN`` while a search ran saw the RTL
+  and the reference model begin a search with runs of different lengths.
+  It was not narrowed down to the RTL, the model or the specification.
+  Firmware that writes ``ACQ_LEN`` only while no search runs (``STATUS``
+  bit 2 clear) stays out of that case.
+
 Also open, with no effect at the ports:
 
-* Global routing of the top leaves 12,562 tracks over the adjusted
+* Global routing of the top leaves 23,412 tracks over the adjusted
   capacity; detailed routing closes it with no violation.
 * The clock trees' own timing agrees with sign-off's extraction within
   30 ps in only some regions; the ECO closes the rest.

@@ -181,15 +181,15 @@ A bit is *in range* when one of the held ranges covers it, the open range
 included. The queue is *outstanding* when it holds at least one range or
 ``wr_gate`` was captured high at the last edge.
 
-For the search, the queue also keeps up to three *merged gaps*, each a
-first and a last index. When a write is merged at edge e + 1, its gap runs from
+For the search, the queue also keeps up to three *merged gaps*, each a first
+and a last index. When a write is merged at edge e + 1, its gap runs from
 the newest range's last index plus 1 to the merging bit's index less 1. A
 merged gap is *free* at edge e + 1 when M(e - 2) - last >= 4,093, since no
-search reads that far back. The new gap takes the first free place, and
-when no place is free, the newest gap is extended to the new gap's last
-index instead, so the written bits between those two gaps count as gap
-too. The queue starts with every place free. Grading takes
-the whole merged range, its gaps included.
+search reads that far back. The new gap takes the first free place, and when
+no place is free, the newest gap is extended to the new gap's last index
+instead, so the written bits between those two gaps count as gap too. The
+queue starts with every place free. Grading takes the whole merged range,
+its gaps included.
 
 Acquisition
 -----------

@@ -724,7 +724,58 @@ before and after.
      - 12,562 (1.0%)
      - 0
      - 881,929 cells
-
+   * - top-55 (search from a range's last merge, not committed)
+     - ECO, stopped in its second sweep
+     - 0.050
+     - 0.00
+     - 0.101
+     - 27,710
+     - 0
+     - 5,916,093 (90%)
+   * - top-56 (b3599d2, two merged-gap places, longer synthesis search)
+     - GDS, ECO 11 rounds in two sweeps, clock report PASS
+     - 0.038
+     - 0.00
+     - 0.116
+     - 18,516
+     - 0
+     - 5,917,726 (90%)
+   * - part-26 (``make signoff``, 9f53490)
+     - GDS, sign-off PASS; routed DEF part-25's byte for byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-57 (``make signoff``, 9f53490, three merged-gap places)
+     - GDS, ECO 15 rounds in two sweeps, clock report PASS; sign-off 31 of
+       32, record FAIL on wire length, ``runs/signoff.csv`` renewed from it
+     - 0.032 S
+     - 0.00
+     - 0.121 S
+     - 23,412 (3.7%)
+     - 0
+     - 895,508 cells
+   * - part-27 (``make signoff``, 888a454, release 1.5)
+     - GDS, sign-off PASS, release run PASS; routed DEF part-25's byte for
+       byte
+     - 0.085 S
+     - 0.00
+     - 0.089 S
+     - 
+     - 0
+     - 484,790 cells
+   * - top-58 (``make signoff``, 888a454, release 1.5)
+     - synthesis and both DEFs top-57's byte for byte, the same ECO rounds
+       (15) and sign-off figures, GDS, sign-off PASS, release run PASS;
+       clock report PASS, margin FAIL
+     - 0.032 S
+     - 0.00
+     - 0.121 S
+     - 23,412 (3.7%)
+     - 0
+     - 895,508 cells
 For top-18, ``make signoff`` took about 80 minutes up to the top's sign-off:
 the partition to GDS and its sign-off in about 17, the top to GDS in about 20
 and its ECO of 24 rounds in about 42. The top's sign-off, run by hand with
@@ -760,6 +811,7 @@ holds part-22, top-40 and eco-11, ``make signoff`` and the release runs of
 release 1.2. ``release-1.3.rst`` holds top-41 to top-47, part-23 and part-24,
 ``make signoff`` and the release runs of release 1.3. ``release-1.4.rst`` holds top-48
 to top-54 and part-25, ``make signoff`` and the release runs of release
-1.4. The partition's RTL moved between runs (a channel's own advance
+1.4. ``release-1.5.rst`` holds top-55 to top-57 and part-26, ``make
+signoff`` and the release runs of release 1.5. The partition's RTL moved between runs (a channel's own advance
 count and coefficient select, and in part-15 the registers that the channels
 now share), so cell counts differ by about 2 to 5%.

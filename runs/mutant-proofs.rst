@@ -461,3 +461,33 @@ again 32 times beside its acquired neighbours, one edge later against the
 read slots in each round, and fails with the mutant on (``BENCH FAIL (2
 errors)``, records of track 11).
 
+
+Release 1.5
+-----------
+
+Release 1.5 changes the correlator, the write port and the banks of the
+top, so the proofs and the query run as before, on the new top's
+synthesized netlist. In a clean clone of 9f53490, after its ``make
+signoff``, ``make formal`` and then ``make formal-case`` printed::
+
+    part_line58: PASS in 217 s (smtbmc --unroll z3 -- --noincr)
+    part_line563: PASS in 238 s (smtbmc --unroll z3 -- --noincr)
+    part_line212: PASS in 237 s (smtbmc --unroll z3 -- --noincr)
+    gate_ctl: PASS in 0 s (abc pdr)
+    reg_master: PASS in 1 s (abc pdr)
+    connectivity: PASS in 12 s (query of build/top/synth.v, 68 pin bits reach only registers of their own unit)
+    rewrite_count: PASS in 1 s (abc pdr)
+    reg_master_count: PASS in 0 s (abc pdr)
+
+    part_line58_case: FAIL in 137 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line563_case: FAIL in 28 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    part_line212_case: FAIL in 18 s (smtbmc --keep-going --unroll z3 -- --noincr)
+    gate_ctl_case: FAIL in 0 s (abc pdr)
+    reg_master_case: FAIL in 1 s (abc pdr)
+    connectivity_case: FAIL in 12 s (query of build/top/synth.v, 2 findings over 68 pin bits)
+    rewrite_count_case: FAIL in 0 s (abc pdr)
+    reg_master_count_case: FAIL in 1 s (abc pdr)
+
+The top's synthesized netlist of 888a454 is that of 9f53490 byte for byte.
+The partition keeps its three survivors, and the top's draw catches 30 of
+30 and 20 of 20 in ``make signoff`` of 888a454.
