@@ -87,7 +87,7 @@ the scan swap:
      - 51.58%
 
 The figure hangs on the synthesis draw by several hundred cells: the
-two-place netlist gave 52.01% at the default search and 51.89% at gatesyn's
+two-place netlist gave 52.01% at the default search and 51.89% at synthesis's
 longer search with the best of four draws, which top-56 used. With the
 flops that the release takes out (the mask bounds clamped to a step's lags,
 enter delays stopped at 4,095, the banks' words above and below worked out
