@@ -181,7 +181,7 @@ A bit is *in range* when one of the held ranges covers it, the open range
 included. The queue is *outstanding* when it holds at least one range or
 ``wr_gate`` was captured high at the last edge.
 
-For the search, the queue also keeps up to three *merged gaps*, each a first
+For the search, the queue also keeps up to four *merged gaps*, each a first
 and a last index. When a write is merged at edge e + 1, its gap runs from
 the newest range's last index plus 1 to the merging bit's index less 1. A
 merged gap is *free* at edge e + 1 when M(e - 2) - last >= 4,093, since no
@@ -211,27 +211,33 @@ sample captured at edge k has index J. The search takes its samples in
 *runs* of L = 128 x max(1, ``ACQ_LEN``): run n accumulates over the samples
 with indices J(n) to J(n) + L - 1. J(0) is the first multiple of 128 that
 is at least J(start) + 128, where J(start) is the index of the next sample
-after the search starts, and J(n+1) = J(n) + L + 128. Run 0 takes step 0.
+after the search starts. J(n+1) = J(n) + L + 128 after a run that tests its
+step, and J(n) + L + 160 after a run that does not. Run 0 takes step 0.
+
 A sample of a run, captured at edge k, *reads a merged gap* when, for one
 of the step's delays d up to hi, the bit of index M(k - 5) - d lies in a
-merged gap. Such a sample adds nothing to any sum. For every other sample
-and each delay d of the run's step, the sum S(d) gains x(t) times the bit
-value of index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0
-for a bit that is not in range. The queue and its merged gaps are taken as
-they stood after edge k - 1. x(t) is the track's raw sample. Every run
-starts from sums of 0.
+merged gap. It *misses* when it reads a merged gap or when, for one of the
+step's delays d up to hi, the bit of index M(k - 5) - d is not in range. A
+sample that does not miss is *clear*. The queue and its merged gaps are
+taken as they stood after edge k - 1.
 
-A sample of a run *misses* when it reads a merged gap or when, for one of
-the step's delays up to hi, the bit of index M(k - 5) - d is not in range.
-A run *tests* its step when at most L / 2 of its L samples miss, so that
-every delay of a tested step read a written bit in at least half of the
-run's samples. After a run that tests its step, the sums are scanned
-(below) and the next run takes the next step. A run that does not test its
-step is not scanned, and the next run takes the same step again, up to four
-runs of one step. If the fourth run does not test the step either, the
-search is *untested* and that run is its last. Otherwise the search's last
-run is the run that tests the last step. A search that is not untested is
-*tested*.
+A sample that misses adds nothing to any sum. For each clear sample and
+each delay d of the run's step, the sum S(d) gains x(t) times the bit value
+of index M(k - 5) - d: +1 for a written 1, -1 for a written 0, and 0 for a
+bit that is not in range (which a clear sample meets only above hi). x(t)
+is the track's raw sample. The sums start from 0 with the first run of each
+step and are kept over the step's runs, and only the step's first L clear
+samples add to them. Later clear samples of the step add nothing.
+
+A run *tests* its step when the step's runs up to and including it have
+taken at least L / 2 clear samples, so that every delay of a tested step
+read a written bit in at least L / 2 samples. After a run that tests its
+step, the sums are scanned (below) and the next run takes the next step. A
+run that does not test its step is not scanned, and the next run takes the
+same step again, up to four runs of one step. If the fourth run does not
+test the step either, the search is *untested* and that run is its last.
+Otherwise the search's last run is the run that tests the last step. A
+search that is not untested is *tested*.
 
 A run that reads ahead of the write for more than half its samples sums
 nothing at most of its delays, so it is run again over the same delays
@@ -241,11 +247,12 @@ untested. A gap between block writes makes a run miss only while it lies in
 the bits that the run reads. With ``wr_valid`` high at every edge, a gap of
 g bit times makes at most g + 31 samples miss, so with writes of 1,000 bit
 times, gaps of 100 and ``ACQ_LEN`` 4 (L = 512) at most 131 of a run's 512
-samples miss, and a run that a gap made miss more than half its samples is
-followed by a run of the same step that reads bits L + 128 further on. Gaps
-in ``wr_valid`` let more samples read the same bits. A merged gap makes a
-run miss in the same way as a gap between two ranges. Two merged gaps that
-were joined make the run miss over the written bits between them as well.
+samples miss. A step whose run a gap left short of L / 2 clear samples is
+taken again by a run that reads bits L + 160 further on, and that run's
+clear samples add to those of the first. Gaps in ``wr_valid`` let more
+samples read the same bits. A merged gap makes a run miss in the same way
+as a gap between two ranges. Two merged gaps that were joined make the run
+miss over the written bits between them as well.
 
 The sums of a run that tests its step are scanned in ascending delay with
 this rule, starting from B = 0, R = 0 and no best delay: a sum v at delay d
