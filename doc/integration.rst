@@ -277,17 +277,22 @@ A session runs as follows.
    edge, a gap of g bit times makes at most g + 31 samples of a run miss,
    so gaps of up to 64 x max(1, ``ACQ_LEN``) - 31 bit times (225 with the
    reset values) between writes longer than a run never make a step run
-   twice. A step that meets a longer gap, or that runs ahead of the write,
-   is run again 128 x max(1, ``ACQ_LEN``) + 128 samples later, up to three
-   more times. After four missed runs the search ends untested, and it is
-   repeated while a repeat is left and a write is outstanding.
-   A track whose searches all end untested ends each turn with neither its
-   acquired nor its fail bit set and is searched again in its turn. A
-   write that starts while four ranges are held is merged into the newest
-   one, and the search keeps the gap before it apart (interface
-   specification, Write ranges). When a write and the gap after it take
-   less than about 690 bit times together, such gaps can be joined, and
-   searches then end untested until longer writes come.
+   twice, as long as each write and the gap after it take at least 588 bit
+   times together. With ``ACQ_LEN`` 5 or more every write longer than a
+   run does. A step that meets a longer gap, or that runs ahead of the
+   write, is run again 128 x max(1, ``ACQ_LEN``) + 160 samples later, up
+   to three more times, and the clear samples of its runs add up. When its
+   four runs together take fewer than half a run of clear samples, the
+   search ends untested, and it is repeated while a repeat is left and a
+   write is outstanding. A track whose searches all end untested ends each
+   turn with neither its acquired nor its fail bit set and is searched
+   again in its turn. A write that starts while four ranges are held is
+   merged into the newest one, and the search keeps the gap before it
+   apart in one of four places (interface specification, Write ranges).
+   With write periods under 588 bit times a merge can find all four places
+   held. The gap is then joined to the newest one, runs that read the
+   written bits between them miss, and searches can end untested while such
+   writes go on.
 5. Take the grading records from the stream and rewrite what they flag.
 6. To read partition p's log, read ``LOG_WPTR`` and then the entries behind
    it, four words each. The track is 8p plus the channel in bits 61:59,
@@ -520,9 +525,10 @@ top fails and is listed in ``signoff/pending``:
 
 Also open, in the acquisition:
 
-* The search keeps at most three merged gaps apart. Writes whose period (a
-  write and its gap) is under about 690 bit times can join gaps, and
-  searches then end untested while such writes go on (see Firmware).
+* The search keeps at most four merged gaps apart. Writes whose period (a
+  write and its gap) is under 588 bit times can join gaps, and searches
+  can then end untested while such writes go on (see Firmware). With
+  ``ACQ_LEN`` 4 or less such writes can still be longer than a run.
 * A random bench copy that wrote ``ACQ_LEN`` while a search ran saw the RTL
   and the reference model begin a search with runs of different lengths.
   It was not narrowed down to the RTL, the model or the specification.

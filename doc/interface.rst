@@ -241,7 +241,7 @@ search that is not untested is *tested*.
 
 A run that reads ahead of the write for more than half its samples sums
 nothing at most of its delays, so it is run again over the same delays
-L + 128 samples later, when the write has moved on by as many bits, and a
+L + 160 samples later, when the write has moved on by as many bits, and a
 step that the write has not reached after four runs leaves the search
 untested. A gap between block writes makes a run miss only while it lies in
 the bits that the run reads. With ``wr_valid`` high at every edge, a gap of
@@ -277,7 +277,8 @@ and a track gives up the correlator after at most ``RETRY`` + 1 searches,
 even while writes keep the queue outstanding. The new state is taken at edge
 k + 2, so the window update of edge k + 5 is the first to see it (see
 Known-bit windows). At that edge the search ends, or its repeat starts and
-takes its first run at J(0) = J(dec) + 128. A search that starts is finished
+takes its first run at J(0) = J(dec) + 128, which need not be a multiple of
+128 once a step has been run again. A search that starts is finished
 even when the queue stops being outstanding.
 
 A search and each repeat take ``WIN_LO``, ``WIN_HI`` and ``ACQ_LEN`` as they

@@ -307,8 +307,9 @@ search only while a write range is outstanding. ``rd_port`` hands it the
 searched track's raw sample, and port B of the track's bank, in the
 correlator's slot, gives it the written bits. One step tests 32 consecutive
 delays at once with 32 accumulators, each adding the sample with the sign of
-its written bit, or nothing where the bit lies in no range or the sample
-reads a merged gap (interface specification, Write ranges). Between steps
+its written bit. A sample that finds a bit in no range, or reads a merged
+gap (interface specification, Write ranges), at one of the step's delays
+adds to no accumulator. Between steps
 the correlator scans the 32 sums into the best and runner-up and moves on by
 32 delays. The scan rule, the decision with its floor and margin, the
 retries and the fail bit are in the interface specification, section
@@ -318,19 +319,20 @@ A step can run before the write has reached its delays, for example when a
 search starts with the first bits of a write and the window lies above the
 128 samples before the first step. Its sums then hold nothing, or only the
 few bits that are in range, and the best of the other steps' noise would
-win. The correlator therefore counts, in each run of a step, the samples
-that find one of the step's delays (up to the window's top) on a bit outside
-every range or inside a merged gap. A run whose count passes half its
-samples has its sums cleared at once, so that the scan that follows takes
-nothing from them, and the next run, L + 128 samples later, takes the same
-step again. A step that misses in four runs leaves the search untested and
-ends it at once, since it can no longer acquire, and only a tested search
-decides. The count is 11 bits, cleared with the first sample of each run,
-and its input is the OR over the 32 range masks that the accumulators
+win. A sample therefore adds to the sums only when it is clear, that is when
+every delay of the step up to the window's top finds a bit in range and
+outside every merged gap. The correlator counts a step's clear samples over
+all its runs in an 11-bit count, cleared with the first sample of the step's
+first run, and only the first L of them add, so the sums stay within L x 128.
+The count's input is the OR over the 32 range masks that the accumulators
 already use, with the lags above the window's top masked off, and the
-merged-gap check below. The run's
-verdict is taken one edge after its last sample, when that sample's count
-has landed, and the scan starts then.
+merged-gap check below. A run that leaves the count under L / 2 is a missed
+run. Its sums are kept for the next run of the same step, which starts
+L + 160 samples after it, 32 later than a new step would. A step that
+misses in four runs leaves the search untested and ends it at once, since it
+can no longer acquire, and only a tested search decides. The run's verdict is
+taken one edge after its last sample, when that sample's count has landed,
+and the scan starts then.
 
 The range masks come from the queue in ``wr_port``, which keeps each range
 as the delays at which a track meets its first and last bit. A merge
@@ -338,49 +340,54 @@ extends the newest range over the gap before the merging write, which is
 right for grading, since the old data there make the segment's residual
 large and flag it for rewrite, but the search must not take those bits as
 written. ``wr_port`` therefore keeps the gaps of merges apart, as a first
-and a last delay each, in three places. A place is free once its last
-delay reaches 4,095, beyond every lag, and with all three held the newest
-gap is extended over the next one. The correlator compares each gap with
-the step's candidate lags and drops a sample that reads one of them from
-every sum and counts it as missing, two comparisons a gap instead of 32 lag
-masks. A merge needs four ranges held, and a place frees about 4,096 bit
-times after its gap, so with a write period (write and gap) of P bit times
-some 4,096 / P - 3 gaps are held at once. Three places therefore hold every
-gap of periods of 690 bit times and more, which covers the writes of 800 to
-1,200 bit times with gaps of up to 200 that the integration notes take as
-ordinary. With a shorter period a merge can come while all places hold
-gaps that a search still reads, and the joined gap takes in the written
-bits between them, so searches can end untested while such writes go on.
-They never take an unwritten bit as written.
+and a last delay each, in four places. A place is free once its last delay
+reaches 4,095, beyond every lag, and with all four held the newest gap is
+extended over the next one. The correlator compares each gap with the
+step's candidate lags and counts a sample that reads one of them as
+missing, two comparisons a gap instead of 32 lag masks. A merge needs four
+ranges held, and a place frees about 4,096 bit times after its gap, so with
+a write period (write and gap) of P bit times some 4,096 / P - 3 gaps are
+held at once. Four places hold every gap of periods of 588 bit times and
+more. That covers the ordinary writes of 800 to 1,200 bit times and, with
+``ACQ_LEN`` 5 or more, every write longer than a run. With ``ACQ_LEN`` 4 or
+less, writes longer than a run can have shorter periods, down to L + 2 bit
+times. A merge can then come while all places hold gaps that a search still
+reads, and the joined gap takes in the written bits between them, so runs
+that read those bits miss. They never take an unwritten bit as written.
 
-The three gaps cost 78 flops, which the top's utilization at the start did
-not leave room for, so release 1.5 takes flops out elsewhere with the same
-function. Enter delays stop at 4,095, which is beyond every delay and lag,
-and leave delays at 8,191, which the retirement needs. The correlator
+Each place costs 24 flops and two comparisons, and the top's utilization at
+the start leaves room for four: the top synthesizes to 51.8% of its free
+area with four places and to 52.1% with five, over the bound of 52%. To
+make that room, enter delays stop at 4,095, which is beyond every delay and
+lag, and leave delays at 8,191, which the retirement needs. The correlator
 registers each range's two mask bounds clamped to the 32 lags of a step
 (-1 to 31 and 0 to 32, six bits each) rather than as 14-bit differences,
 and works out M three edges back from the write index and the last three
 valid bits rather than keeping a delay line. Each bank works out the words
-above and below its registered read word in the slot cycle. Together that
-is 201 flops fewer.
+above and below its registered read word in the slot cycle.
 
 A gap of g bit times between block writes costs a run up to g + 31 samples,
 131 for writes of 1,000 bit times with gaps of 100, which a run of 512
 samples (``ACQ_LEN`` 4) takes with room to spare. A merged gap costs a run
 the same. With writes of 1,000 bit times and gaps of 100, every fourth or
-fifth write is merged. With ``ACQ_LEN`` 1 a gap of 200 bit times can make a
-run miss most of its samples, and the run of the same step that follows
-reads bits 256 further on. Two runs of a step in a row can both miss only if
-g + 31 is at least L + 128 or a multiple of the write period lies within g +
-31 bit times of L + 128. With writes of 800 to 1,200 bit times and gaps of
-up to 200 that never happens, so a regular pattern cannot hold a step in its
-gaps, as it could when every step had a single run at a fixed place in each
-search.
+fifth write is merged. A step misses in all four runs only when its runs
+together take fewer than L / 2 clear samples, so at least one of them clears
+fewer than L / 8. With ``wr_valid`` high and a periodic write, a run meets at
+most (L + g + 30) / P + 1 gaps (rounded down before adding 1), so a step is
+always tested when that count times g + 31 stays within 7L / 8. With
+``ACQ_LEN`` 1 and a write period of 256 = L + 128, for example, gaps of up
+to 81 bit times keep every step tested, although all four runs of a step
+meet the pattern at nearly the same place. A step can miss in every run
+only with gaps whose g + 31 samples, or those of several gaps in one run,
+cover more than 7/8 of a run, and then only when the write period lies near
+L + 128 or L + 160, so that the runs read the same part of the pattern, or
+when gaps cover nearly every run wherever it lies. The ordinary writes with
+the reset values never come near that.
 
 A search that meets no written bit therefore ends after four runs of its
 first such step. The longest search tests every step only at its fourth
-run, so it takes at most 4 x (steps) x (L + 128) samples from its first run
-to the decision, about 315,000 with the reset values.
+run, so it takes at most (steps) x (4L + 608) samples from its first run to
+the decision, about 327,000 with the reset values.
 
 An untested search acquires nothing and counts against ``RETRY`` like a
 failed one. It is repeated while a repeat is left and the queue is
@@ -389,15 +396,16 @@ writes that keep the queue outstanding never hold the correlator on one
 track. The next search then takes the next enabled, unacquired track, and
 the track that ended untested comes round again in its turn.
 
-A sum has at most 128 x 15 = 1,920 samples of magnitude 128 at most. It
-stays within 245,760 and fits 19 bits signed.
+A sum takes at most L = 128 x 15 = 1,920 clear samples of magnitude 128
+at most, over all the runs of its step. It stays within 245,760 and fits
+19 bits signed.
 
 With the reset values (window 96 to 4,000, ``ACQ_LEN`` 4) a search covers
 3,905 delays in 123 steps of 512 samples, each followed by 128 samples. From
 its first step to the decision it takes 123 x 640 = 78,720 samples, and the
 first step begins 128 to 255 samples after the start. A search therefore takes
 about 79,000 samples, or about 0.66 ms with a sample in each cycle, when
-every step tests in its first run. Each further run of a step adds 640
+every step tests in its first run. Each further run of a step adds 672
 samples. A failed search that is repeated takes as long again.
 
 The best delay of a tested search goes to the track's bank as soon as the
