@@ -22,6 +22,10 @@ module rwv_model;
   // runs of one step at most
   localparam int STEP_RUNS = 4;
 
+  // Places of the merged-gap queue, as the interface states them. The design's own package
+  // constant is not used, so that a design with too few places is caught.
+  localparam int MERGED_GAPS = 4;
+
   // shadow configuration
   bit cfg_valid;
   bit [31:0] cfg_track_en;
@@ -57,13 +61,13 @@ module rwv_model;
   int range2_count;
 
   // merged gaps for the search, now and after the previous edge, with the newer one marked
-  int gap_first [GAP_PLACES];
-  int gap_last [GAP_PLACES];
-  bit gap_held [GAP_PLACES];
+  int gap_first [MERGED_GAPS];
+  int gap_last [MERGED_GAPS];
+  bit gap_held [MERGED_GAPS];
   int gap_newest;
-  int gap1_first [GAP_PLACES];
-  int gap1_last [GAP_PLACES];
-  bit gap1_held [GAP_PLACES];
+  int gap1_first [MERGED_GAPS];
+  int gap1_last [MERGED_GAPS];
+  bit gap1_held [MERGED_GAPS];
   bit pending_valid;
   bit pending_written;
   bit previous_written;
@@ -108,14 +112,18 @@ module rwv_model;
   bit apply_tested;
   bit search_tested;
 
-  // Samples of the current run that missed, and the missing count and step of each finished run
-  // of the attempt. A run with more than half of its samples missing is run again over the same
-  // step, and a step that misses in all four runs leaves the attempt untested and ends it. The
-  // runs of the last decided attempt stay for the bench.
+  // Samples of the current run that missed and that were clear, the clear samples of the step
+  // over its runs, and the missing and clear counts and the step of each finished run of the
+  // attempt. A run tests its step once the step holds L / 2 clear samples, and otherwise its step
+  // is run again, up to four runs. The runs of the last decided attempt stay for the bench.
   int run_missing;
+  int run_clear;
+  int step_clear;
   int run_misses [$];
+  int run_clears [$];
   int run_steps [$];
   int decided_misses [$];
+  int decided_clears [$];
   int decided_steps [$];
   int sums [32];
   int best_sum;
@@ -173,6 +181,11 @@ module rwv_model;
   int untested_repeats;
   int untested_ends;
 
+  // searches and repeats begun, gaps merged, and merged gaps that the newest was extended over
+  int searches_begun;
+  int gaps_merged;
+  int gaps_joined;
+
   // expected grading records with their log entries, and whether they hold a merge
   logic [63:0] expect_record [PARTS][$];
   longint expect_edge [PARTS][$];
@@ -215,7 +228,7 @@ module rwv_model;
 
   // in a merged gap, after edge k - 1
   function automatic bit in_merged_gap(int index);
-    for (int g = 0; g < GAP_PLACES; g++) begin
+    for (int g = 0; g < MERGED_GAPS; g++) begin
       if (gap1_held[g] && index >= gap1_first[g] && index <= gap1_last[g]) return 1'b1;
     end
     return 1'b0;
@@ -291,7 +304,7 @@ module rwv_model;
     range1_count = 0;
     range2_count = 0;
     gap_newest = 0;
-    for (int g = 0; g < GAP_PLACES; g++) begin
+    for (int g = 0; g < MERGED_GAPS; g++) begin
       gap_first[g] = 0;
       gap_last[g] = 0;
       gap_held[g] = 1'b0;
@@ -352,9 +365,13 @@ module rwv_model;
     search_tested = 1'b1;
     apply_tested = 1'b1;
     run_missing = 0;
+    run_clear = 0;
+    step_clear = 0;
     run_misses.delete();
+    run_clears.delete();
     run_steps.delete();
     decided_misses.delete();
+    decided_clears.delete();
     decided_steps.delete();
     apply_acquire = 1'b0;
     apply_edge = -1;
@@ -420,7 +437,7 @@ module rwv_model;
     valid_hist[0] = last_valid;
     range2_count = range1_count;
     range1_count = range_count;
-    for (int g = 0; g < GAP_PLACES; g++) begin
+    for (int g = 0; g < MERGED_GAPS; g++) begin
       gap1_first[g] = gap_first[g];
       gap1_last[g] = gap_last[g];
       gap1_held[g] = gap_held[g];
@@ -528,10 +545,11 @@ module rwv_model;
   task automatic merge_gap(int first, int last);
     int place;
     place = -1;
-    for (int g = GAP_PLACES - 1; g >= 0; g--) begin
+    for (int g = MERGED_GAPS - 1; g >= 0; g--) begin
       if (gap_held[g] && bit_hist[2] - gap_last[g] >= 4093) gap_held[g] = 1'b0;
       if (!gap_held[g]) place = g;
     end
+    gaps_merged++;
     if (place >= 0) begin
       gap_first[place] = first;
       gap_last[place] = last;
@@ -539,6 +557,7 @@ module rwv_model;
       gap_newest = place;
     end else begin
       gap_last[gap_newest] = last;
+      gaps_joined++;
     end
   endtask
 
@@ -690,21 +709,28 @@ module rwv_model;
     end
   endtask
 
-  task automatic begin_attempt(int start_index);
+  // The first search of a turn takes its first run at the first multiple of 128 at least 128 samples
+  // after the start. A repeat takes it at J(dec) + 128, which is off that grid once a step has been
+  // run again 32 samples later.
+  task automatic begin_attempt(int first_run);
+    searches_begun++;
     search_lo = cfg_win_lo;
     search_hi = cfg_win_hi;
     search_step_count = (search_hi - search_lo) / 32 + 1;
     search_length = 128 * (cfg_acq_len > 1 ? cfg_acq_len : 1);
     search_step = 0;
     step_runs = 1;
-    run_start = ((start_index + 128 + 127) / 128) * 128;
+    run_start = first_run;
     best_sum = 0;
     runner_sum = 0;
     best_delay = 0;
     has_best = 1'b0;
     search_tested = 1'b1;
     run_missing = 0;
+    run_clear = 0;
+    step_clear = 0;
     run_misses.delete();
+    run_clears.delete();
     run_steps.delete();
     for (int m = 0; m < 32; m++) sums[m] = 0;
     search_phase = SEARCH_STEP;
@@ -725,7 +751,7 @@ module rwv_model;
               search_last = t;
               search_attempt = 0;
               failed[t] = 1'b0;
-              begin_attempt(sample_count + int'(sample_valid));
+              begin_attempt(((sample_count + int'(sample_valid) + 128 + 127) / 128) * 128);
               break;
             end
           end
@@ -738,29 +764,37 @@ module rwv_model;
           x = int'(signed'(samples[8*search_track +: 8]));
           missing = 1'b0;
 
-          // a sample that reads a merged gap at a candidate delay misses and adds to no sum
-          for (int m = 0; m < 32; m++) begin
-            if (search_lo + 32 * search_step + m <= search_hi &&
-                in_merged_gap(bit_hist[4] - (search_lo + 32 * search_step + m)))
-              missing = 1'b1;
-          end
-          if (missing) x = 0;
+          // a sample misses where a candidate delay reads a merged gap or a bit out of range
           for (int m = 0; m < 32; m++) begin
             int index;
-            int value;
             index = bit_hist[4] - (search_lo + 32 * search_step + m);
-            value = 0;
-            if (in_range(1, index)) value = history_bit(search_track, index) ? 1 : -1;
-            else if (search_lo + 32 * search_step + m <= search_hi) missing = 1'b1;
-            sums[m] += x * value;
+            if (search_lo + 32 * search_step + m <= search_hi && (in_merged_gap(index) || !in_range(1, index)))
+              missing = 1'b1;
+          end
+
+          // Only the step's first L clear samples add, over all its runs. A clear sample reads
+          // out of range only above hi, where the bit counts 0.
+          if (!missing && step_clear < search_length) begin
+            for (int m = 0; m < 32; m++) begin
+              int index;
+              int value;
+              index = bit_hist[4] - (search_lo + 32 * search_step + m);
+              value = 0;
+              if (in_range(1, index)) value = history_bit(search_track, index) ? 1 : -1;
+              sums[m] += x * value;
+            end
           end
           run_missing += int'(missing);
+          run_clear += int'(!missing);
+          step_clear += int'(!missing);
           if (sample_count == run_start + search_length - 1) begin
             bit tested;
-            tested = run_missing <= search_length / 2;
+            tested = step_clear >= search_length / 2;
             run_misses.push_back(run_missing);
+            run_clears.push_back(run_clear);
             run_steps.push_back(search_step);
             run_missing = 0;
+            run_clear = 0;
 
             // Only a run that tests its step is scanned. The fourth run of a step that does not
             // test it leaves the search untested and is its last.
@@ -769,16 +803,17 @@ module rwv_model;
             if (!search_tested || (tested && search_step == search_step_count - 1)) begin
               decide_index = run_start + search_length + 128;
               search_phase = SEARCH_DECIDE;
-            end else begin
-              if (tested) begin
-                search_step++;
-                step_runs = 1;
-              end else begin
-                step_runs++;
-              end
+            end else if (tested) begin
+              search_step++;
+              step_runs = 1;
+              step_clear = 0;
+              for (int m = 0; m < 32; m++) sums[m] = 0;
               run_start = run_start + search_length + 128;
+            end else begin
+              // the same step again, 32 samples further on than a new step would start
+              step_runs++;
+              run_start = run_start + search_length + 160;
             end
-            for (int m = 0; m < 32; m++) sums[m] = 0;
           end
         end
       end
@@ -786,6 +821,7 @@ module rwv_model;
         if (sample_valid && sample_count == decide_index) begin
           apply_tested = search_tested;
           decided_misses = run_misses;
+          decided_clears = run_clears;
           decided_steps = run_steps;
           apply_edge = edge_count + 2;
           search_phase = SEARCH_APPLY;
@@ -815,7 +851,7 @@ module rwv_model;
             // outstanding as after the previous edge.
             if (!apply_tested) untested_repeats++;
             search_attempt++;
-            begin_attempt(decide_index);
+            begin_attempt(decide_index + 128);
           end else if (!apply_tested) begin
             // the turn ends with the track unacquired and its fail bit clear
             untested_ends++;
@@ -889,6 +925,9 @@ module rwv_model;
     records_made = 0;
     untested_repeats = 0;
     untested_ends = 0;
+    searches_begun = 0;
+    gaps_merged = 0;
+    gaps_joined = 0;
     merges = 0;
     merge_track = 0;
     merge_count = 0;

@@ -286,13 +286,13 @@
 
       // Firmware clears every track while the ranges are still held. Each open segment is
       // then unverified, so every retirement closes it before the next boundary. The searches
-      // see only bits that were never written, which count as 0 even though they match the
-      // readback at every delay. Every sample of such a search misses, so each of the four runs
-      // of its one step misses and the search is untested and counts as a try. A track's turn
+      // see only bits that were never written, so every sample of such a search misses, adds to
+      // no sum, and leaves its one step without a clear sample in all four runs. The search is
+      // untested and counts as a try. A track's turn
       // ends after RETRY + 1 = 4 searches with neither bit set, and the next track is searched,
       // until the queue empties and the search running then ends at its decision. A search of
-      // four runs takes about 1,200 samples, so wr_valid is high at about half the edges, which
-      // holds the ranges for more than one turn.
+      // four runs, 288 samples apart, takes about 1,300 samples, so wr_valid is high at about half
+      // the edges, which holds the ranges for more than one turn.
       if (model.range_count != 4) fail("the ranges retired before the searches after the writes");
       untested = model.untested_repeats + model.untested_ends;
       ended = model.untested_ends;
@@ -352,8 +352,9 @@
     // newest write, which were never written, and delay 170 reads the bit 36 places past the
     // end of the middle write, whose range is still held. That one candidate is out of range at
     // every sample, so every sample misses, the one step misses in all four runs and each search
-    // is untested. With RETRY 0 it ends at its decision, about 1,300 samples after its start, and
-    // the next search takes track 0 again, until the ranges retire. A
+    // is untested. With RETRY 0 it ends at its decision, 1,248 to 1,375 samples after its start
+    // (runs of a missed step are 288 samples apart), and the next search takes track 0 again, until
+    // the ranges retire. Two such searches end within 2,800 samples. A
     // correlator that judged the end of the middle range only modulo 32 would take delay 179
     // as in range and decide the search. Each call opens three ranges, so four calls hold the
     // middle write in each of the queue's four places.
@@ -385,7 +386,7 @@
       repeats = model.untested_repeats;
       ends = model.untested_ends;
       read_mode = 1;
-      wait_core(2600);
+      wait_core(2800);
       if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
         fail($sformatf("the searches into the gap between two writes: %0d ended and %0d repeated untested, expected 2 or more and none",
                        model.untested_ends - ends, model.untested_repeats - repeats));
@@ -406,8 +407,9 @@
     // A short write ends, and wr_valid stops once the bit at delay 170 lies the given number of
     // places past its last bit. Every sample of the search then reads that one bit, which is out
     // of range although the write's range is still held, so every sample misses, the one step
-    // misses in all four runs and the search is untested. With RETRY 0 it ends at its decision
-    // and the next search takes track 0 again, until the range retires. At 32 places the range
+    // misses in all four runs and the search is untested. With RETRY 0 it ends at its decision, at
+    // most 1,375 samples after its start, and the next search takes track 0 again, until the range
+    // retires. At 32 places the range
     // ends a whole step of 32 delays before the
     // bit. Four such writes, each after the last one retired, hold the range in each of the
     // queue's four places.
@@ -428,7 +430,7 @@
       repeats = model.untested_repeats;
       ends = model.untested_ends;
       read_mode = 1;
-      wait_core(2600);
+      wait_core(2800);
       if (model.acquired[0] || model.failed[0] || model.untested_ends - ends < 2 || model.untested_repeats != repeats)
         fail($sformatf("the searches %0d places past the write: %0d ended and %0d repeated untested, expected 2 or more and none",
                        beyond, model.untested_ends - ends, model.untested_repeats - repeats));
@@ -451,7 +453,8 @@
       bit bad;
       bad = model.apply_tested || model.decided_misses.size() != 4;
       for (int n = 0; n < model.decided_misses.size(); n++) begin
-        if (model.decided_misses[n] != samples || model.decided_steps[n] != 0) bad = 1'b1;
+        if (model.decided_misses[n] != samples || model.decided_clears[n] != 0 || model.decided_steps[n] != 0)
+          bad = 1'b1;
       end
       if (bad) fail($sformatf("%s: the last search decided with runs %s, tested %0d, expected four runs of step 0 missing %0d",
                               what, misses_text(), model.apply_tested, samples));
@@ -801,6 +804,8 @@
       acquire_merged_gap();
       acquire_floor_lowered();
       acquire_joined_gap();
+      acquire_short_periods();
+      acquire_period_of_runs();
     endtask
 
     // Late searches, at the end of acquire: searches that start with the first bits of a write
@@ -820,10 +825,11 @@
     endtask
 
     // Track 0 is unacquired and the queue is empty, so a write starts its search with its first bits,
-    // and the runs of step 0 read ahead of the write. Each is run again L + 128 samples later, so
-    // step 0 takes all four of its runs. Where the fourth run tests the step (first_tested 1), the
-    // search runs every later step once and acquires the head's delay in its first try. Otherwise
-    // (first_tested 0) the fourth run misses more than half its samples too, so it ends the search
+    // and the runs of step 0 read ahead of the write. Each is run again L + 160 samples later, and
+    // the first three leave step 0 short of L / 2 clear samples, so step 0 takes all four of its
+    // runs. Where the step's four runs hold L / 2 clear samples (first_tested 1), the fourth tests
+    // it, and the search runs every later step once and acquires the head's delay in its first try.
+    // Otherwise (first_tested 0) the fourth run leaves the step short too, so it ends the search
     // untested, and the search counts as a try. With a repeat left (turn_ends 0) the repeat from the
     // decision, reading bits that the write has reached, must find the head's delay. With RETRY 0
     // (turn_ends 1) the untested search ends the track's turn with its fail bit clear, and the next
@@ -834,6 +840,7 @@
       int ends;
       int waited;
       int length;
+      int clear;
       bit bad;
       repeats = model.untested_repeats;
       ends = model.untested_ends;
@@ -853,10 +860,14 @@
       note($sformatf("%s: the first search decided with runs %s, tested %0d", what, misses_text(), model.apply_tested));
       bad = model.apply_tested != first_tested || step_run_count(0) != 4 ||
             (!first_tested && model.decided_misses.size() != 4);
+      clear = 0;
       for (int n = 0; n < model.decided_steps.size(); n++) begin
-        if (model.decided_steps[n] == 0 && n < 3 && model.decided_misses[n] <= length / 2) bad = 1'b1;
-        if (model.decided_steps[n] == 0 && n == 3 && (model.decided_misses[n] <= length / 2) != first_tested) bad = 1'b1;
-        if (model.decided_steps[n] > 0 && step_run_count(model.decided_steps[n]) != 1) bad = 1'b1;
+        if (model.decided_misses[n] + model.decided_clears[n] != length) bad = 1'b1;
+        if (model.decided_steps[n] == 0) clear += model.decided_clears[n];
+        if (model.decided_steps[n] == 0 && n < 3 && clear >= length / 2) bad = 1'b1;
+        if (model.decided_steps[n] == 0 && n == 3 && (clear >= length / 2) != first_tested) bad = 1'b1;
+        if (model.decided_steps[n] > 0 && (step_run_count(model.decided_steps[n]) != 1 || model.decided_clears[n] < length / 2))
+          bad = 1'b1;
       end
       if (bad)
         fail($sformatf("%s: the first search was expected to run step 0 four times, tested %0d, and then %s",
@@ -922,7 +933,10 @@
       config_write(REACQ_LO, 16'h0001);
       if (model.acquired[0] || model.outstanding) fail("track 0 acquired or the queue outstanding before the late searches");
       ready_mode = 1;
-      late_search(1005, "window 1000 to 1191, runs of 128", 85, 93, 1'b0);
+
+      // Step 0's fourth run starts 864 samples after J(0), about 1,030 samples into the write,
+      // where fewer than 10 of its samples read ahead of it, so that run alone tests the step.
+      late_search(1005, "window 1000 to 1191, runs of 128", 85, 93, 1'b1);
 
       // the reset ACQ_LEN, a window of 2000 to 2100 and the head at 2030
       true_delay[0] = 2030;
@@ -966,8 +980,8 @@
       check_acquisition_registers();
 
       // With RETRY 0 and a window of 2016 to 2047 a search runs ahead of the write until it is
-      // about 2,050 bits long. The first search's four runs end at most 1,150 samples after the
-      // write's start, so it is untested and ends the turn of track 0. The next search takes
+      // about 2,050 bits long. The first search's four runs end at most 255 + 3 x 288 + 128 = 1,247
+      // samples after the write's start, so it is untested and ends the turn of track 0. The next search takes
       // track 0 again, and its later runs of the one step read bits that the write has reached.
       config_write(RETRY, 0);
       late_search(2030, "window 2016 to 2047, RETRY 0", 20, 90, 1'b0, 1'b1);
@@ -1118,15 +1132,16 @@
     // from a search's first run to its decision always meet a gap.
     //
     // The first search starts with the write, so the first run of step 0, 128 to 255 samples
-    // after the start, finds every delay from 1,000 up outside the write at all 512 samples. Step 0
-    // is run again 640 samples later. With the samples aligned to 60 to 76 modulo 128 at the start,
-    // that run begins 820 to 836 samples after the write's first bit and misses fewer than 256
-    // samples, so it tests the step. A gap then costs a run at most 100 + 31 = 131 of its 512
-    // samples, so every later step tests in one run, and the search finds the head at 1,050 in its
-    // first try. Its decision falls at most 255 + 7 x 640 = 4,735 samples after the start.
+    // after the start, finds every delay from 1,000 up outside the write at all 512 samples and
+    // takes no clear sample. Step 0 is run again 672 samples later. With the samples aligned to 60
+    // to 76 modulo 128 at the start, that run begins 852 to 868 samples after the write's first bit
+    // and takes at least 256 clear samples, so it tests the step. A gap then costs a run at most
+    // 100 + 31 = 131 of its 512 samples, so every later step tests in one run, and the search finds
+    // the head at 1,050 in its first try. Its decision falls at most 255 + 672 + 6 x 640 = 4,767
+    // samples after the start.
     //
     // Both indices count from the resets, so with the write's first bit at W = r modulo 128, step 5
-    // takes the samples W - r + 4,096 to W - r + 4,607, and sample j reads the bits j - 1,195 to
+    // takes the samples W - r + 4,128 to W - r + 4,639, and sample j reads the bits j - 1,195 to
     // j - 1,164. Its samples from W + 4,364 to W + 4,494 read the gap of bits W + 3,200 to W + 3,299,
     // so exactly 131 of them miss. The fifth write, from W + 4,400, is merged into the fourth range
     // because four ranges are held, but its merged gap (W + 4,300 to W + 4,399) lies beyond every
@@ -1158,7 +1173,7 @@
       note($sformatf("first search of track 0 decided with runs (step:missing) %s, tested %0d", misses_text(),
                      model.apply_tested));
       bad = !model.apply_tested || model.decided_misses.size() != 7 || model.decided_misses[0] != 512 ||
-            step_run_count(0) != 2 || model.decided_misses[1] > 256;
+            model.decided_clears[0] != 0 || step_run_count(0) != 2 || model.decided_clears[1] < 256;
       for (int n = 2; n < model.decided_misses.size(); n++) begin
         if (model.decided_misses[n] > 131 || model.decided_steps[n] != n - 1) bad = 1'b1;
         if (n == 6 && model.decided_misses[n] != 131) bad = 1'b1;
@@ -1169,8 +1184,8 @@
       while (!model.acquired[0] && samples_now - start_samples <= 4800) wait_core(1);
       note($sformatf("track 0 acquired at %0d, %0d samples after the first search started", model.delay[0],
                      samples_now - start_samples));
-      if (!model.acquired[0] || samples_now - start_samples > 4735 + 3)
-        fail($sformatf("track 0 not acquired %0d samples after the first search started, expected at most 4,738",
+      if (!model.acquired[0] || samples_now - start_samples > 4767 + 3)
+        fail($sformatf("track 0 not acquired %0d samples after the first search started, expected at most 4,770",
                        samples_now - start_samples));
       if (model.search_attempt != 0 || model.untested_ends != ends || model.untested_repeats != repeats ||
           model.failed[0])
@@ -1194,7 +1209,7 @@
     // Four tracks in four partitions, with track 0 disabled, under the same block writes. Their
     // searches take them in ascending order after track 0, the last one searched. The first search
     // starts with the write, so its step 0 reads ahead of the write in its first run and takes two
-    // or three runs, since the third begins at least 1,408 samples after the write's first bit.
+    // or three runs, since the third begins at least 1,472 samples after the write's first bit.
     // Each later search starts more than 4,000 bits into the writes. Every search is tested and
     // acquires its track in the turn's first try.
     task automatic blocks_four_tracks();
@@ -1258,10 +1273,11 @@
     // running at every edge from then on, sample J reads the bit M(f) + J - J(f) - 4 - 120, where
     // M(f) is the bit index that the stopped stream has reached. wr_gate is low for the bits of the
     // first missing - 32 samples and of the last 32, so exactly that many samples miss, the first
-    // and the last among them. At 64 (L / 2) the run tests the step, and the search acquires the
-    // track at its decision, J(0) + 256. At 65 the run does not test the step, and the next run, from
-    // J(0) + 256, takes the same step again over written bits. It tests the step, so the search is
-    // tested and acquires the track at J(0) + 512, in its first try.
+    // and the last among them. At 64 (L / 2) the run's 64 clear samples test the step, and the search
+    // acquires the track at its decision, J(0) + 256. At 65 the run leaves 63 clear samples and does
+    // not test the step, and the next run, from J(0) + 288, takes the same step again over written
+    // bits. Its clear samples add to the first run's, so it tests the step, the search is tested and
+    // acquires the track at J(0) + 544, in its first try.
     task automatic blocks_half_missing(int missing);
       int step_first;
       int first_bit;
@@ -1307,10 +1323,11 @@
         while (model.run_misses.size() == 0) wait_core(1);
         note($sformatf("%s: the first run missed %0d samples, run %0d of step %0d from sample %0d", what,
                        model.run_misses[0], model.step_runs, model.search_step, model.run_start));
-        if (model.run_misses[0] != missing || model.search_phase != model.SEARCH_STEP || model.search_step != 0 ||
-            model.step_runs != 2 || model.run_start != step_first + 256)
+        if (model.run_misses[0] != missing || model.run_clears[0] != 128 - missing ||
+            model.search_phase != model.SEARCH_STEP || model.search_step != 0 || model.step_runs != 2 ||
+            model.run_start != step_first + 288)
           fail($sformatf("%s: the first run missed %0d samples and was not followed by a second run of step 0 from sample %0d",
-                         what, model.run_misses[0], step_first + 256));
+                         what, model.run_misses[0], step_first + 288));
         freeze();
         expect_field(STATUS, 16'h0006, 6, $sformatf("STATUS bits 2:1 (%s, second run)", what));
         expect_track_bits(3, 1'b0, 1'b0, $sformatf("%s, second run", what));
@@ -1324,8 +1341,9 @@
       note($sformatf("%s: the search decided at sample %0d with runs (step:missing) %s, tested %0d", what,
                      model.decide_index, misses_text(), model.apply_tested));
       bad = !model.apply_tested || model.decided_misses.size() != (twice ? 2 : 1) || model.decided_misses[0] != missing ||
-            model.decide_index != step_first + (twice ? 512 : 256);
-      if (twice && (model.decided_misses[1] != 0 || model.decided_steps[1] != 0)) bad = 1'b1;
+            model.decided_clears[0] != 128 - missing || model.decide_index != step_first + (twice ? 544 : 256);
+      if (twice && (model.decided_misses[1] != 0 || model.decided_clears[1] != 128 || model.decided_steps[1] != 0))
+        bad = 1'b1;
       if (bad)
         fail($sformatf("%s: the model decided at sample %0d with runs %s, tested %0d", what, model.decide_index,
                        misses_text(), model.apply_tested));
@@ -1345,8 +1363,8 @@
     // samples every 256 (ACQ_LEN 1), and writes of 1,144 bit times with gaps of 200, repeating.
     // Each range retires before the fourth write after it opens, so no gap is merged. A search
     // spans more than one write period, so some run of every search reads a gap for more than
-    // half its samples. The run of the same step that follows reads bits 256 further on, where
-    // the gap leaves at most 38 samples missing, so every step tests in one or two runs. Track 13
+    // half its samples. The run of the same step that follows reads bits 288 further on, where
+    // the gap leaves at most 6 samples missing, so every step tests in one or two runs. Track 13
     // is enabled once the writes have run for 6,000 bit times, and cleared twice more, each search
     // starting a third of the write period later than the one before. The streams stop while each
     // of these writes lands, because the model takes a snapshot some edges after the design does,
@@ -1415,16 +1433,17 @@
 
     // A long gap under the same writes. The streams stop, REACQ clears track 13, and wr_gate stays
     // low for 1,400 bit times from 50 bits after the search's start. The first run that reads into
-    // the gap for more than half its samples is run three more times, each 256 bits further on and
-    // still inside the gap, so its step misses in all four runs. The fourth ends the search untested,
-    // and the search counts as a try. Its repeat starts 128 samples after the decision, at least
-    // 1,050 bits into the gap, so the end of the gap costs a step of the repeat fewer than four
-    // runs, and the repeat acquires the head's delay in the second try.
+    // the gap for more than half its samples is run three more times, each 288 bits further on and
+    // still inside the gap, so its step never holds L / 2 clear samples in its four runs. The fourth
+    // ends the search untested, and the search counts as a try. Its repeat starts 128 samples after
+    // the decision, at least 1,150 bits into the gap, so the end of the gap costs a step of the
+    // repeat fewer than four runs, and the repeat acquires the head's delay in the second try.
     task automatic blocks_long_gap();
       int repeats;
       int ends;
       int waited;
       int four;
+      int clear;
       bit bad;
       cycle_limit = core_edge + 20000;
       repeats = model.untested_repeats;
@@ -1444,10 +1463,12 @@
                      model.apply_tested));
       four = model.decided_steps.size() - 4;
       bad = model.apply_tested || four < 0;
+      clear = 0;
       for (int n = four; n >= 0 && n < four + 4; n++) begin
-        if (model.decided_misses[n] <= 64 || model.decided_steps[n] != model.decided_steps[four]) bad = 1'b1;
+        clear += model.decided_clears[n];
+        if (clear >= 64 || model.decided_steps[n] != model.decided_steps[four]) bad = 1'b1;
       end
-      if (bad) fail("long gap: the first search did not end untested after a step missed in four runs");
+      if (bad) fail("long gap: the first search did not end untested after a step took fewer than 64 clear samples in four runs");
       while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
       if (!model.search_running() || model.search_attempt != 1 || model.untested_repeats != repeats + 1)
         fail("long gap: the untested search was not repeated as the second try");
@@ -1479,8 +1500,8 @@
     // Two tracks, the window 96 to 127 in one step of 128 samples (ACQ_LEN 1), and writes of 50
     // bit times every 1,400. Each range retires before the queue holds four, so every gap stays
     // out of range, and no sample reads all 32 delays inside one write for more than 50 - 31 = 19
-    // samples, so every run misses at least 109 of its samples, the one step misses in all four
-    // runs and every search is untested.
+    // samples. The four runs of the one step read about 1,150 bits, which meet at most one write,
+    // so the step takes at most 19 clear samples in all, never tests, and every search is untested.
     // The first track searched ends its turn after RETRY + 1 searches with neither of its bits
     // set, while the queue stays outstanding, and the next search takes the other track. From the
     // edge after that search starts, the write runs on without gaps, so that search reads written
@@ -1614,7 +1635,7 @@
 
     // Merged gaps and a lowered FLOOR, at the end of acquire: a write merged over a gap while four
     // ranges are held, so that a step's run reads only the merged gap, once from both resets into
-    // the first place of the two and once joined to the newer of two held gaps, and a search whose
+    // the first place of the four and once joined to the newest of four held gaps, and a search whose
     // decision takes a FLOOR lowered after its last run
 
     // Track 0 alone, the window 96 to 543 (14 steps) in runs of 128 samples (ACQ_LEN 1), FLOOR and
@@ -1623,13 +1644,13 @@
     // 1,909 to 2,708 and 2,729 to 3,528, and from 3,729 on. Four ranges are held when bit 3,729 is
     // written, so that write is merged into the range from 2,729. The 200 bits between count as in
     // range and form a merged gap, which the search keeps apart. The search starts with bit 548, so
-    // J(0) = 768 and run n takes the 128 samples from 768 + 256n. Runs 0 to 12 take steps 0 to 12
+    // J(0) = 768 and run n takes the 128 samples from 768 + 256n up to run 13. Runs 0 to 12 take steps 0 to 12
     // once each, since a gap of 20 costs a run at most 51 samples (runs 2, 5 and 9 meet the three
     // gaps and miss 4, 27 and 51), and run 12 reads the written bits 3,325 to 3,483 of the merged
     // range. The merge is seen from sample 3,731 on, before run 13, whose samples read bits 3,549
-    // to 3,707, all in the merged gap, so it misses all 128 samples. Run 14 takes step 13 again
-    // over the new write, and the decision at sample 4,608 acquires the head's delay in the first
-    // try. A correlator that took the merged gap as written would test step 13 in run 13, where
+    // to 3,707, all in the merged gap, so it misses all 128 samples. Run 14, from sample 4,384
+    // (288 after run 13), takes step 13 again over the new write, and the decision at sample 4,640
+    // acquires the head's delay in the first try. A correlator that took the merged gap as written would test step 13 in run 13, where
     // samples and bits both hold old data, and with FLOOR and MARGIN at 0 acquire the delay of the
     // noise's peak.
     task automatic acquire_merged_gap();
@@ -1671,13 +1692,15 @@
       end
       note($sformatf("merged gap: the search decided at sample %0d with runs (step:missing) %s, tested %0d",
                      model.decide_index, misses_text(), model.apply_tested));
-      bad = !model.apply_tested || model.decide_index != 4608 || model.decided_steps.size() != 15;
+      bad = !model.apply_tested || model.decide_index != 4640 || model.decided_steps.size() != 15;
       for (int n = 0; n < model.decided_steps.size() && n < 15; n++) begin
-        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n]) bad = 1'b1;
+        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n] ||
+            model.decided_clears[n] != 128 - misses[n])
+          bad = 1'b1;
       end
       if (bad)
-        fail($sformatf("merged gap: expected steps 0 to 12 once (4, 27 and 51 missing in runs 2, 5 and 9, none else), step 13 twice (128, 0) and the decision at 4,608, the model took %s",
-                       misses_text()));
+        fail($sformatf("merged gap: expected steps 0 to 12 once (4, 27 and 51 missing in runs 2, 5 and 9, none else), step 13 twice (128, 0) and the decision at 4,640, the model took %s and decided at %0d",
+                       misses_text(), model.decide_index));
       while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
       if (!model.acquired[0] || model.delay[0] != 537 || model.search_attempt != 0 ||
           model.untested_repeats != repeats || model.untested_ends != ends)
@@ -1785,19 +1808,20 @@
     endtask
 
     // Track 0 again after the case before, without a reset, the window 504 to 599 (three steps) in
-    // runs of 512 samples every 640 (ACQ_LEN 4), RETRY 3 and the head at 550, in step 1. Both
+    // runs of 512 samples every 640, or 672 after a run that does not test its step (ACQ_LEN 4),
+    // RETRY 3 and the head at 550, in step 1. Both
     // streams run at every edge, so sample j reads bit j + o - 554, o being the bit index less the
     // sample index. One-bit writes at bits s, s + 2 and s + 4 and a write from s + 6 on leave four
     // ranges held, so the write's return after 20 bits at s + 200 is merged, and that gap takes the
     // first place. About 1,000 bit times after s, REACQ starts the search, and with
     // G = J(0) + o + 40, wr_gate is low at G - 6, G - 4 and G - 2 and for 584 bit times from G. Each
     // return is merged again. These gaps take the free places in turn, and once none is free the
-    // later ones extend the newest, since the first place is still held. With three places the third
-    // ends as bits G - 4 to G + 583 (with two, the second as G - 6 to G + 583). Step 0
+    // later ones extend the newest, since the first place is still held. With four places the fourth
+    // ends as bits G - 2 to G + 583 (with three, the third as G - 4 to G + 583). Step 0
     // reads bits G - 579 to G - 37 of the write. The last merge is seen from sample G - o + 586 on,
     // before step 1's first run starts at G - o + 600 and reads bits G + 29 to G + 571, all in the
-    // joined gap, so the run misses all 512 samples. The next run of step 1 and the run of step 2
-    // read the write after the gap. A correlator that lost the last gap would test step 1 over old
+    // joined gap, so the run misses all 512 samples. The next run of step 1, 672 samples later, and
+    // the run of step 2 read the write after the gap, and the decision falls at G - o + 2,552. A correlator that lost the last gap would test step 1 over old
     // data and acquire a noise peak.
     task automatic acquire_joined_gap();
       int offset;
@@ -1858,18 +1882,20 @@
       end
       note($sformatf("joined gap: the search decided with runs (step:missing) %s, tested %0d", misses_text(),
                      model.apply_tested));
-      joined = gap - 6 + 2 * (rwv_pkg::GAP_PLACES - 2);
+      joined = gap - 6 + 2 * (model.MERGED_GAPS - 2);
       held = 1'b1;
-      for (int g = 0; g < rwv_pkg::GAP_PLACES; g++) held &= model.gap_held[g];
-      if (!held || model.gap_first[rwv_pkg::GAP_PLACES - 1] != joined || model.gap_last[rwv_pkg::GAP_PLACES - 1] != gap + 583)
+      for (int g = 0; g < model.MERGED_GAPS; g++) held &= model.gap_held[g];
+      if (!held || model.gap_first[model.MERGED_GAPS - 1] != joined || model.gap_last[model.MERGED_GAPS - 1] != gap + 583)
         fail($sformatf("joined gap: the last place does not hold bits %0d to %0d", joined, gap + 583));
-      bad = !model.apply_tested || model.decided_steps.size() != 4 || model.decide_index != gap - offset + 2520;
+      bad = !model.apply_tested || model.decided_steps.size() != 4 || model.decide_index != gap - offset + 2552;
       for (int n = 0; n < model.decided_steps.size() && n < 4; n++) begin
-        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n]) bad = 1'b1;
+        if (model.decided_steps[n] != steps[n] || model.decided_misses[n] != misses[n] ||
+            model.decided_clears[n] != 512 - misses[n])
+          bad = 1'b1;
       end
       if (bad)
-        fail($sformatf("joined gap: expected the runs 0:0 1:512 1:0 2:0 and the decision at sample %0d, the model decided at %0d",
-                       gap - offset + 2520, model.decide_index));
+        fail($sformatf("joined gap: expected the runs 0:0 1:512 1:0 2:0 and the decision at sample %0d, the model took %s and decided at %0d",
+                       gap - offset + 2552, misses_text(), model.decide_index));
       while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
       if (!model.acquired[0] || model.delay[0] != 550 || model.search_attempt != 0)
         fail("joined gap: track 0 was not acquired at 550 in the first try");
@@ -1885,6 +1911,220 @@
       wait_core(2200);
       if (track_last_record[0][57] !== 1'b1 || track_last_edge[0] < model.acquire_edge)
         fail("joined gap: no record of track 0 as acquired");
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(0);
+      check_logs(2);
+    endtask
+
+    // Short write periods and a write period equal to the spacing of a step's runs, at the end of
+    // acquire, each from both resets with both streams running at every edge and track 0 alone
+
+    // Both resets restore the reset values (window 96 to 4,000 in 123 steps, ACQ_LEN 4, FLOOR and
+    // MARGIN 0, RETRY 3), and TRACK_EN enables track 0, whose head reads 3,000 bit times after the
+    // write. From the first bit after the configuration lands, wr_gate is high for 560 bit times
+    // and low for 60, repeating, and the bits in between read back old data. A range lives for
+    // about 4,660 bit times, so four ranges are held for most writes and most writes are merged.
+    // A merged gap leaves its place 4,093 bits after its last bit, and with about seven writes in
+    // that span and at least one of them opening a range, four places always keep one free, so no
+    // gap is joined and a step's run loses at most 60 + 31 = 91 of its 512 samples to each gap it
+    // reads. Every step therefore tests in its first run, the runs are 640 samples apart, and the
+    // search acquires the head's delay in its first try with its decision at J(0) + 123 x 640,
+    // about 79,000 samples after the write starts. With three places the newest gap was extended
+    // over written bits, and the runs that read them ended the searches untested.
+    task automatic acquire_short_periods();
+      longint start_samples;
+      longint start_edge;
+      int first_run;
+      int repeats;
+      int ends;
+      int joined;
+      int merged;
+      int waited;
+      bit bad;
+      tape_defaults(163, 26);
+      true_delay[0] = 3000;
+      main_tap[0] = 40;
+      noise_level[0] = 2;
+      cycle_limit = core_edge + 100000;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      ring_defaults();
+      power_up(1'b0);
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      joined = model.gaps_joined;
+      merged = model.gaps_merged;
+      config_write(TRACK_EN_LO, 16'h0001);
+      block_high = 560;
+      block_low = 60;
+      block_position = 0;
+      if (model.outstanding || model.search_running())
+        fail("short write periods: the configuration did not land while the queue was empty");
+
+      // the search and its decision
+      while (!model.search_running()) wait_core(1);
+      start_samples = samples_now;
+      start_edge = core_edge;
+      first_run = model.run_start;
+      waited = 0;
+      while (model.search_phase != model.SEARCH_APPLY && waited < 82000) begin
+        wait_core(1);
+        waited++;
+      end
+      bad = !model.apply_tested || model.decided_steps.size() != 123 || most_step_runs() != 1 ||
+            model.decide_index != first_run + 123 * 640 || model.gaps_joined != joined;
+      for (int n = 0; n < model.decided_steps.size(); n++) begin
+        if (model.decided_steps[n] != n || model.decided_clears[n] < 512 - 91) bad = 1'b1;
+      end
+      note($sformatf("short write periods: the search decided at sample %0d (J(0) %0d), tested %0d, %0d runs, most runs of a step %0d, %0d gaps merged and %0d joined",
+                     model.decide_index, first_run, model.apply_tested, model.decided_steps.size(), most_step_runs(),
+                     model.gaps_merged - merged, model.gaps_joined - joined));
+      if (bad)
+        fail($sformatf("short write periods: expected 123 steps each tested by its first run with at most 91 samples missing, no gap joined and the decision at sample %0d",
+                       first_run + 123 * 640));
+      while (model.search_phase == model.SEARCH_APPLY) wait_core(1);
+      note($sformatf("short write periods: track 0 acquired %0d at %0d, %0d samples and %0d edges after the search started",
+                     model.acquired[0], model.delay[0], samples_now - start_samples, core_edge - start_edge));
+      if (!model.acquired[0] || model.delay[0] != 3000 || model.search_attempt != 0 || model.failed[0] ||
+          model.untested_repeats != repeats || model.untested_ends != ends)
+        fail("short write periods: track 0 was not acquired at 3,000 in the first try");
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, 3000, "OFFSET 0 (short write periods)");
+      expect_track_bits(0, 1'b1, 1'b0, "short write periods");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+
+      // a segment of records from the acquired track, then the writes end and retire
+      read_mode = 1;
+      write_mode = 1;
+      wait_core(1200);
+      if (track_last_record[0][57] !== 1'b1 || track_last_edge[0] < model.acquire_edge)
+        fail("short write periods: no record of track 0 as acquired");
+      blocks_quiet();
+      freeze();
+      check_acquisition_registers();
+      check_coefficients(0);
+      check_logs(2);
+    endtask
+
+    // The same start, the window 1,615 to 1,703 (three steps) in runs of 128 samples (ACQ_LEN 1),
+    // FLOOR and MARGIN 0, RETRY 3, and the head at 1,656, in step 1. wr_gate is high for 183 bit
+    // times and low for 73, repeating, a period of 256 = L + 128. A run that tests its step is
+    // followed by the next step's run 256 samples later, at the same place in the write period,
+    // and a run of the same step again 288 later, 32 bits further into the period, so a gap that
+    // kept a step short of L / 2 clear samples moves across the runs of that step. A merged gap
+    // lives for about 16 write periods, so the four places fill up and the newest gap is often
+    // extended over written bits, which makes runs that read them miss. The first search reads
+    // ahead of the write and is untested, and its repeat must acquire the head's delay. REACQ
+    // then clears the track twice more while the writes go on, 6,000 and 6,085 edges after the
+    // acquisition before, once the four places are held and most gaps are joined. Each time the
+    // searches must acquire the head's delay again with the fail bit clear, within 150,000 edges.
+    task automatic acquire_period_of_runs();
+      longint start_samples;
+      longint start_edge;
+      int repeats;
+      int ends;
+      int joined;
+      int merged;
+      int begun;
+      int waited;
+      tape_defaults(163, 26);
+      true_delay[0] = 1656;
+      main_tap[0] = 40;
+      noise_level[0] = 2;
+      cycle_limit = core_edge + 160000;
+      read_mode = 1;
+      write_mode = 1;
+      ready_mode = 1;
+      ring_defaults();
+      power_up(1'b0);
+      config_write(WIN_LO, 1615);
+      config_write(WIN_HI, 1703);
+      config_write(ACQ_LEN, 1);
+      repeats = model.untested_repeats;
+      ends = model.untested_ends;
+      joined = model.gaps_joined;
+      merged = model.gaps_merged;
+      begun = model.searches_begun;
+      config_write(TRACK_EN_LO, 16'h0001);
+      block_high = 183;
+      block_low = 73;
+      block_position = 0;
+      if (model.outstanding || model.search_running())
+        fail("write period of the runs: the configuration did not land while the queue was empty");
+      while (!model.search_running()) wait_core(1);
+      start_samples = samples_now;
+      start_edge = core_edge;
+      waited = 0;
+      while (!model.acquired[0] && waited < 150000) begin
+        wait_core(1);
+        waited++;
+        if (model.search_phase == model.SEARCH_APPLY && model.edge_count == model.apply_edge - 2)
+          note($sformatf("write period of the runs: search %0d of track 0 decided at sample %0d, tested %0d, runs (step:missing) %s, best %0d at %0d",
+                         model.searches_begun - begun, model.decide_index, model.apply_tested, misses_text(),
+                         model.best_sum, model.best_delay));
+      end
+      note($sformatf("write period of the runs: track 0 acquired %0d at %0d, %0d samples and %0d edges after the first search started, %0d searches, %0d untested (%0d repeated, %0d ended the turn), fail bit %0d, %0d gaps merged and %0d joined",
+                     model.acquired[0], model.delay[0], samples_now - start_samples, core_edge - start_edge,
+                     model.searches_begun - begun, model.untested_repeats - repeats + model.untested_ends - ends,
+                     model.untested_repeats - repeats, model.untested_ends - ends, model.failed[0],
+                     model.gaps_merged - merged, model.gaps_joined - joined));
+      if (!model.acquired[0] || model.delay[0] != 1656 || model.failed[0])
+        fail($sformatf("write period of the runs: track 0 was not acquired at 1,656 within %0d edges", waited));
+      freeze();
+      expect_field(OFFSET, 16'h0FFF, model.delay[0], "OFFSET 0 (write period of the runs)");
+      expect_track_bits(0, model.acquired[0], model.failed[0], "write period of the runs");
+      check_acquisition_registers();
+      check_offsets(32'h0000_0001, 1'b1);
+
+      // searches again once most merged gaps are joined
+      for (int round = 0; round < 2; round++) begin
+        string what;
+        what = $sformatf("write period of the runs, REACQ %0d", round);
+        read_mode = 1;
+        write_mode = 1;
+        wait_core(6000 + 85 * round);
+        freeze();
+        repeats = model.untested_repeats;
+        ends = model.untested_ends;
+        joined = model.gaps_joined;
+        merged = model.gaps_merged;
+        begun = model.searches_begun;
+        config_write(REACQ_LO, 16'h0001);
+        cycle_limit = core_edge + 160000;
+        read_mode = 1;
+        write_mode = 1;
+        start_samples = samples_now;
+        start_edge = core_edge;
+        waited = 0;
+        while (!model.acquired[0] && waited < 150000) begin
+          wait_core(1);
+          waited++;
+          if (model.search_phase == model.SEARCH_APPLY && model.edge_count == model.apply_edge - 2)
+            note($sformatf("%s: search %0d decided at sample %0d, tested %0d, runs (step:missing) %s, best %0d at %0d",
+                           what, model.searches_begun - begun, model.decide_index, model.apply_tested, misses_text(),
+                           model.best_sum, model.best_delay));
+        end
+        note($sformatf("%s: track 0 acquired %0d at %0d, %0d samples and %0d edges after the REACQ, %0d searches, %0d untested (%0d repeated, %0d ended the turn), fail bit %0d, %0d gaps merged and %0d joined",
+                       what, model.acquired[0], model.delay[0], samples_now - start_samples, core_edge - start_edge,
+                       model.searches_begun - begun, model.untested_repeats - repeats + model.untested_ends - ends,
+                       model.untested_repeats - repeats, model.untested_ends - ends, model.failed[0],
+                       model.gaps_merged - merged, model.gaps_joined - joined));
+        if (!model.acquired[0] || model.delay[0] != 1656 || model.failed[0])
+          fail($sformatf("%s: track 0 was not acquired at 1,656 within %0d edges", what, waited));
+        if (model.gaps_joined == joined)
+          fail($sformatf("%s: no merged gap was joined during the searches", what));
+        freeze();
+        expect_field(OFFSET, 16'h0FFF, model.delay[0], $sformatf("OFFSET 0 (%s)", what));
+        expect_track_bits(0, model.acquired[0], model.failed[0], what);
+        check_acquisition_registers();
+        check_offsets(32'h0000_0001, 1'b1);
+      end
+      read_mode = 1;
+      write_mode = 1;
       blocks_quiet();
       freeze();
       check_acquisition_registers();
