@@ -3,15 +3,15 @@
 // One enabled, unacquired track at a time is correlated against 32 consecutive delays per step, over
 // sample-index spans that follow the interface specification's Acquisition rules. In the 128 samples
 // after each run of a step the 32 sums are scanned for the best and the runner-up, and the window moves
-// on by 32 delays. A run in which more than half the samples found a candidate delay's bit out of range,
-// or read a merged gap, adds nothing to the scan, and the next run takes the same step again, up to four
-// runs. A step that misses in all four leaves the search untested and ends it. At the decision sample a
-// tested search acquires the track, is repeated or sets the fail bit. An untested search counts as an
-// attempt, and is repeated while attempts are left and the queue is outstanding, or else ends with the
-// fail bit clear. The correlator keeps each track's fail bit and acquired state, while the delays live
-// in the banks. The best delay goes out on the narrow delay bus as soon as the last scan ends, accepted
-// or not, so the bank's buffer fills before any acquisition, and delays come back over the banks' read
-// chains.
+// on by 32 delays. A sample that finds a candidate delay's bit out of range, or reads a merged gap, adds
+// to no sum. The runs of one step add up, and until they hold half a run of clear samples the step is
+// taken again by a run 32 samples later than a new step's, up to four runs. A step that misses in all
+// four leaves the search untested and ends it. At the decision sample a tested search acquires the
+// track, is repeated or sets the fail bit. An untested search counts as an attempt, and is repeated
+// while attempts are left and the queue is outstanding, or else ends with the fail bit clear. The
+// correlator keeps each track's fail bit and acquired state, while the delays live in the banks. The
+// best delay goes out on the narrow delay bus as soon as the last scan ends, accepted or not, so the
+// bank's buffer fills before any acquisition, and delays come back over the banks' read chains.
 module corr
   import rwv_pkg::*;
 (
@@ -228,12 +228,14 @@ module corr
   logic [4:0]                candidate_top_late;
   logic [31:0]               candidate_level;
   logic                      lag_missing;
-  logic [10:0]               missing_count;
-  logic [10:0]               missing_next;
+  logic [10:0]               clear_count;
+  logic [10:0]               clear_base;
+  logic                      clear_room;
+  logic                      sample_adds;
   logic                      accumulate;
   logic                      accumulate_next;
-  logic                      step_first;
-  logic                      step_first_next;
+  logic                      step_begin;
+  logic                      step_begin_next;
   logic signed [SUM_W-1:0]   sample_plus;
   logic signed [SUM_W-1:0]   sample_minus;
 
@@ -292,7 +294,7 @@ module corr
     endcase
   end
 
-  assign step_first_next = accumulate_next & (phase != SEARCH_STEP);
+  assign step_begin_next = accumulate_next & (phase != SEARCH_STEP) & (step_runs == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,10 +312,10 @@ module corr
       decide_ok <= 1'b0;
       fail <= '0;
       accumulate <= 1'b0;
-      step_first <= 1'b0;
+      step_begin <= 1'b0;
     end else begin
       accumulate <= accumulate_next;
-      step_first <= step_first_next;
+      step_begin <= step_begin_next;
       run_done <= (phase == SEARCH_STEP) & sample_event;
       case (phase)
         SEARCH_IDLE: begin
@@ -354,7 +356,10 @@ module corr
               step_delay <= step_delay + 12'd32;
             end
           end else if (run_done) begin
+            // a run again over the same step starts 32 samples later than a new step would, so that
+            // writes whose period divides L + 128 meet it at another place
             step_runs <= step_runs + 2'd1;
+            next_index <= next_index + 16'd32;
           end
           if (sample_event) begin
             if (final_step) begin
@@ -523,37 +528,32 @@ module corr
       lag_bit <= lag_word;
       merged_read <= |merged_touch;
       candidate_top_late <= candidate_top;
-      // A missed run's sums are cleared at once, so that its scan takes nothing from them
+      // The runs of one step add up, and the sums of a step that ends untested are cleared at once
       for (int m = 0; m < 32; m++) begin
-        if ((scan_active && scan_count == 5'(m)) || (run_done && run_missed)) begin
+        if ((scan_active && scan_count == 5'(m)) || (step_done && run_missed)) begin
           sums[m] <= '0;
-        end else if (accumulate && lag_mask[m] && !merged_read) begin
+        end else if (sample_adds && lag_mask[m]) begin
           sums[m] <= sums[m] + (lag_bit[m] ? sample_plus : sample_minus);
         end
       end
     end
   end
 
-  // a run with more than half its samples missing is a missed run
+  // A sample that misses adds to no sum. The runs of a step count its clear samples together, and only
+  // the first L of them add, so that the sums stay within L x 128. A run that leaves the step with fewer
+  // than L / 2 clear samples is a missed run.
   assign candidate_level = 32'(at_least(candidate_top_late));
   assign lag_missing = (|(candidate_level & ~lag_mask)) | merged_read;
-  assign missing_next = (step_first ? 11'd0 : missing_count) + {10'd0, lag_missing};
+  assign clear_base = step_begin ? 11'd0 : clear_count;
+  assign clear_room = clear_base < {step_units, 7'd0};
+  assign sample_adds = accumulate & ~lag_missing & clear_room;
+  assign run_missed = clear_count < {1'b0, step_units, 6'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      missing_count <= '0;
+      clear_count <= '0;
     end else if (accumulate) begin
-      missing_count <= missing_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_missed <= 1'b0;
-    end else if (run_done) begin
-      run_missed <= 1'b0;
-    end else if (accumulate && missing_next > {1'b0, step_units, 6'd0}) begin
-      run_missed <= 1'b1;
+      clear_count <= clear_base + {10'd0, ~lag_missing & clear_room};
     end
   end
 

@@ -17,7 +17,7 @@ package rwv_pkg;
   localparam int DELAY_W = 12;
   localparam int DELAY_MIN = 96;
   localparam int DELAY_MAX = 4000;
-  localparam int GAP_PLACES = 3;
+  localparam int GAP_PLACES = 4;
 
   // records
   localparam int REC_W = 64;

@@ -6,7 +6,7 @@
 // a track's delay with them and never handle an index. After edge X, enter_delay is M(X-2) less the
 // range's first index plus 3 and leave_delay is M(X-2) less its last index plus 2. Enter delays stop at
 // 4,095, beyond every delay and lag, and leave delays at 8,191, beyond the retirement. The gaps that
-// merges put into a range are kept apart in the same form for the correlator, two at most.
+// merges put into a range are kept apart in the same form for the correlator, four at most.
 module wr_port
   import rwv_pkg::*;
 (
