@@ -379,10 +379,14 @@ always tested when that count times g + 31 stays within 7L / 8. With
 to 81 bit times keep every step tested, although all four runs of a step
 meet the pattern at nearly the same place. A step can miss in every run
 only with gaps whose g + 31 samples, or those of several gaps in one run,
-cover more than 7/8 of a run, and then only when the write period lies near
-L + 128 or L + 160, so that the runs read the same part of the pattern, or
-when gaps cover nearly every run wherever it lies. The ordinary writes with
-the reset values never come near that.
+cover more than 7/8 of a run, and then only when L + 160 lies near a
+multiple of the write period, so that the runs read the same part of the
+pattern, or when gaps cover nearly every run wherever it lies. With writes
+longer than a run that multiple can only be the period itself. Shorter
+writes can meet it at a fraction: with ``ACQ_LEN`` 15, writes of 191 bit
+times and gaps of 849 have a period of 2,080 / 2, and at some phases the
+four runs of a step clear 956 samples together, under the 960 needed. The
+ordinary writes with the reset values never come near that.
 
 A search that meets no written bit therefore ends after four runs of its
 first such step. The longest search tests every step only at its fourth
