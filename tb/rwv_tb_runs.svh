@@ -1067,8 +1067,8 @@
       blocks_four_tracks();
       blocks_review();
       blocks_long_gap();
-      blocks_half_missing(64);
-      blocks_half_missing(65);
+      blocks_half_missing(64, 0);
+      blocks_half_missing(65, 250);
       blocks_turn_ends(9, 20, 1);
       blocks_turn_ends(14, 17, 0);
       freeze();
@@ -1278,7 +1278,10 @@
     // not test the step, and the next run, from J(0) + 288, takes the same step again over written
     // bits. Its clear samples add to the first run's, so it tests the step, the search is tested and
     // acquires the track at J(0) + 544, in its first try.
-    task automatic blocks_half_missing(int missing);
+    // With a floor, the decision needs sums over both runs of the step. FLOOR 250 (4,000) lies between
+    // the best sum of the step's first 128 clear samples (4,750 in this case) and that of either run
+    // alone (under 2,600), so a correlator that scans or clears a missed run's sums fails it.
+    task automatic blocks_half_missing(int missing, int floor_value);
       int step_first;
       int first_bit;
       int repeats;
@@ -1304,6 +1307,7 @@
       while (model.settling(3)) wait_core(1);
       wait_core(200);
       freeze();
+      config_write(FLOOR, floor_value);
       config_write(REACQ_LO, 16'h0008);
       wait_core(2);
       if (!model.search_running() || model.search_track != 3)
@@ -1356,6 +1360,7 @@
       expect_track_bits(3, 1'b1, 1'b0, what);
       check_acquisition_registers();
       check_offsets(32'h0000_0008, 1'b1);
+      config_write(FLOOR, 0);
       blocks_quiet();
     endtask
 
