@@ -428,7 +428,7 @@ module corr
           runner_sum <= scan_sum[17:0];
         end
       end
-      if (run_done) begin
+      if (step_done && !run_missed) begin
         scan_active <= 1'b1;
         scan_count <= '0;
         scan_delay <= step_delay;
